@@ -276,8 +276,9 @@ Resets
 ------
 
 A core reset (``rst_n`` low) forces ``st0_ready``, ``st1_ready``,
-``l2_fill_ready`` and ``snp_req_ready`` low at once, without waiting for a clock
-edge, and drops ``l2_req_valid`` and ``snp_rsp_valid`` at the next edge. Every
+``l2_fill_ready``, ``snp_req_ready``, ``l2_req_valid`` and ``snp_rsp_valid``
+low at once, without waiting for a clock edge, so no transfer completes in
+either direction while the core domain is in reset. Every
 accepted store, snoop and request whose answer has not left is cancelled. The
 L2 and L3 sides see the same reset and treat it as that cancellation, so a
 grant for a cancelled request may still arrive after the reset and is then
@@ -287,7 +288,9 @@ in which a ready is high.
 
 An APB reset (``preset_n`` low) holds ``apb_pready`` low and restores the
 configuration defaults. The core loads the defaults shortly after ``preset_n``
-rises. Traffic goes on meanwhile. The counters are not touched.
+rises. Traffic goes on meanwhile. The counters are not touched. A memory test
+or a counter snapshot that is under way runs to its end, and ``MBIST_CTRL`` and
+``SNAPSHOT`` read busy until it has ended.
 
 Memory BIST
 -----------
@@ -296,6 +299,12 @@ A start is accepted only after the core has quiesced (see the specification).
 While the test runs, ``st0_ready``, ``st1_ready`` and ``snp_req_ready`` are low,
 and no request leaves. ``l2_fill_ready`` stays high, and a grant during the test
 is stray. After the test the tables are empty and traffic trains from scratch.
+
+A start with ``inject`` set runs the same test but inverts the expected word of
+the injected macro (0 to 3 the stream banks, 4 to 7 the pending banks) at the
+injected row in every read. A good macro then fails at exactly that row, which
+tests the result logic from software. A stream-bank row above 63 injects
+nothing.
 
 Registers
 ---------
@@ -335,7 +344,7 @@ read returns 0 then.
    * - 0x020
      - ``MBIST_CTRL``
      - RW
-     - write [0] = 1 starts a test; read [0] busy
+     - write [0] = 1 starts a test, with [1] inject, [4:2] injected macro, [14:8] injected row; read [0] busy, [1], [4:2] and [14:8] as last started
    * - 0x024
      - ``MBIST_STATUS``
      - RO

@@ -10,7 +10,8 @@ and a snoop from the L3 side takes such a line back at once. The block is built
 flat in ASAP7 at 900 MHz as one level, ``spf``.
 
 The port and register contract, with the outcome of every case in which
-requests meet on one line or resource, is in ``interface.rst``. This document
+requests meet on one line or resource, is in the interface document (Laatzen-SPF
+interface). This document
 describes how the block works inside, and the sizes and margins behind it.
 
 Addresses
@@ -288,7 +289,8 @@ Ordering
 
 Where a store, a snoop and a grant meet on one line, the outcome follows the
 order in which the ports accepted them. Within one cycle the order is: lane 0
-store, lane 1 store, snoop, grant. The cases are listed in ``interface.rst``.
+store, lane 1 store, snoop, grant. The cases are listed in the interface
+document, section Ordering on one line.
 The pipeline closes every case that meets inside it by forwarding, so no event
 accepted later changes the outcome of one accepted earlier.
 
@@ -334,4 +336,495 @@ Counters
 
 The core keeps twenty 32-bit event counters, cleared by a core reset, and
 wrapping. A write to ``SNAPSHOT`` copies all of them at once into snapshot
-registers that APB reads. The list is in ``interface.rst``.
+registers that APB reads. The list is in the interface document, section
+Registers.
+
+Timing budgets
+--------------
+
+We close timing at SS, 0.63 V and 100 °C, and hold at FF as well, with 5%
+on-chip variation early and late on every cell and net. The SRAM macros only
+have a typical Liberty view, so they carry a 10% derate instead, and their
+218 ps read access is timed as 240 ps. The core clock period is 1111 ps. Both
+clocks have 33 ps of setup and 8 ps of hold uncertainty in every mode.
+
+Every port is registered at the block edge. Its outside budget counts from the
+mean clock arrival at our registers, so what is left inside is the period less
+the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Inside path
+   * - ``st0_*``, ``st1_*``
+     - 445
+     - 1111 - 445 - 33 = 633
+     - pin to lane register, ready flop to pin
+   * - ``l2_*``
+     - 500
+     - 1111 - 500 - 33 = 578
+     - fill register, request buffer to pins, ``l2_req_ready`` to the
+       buffer's load enable
+   * - ``snp_*``
+     - 610
+     - 1111 - 610 - 33 = 468
+     - snoop register, answer buffer to pins, ``snp_rsp_ready`` to the
+       buffer's load enable
+   * - ``apb_*``
+     - 5000
+     - 10000 - 5000 - 33 = 4967
+     - APB slave on ``pclk``
+
+The late derate applies inside as well, so the snoop ports' 468 ps hold about
+445 ps of nominal delay. Because the budgets count from the mean arrival, a
+port register clocked early loses the difference on its input path. A snoop
+register clocked 40 ps before the mean keeps only 428 ps. The port registers
+are therefore placed along their own edge and kept close to the mean by the
+tree. The minimum outside delay is 0, so an input register clocked after the
+mean needs that difference, the 8 ps and its own hold time as delay on its
+input, and gets hold buffers.
+
+The tightest path inside is the pending-table read. The four banks are read at
+edge *k* + 1, and the tag compares and the way select are captured at *k* + 2.
+From the macro clock that leaves 1111 - 33 - 240 = 838 ps for the wire from the
+banks, four 33-bit compares, the way select and the capture flop's setup. After
+the 5% derate that is about 800 ps of nominal delay. The four banks face one
+another in a 2x2 cluster with the compare logic in the channel between them,
+so no read bus is longer than the cluster's 67 µm height. The macro clock pins
+hang on the register tree, and any skew between a bank and its capture flops
+comes out of the 838 ps.
+
+The tracker's snoop CAM compares the snoop register's 40-bit line with every
+entry, picks the lowest-numbered hit and sets its snooped flag in one cycle.
+That path has 1111 - 33 = 1078 ps from the snoop register's clock to the flag's
+setup, about 1030 ps of nominal delay. At 40 entries the line fans out to 1,600
+compare inputs before a 40-way priority pick. The tracker lies between the
+snoop pins and the L2 pins, so that this fan-out and the grant lookup by tag
+both stay short.
+
+Cells are RVT by default. LVT and then SLVT go only where a path needs them, and
+SLVT stays at most 25% of the cells.
+
+Clocks and clock tree
+---------------------
+
+``clk`` enters at the middle of the south edge and clocks every register but
+the APB slave's. On the planned outline its farthest sinks, the north-west and
+north-east corners, are about 91 + 92 = 183 µm away. ``pclk`` enters on the
+south edge west of ``clk``, beside the APB pins, and its tree stays in the
+south-west region with its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Insertion delay
+     - Skew
+   * - ``clk``
+     - 1111 ps
+     - 10 ns
+     - at most 350 ps
+     - at most 80 ps
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - at most 350 ps
+     - at most 80 ps
+
+Both are targets at SS. A script of the project's own measures them on the
+final database.
+
+The tree is estimated and routed on M5 and M6 (about 19 and 12 Ω/µm at
+minimum width), so the estimate during placement matches the routed wire. Its
+buffers are LVT ``BUFx12_ASAP7_75t_L``, to keep the insertion delay within
+350 ps at SS. They are spread rather than packed over the tracker, which is one
+of the IR hot spots.
+
+The macro clock pins (``rclk`` and ``wclk`` of every bank) hang on the register
+tree and not on a separate macro tree. Each bank is then clocked with the flops
+that launch into it and capture from it. The macro inputs need 50 ps of hold,
+and the pending-table read above has no room for a bank clocked late.
+
+Clock gates are ICG cells behind ``spf_clock_gate``. Their test enable is
+``scan_en``, so every gated register shifts.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Covers
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1111 ps, ``pclk`` 10 ns
+     - operation and scan capture
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+     - scan shift
+
+Capture runs the functional paths with ``scan_en`` low. ``test_mode`` only
+bypasses the two reset synchronizers, and the tester holds ``rst_n`` and
+``preset_n`` high in both test modes, so capture is timed by ``func``. In
+``shift`` every port has a 4 ns budget against the 10 ns clock.
+
+Scan
+----
+
+Every flop except those of the two reset synchronizers is a scan flop on one of
+eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk``
+flops and chain 7 holds ``pclk`` flops. Each chain stays in one clock domain,
+so no lockup latches are needed. The seven ``clk`` chains are of nearly equal
+length. The chain lengths come from the stitching run, and the longest sets the
+shift time of a pattern (length times 10 ns).
+
+Synthesis maps flops to plain ones, and the flow swaps them for scan flops after
+the floorplan. It stitches the chains by location after the first global
+placement, so each chain follows a short path through its region. ASAP7 scan
+flops only have an inverted output (QN), so every flop inverts the chain, and a
+pattern comes out of a chain of *n* flops inverted when *n* is odd. The scan
+shift test allows for this.
+
+Scan flops have no reset pin, so every flop takes the synchronized reset
+through its D logic. The reset synchronizers use flops with an asynchronous
+reset, which have no scan version. They stay off the chains, and ``test_mode``
+bypasses them. No chain ends on the first stage of a ``spf_sync``, because that
+stage must feed only the second stage and a chain's last flop also drives
+``scan_out``.
+
+``scan_en`` reaches several thousand scan flops and every clock gate's test
+enable, so it gets a buffer tree of its own. It is timed in ``shift`` and held
+at 0 in ``func``.
+
+Memory BIST timing
+------------------
+
+March C- takes ten operations per row: a write of zeros, four sweeps of a read
+and a write (two up, two down), and a final read. With one operation a cycle on
+each macro and 128 rows, a test takes about 10 x 128 = 1,280 cycles, or 1.42 µs
+at 900 MHz. All eight macros run in parallel, and the 64-row banks test rows 0
+to 63 in the same pass, so the 128-row banks set the length.
+
+The quiesce comes first. It lasts until the last request in flight has its
+grant, which is one L2 round trip (64 cycles in the workload run) when the L2
+answers at its usual latency. The start and the result cross between ``pclk``
+and ``clk`` through synchronized toggles, a few cycles of each clock. From the
+start write to the posted result, a test takes about 1,400 ``clk`` cycles
+(1.6 µs) plus those crossings.
+
+Size
+----
+
+The tracker depth (``TRACKER_DEPTH``) is the sizing parameter, 40 planned and
+24 to 44 allowed. Sustained issue is the depth over the 64-cycle L2 round trip,
+0.375 requests a cycle at 24, 0.625 at 40 and 0.69 at 44. The depth is chosen
+from the first synthesis.
+
+.. list-table:: Cells per unit
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - First synthesis
+   * - Lanes and training
+     - 3,000
+     -
+   * - Stream table logic and detector
+     - 7,000
+     -
+   * - Candidate queue
+     - 3,000
+     -
+   * - Tracker with two CAM ports (40 entries)
+     - 9,000
+     -
+   * - Pending table and filter
+     - 10,000
+     -
+   * - Snoop resolver
+     - 2,000
+     -
+   * - APB, counters and crossings
+     - 6,000
+     -
+   * - Memory BIST
+     - 4,000
+     -
+   * - Total
+     - 44,000
+     -
+
+The last column is filled from the first synthesis and then replaces the
+estimates. Scan, the clock tree and repair add 15 to 20%, so about 50,600 to
+52,800 cells are placed. The tracker scales at about 9,000 / 40 = 225 cells an
+entry, so 24 entries save about 3,600 cells and 44 add about 900.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1, with its width along the west-to-east data
+flow, since stores enter on the west and requests leave on the east. Its size
+follows from the cell and macro area at 52% starting utilization::
+
+    A_core = (A_cells + A_macros) / 0.52
+    H = sqrt(A_core / 2),  W = 2 H
+
+The macros take A_macros = 4 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 936 + 1,124 =
+2,060 µm². A_cells is the cell area of the synthesized netlist with every flop
+counted at its scan-flop size, since the flops are swapped before placement.
+The estimate of 44,000 cells corresponds to about 6,650 µm² of cells, which
+gives A_core = 8,710 / 0.52 = 16,750 µm² and an outline of about 182 x 92 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Planned
+     - At RTL freeze
+   * - Cell area A_cells
+     - about 6,650 µm²
+     - from the first synthesis
+   * - Outline W x H
+     - about 182 x 92 µm
+     - computed from the line above, then fixed
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West, x 0 to 60 µm
+     - the lane registers along the west edge, the two stream-table pairs
+       flush with the north edge, training and the detector below them
+   * - Centre, x 60 to 125 µm
+     - the pending-table cluster flush with the north edge, the pending
+       filter beside it, the snoop resolver below it near the snoop pins
+   * - East, x 125 µm to the edge
+     - the tracker, the candidate queue, issue and throttle, with the request
+       and fill registers along the east edge
+   * - South-west
+     - the APB slave, configuration, counters, the MBIST controller and the
+       synchronizers, near the APB pins
+
+Each stream-table pair is a mirrored (MY) bank facing a normal (R0) bank across
+a 12 µm channel, 8.36 + 12 + 8.36 = 28.7 µm wide and 28 µm tall. The two pairs
+take 57.4 µm of the 60 µm west region. In the pending-table cluster, banks 0
+and 1 are mirrored on the left and banks 2 and 3 normal on the right, across a
+16 µm channel. The cluster is 8.36 + 16 + 8.36 = 32.7 µm wide and
+2 x 33.6 = 67.2 µm tall. The channels hold the compare logic and the hold
+buffers that the macro inputs need. Whether the stream-table pairs stay flush
+with the north edge is decided by the first IR run at placement (R-4 in the
+design review).
+
+Macros keep orientation R0 or MY. Their signal pins are all on M4 along one
+short edge (the left under R0, the right under MY), so each bank's pins face
+its channel. Their supply pins are horizontal M4 stripes, which the vertical M5
+straps must cross. A rotated macro would turn the stripes parallel to M5.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``st0_*``, ``st1_*``, where no macro sits against the edge
+     - 124
+   * - East
+     - ``l2_req_*``, ``l2_fill_*``
+     - 116
+   * - South
+     - from west to east: ``apb_*``, ``pclk`` and ``preset_n``, then
+       ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, then ``clk``
+       and ``rst_n`` at the middle, then ``snp_req_*`` and ``snp_rsp_*``
+     - 179
+   * - North
+     - none, since the macros sit flush with it
+     - 0
+
+Layers
+------
+
+Signals use M1 to M7. M8 and M9 carry only VDD and VSS.
+
+One third of the M7 tracks stays free for the top level's core-to-L2 buses
+crossing the block. M7 runs north to south in ASAP7, so the reservation is a
+set of vertical routing blockages over the whole block: 32 tracks in every 96,
+which is 2.05 µm in every 6.14 µm at the 64 nm pitch, aligned to the track
+grid. Our own M7 signals and the grid's M7 connections use only the other 64
+tracks of each period. We keep the bands narrow so that the grid can reach
+down from M8 to M6 once in every 6.14 µm (R-5 in the design review).
+
+The wide SRAM read buses therefore land on M4 to M6, which is also where the
+extra IR straps go. Over the SRAM cluster the strap pitch is chosen so that the
+buses still find their tracks.
+
+Power virus
+-----------
+
+The workload run of the testbench is the power virus, and its activity gives
+the power for IR drop. Both lanes open a new stream every cycle, on different
+halves, and the detector threshold is 0, so each new stream requests at once.
+The L2 grants every request 64 cycles later, so the tracker stays full and
+issues at its sustained rate. A snoop arrives every cycle, and as many as the
+sustained rate allows hit pending lines. Ageing is enabled with a long epoch,
+so that the sweep takes every pending-table read cycle that stores and snoops
+leave, without dropping lines during the run.
+
+.. list-table:: Highest table access rates that traffic reaches
+   :header-rows: 1
+
+   * - Table
+     - Reads
+     - Writes
+     - Reason
+   * - Stream table, 4 x 64x64
+     - every bank every cycle
+     - every bank every cycle
+     - the two lanes use different halves, and each store reads both ways of
+       its half and writes both (the hit or victim way, and the other way's
+       age bit)
+   * - Pending table, 4 x 128x64
+     - every bank every cycle
+     - one bank a cycle at most, TRACKER_DEPTH / 64 = 0.625 a cycle sustained
+       at 40 entries, about 0.16 per bank
+     - the banks are read together at one set a cycle, by snoops and stores
+       that hit the filter and by the sweep, and written only when a way is
+       reserved
+
+The workload run prints each table's measured read and write rates as FIGURE
+lines, which are recorded with the run.
+
+Macro power counts at 4 mW for every 64x64 instance and 5 mW for every 128x64
+instance, 36 mW in all, whatever the simulated rate. The kit's Liberty for
+these macros also charges 1.345 pJ per edge on each clock pin, about 2.4 mW a
+pin at 900 MHz, which would bring the macros to about 75 mW. The flow and
+sign-off therefore read a run-time copy of the macro Liberty without its power
+groups (DR-7), and the power report must show 4.0 and 5.0 mW per macro.
+
+Power grid and IR drop
+----------------------
+
+Supply comes from a bump array at 50 µm pitch over the block. Bump (*i*, *j*)
+lies at (25 + 50 *i*, 25 + 50 *j*) µm from the die's lower-left corner and
+carries VDD where *i* + *j* is even and VSS where it is odd. Each bump lands on
+a 16 µm pad on M9. The planned 182 x 92 µm outline holds eight bumps, four a
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres (µm)
+   * - VDD
+     - (25, 25), (125, 25), (75, 75), (175, 75)
+   * - VSS
+     - (75, 25), (175, 25), (25, 75), (125, 75)
+
+The pads at x = 175 reach 1 µm past the east edge, and only their part inside
+the die is fed. The IR runs feed each net at the M9 points under its pads
+inside the die, and nowhere else.
+
+From the top, the grid has M9 vertical and M8 horizontal straps 2 µm wide at
+1 µm spacing. That is the widest strap the kit allows, and long M8 or M9 shapes
+need 1 µm between them, so each net gets a third of each layer. Short M7
+connections, outside the reserved bands, join each M8 strap to an M6 strap
+under it. M6 horizontal and M5 vertical straps follow, denser over the tracker
+and the SRAM cluster, and then the M2 and M1 rails along the rows. Every layer
+change has a via array, because ASAP7 cuts are 6.3 to 17 Ω each. At least two
+M5 straps of each net cross every macro, near a quarter and three quarters of
+its width, since the macro's current leaves through thin M4 stripes (R-6).
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop is
+linear in current, so that is 3% / 1.25 = 2.4% at the virus's own power, or
+0.024 x 630 mV = 15.1 mV per rail.
+
+The first estimate is 36 mW in the macros and 40 to 60 mW in the cells, 76 to
+96 mW in all, or 121 to 152 mA per rail at 0.63 V. Over the planned
+16,750 µm² that is 7.2 to 9.1 µA/µm² on average (4.5 to 5.7 W/mm²). A 128x64
+bank draws 5 mW / 0.63 V = 7.9 mA over 281 µm², which is 28 µA/µm² and three
+times the average, and the tracker's CAM draws above the average as well. The
+hot spots therefore lie over the SRAM cluster and the tracker. We clear them
+with added straps and vias, by spreading the clock buffers, and by keeping
+these units close to bumps, while timing stays closed. The budget below is
+worked at 96 mW, with twice the average density under cells at the hot spots
+and three times over the macros.
+
+.. list-table:: IR drop budget per rail, at power-virus power
+   :header-rows: 1
+
+   * - Part of the grid
+     - Share (mV)
+     - What the share assumes
+   * - M9 and M8 straps, from the pads across the die
+     - 10.5
+     - 2 µm straps at 1 µm spacing, fed across each whole pad, and the
+       floorplan of R-4
+   * - V8 to V5, from M9 down to the M5 straps
+     - 1.3
+     - V8 arrays at every M8 and M9 crossing, an M7 connection in every band
+       period with at least 16 cuts in each of V6 and V7
+   * - M6 and M5 straps
+     - 1.4
+     - an M6 strap under each M8 strap, M5 straps 0.312 µm wide at most
+       5.4 µm apart, 2.7 µm over the tracker and the SRAM cluster
+   * - V4 to V2 down to the rails, or V4 and a macro's M4 stripes
+     - 1.2
+     - two cuts in each via of a rail stack, two M5 straps per net across
+       every macro
+   * - M2 and M1 rails
+     - 0.7
+     - rails on both layers joined along their length, M5 straps at most
+       5.4 µm apart
+   * - Total
+     - 15.1
+     -
+
+The top straps get the largest share. They are thin (0.34 and 0.36 Ω a square),
+the pads of one rail are 71 µm apart, and a die corner can lie 71 to 79 µm from
+the nearest pad of a rail. A resistive-sheet estimate of M8 and M9 alone at
+96 mW gives 13.9 mV (VDD) and 15.8 mV (VSS) at the far corners with an even
+load, and 21.6 mV on VDD with the stream-table pairs in the north-west corner.
+This estimate leaves out the lower straps, which carry part of the spreading.
+It is above the share, which is why R-4 is open until the IR run at placement.
+
+Each net has about 450 M7 connections (an M8 strap every 6 µm and one
+connection in every 6.14 µm band period), which carry 0.34 mA each on average
+and about 1 mA over the macros. With 16 cuts in each of V6 and V7 at 8.2 Ω a
+cut, a connection is about 1 Ω, so 1.0 mV at 1 mA. The V5 arrays at the M5 and
+M6 crossings take the rest of that share.
+
+An M6 strap carries the current of its 6 µm strip to the next M7 connection, at
+most 6.14 µm away. At twice the average density, 18 µA/µm² x 6 µm per µm of
+strap, a 0.288 µm strap (1.32 Ω/µm) drops *i r L*\ ²/8 = 0.67 mV. An M5 strap
+0.312 µm wide (1.46 Ω/µm), collecting 5.4 µm of rows between M6 straps 6 µm
+apart, drops 0.65 mV in the same way.
+
+A rail stack from M2 up to M5 carries the current of 0.54 µm of rows along one
+M5 pitch, 53 µA at twice the average density. With two cuts in each of V2, V3
+and V4 the stack is about 23 Ω, which gives 1.2 mV. A macro takes its current
+through its M4 stripes instead. With two M5 straps per net across it, a stripe
+of a 64x64 bank (0.35 mA, 37 Ω) drops about 0.4 mV, and its V4 cuts about
+0.5 mV.
+
+M1 and M2 rails together are about 15 Ω/µm. Each VDD rail feeds 0.54 µm of
+rows, 9.8 µA per µm of rail at twice the average density, so between M5 straps
+5.4 µm apart it drops *i r L*\ ²/8 = 0.54 mV.
+
+The IR runs report the worst drop on each rail and its place, and split it by
+layer from the node voltages so that it can be compared with this table. The
+figures before and after each fix are recorded with those runs. IR is measured
+on the placed design before the outline is frozen, and the grid is designed
+from that run (DR-6).
