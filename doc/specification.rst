@@ -123,7 +123,8 @@ magnitude and direction together):
   stride.
 
 In every case the last line becomes *x*, and a frontier that moves outside 0 to
-63 sets frontier done.
+63 sets frontier done. A done frontier counts as ahead of *x*, so a matching
+store does not bring it back into the page.
 
 Candidates
 ~~~~~~~~~~
@@ -159,9 +160,12 @@ Candidate queue
 The candidate queue has eight entries and accepts up to four candidates a cycle
 (two halves, two lines each), in emission order. A candidate whose line equals
 a line already in the queue, or an earlier candidate of the same cycle, is
-dropped and counted as a duplicate. Candidates that find the queue full are
-dropped in emission order, last first, and counted. The issue unit takes the
-oldest entry.
+dropped and counted as a duplicate. The duplicate test comes first, so a
+candidate equal to an earlier one of its cycle is a duplicate even when that
+earlier one found the queue full. Candidates that find the queue full are
+dropped in emission order, last first, and counted. An entry that leaves in a
+cycle frees its place only for the next cycle, and a candidate equal to it in
+that cycle is a duplicate. The issue unit takes the oldest entry.
 
 Issue, throttle and tracker
 ---------------------------
