@@ -1,0 +1,29 @@
+# Synthesis, layout, simulation and equivalence tools and their command lines
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis reads its settings from the environment that the recipe exports.
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout scripts take OpenROAD's commands; the log is written beside the database.
+PNR_CMD = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+
+# Reference for equivalence: the RTL with the scan outputs taken off
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref --names verilog --remove-port scan_out
+
+EQUIV_CMD = $(EQUIV_TOOL) --config
+
+# Versions as the tools print them
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) -version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
+
+.PHONY: tool-versions
+
+# Synthesis warns of a constraint that it can't apply, such as one that matches nothing.
+SYNTH_SDC_WARNING := Warning: \[SDC-
