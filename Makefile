@@ -1,0 +1,173 @@
+# Laatzen-SPF build
+
+TOP := spf
+THREADS ?= 8
+TRACKER_DEPTH ?= 44
+
+BUILD := build
+VIEWS := $(BUILD)/views
+SYNTH_OUT := $(BUILD)/synth
+FLOW_OUT := $(BUILD)/flow
+EQUIV_OUT := $(BUILD)/equivalence
+
+include tools/tools.mk
+
+all: place
+
+.DELETE_ON_ERROR:
+
+# Sources
+# design.json lists the RTL; without it the package comes first and the
+# other modules follow.
+ifneq ($(wildcard design.json),)
+# The macros' own models are for simulation; synthesis takes their Liberty.
+RTL ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+else
+RTL ?= rtl/spf_pkg.sv $(filter-out rtl/spf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Kit
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT_DIR)/lib/NLDM
+LEF_DIR := $(KIT_DIR)/lef
+
+# Slow corner, RVT first, then the macros' views without power groups
+VTS := RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(VTS), \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(VIEWS)/fakeregfile_64x64.lib $(VIEWS)/fakeregfile_128x64.lib
+
+LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(LEF_DIR)/fakeregfile_64x64.lef \
+	$(LEF_DIR)/fakeregfile_128x64.lef
+
+export THREADS TRACKER_DEPTH KIT_DIR
+
+# Macro views
+$(MACRO_LIBS) &: flow/macro_views.tcl
+	tclsh flow/macro_views.tcl $(KIT_DIR) $(VIEWS)
+
+views: $(MACRO_LIBS)
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_OUT)/$(TOP).v
+
+$(SYNTH_NETLIST): $(RTL) $(MACRO_LIBS) constraints/spf_func.sdc tools/synth.tcl flow/netlist_report.tcl
+	rm -rf $(SYNTH_OUT)
+	mkdir -p $(SYNTH_OUT)
+	@echo "synthesis of $(TOP), TRACKER_DEPTH=$(TRACKER_DEPTH), log in $(SYNTH_OUT)/synth.log"
+	@SYNTH_OUT=$(SYNTH_OUT) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" \
+		SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=constraints/spf_func.sdc \
+		$(SYNTH_CMD) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -40 $(SYNTH_OUT)/synth.log; false)
+	@! grep -E '$(SYNTH_SDC_WARNING)' $(SYNTH_OUT)/synth.log
+	tclsh flow/netlist_report.tcl $@ $(SYNTH_OUT)/units.txt $(LEFS)
+	@cat $(SYNTH_OUT)/units.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout
+FLOW_ENV = FLOW_OUT=$(FLOW_OUT) SYNTH_OUT=$(SYNTH_OUT) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	FLOW_LEFS="$(LEFS)" FLOW_SDC=constraints/spf_flow.sdc FLOW_NETLIST=$(SYNTH_NETLIST)
+
+FLOORPLAN_DB := $(FLOW_OUT)/1_floorplan.odb
+PLACE_DB := $(FLOW_OUT)/2_place.odb
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/setup.tcl flow/floorplan.tcl \
+		flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
+	mkdir -p $(FLOW_OUT)
+	@echo "floorplan, log in $(FLOW_OUT)/1_floorplan.log"
+	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/1_floorplan.log flow/floorplan.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/1_floorplan.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/1_floorplan.log
+
+# Placement also fails on unconstrained endpoints, illegal cells or macros and
+# unconnected supply pins, and the log check on constraints that match nothing.
+$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/pins.tcl \
+		flow/netlist_report.tcl
+	@echo "placement, log in $(FLOW_OUT)/2_place.log"
+	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/2_place.log flow/place.tcl > /dev/null \
+		|| (grep -E '^(CHECK|PLACE|FAULT)' $(FLOW_OUT)/2_place.log; tail -5 $(FLOW_OUT)/2_place.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/2_place.log
+	tclsh flow/netlist_report.tcl $(FLOW_OUT)/2_place.v $(FLOW_OUT)/2_place_units.txt $(LEFS)
+	@grep -E '^(PLACE|CHECK|SCAN)' $(FLOW_OUT)/2_place.log
+	@tail -3 $(FLOW_OUT)/2_place_units.txt
+
+floorplan: $(FLOORPLAN_DB)
+
+place: $(PLACE_DB)
+
+# Supply feed points for sign-off, from the floorplan's bump map
+sources: $(FLOORPLAN_DB) flow/update_sources.tcl
+	tclsh flow/update_sources.tcl $(FLOW_OUT)/power_sources.toml signoff/spf.toml
+
+# Checks
+early: $(PLACE_DB)
+	signoff run signoff/spf.toml --early $(FLOW_OUT)/2_place.def
+
+floorplan-check: $(PLACE_DB)
+	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
+		status=$$?; grep -vE '^(read |wrote |generated-by|\[INFO)' $(FLOW_OUT)/check_floorplan.log; exit $$status
+
+# The check must fail on a placed design that breaks its targets.
+floorplan-check-bad: $(PLACE_DB)
+	@! $(FLOW_ENV) CHECK_CASE=tests/cases/check_floorplan_bad.tcl \
+		$(PNR_CMD) -log $(FLOW_OUT)/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null
+	@grep -E '^(FAULT|CHECK)' $(FLOW_OUT)/check_floorplan_bad.log
+	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_floorplan_bad.log
+
+# The placement checks must fail on a database with a fault of each kind.
+place-check-bad: $(PLACE_DB)
+	@! $(FLOW_ENV) CHECK_CASE=tests/cases/place_bad.tcl \
+		$(PNR_CMD) -log $(FLOW_OUT)/check_placed_bad.log flow/check_placed.tcl > /dev/null
+	@grep -E '^(FAULT|CHECK|MACRO .* (overlaps|faults))' $(FLOW_OUT)/check_placed_bad.log
+	@! tclsh flow/check_log.tcl $(FLOW_OUT)/check_placed_bad.log
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses inputs in its own folder and paths through links, so it
+# runs in the real build folder with its inputs one level down. The scan
+# outputs leave both designs, and scan_en is held low.
+space := $(subst ,, )
+comma := ,
+
+equivalence: $(PLACE_DB) tools/eqcheck.yaml.in flow/drop_port.tcl
+	rm -rf $(EQUIV_OUT)
+	mkdir -p $(EQUIV_OUT)/ref
+	$(EQUIV_REF_CMD) --top $(TOP) -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
+		$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(EQUIV_OUT)/ref/ref.v $(RTL) \
+		> $(EQUIV_OUT)/ref.log 2>&1 || (cat $(EQUIV_OUT)/ref.log; false)
+	tclsh flow/drop_port.tcl $(FLOW_OUT)/2_place.v $(EQUIV_OUT)/net/$(TOP).v scan_out
+	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(abspath $(MACRO_LIBS))))|' \
+		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(EQUIV_OUT)/job.yaml
+	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV_CMD) job.yaml
+
+# Pictures
+picture: runs/spf_place.png
+
+runs/spf_place.png: $(PLACE_DB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(FLOW_OUT)/2_place.def IMAGE=$(abspath $@) \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+	test -s $@
+
+# Protocol models in Murphi, run by hand and not in CI (about ten minutes)
+model:
+	sh model/run_models.sh $(BUILD)/model
+
+.PHONY: model
+
+# Continuous integration: every step, with a tally as the last line
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(VIEWS) $(SYNTH_OUT) $(FLOW_OUT) $(EQUIV_OUT)
+
+.PHONY: all views synth floorplan place sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
+	picture clean

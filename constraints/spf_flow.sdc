@@ -1,0 +1,11 @@
+# Laatzen-SPF layout constraints: functional mode with the test inputs free
+source [file join [file dirname [info script]] spf_func.sdc]
+
+# Test inputs
+# The flow leaves test_mode and scan_en free, so that scan and bypass paths are
+# timed at the core period and get hold repair. Sign-off times shift on its own.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_input_delay {*}$core 0 [get_ports scan_en]
+# test_mode reaches the APB outputs through the reset bypass, so it is timed
+# on pclk, and its paths into the core domain take the crossing bound.
+set_input_delay {*}$apb 0 [get_ports test_mode]

@@ -1,0 +1,187 @@
+# Floorplan of spf: outline, macros, rows and taps, pins, reserved M7 bands, power grid, scan flops
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design spf
+load_constraints
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# Snap a length in microns down or up to a multiple of step
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Outline
+# The core holds the synthesized cells and the macros at 52%, twice as wide
+# as it is tall, with the width along the west-to-east data flow. Flops count
+# at the size of their scan twins, which replace them before placement.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx([0-9])(_ASAP7_75t_\w+)$} [$master getName] -> edge size vt]} {
+        set master [$db findMaster SDF${edge}x$size$vt]
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set utilization 0.52
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The margin holds the pins and the row ends, on the 0.054 um site grid.
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source [file join $kit openRoad make_tracks.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# Macros by master and bank number
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {bank\\?\[?(\d)\\?\]?[^0-9]*$} [$inst getName] -> bank]} continue
+    if {$master eq "fakeregfile_64x64"} {
+        set stream($bank) $inst
+    } elseif {$master eq "fakeregfile_128x64"} {
+        set pending($bank) $inst
+    }
+}
+foreach bank {0 1 2 3} {
+    if {![info exists stream($bank)] || ![info exists pending($bank)]} {
+        error "floorplan: stream or pending bank $bank not found among the macros"
+    }
+}
+
+# Macro places are kept on the 0.048 um grid of the M4 and M5 tracks, so that
+# every macro pin sits on a track.
+set grid 0.048
+set core_left $margin
+set core_bottom $margin
+set core_top [expr {$margin + $core_height}]
+set core_right [expr {$margin + $core_width}]
+
+proc place_bank {inst x y orient} {
+    set x [snap_up $x $::grid]
+    set y [snap_down $y $::grid]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# Stream table: two pairs in the north-west corner. Within a pair the
+# mirrored bank of way 0 faces the normal bank of way 1 across a 12 um
+# channel that holds the tag compares. The pairs stand back to back.
+set halo 2.0
+set stream_width [um [[$stream(0) getMaster] getWidth]]
+set stream_height [um [[$stream(0) getMaster] getHeight]]
+set stream_channel 12.0
+set stream_y [expr {$core_top - $stream_height}]
+set x $core_left
+foreach half {0 1} {
+    place_bank $stream([expr {2 * $half}]) $x $stream_y MY
+    set x [expr {$x + $stream_width + $stream_channel}]
+    place_bank $stream([expr {2 * $half + 1}]) $x $stream_y R0
+    set x [expr {$x + $stream_width + 2 * $halo}]
+}
+set stream_right [expr {$x - 2 * $halo}]
+
+# Pending table: a 2x2 cluster flush with the north edge in the middle of
+# the die. Banks 0 and 1 are mirrored on the left, banks 2 and 3 normal on
+# the right, so that all pins face the 16 um channel with the way compares.
+set pending_width [um [[$pending(0) getMaster] getWidth]]
+set pending_height [um [[$pending(0) getMaster] getHeight]]
+set pending_channel 16.0
+set cluster_width [expr {2 * $pending_width + $pending_channel}]
+set cluster_left [expr {max($core_left + 0.5 * $core_width - 0.5 * $cluster_width, $stream_right + 10.0)}]
+set upper_y [expr {$core_top - $pending_height}]
+set lower_y [expr {$upper_y - $pending_height - 2 * $halo}]
+set right_x [expr {$cluster_left + $pending_width + $pending_channel}]
+place_bank $pending(0) $cluster_left $upper_y MY
+place_bank $pending(1) $cluster_left $lower_y MY
+place_bank $pending(2) $right_x $upper_y R0
+place_bank $pending(3) $right_x $lower_y R0
+
+if {$right_x + $pending_width > $core_right || $lower_y < $margin} {
+    error "floorplan: the pending cluster does not fit the core"
+}
+
+# Rows and taps
+# Rows stop 2 um from every macro, which is the macros' keep-out. The rows
+# of the channels are short, but each still gets a tap.
+set tap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+source [file join [file dirname [info script]] pins.tcl]
+constrain_pins
+place_block_pins
+
+# Reserved M7 bands
+# A third of the M7 tracks stays free for the buses that cross the block, as
+# bands of 32 tracks in every 96 over the whole height.
+set m7 [$tech findLayer M7]
+set m7_pitch 0.064
+set m7_offset 0.016
+set band_tracks 32
+set period_tracks 96
+set band_period [expr {$period_tracks * $m7_pitch}]
+set first_track [expr {int(ceil(($core_left - $m7_offset) / $m7_pitch))}]
+set last_track [expr {int(floor(($core_right - $m7_offset) / $m7_pitch))}]
+set reserved_bands {}
+for {set track $first_track} {$track <= $last_track} {incr track $period_tracks} {
+    set end [expr {min($track + $band_tracks - 1, $last_track)}]
+    set x1 [expr {$m7_offset + $track * $m7_pitch - 0.5 * $m7_pitch}]
+    set x2 [expr {$m7_offset + $end * $m7_pitch + 0.5 * $m7_pitch}]
+    odb::dbObstruction_create $block $m7 [expr {round($x1 * $dbu)}] 0 \
+        [expr {round($x2 * $dbu)}] [expr {round($die_height * $dbu)}]
+    lappend reserved_bands [list $x1 $x2]
+}
+puts "FLOORPLAN reserved M7 bands: [llength $reserved_bands]"
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] bumps.tcl]
+
+# Scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Checks
+if {[check_macros]} {
+    error "floorplan: illegal macros"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+
+write_db [file join $build 1_floorplan.odb]
+write_def [file join $build 1_floorplan.def]

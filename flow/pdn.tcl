@@ -1,0 +1,154 @@
+# Power grid from the M1 rails up to the M9 straps under the bumps
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 straps
+# A VDD and VSS pair every 5.4 um, and a second set halfway between over the
+# pending cluster and the tracker, where the current is densest.
+set m5_width 0.312
+set m5_pitch 5.4
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.3
+
+set cluster_right [expr {$right_x + $pending_width}]
+set tracker_left [expr {$core_left + 0.69 * $core_width}]
+foreach range [list [list $cluster_left $cluster_right] [list $tracker_left $core_right]] {
+    lassign $range x1 x2
+    set offset [expr {ceil(($x1 - $core_left - 1.65) / $m5_pitch) * $m5_pitch + 1.65}]
+    set count [expr {int(floor(($x2 - $core_left - $offset) / $m5_pitch)) + 1}]
+    if {$count < 1} continue
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $offset -number_of_straps $count
+}
+
+# M6, M8 and M9 straps
+# M8 and M9 carry power alone, so they are 2 um straps with the 1 um spacing
+# that such widths need. Each M6 strap lies under an M8 strap of its net.
+set top_pitch 6.0
+set m8_offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $top_pitch -spacing 2.712 \
+    -offset [expr {$m8_offset + 1.0 - 0.144}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $top_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $top_pitch -offset 0.5
+
+# Vias
+# ASAP7 cuts are 6 to 17 ohm each, so every crossing gets a full array. The
+# M8 to M9 cut pitch keeps the spacing of the kit's rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Register files
+# Their supply pins are M4 stripes across the macro. A VDD and VSS pair of M5
+# straps crosses each macro near a quarter and three quarters of its width.
+define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo $halo -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.388 -pitch [expr {0.5 * $stream_width}] \
+    -offset [expr {0.25 * $stream_width - 0.35 - 0.5 * $m5_width}]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# M7 connections
+# pdngen would draw M7 as straps over the whole height. Instead each M8 strap
+# gets one short M7 piece in the free part of every band period, down to the
+# M6 strap under it, with via arrays of 0.032 um cuts at 0.078 um, which keeps
+# the 0.045 um cut spacing of the kit's rules.
+set cut 32
+set cut_pitch 78
+set enclosure 11
+set m6 [$tech findLayer M6]
+set m8 [$tech findLayer M8]
+set v6 [$tech findLayer V6]
+set v7 [$tech findLayer V7]
+set stub_half 272
+
+proc via_array {name bottom cut_layer top width height} {
+    global block cut cut_pitch enclosure
+    set via [odb::dbVia_create $block $name]
+    odb::dbBox_create $via $bottom [expr {-$width / 2}] [expr {-$height / 2}] [expr {$width / 2}] [expr {$height / 2}]
+    odb::dbBox_create $via $top [expr {-$width / 2}] [expr {-$height / 2}] [expr {$width / 2}] [expr {$height / 2}]
+    set columns [expr {($width - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+    set rows [expr {($height - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+    set x0 [expr {-(($columns - 1) * $cut_pitch + $cut) / 2}]
+    set y0 [expr {-(($rows - 1) * $cut_pitch + $cut) / 2}]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {$x0 + $column * $cut_pitch}]
+            set y [expr {$y0 + $row * $cut_pitch}]
+            odb::dbBox_create $via $cut_layer $x $y [expr {$x + $cut}] [expr {$y + $cut}]
+        }
+    }
+    return [list $via [expr {$columns * $rows}]]
+}
+
+set free_centers {}
+foreach band $reserved_bands {
+    lassign $band x1 x2
+    set center [expr {$x2 + 0.5 * ($band_period - ($x2 - $x1))}]
+    set track [expr {round(($center - $m7_offset) / $m7_pitch)}]
+    set center [expr {round(($m7_offset + $track * $m7_pitch) * $dbu)}]
+    if {$center + $stub_half < round($core_right * $dbu)} {
+        lappend free_centers $center
+    }
+}
+set first_band [lindex $reserved_bands 0 0]
+if {$first_band - $core_left > 2 * $stub_half / $dbu + 1.0} {
+    set track [expr {round((0.5 * ($core_left + $first_band) - $m7_offset) / $m7_pitch)}]
+    lappend free_centers [expr {round(($m7_offset + $track * $m7_pitch) * $dbu)}]
+}
+
+set stubs 0
+set vias {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set m6_rows {}
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m6} {
+            lappend m6_rows [list [$box yMin] [$box yMax]]
+        }
+    }
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        set under ""
+        foreach row $m6_rows {
+            lassign $row low high
+            if {$low >= $y1 && $high <= $y2} {
+                set under $row
+            }
+        }
+        if {$under eq ""} {
+            error "pdn: the $net_name M8 strap at [expr {$y1 / double($dbu)}] um has no M6 strap under it"
+        }
+        lassign $under low high
+        set key [expr {$y2 - $y1}]_[expr {$high - $low}]
+        if {![dict exists $vias $key]} {
+            lassign [via_array "m7_upper_$key" [$tech findLayer M7] $v7 $m8 [expr {2 * $stub_half}] [expr {$y2 - $y1}]] upper upper_cuts
+            lassign [via_array "m7_lower_$key" $m6 $v6 [$tech findLayer M7] [expr {2 * $stub_half}] [expr {$high - $low}]] lower lower_cuts
+            if {$upper_cuts < 16 || $lower_cuts < 16} {
+                error "pdn: an M7 connection has only $upper_cuts V7 and $lower_cuts V6 cuts"
+            }
+            dict set vias $key [list $upper $lower]
+        }
+        lassign [dict get $vias $key] upper lower
+        foreach x $free_centers {
+            if {$x - $stub_half < [$box xMin] || $x + $stub_half > [$box xMax]} continue
+            odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - $stub_half}] $y1 [expr {$x + $stub_half}] $y2 STRIPE
+            odb::dbSBox_create $swire $upper $x [expr {($y1 + $y2) / 2}] STRIPE
+            odb::dbSBox_create $swire $lower $x [expr {($low + $high) / 2}] STRIPE
+            incr stubs
+        }
+    }
+}
+puts "PDN M7 connections: $stubs"

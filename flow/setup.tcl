@@ -1,0 +1,64 @@
+# Libraries, threads and wire models for every layout stage
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+}
+
+set kit $::env(KIT_DIR)
+set build $::env(FLOW_OUT)
+
+# Signals stay on M2 to M7, and M8 and M9 carry power alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+proc load_constraints {} {
+    global kit
+    read_sdc $::env(FLOW_SDC)
+    source [file join $kit setRC.tcl]
+
+    # DFFHQx4 has no scan twin, and the weakest drives crowd the pins.
+    set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+}
+
+# Every macro fixed, inside the core, on the manufacturing grid, in R0 or MY,
+# and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    set faults 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "MACRO $name is not fixed"
+            incr faults
+        }
+        if {[$inst getOrient] ni {R0 MY}} {
+            puts "MACRO $name is turned [$inst getOrient]"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "MACRO $name leaves the core"
+            incr faults
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            puts "MACRO $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                puts "MACRO $name overlaps [$other getName]"
+                incr faults
+            }
+        }
+        lappend macros $inst
+    }
+    puts "MACRO [llength $macros] macros, $faults faults"
+    return $faults
+}

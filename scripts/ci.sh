@@ -1,0 +1,55 @@
+#!/bin/bash
+# Runs every CI step, counts them and prints the tally as the last line.
+# The function checks run beside the layout steps, on six cores against eight.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+report() {
+  local name=$1
+  local status=$2
+  local seconds=$3
+  local log=build/ci/$name.log
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($seconds s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  "$@" >"build/ci/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# function: lock, design, bench and mutants, in the background
+function_start=$SECONDS
+signoff run signoff/spf.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function \
+  >build/ci/function.log 2>&1 &
+function_pid=$!
+
+# flow through placement, with its own checks
+step synth make synth
+step place make place
+step equivalence make equivalence
+step early make early
+step floorplan_check make floorplan-check
+step floorplan_check_bad make floorplan-check-bad
+
+wait "$function_pid"
+report function $? $((SECONDS - function_start))
+
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
