@@ -171,3 +171,68 @@ clean:
 
 .PHONY: all views synth floorplan place sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
 	picture clean
+
+# Macro power: each instance counts the specification's figure and nothing
+# from its Liberty view
+macro-power-check: $(PLACE_DB) scripts/check_macro_power.tcl
+	@$(FLOW_ENV) CHECK_LIMITS=signoff/spf.limits.toml \
+		$(PNR_CMD) -log $(FLOW_OUT)/check_macro_power.log scripts/check_macro_power.tcl > /dev/null; \
+		status=$$?; grep -E '^(instance|u_|FAULT|CHECK)' $(FLOW_OUT)/check_macro_power.log; exit $$status
+
+# The check must fail on the kit's own views, which charge every clock edge.
+macro-power-check-bad: $(PLACE_DB) scripts/check_macro_power.tcl
+	@! $(FLOW_ENV) CHECK_LIMITS=signoff/spf.limits.toml \
+		FLOW_LIBS="$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib" \
+		$(PNR_CMD) -log $(FLOW_OUT)/check_macro_power_bad.log scripts/check_macro_power.tcl > /dev/null
+	@grep -E '^(FAULT|CHECK)' $(FLOW_OUT)/check_macro_power_bad.log
+	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_macro_power_bad.log
+
+# IR drop at placement
+# The placed netlist runs the testbench's workload, and its nets' activity
+# over the sustained window gives the cell power. The kit's cell models are
+# copied for each threshold voltage, without the sequential tables that the
+# simulator can't read, whose cells flow/ir_cells.v models instead.
+IR_OUT := $(BUILD)/ir
+IR_SIM := $(IR_OUT)/sim
+CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
+	SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) $(KIT_DIR)/verilog/stdcell/empty.v
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(IR_SIM)/cells.v: $(CELL_MODELS) flow/ir_cells.v
+	mkdir -p $(IR_SIM)
+	for vt in R L SL; do \
+		cat $(CELL_MODELS) flow/ir_cells.v | sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
+	done > $@
+
+$(IR_SIM)/workload.log: $(PLACE_DB) $(IR_SIM)/cells.v flow/ir_activity.sv flow/ir_trace.vlt $(BENCH) $(wildcard rtl/macros/*.sv)
+	rm -rf $(IR_SIM)/obj_dir
+	@echo "netlist simulation, log in $(IR_SIM)/build.log"
+	@cd $(IR_SIM) && verilator --binary --timing --trace --trace-depth 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-j $(THREADS) --top-module ir_activity $(abspath flow/ir_trace.vlt $(IR_SIM)/cells.v $(FLOW_OUT)/2_place.v \
+		$(wildcard rtl/macros/*.sv) rtl/spf_pkg.sv $(BENCH) flow/ir_activity.sv) -o ir_activity > build.log 2>&1 \
+		|| (tail -20 build.log; false)
+	$(IR_SIM)/obj_dir/ir_activity +test=workload +seed=1 +period_ns=$(PERIOD_NS) +verilator+rand+reset+1 \
+		+dump=$(IR_SIM)/activity.vcd > $@.run 2>&1 || (tail -20 $@.run; false)
+	@grep -E '^(FIGURE|BENCH)' $@.run
+	@grep -q '^BENCH PASS' $@.run
+	mv $@.run $@
+
+IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=signoff/spf.limits.toml \
+	IR_ACTIVITY=$(IR_SIM)/activity.vcd IR_ACTIVITY_LOG=$(IR_SIM)/workload.log
+
+ir: $(IR_SIM)/workload.log flow/ir.tcl
+	@$(IR_ENV) IR_OUT=$(IR_OUT)/nominal IR_SOURCES=signoff/spf.toml \
+		$(PNR_CMD) -log $(IR_OUT)/nominal.log flow/ir.tcl > /dev/null || (tail -20 $(IR_OUT)/nominal.log; false)
+	@grep -E '^IR ' $(IR_OUT)/nominal.log
+
+# The bump map shifted by half a pitch, in x and then in y
+ir-shifted: $(IR_SIM)/workload.log flow/ir.tcl
+	@for shift in x:25:0 y:0:25; do \
+		name=$${shift%%:*}; offset=$${shift#*:}; \
+		$(IR_ENV) IR_OUT=$(IR_OUT)/shift_$$name IR_BUMP_SHIFT="$${offset%%:*} $${offset#*:}" \
+			$(PNR_CMD) -log $(IR_OUT)/shift_$$name.log flow/ir.tcl > /dev/null || (tail -20 $(IR_OUT)/shift_$$name.log; exit 1) || exit 1; \
+		grep -E '^IR ' $(IR_OUT)/shift_$$name.log; \
+	done
+
+.PHONY: macro-power-check macro-power-check-bad ir ir-shifted

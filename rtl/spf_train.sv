@@ -352,16 +352,28 @@ module spf_train
     end
   end
 
+  // The half order picks candidate slots, so it is reset and kept at 0 while
+  // idle to keep unknown lane data out of the slot select.
   always_ff @(posedge clk) begin
-    lookup_merge <= steer_merge;
-    lookup_older_half <= steer_older_half;
+    if (!reset_n || tables_clear) begin
+      lookup_merge <= '0;
+      lookup_older_half <= 1'b0;
+      update_merge <= '0;
+      update_older_half <= 1'b0;
+    end else begin
+      lookup_merge <= steer_merge;
+      lookup_older_half <= (|steer_active) & steer_older_half;
+      update_merge <= lookup_merge;
+      update_older_half <= lookup_older_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     lookup_line <= steer_line;
     lookup_second <= pair_line[1][5:0];
   end
 
   always_ff @(posedge clk) begin
-    update_merge <= lookup_merge;
-    update_older_half <= lookup_older_half;
     update_line <= lookup_line;
     update_second <= lookup_second;
     update_way <= lookup_way;
