@@ -59,25 +59,28 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3 +pclk_ns=10.08",
-      "+test=ordering +seed=4",
-      "+test=lanes +seed=5",
-      "+test=evict +seed=6",
-      "+test=snoop_latency +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=apb_reset +seed=9",
+      "+test=random +seed=4",
+      "+test=ordering +seed=5",
+      "+test=lane_order +seed=6",
+      "+test=retrain +seed=7",
+      "+test=snoop_pressure +seed=8",
+      "+test=resets +seed=9",
       "+test=config +seed=10",
       "+test=mbist +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/spf_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,

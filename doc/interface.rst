@@ -394,7 +394,7 @@ configuration registers read back what was written.
    * - 12
      - pending lines consumed by stores
    * - 13
-     - written flags set on lines in flight
+     - stores that hit a line in flight (each such store counts)
    * - 14
      - snoops accepted
    * - 15

@@ -171,27 +171,31 @@ Issue, throttle and tracker
 ---------------------------
 
 The issue unit takes the oldest candidate and drops it (``issue_dropped_match``)
-if the tracker already holds its line, or if any valid way of its pending set
-has the same partial tag. It drops it (``issue_dropped_no_way``) if no way of
+if any valid way of its pending set has the same partial tag. Every line in
+flight holds a valid way with its partial tag, so this also drops a candidate
+that the tracker already holds, and the issue unit needs no tracker compare of
+its own. It drops it (``issue_dropped_no_way``) if no way of
 its pending set is free. Otherwise it waits for a free tracker entry and a
 throttle token, then allocates the lowest-numbered free entry and the
 lowest-numbered free way, writes the pending table macro of that way, and
 presents the request. A candidate that enters the issue pipeline is compared
 with the one ahead of it, so two requests for one line never leave.
 
-The tracker holds ``TRACKER_DEPTH`` entries in flops (40 planned, 24 to 44
-allowed). An entry holds its line address, its pending way, and the written and
-snooped flags. Its number is the request's tracker tag. The snoop resolver and
-the issue unit each compare a line with every entry in one cycle, with priority
-to the lowest-numbered hit.
+The tracker holds ``TRACKER_DEPTH`` entries in flops (44, the depth nearest
+50,000 synthesized cells, within the 24 to 44 allowed). An entry holds its line
+address, its pending way, and the written and snooped flags. Its number is the
+request's tracker tag. The snoop resolver compares its line with every entry in
+one cycle, with priority to the lowest-numbered hit. A line counts as in flight
+from the cycle its way is reserved, so stores and snoops accepted from then on
+act on it even before the L2 has accepted the request.
 
 The throttle is a token bucket that holds up to ``THROTTLE.burst`` + 1 tokens
-and gains one every ``THROTTLE.interval`` + 1 cycles. A request takes one
-token. An interval of 0 adds a token every cycle, which never slows issue.
+and gains one every ``THROTTLE.interval`` + 1 cycles. It is empty after a core
+reset. A request takes one token. An interval of 0 adds a token every cycle, which never slows issue.
 
 A grant (``l2_fill_*``) names its entry by tracker tag and carries the line
-address. A grant for a free entry, or whose line differs from the entry's, is
-dropped and counted as stray. Otherwise the entry is freed, and its way becomes
+address. A grant for a free entry, with a tag of ``TRACKER_DEPTH`` or more, or
+whose line differs from the entry's, is dropped and counted as stray. Otherwise the entry is freed, and its way becomes
 pending only if the status is "granted" and neither the written nor the snooped
 flag is set. With any other status, or with a flag set, the way is freed. The
 grant's decision takes into account every store and snoop accepted before or in
@@ -246,6 +250,8 @@ Consume check
 Every store that is not dropped at the lane is checked against the pending
 table in acceptance order, one store a half a cycle. A store whose set has a
 valid way with a matching partial tag reads the macros to compare the full tag.
+The two stores of a pair are checked one after the other, so a pair to one
+line consumes a pending line once, and each of them marks a line in flight.
 A confirmed hit on a pending way clears its valid bit (the line is consumed). A
 confirmed hit on a way in flight sets the written flag of its tracker entry,
 which the macro row names. A store acts on every matching way.
@@ -261,9 +267,11 @@ Ageing
 ~~~~~~
 
 The epoch counter advances every 2^(``AGE.epoch_shift`` + 6) cycles and wraps
-at 256. With ``AGE.max_age`` not 0, a pending way whose reservation epoch lies
-more than ``max_age`` epochs behind the current one is dropped by the sweep,
-which visits the sets in turn in idle read cycles. A dropped way is freed and
+at 256. With ``AGE.max_age`` not 0, a pending way whose age, the current epoch
+less its reservation epoch modulo 256, exceeds ``max_age`` is dropped by the
+sweep, which visits the sets in turn in idle read cycles and frees one way a
+visit. A line that the sweep has not visited for 256 epochs looks young again,
+which only delays its ageing. The sweep rests from a memory-test quiesce on. A dropped way is freed and
 counted as aged out. The line stays owned by the L2. Ways in flight never age.
 
 Snoop resolver
@@ -515,18 +523,20 @@ at 0 in ``func``.
 Memory BIST timing
 ------------------
 
-March C- takes ten operations per row: a write of zeros, four sweeps of a read
-and a write (two up, two down), and a final read. With one operation a cycle on
-each macro and 128 rows, a test takes about 10 x 128 = 1,280 cycles, or 1.42 µs
-at 900 MHz. All eight macros run in parallel, and the 64-row banks test rows 0
-to 63 in the same pass, so the 128-row banks set the length.
+March C- has six elements: a write of zeros, four sweeps of a read and a write
+(two up, two down), and a final read. The read port and the write port of each
+macro work in the same cycle, so a sweep reads row *r* while it writes row
+*r* - 1, and every element takes 128 cycles plus one between elements. A test
+therefore takes 6 x 129 = 774 cycles, or 0.86 µs at 900 MHz. All eight macros
+run in parallel, and the 64-row banks test rows 0 to 63 in the same pass, so the
+128-row banks set the length.
 
 The quiesce comes first. It lasts until the last request in flight has its
 grant, which is one L2 round trip (64 cycles in the workload run) when the L2
 answers at its usual latency. The start and the result cross between ``pclk``
 and ``clk`` through synchronized toggles, a few cycles of each clock. From the
-start write to the posted result, a test takes about 1,400 ``clk`` cycles
-(1.6 µs) plus those crossings.
+start write to the posted result, a test with a drained core takes about 790
+``clk`` cycles plus those crossings.
 
 Size
 ----

@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run that reached a stage, newest last. WNS and TNS are setup at SS with
+5% OCV and 33 ps uncertainty; hold, overflow and DRC stay empty until the
+clock tree and routing exist. Area is the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``synth-depth40``
+     - before 603711a (RTL in progress)
+     - synthesis
+     - -51 (estimate)
+     -
+     -
+     -
+     -
+     - 47,807
+     - 8,680
+   * - ``place-depth40``
+     - before 603711a (RTL in progress)
+     - placement
+     - +32.6
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - ``synth-depth44``
+     - 603711a
+     - synthesis
+     - -244 (estimate)
+     -
+     -
+     -
+     -
+     - 49,127
+     - 8,925
+   * - ``place-depth44``
+     - 603711a
+     - placement
+     - +43.9
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 55,834
+     - 9,962
+
+Records
+-------
+
+* ``first_synthesis.rst``: the first cell counts and the choice of the tracker
+  depth.
+* ``first_placement.rst``: placement at full size and the worst paths.
+* ``ir_placed.rst``: the first IR run on the placed design.
