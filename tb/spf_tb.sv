@@ -1,0 +1,2333 @@
+// Self-checking testbench of the prefetcher
+module spf_tb;
+  import spf_pkg::*;
+  import spf_ref_model_pkg::*;
+  import spf_tb_pkg::*;
+
+  // register addresses
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_DETECT = 12'h008;
+  localparam logic [11:0] A_THROTTLE = 12'h00c;
+  localparam logic [11:0] A_AGE = 12'h010;
+  localparam logic [11:0] A_MBIST_CTRL = 12'h020;
+  localparam logic [11:0] A_MBIST_STATUS = 12'h024;
+  localparam logic [11:0] A_SNAPSHOT = 12'h030;
+  localparam logic [11:0] A_COUNTER = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h53504601;
+
+  // L2 behaviour
+  localparam int L2_AUTO = 0;
+  localparam int L2_MANUAL = 1;
+  localparam int L2_HOLD = 2;
+
+  // Trained stores never use line bit 39, so lines with it set are aliases and strays
+  localparam longint FOREIGN = longint'(1) << 39;
+
+  typedef struct {
+    logic [ST_DATA_W-1:0] data;
+    longint               not_before;
+    int                   id;
+  } store_item_t;
+
+  typedef struct {
+    logic [SNP_REQ_W-1:0] data;
+    longint               not_before;
+    int                   id;
+  } snoop_item_t;
+
+  typedef struct {
+    logic [FILL_DATA_W-1:0] data;
+    longint                 due;
+    bit                     own;
+  } grant_item_t;
+
+  typedef struct {
+    int     tag;
+    int     stream;
+    longint line;
+    longint cycle;
+  } request_t;
+
+  // clocks and resets
+  real  period_ns = 1.1111;
+  real  pclk_ns = 10.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic preset_n = 1'b0;
+
+  // design ports
+  logic                   st0_valid = 1'b0;
+  logic                   st0_ready;
+  logic [ST_DATA_W-1:0]   st0_data = '0;
+  logic                   st1_valid = 1'b0;
+  logic                   st1_ready;
+  logic [ST_DATA_W-1:0]   st1_data = '0;
+  logic                   l2_req_valid;
+  logic                   l2_req_ready;
+  logic [REQ_DATA_W-1:0]  l2_req_data;
+  logic                   l2_fill_valid = 1'b0;
+  logic                   l2_fill_ready;
+  logic [FILL_DATA_W-1:0] l2_fill_data = '0;
+  logic                   snp_req_valid = 1'b0;
+  logic                   snp_req_ready;
+  logic [SNP_REQ_W-1:0]   snp_req_data = '0;
+  logic                   snp_rsp_valid;
+  logic                   snp_rsp_ready;
+  logic [SNP_RSP_W-1:0]   snp_rsp_data;
+  logic                   apb_psel = 1'b0;
+  logic                   apb_penable = 1'b0;
+  logic                   apb_pwrite = 1'b0;
+  logic [11:0]            apb_paddr = '0;
+  logic [31:0]            apb_pwdata = '0;
+  logic [31:0]            apb_prdata;
+  logic                   apb_pready;
+  logic                   apb_pslverr;
+  logic                   test_mode = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic [7:0]             scan_in = '0;
+  logic [7:0]             scan_out;
+
+  // The L2 and L3 sides see the core reset too, so their readies fall with it
+  logic req_ready_drive = 1'b0;
+  logic rsp_ready_drive = 1'b0;
+  assign l2_req_ready = req_ready_drive & rst_n;
+  assign snp_rsp_ready = rsp_ready_drive & rst_n;
+
+  spf dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .preset_n      (preset_n),
+    .st0_valid     (st0_valid),
+    .st0_ready     (st0_ready),
+    .st0_data      (st0_data),
+    .st1_valid     (st1_valid),
+    .st1_ready     (st1_ready),
+    .st1_data      (st1_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_data   (l2_req_data),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_ready (l2_fill_ready),
+    .l2_fill_data  (l2_fill_data),
+    .snp_req_valid (snp_req_valid),
+    .snp_req_ready (snp_req_ready),
+    .snp_req_data  (snp_req_data),
+    .snp_rsp_valid (snp_rsp_valid),
+    .snp_rsp_ready (snp_rsp_ready),
+    .snp_rsp_data  (snp_rsp_data),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  string        test_name = "random";
+  int           seed = 1;
+  longint       max_cycles = 40000;
+  tb_random     rng;
+  spf_ref_model model;
+  longint       cyc = 0;
+  int           errors = 0;
+  string        first_error = "";
+  longint       first_error_cycle = 0;
+  bit           started = 1'b0;
+
+  // reset tracking
+  longint last_reset_edge = 0;
+  int     core_resets = 0;
+
+  // stimulus queues
+  store_item_t lane0_queue[$];
+  store_item_t lane1_queue[$];
+  snoop_item_t snoop_queue[$];
+  grant_item_t grant_queue[$];
+  grant_item_t grant_shown;
+  bit          flush_inputs = 1'b0;
+  int          item_next = 1;
+  int          snoop_tag_next = 0;
+
+  // acceptance records
+  longint store_accepted[int];
+  longint snoop_accepted[int];
+  int     snoop_result[int];
+  longint snoop_answered[int];
+  int     snoops_in_order[$];
+  longint last_store_accept = 0;
+  longint last_request_cycle = 0;
+  longint stores_during_preset = 0;
+  longint snoops_during_preset = 0;
+
+  // stimulus knobs
+  int  store_gap_pct = 0;
+  int  req_ready_pct = 100;
+  int  rsp_ready_pct = 100;
+  int  l2_mode = L2_AUTO;
+  int  l2_latency_min = 16;
+  int  l2_latency_max = 16;
+  int  l2_status_pct[4] = '{100, 0, 0, 0};
+  bit  l2_reorder = 1'b0;
+  int  l2_replay_pct = 0;
+  int  l2_stray_pct = 0;
+  int  store_patience = 300;
+  int  snoop_patience = 300;
+
+  // L2 records
+  request_t l2_log[$];
+  request_t l2_open[$];
+  request_t l2_stale[$];
+  int       release_on_answer = -1;
+  int       max_outstanding = 0;
+
+  // port history
+  bit     prev_req_waiting = 1'b0;
+  logic [REQ_DATA_W-1:0] prev_req_data = '0;
+  bit     prev_rsp_waiting = 1'b0;
+  logic [SNP_RSP_W-1:0] prev_rsp_data = '0;
+  longint last_rsp_ready_low = -1000;
+  longint last_risky_store = -1000;
+  longint last_risky_snoop = -1000;
+  int     st0_wait = 0;
+  int     st1_wait = 0;
+  int     snp_wait = 0;
+  longint strict_answers = 0;
+  longint snoops_accepted_total = 0;
+  longint stores_accepted_total = 0;
+
+  // memory BIST window
+  bit     mbist_window = 1'b0;
+  longint mbist_quiet_from = 0;
+  longint last_input_accept = 0;
+  int     mbist_clears = 0;
+  longint mbist_request_after = 0;
+
+  // configuration as written through APB
+  spf_cfg_t cfg_written = CFG_DEFAULT;
+  bit       throttle_free = 1'b1;
+
+  // throttle check
+  bit     throttle_check = 1'b0;
+  longint throttle_from = 0;
+  longint request_times[$];
+
+  // workload measurement
+  bit     window_on = 1'b0;
+  longint window_requests = 0;
+  longint window_trained = 0;
+  longint window_pending_reads = 0;
+  longint window_snoops = 0;
+  int     window_max_outstanding = 0;
+  longint snoop_targets[$];
+  bit     collect_targets = 1'b0;
+
+  // random traffic
+  bit     store_traffic = 1'b0;
+  bit     snoop_traffic = 1'b0;
+  int     snoop_rate_pct = 30;
+  longint stream_page[8];
+  int     stream_x[8];
+  int     stream_stride[8];
+  int     stream_left[8];
+  int     stream_count = 6;
+  int     collision_sets[4];
+  longint page_base = 0;
+  longint page_next = 0;
+  longint recent_lines[64];
+  int     recent_next = 0;
+
+  // failures and verdict
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+      first_error_cycle = cyc;
+    end
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cyc, message);
+  endfunction
+
+  function automatic void verdict();
+    int total = errors + model.errors;
+    string reason;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (errors > 0 && (model.errors == 0 || first_error_cycle <= model.first_error_cycle))
+        reason = first_error;
+      else
+        reason = model.first_error;
+      $display("BENCH FAIL %s", reason);
+      $error("%0d errors in test %s", total, test_name);
+    end
+    $finish;
+  endfunction
+
+  // clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(pclk_ns * 0.37);
+        forever begin
+          #(pclk_ns / 2.0);
+          pclk = ~pclk;
+        end
+      end
+    join_none
+  end
+
+  // helpers for directed stimulus
+
+  function automatic longint line_of(longint page, int x);
+    return (page << 6) | longint'(x & 63);
+  endfunction
+
+  // A page with a new stream set and partial tag, in the given half
+  function automatic longint fresh_page(int half);
+    page_next += 2;
+    return ((page_base + page_next) & ~longint'(1)) | longint'(half);
+  endfunction
+
+  function automatic logic [ST_DATA_W-1:0] store_word(longint line, bit cacheable, bit non_temporal);
+    logic [ST_DATA_W-1:0] word;
+    word = '0;
+    word[39:0] = line[39:0];
+    word[45:40] = 6'(rng.below(64));
+    word[48:46] = 3'(rng.below(8));
+    word[56:49] = 8'(rng.below(256));
+    word[ST_CACHEABLE] = cacheable;
+    word[ST_FULL_LINE] = rng.chance(50);
+    word[ST_NON_TEMPORAL] = non_temporal;
+    return word;
+  endfunction
+
+  function automatic int store_at(int lane, longint line, longint at, bit cacheable = 1'b1, bit non_temporal = 1'b0);
+    store_item_t item;
+    item.data = store_word(line, cacheable, non_temporal);
+    item.not_before = at;
+    item.id = item_next++;
+    if (lane == 0)
+      lane0_queue.push_back(item);
+    else
+      lane1_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic int snoop_at(longint line, longint at);
+    snoop_item_t item;
+    item.data = '0;
+    item.data[3:0] = 4'(rng.below(16));
+    item.data[15:4] = 12'(snoop_tag_next);
+    item.data[55:16] = line[39:0];
+    snoop_tag_next = (snoop_tag_next + 1) & 12'hfff;
+    item.not_before = at;
+    item.id = item_next++;
+    snoop_queue.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic void grant_at(int tag, longint line, int status, longint at, bit own = 1'b1);
+    grant_item_t g;
+    g.data = '0;
+    g.data[1:0] = 2'(status);
+    g.data[7:2] = 6'(tag);
+    g.data[47:8] = line[39:0];
+    g.due = at;
+    g.own = own;
+    grant_queue.push_back(g);
+  endfunction
+
+  function automatic int pick_status();
+    int r = rng.below(100);
+    int sum = 0;
+    for (int s = 0; s < 4; s++) begin
+      sum += l2_status_pct[s];
+      if (r < sum)
+        return s;
+    end
+    return 0;
+  endfunction
+
+  // Grants the L2 still owes are sent after a latency, stray ones aside
+  function automatic void release_open(int latency);
+    foreach (l2_open[i])
+      grant_at(l2_open[i].tag, l2_open[i].line, pick_status(), cyc + latency + i);
+    l2_open.delete();
+  endfunction
+
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) tick();
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cyc < target)
+      tick();
+  endtask
+
+  function automatic bit lanes_idle();
+    return lane0_queue.size() == 0 && lane1_queue.size() == 0 && !st0_valid && !st1_valid;
+  endfunction
+
+  task automatic wait_stores_idle(int quiet);
+    int guard = 0;
+    while (!lanes_idle() || cyc - last_store_accept < quiet) begin
+      tick();
+      if (++guard > 5000) begin
+        fail("stores were not accepted while waiting for the lanes to empty");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snoops_idle();
+    int guard = 0;
+    while (snoop_queue.size() != 0 || snp_req_valid || model.answers.size() != 0) begin
+      tick();
+      if (++guard > 5000) begin
+        fail("snoops were not accepted or answered while waiting for them to finish");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_requests(int count, int timeout);
+    int start = l2_log.size();
+    longint limit = cyc + timeout;
+    while (l2_log.size() < start + count && cyc < limit)
+      tick();
+    if (l2_log.size() < start + count)
+      fail($sformatf("expected %0d requests within %0d cycles, saw %0d", count, timeout, l2_log.size() - start));
+  endtask
+
+  // Waits until no request has left for the given number of cycles
+  task automatic wait_request_quiet(int quiet, int timeout);
+    longint limit = cyc + timeout;
+    while (cyc - last_request_cycle < quiet && cyc < limit)
+      tick();
+  endtask
+
+  // APB master
+
+  // Inputs change half a nanosecond after the pclk edge, outputs are sampled on it
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waits = 0;
+    @(posedge pclk);
+    #0.5;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #0.5;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        break;
+      if (++waits > 2000) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr === 1'b1;
+    if (apb_pslverr === 1'bx || (!write && $isunknown(apb_prdata)))
+      fail($sformatf("APB access to %h returned unknown bits", address));
+    #0.5;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] wdata, bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit slverr;
+    apb_access(1'b1, address, wdata, rdata, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata, input bit expect_error = 1'b0);
+    bit slverr;
+    apb_access(1'b0, address, '0, rdata, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, slverr, expect_error));
+    if (slverr && rdata != 0)
+      fail($sformatf("APB read of %h with pslverr returned %h, not 0", address, rdata));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if (rdata !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, rdata, expected));
+  endtask
+
+  // configuration
+
+  function automatic logic [31:0] detect_word(spf_cfg_t c);
+    return (32'(c.degree2) << 16) | (32'(c.distance) << 8) | 32'(c.threshold);
+  endfunction
+
+  function automatic logic [31:0] throttle_word(spf_cfg_t c);
+    return (32'(c.throttle_burst) << 8) | 32'(c.throttle_interval);
+  endfunction
+
+  function automatic logic [31:0] age_word(spf_cfg_t c);
+    return (32'(c.epoch_shift) << 8) | 32'(c.max_age);
+  endfunction
+
+  task automatic write_config(spf_cfg_t c);
+    if (c.enable != cfg_written.enable)
+      apb_write(A_CTRL, 32'(c.enable));
+    if (detect_word(c) != detect_word(cfg_written))
+      apb_write(A_DETECT, detect_word(c));
+    if (throttle_word(c) != throttle_word(cfg_written))
+      apb_write(A_THROTTLE, throttle_word(c));
+    if (age_word(c) != age_word(cfg_written))
+      apb_write(A_AGE, age_word(c));
+    cfg_written = c;
+    if (c.throttle_interval != 0)
+      throttle_free = 1'b0;
+  endtask
+
+  task automatic expect_config(spf_cfg_t c, string what);
+    apb_expect(A_CTRL, 32'(c.enable), what);
+    apb_expect(A_DETECT, detect_word(c), what);
+    apb_expect(A_THROTTLE, throttle_word(c), what);
+    apb_expect(A_AGE, age_word(c), what);
+  endtask
+
+  // A configuration reaches the core within 8 clk and 4 pclk cycles, so trained stores pause around it.
+  // The model takes the new values one cycle after that bound, which checks the bound too.
+  task automatic apply_config(spf_cfg_t c);
+    bit traffic = store_traffic;
+    store_traffic = 1'b0;
+    wait_stores_idle(24);
+    write_config(c);
+    wait_cycles(9 + int'($ceil(4.0 * pclk_ns / period_ns)));
+    model.cfg = c;
+    store_traffic = traffic;
+  endtask
+
+  task automatic read_counters(output longint value[20]);
+    logic [31:0] rdata;
+    int polls = 0;
+    apb_write(A_SNAPSHOT, 32'h1);
+    do begin
+      apb_read(A_SNAPSHOT, rdata);
+      if (++polls > 50) begin
+        fail("counter snapshot stayed busy");
+        break;
+      end
+    end while (rdata[0]);
+    for (int i = 0; i < 20; i++) begin
+      apb_read(A_COUNTER + 12'(4 * i), rdata);
+      value[i] = longint'(rdata);
+    end
+  endtask
+
+  // resets
+
+  task automatic first_reset();
+    rst_n = 1'b0;
+    preset_n = 1'b0;
+    #(pclk_ns * 3.3);
+    preset_n = 1'b1;
+    #(period_ns * 7.4);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    started = 1'b1;
+  endtask
+
+  // The core domain resets alone; valid stays on the inputs so that the first cycle out of reset is used
+  task automatic core_reset(int cycles, bit keep_inputs);
+    real phase = period_ns * (0.15 + 0.7 * real'(rng.below(100)) / 100.0);
+    tick();
+    #(phase);
+    rst_n = 1'b0;
+    #0.001;
+    if (st0_ready !== 1'b0 || st1_ready !== 1'b0 || snp_req_ready !== 1'b0 || l2_fill_ready !== 1'b0)
+      fail("a ready stayed high after the core reset was asserted");
+    if (l2_req_valid !== 1'b0 || snp_rsp_valid !== 1'b0)
+      fail($sformatf("l2_req_valid %b and snp_rsp_valid %b 1 ps after the core reset was asserted, expected both low",
+                     l2_req_valid, snp_rsp_valid));
+    flush_inputs = !keep_inputs;
+    wait_cycles(cycles);
+    #(phase);
+    rst_n = 1'b1;
+    tick();
+  endtask
+
+  task automatic apb_reset(int pclk_cycles);
+    @(posedge pclk);
+    #(pclk_ns * 0.3);
+    preset_n = 1'b0;
+    repeat (pclk_cycles) @(posedge pclk);
+    #(pclk_ns * 0.6);
+    preset_n = 1'b1;
+    cfg_written = CFG_DEFAULT;
+  endtask
+
+  always @(negedge rst_n) begin
+    if (started) begin
+      model.core_reset(cyc);
+      core_resets++;
+      snoops_in_order.delete();
+      throttle_free = cfg_written.throttle_interval == 0;
+      foreach (l2_open[i])
+        l2_stale.push_back(l2_open[i]);
+      l2_open.delete();
+      foreach (grant_queue[i])
+        if (grant_queue[i].own) begin
+          request_t r;
+          r.tag = int'(grant_queue[i].data[7:2]);
+          r.line = longint'(grant_queue[i].data[47:8]);
+          r.stream = 0;
+          r.cycle = cyc;
+          l2_stale.push_back(r);
+        end
+      grant_queue.delete();
+      snoop_targets.delete();
+      request_times.delete();
+    end
+  end
+
+  // port monitor, reference model feed and drivers, all on the clk edge
+
+  always @(posedge clk) begin : edge_work
+    bit take_req;
+    bit take_st0;
+    bit take_st1;
+    bit take_snp;
+    bit take_fill;
+    bit take_rsp;
+    bit early;
+    bit settled;
+
+    cyc = cyc + 1;
+    if (!rst_n)
+      last_reset_edge = cyc;
+    early = cyc - last_reset_edge <= 3;
+    settled = started && cyc - last_reset_edge > 3;
+
+    take_req = l2_req_valid === 1'b1 && l2_req_ready === 1'b1;
+    take_st0 = st0_valid && st0_ready === 1'b1;
+    take_st1 = st1_valid && st1_ready === 1'b1;
+    take_snp = snp_req_valid && snp_req_ready === 1'b1;
+    take_fill = l2_fill_valid && l2_fill_ready === 1'b1;
+    take_rsp = snp_rsp_valid === 1'b1 && snp_rsp_ready === 1'b1;
+
+    // reset rules at the ports
+    if (!rst_n || early) begin
+      if (take_st0 || take_st1 || take_snp || take_fill)
+        fail("a transfer was accepted while the core domain was in reset or within three edges after it");
+      if (l2_req_valid === 1'b1 || snp_rsp_valid === 1'b1)
+        fail($sformatf("l2_req_valid %b and snp_rsp_valid %b at an edge in the core reset or within three edges after it",
+                       l2_req_valid, snp_rsp_valid));
+    end
+    if (started && st0_ready !== st1_ready)
+      fail("st0_ready and st1_ready differ");
+    if (settled && $isunknown({st0_ready, st1_ready, l2_req_valid, l2_fill_ready, snp_req_ready, snp_rsp_valid}))
+      fail("a valid or ready output is unknown");
+    if (settled && l2_req_valid === 1'b1 && $isunknown(l2_req_data))
+      fail("l2_req_data is unknown while valid");
+    if (settled && snp_rsp_valid === 1'b1 && $isunknown(snp_rsp_data))
+      fail("snp_rsp_data is unknown while valid");
+    if (started && rst_n && cyc - last_reset_edge >= 6 && l2_fill_ready !== 1'b1)
+      fail("l2_fill_ready low outside the core reset");
+
+    // outputs hold until accepted
+    if (rst_n && settled) begin
+      if (prev_req_waiting && (l2_req_valid !== 1'b1 || l2_req_data !== prev_req_data))
+        fail("an L2 request was withdrawn or changed before it was accepted");
+      if (prev_rsp_waiting && (snp_rsp_valid !== 1'b1 || snp_rsp_data !== prev_rsp_data))
+        fail("a snoop answer was withdrawn or changed before it was accepted");
+    end
+    prev_req_waiting = rst_n && l2_req_valid === 1'b1 && !take_req;
+    prev_req_data = l2_req_data;
+    prev_rsp_waiting = rst_n && snp_rsp_valid === 1'b1 && !take_rsp;
+    prev_rsp_data = snp_rsp_data;
+    if (rst_n && snp_rsp_ready !== 1'b1)
+      last_rsp_ready_low = cyc;
+
+    // Memory BIST: the first lane or snoop transfer after the test sees cleared tables. A March C- test
+    // over 128 rows takes at least 768 cycles, so 600 quiet cycles with traffic offered mark the test.
+    if (mbist_window && (take_st0 || take_st1 || take_snp) && cyc - last_input_accept >= 600) begin
+      model.mbist_clear(cyc);
+      mbist_clears++;
+      mbist_quiet_from = last_input_accept;
+      if (mbist_request_after > last_input_accept + 4)
+        fail($sformatf("a request left at cycle %0d while memory BIST had the block quiet", mbist_request_after));
+    end
+    if (take_st0 || take_st1 || take_snp)
+      last_input_accept = cyc;
+
+    // reference model, in acceptance order
+    if (model.cfg.max_age != 0)
+      model.age(cyc);
+    if (take_req)
+      on_request();
+    if (take_st0)
+      on_store(0, st0_data);
+    if (take_st1)
+      on_store(1, st1_data);
+    if (take_snp)
+      on_snoop();
+    if (take_fill)
+      on_grant();
+    if (take_rsp)
+      on_answer();
+
+    if (!preset_n) begin
+      if (take_st0 || take_st1)
+        stores_during_preset++;
+      if (take_snp)
+        snoops_during_preset++;
+    end
+
+    // progress
+    if (rst_n && !early && !mbist_window) begin
+      st0_wait = st0_valid && !take_st0 ? st0_wait + 1 : 0;
+      st1_wait = st1_valid && !take_st1 ? st1_wait + 1 : 0;
+      snp_wait = snp_req_valid && !take_snp ? snp_wait + 1 : 0;
+      if (st0_wait > store_patience || st1_wait > store_patience)
+        fail($sformatf("a store waited more than %0d cycles on its lane", store_patience));
+      if (snp_wait > snoop_patience)
+        fail($sformatf("a snoop waited more than %0d cycles to be accepted", snoop_patience));
+      if (model.answers.size() > 0 && cyc - model.answers[0].cycle > 500 && cyc - last_rsp_ready_low > 100)
+        fail($sformatf("the snoop accepted at cycle %0d was never answered", model.answers[0].cycle));
+    end else begin
+      st0_wait = 0;
+      st1_wait = 0;
+      snp_wait = 0;
+    end
+    if (cyc > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
+      verdict();
+    end
+    if (errors + model.errors >= 20)
+      verdict();
+
+    drive_inputs(take_st0, take_st1, take_snp, take_fill);
+  end
+
+  // monitor actions
+
+  function automatic void on_request();
+    request_t r;
+    r.tag = int'(l2_req_data[REQ_TAG_LSB +: TAG_W]);
+    r.stream = int'(l2_req_data[REQ_STREAM_LSB +: STREAM_W]);
+    r.line = longint'(l2_req_data[REQ_LINE_LSB +: LINE_W]);
+    r.cycle = cyc;
+    if (l2_req_data[1:0] != OPCODE_RFO || l2_req_data[63:56] != 0)
+      fail($sformatf("request %h has a bad opcode or upper byte", l2_req_data));
+    model.request(r.tag, r.stream, r.line, cyc);
+    l2_log.push_back(r);
+    last_request_cycle = cyc;
+    if (mbist_window && cyc > mbist_request_after)
+      mbist_request_after = cyc;
+    if (model.inflight.size() > max_outstanding)
+      max_outstanding = model.inflight.size();
+
+    // L2 side
+    if (l2_mode == L2_AUTO) begin
+      grant_at(r.tag, r.line, pick_status(), cyc + rng.range(l2_latency_min, l2_latency_max));
+      if (l2_stray_pct > 0 && rng.chance(l2_stray_pct)) begin
+        longint other = model.pick_inflight(rng.below(64));
+        if (rng.chance(50) && other >= 0)
+          grant_at(model.tag_of_line[other], other ^ FOREIGN, 0, cyc + rng.range(1, 40), 1'b0);
+        else
+          grant_at(rng.below(64), FOREIGN | longint'(rng.next() & 64'hffffff), rng.below(4), cyc + rng.range(1, 40), 1'b0);
+      end
+    end else begin
+      l2_open.push_back(r);
+    end
+
+    // throttle
+    if (throttle_check && cyc >= throttle_from) begin
+      int interval = int'(cfg_written.throttle_interval) + 1;
+      int burst = int'(cfg_written.throttle_burst) + 1;
+      request_times.push_back(cyc);
+      while (request_times.size() > 0 && request_times[0] <= cyc - 64 * interval)
+        void'(request_times.pop_front());
+      for (int w = 1; w <= 64; w = w * 4) begin
+        int seen = 0;
+        foreach (request_times[i])
+          if (request_times[i] > cyc - w * interval)
+            seen++;
+        if (seen > burst + w + 2)
+          fail($sformatf("%0d requests within %0d cycles, more than the throttle allows", seen, w * interval));
+      end
+    end
+
+    if (window_on) begin
+      window_requests++;
+      if (model.inflight.size() > window_max_outstanding)
+        window_max_outstanding = model.inflight.size();
+    end
+  endfunction
+
+  function automatic void on_store(int lane, logic [ST_DATA_W-1:0] data);
+    store_item_t item;
+    longint line = longint'(data[39:0]);
+    if (lane == 0)
+      item = lane0_queue.pop_front();
+    else
+      item = lane1_queue.pop_front();
+    store_accepted[item.id] = cyc;
+    last_store_accept = cyc;
+    stores_accepted_total++;
+    if (data[ST_CACHEABLE] && model.maybe_filter_hit(line)) begin
+      last_risky_store = cyc;
+      if (window_on)
+        window_pending_reads++;
+    end
+    if (window_on && data[ST_CACHEABLE] && !data[ST_NON_TEMPORAL])
+      window_trained++;
+    model.store(data, cyc);
+    recent_lines[recent_next] = line;
+    recent_next = (recent_next + 1) % 64;
+  endfunction
+
+  function automatic void on_snoop();
+    snoop_item_t item = snoop_queue.pop_front();
+    longint line = longint'(item.data[55:16]);
+    snoop_accepted[item.id] = cyc;
+    snoops_in_order.push_back(item.id);
+    snoops_accepted_total++;
+    if (model.maybe_filter_hit(line)) begin
+      last_risky_snoop = cyc;
+      if (window_on)
+        window_pending_reads++;
+    end
+    if (window_on)
+      window_snoops++;
+    model.snoop(int'(item.data[15:4]), line, cyc);
+  endfunction
+
+  function automatic void on_grant();
+    int tag = int'(l2_fill_data[7:2]);
+    longint line = longint'(l2_fill_data[47:8]);
+    int status = int'(l2_fill_data[1:0]);
+    model.grant(tag, line, status, cyc);
+    if (model.is_pending(line)) begin
+      if (collect_targets)
+        snoop_targets.push_back(line);
+      if (grant_shown.own && l2_replay_pct > 0 && rng.chance(l2_replay_pct))
+        grant_at(tag, line, status, cyc + 1, 1'b0);
+    end
+  endfunction
+
+  function automatic void on_answer();
+    int tag = int'(snp_rsp_data[11:0]);
+    int result = int'(snp_rsp_data[15:12]);
+    longint accepted = model.answer(tag, result, cyc);
+    int id = -1;
+    if (snoops_in_order.size() > 0)
+      id = snoops_in_order.pop_front();
+    if (id >= 0) begin
+      snoop_result[id] = result;
+      snoop_answered[id] = cyc;
+    end
+    if (result > 2)
+      fail($sformatf("snoop answer with result code %0d", result));
+    if (accepted >= 0) begin
+      bit strict = last_rsp_ready_low < accepted - 8 &&
+                   !(last_risky_store >= accepted - 10 && last_risky_snoop >= accepted - 10);
+      if (cyc - accepted < 4)
+        fail($sformatf("snoop accepted at %0d answered at edge %0d, before edge k+3", accepted, cyc));
+      if (strict) begin
+        strict_answers++;
+        if (cyc - accepted > 6)
+          fail($sformatf("snoop accepted at %0d answered at edge %0d, later than 5 cycles", accepted, cyc));
+      end
+    end
+    if (id >= 0 && id == release_on_answer) begin
+      release_open(2);
+      release_on_answer = -1;
+    end
+  endfunction
+
+  // drivers, updated after every edge
+
+  function automatic void drive_inputs(bit take_st0, bit take_st1, bit take_snp, bit take_fill);
+    if (flush_inputs) begin
+      lane0_queue.delete();
+      lane1_queue.delete();
+      snoop_queue.delete();
+      st0_valid <= 1'b0;
+      st1_valid <= 1'b0;
+      snp_req_valid <= 1'b0;
+      flush_inputs = 1'b0;
+      return;
+    end
+
+    if (take_st0 || !st0_valid) begin
+      if (lane0_queue.size() > 0 && lane0_queue[0].not_before <= cyc + 1 &&
+          !(store_gap_pct > 0 && rng.chance(store_gap_pct))) begin
+        st0_valid <= 1'b1;
+        st0_data <= lane0_queue[0].data;
+      end else begin
+        st0_valid <= 1'b0;
+      end
+    end
+    if (take_st1 || !st1_valid) begin
+      if (lane1_queue.size() > 0 && lane1_queue[0].not_before <= cyc + 1 &&
+          !(store_gap_pct > 0 && rng.chance(store_gap_pct))) begin
+        st1_valid <= 1'b1;
+        st1_data <= lane1_queue[0].data;
+      end else begin
+        st1_valid <= 1'b0;
+      end
+    end
+
+    if (take_snp || !snp_req_valid) begin
+      if (snoop_queue.size() > 0 && snoop_queue[0].not_before <= cyc + 1) begin
+        snp_req_valid <= 1'b1;
+        snp_req_data <= snoop_queue[0].data;
+      end else begin
+        snp_req_valid <= 1'b0;
+      end
+    end
+
+    if (take_fill || !l2_fill_valid) begin
+      int pick = -1;
+      int eligible = 0;
+      foreach (grant_queue[i])
+        if (grant_queue[i].due <= cyc + 1) begin
+          eligible++;
+          if (pick < 0 || grant_queue[i].due < grant_queue[pick].due ||
+              (l2_reorder && rng.below(eligible) == 0))
+            pick = i;
+        end
+      if (pick >= 0) begin
+        grant_shown = grant_queue[pick];
+        grant_queue.delete(pick);
+        l2_fill_valid <= 1'b1;
+        l2_fill_data <= grant_shown.data;
+      end else begin
+        l2_fill_valid <= 1'b0;
+      end
+    end
+
+    req_ready_drive <= req_ready_pct >= 100 || rng.chance(req_ready_pct);
+    rsp_ready_drive <= rsp_ready_pct >= 100 || rng.chance(rsp_ready_pct);
+  endfunction
+
+  // APB monitor
+  always @(posedge pclk) begin
+    if (!preset_n && apb_psel && apb_penable && apb_pready === 1'b1)
+      fail("an APB transfer completed during the APB reset");
+    if (started && preset_n && $isunknown(apb_pready))
+      fail("apb_pready is unknown");
+  end
+
+  // random traffic
+
+  function automatic longint random_page();
+    longint tag = longint'(rng.next() & 64'h3ffffff);
+    longint set = rng.chance(50) ? longint'(collision_sets[rng.below(4)]) : longint'(rng.below(64));
+    return (tag << 7) | (set << 1) | longint'(rng.below(2));
+  endfunction
+
+  function automatic void new_stream(int s);
+    int choice = rng.below(100);
+    stream_page[s] = random_page();
+    if (choice < 45)
+      stream_stride[s] = 1;
+    else if (choice < 60)
+      stream_stride[s] = -1;
+    else if (choice < 70)
+      stream_stride[s] = 2;
+    else if (choice < 78)
+      stream_stride[s] = -2;
+    else if (choice < 86)
+      stream_stride[s] = 3;
+    else if (choice < 92)
+      stream_stride[s] = -5;
+    else
+      stream_stride[s] = rng.range(-15, 15) | 1;
+    stream_x[s] = stream_stride[s] > 0 ? rng.range(0, 24) : rng.range(39, 63);
+    stream_left[s] = rng.range(8, 40);
+  endfunction
+
+  function automatic void new_streams();
+    for (int i = 0; i < 4; i++)
+      collision_sets[i] = rng.below(64);
+    for (int s = 0; s < 8; s++)
+      new_stream(s);
+  endfunction
+
+  function automatic longint next_store_line();
+    int r = rng.below(100);
+    int s = rng.below(stream_count);
+    longint line;
+    if (r < 4)
+      return line_of(random_page(), rng.below(64));
+    if (r < 8)
+      stream_x[s] = rng.below(64);
+    line = line_of(stream_page[s], stream_x[s]);
+    if (r >= 12)
+      stream_x[s] += stream_stride[s];
+    stream_left[s]--;
+    if (stream_x[s] < 0 || stream_x[s] > 63 || stream_left[s] <= 0)
+      new_stream(s);
+    return line;
+  endfunction
+
+  function automatic longint next_snoop_line();
+    int r = rng.below(100);
+    longint line = -1;
+    if (snoop_targets.size() > 0 && r < 25)
+      line = snoop_targets.pop_front();
+    else if (r < 45)
+      line = model.pick_inflight(rng.below(1000));
+    else if (r < 60)
+      line = model.pick_pending(rng.below(1000));
+    else if (r < 70)
+      line = model.pick_candidate(rng.below(1000));
+    else if (r < 78) begin
+      line = model.pick_inflight(rng.below(1000));
+      if (line >= 0)
+        line = line ^ FOREIGN;
+    end else if (r < 90)
+      line = recent_lines[rng.below(64)];
+    if (line < 0)
+      line = FOREIGN | longint'(rng.next() & 64'hffffffff);
+    return line;
+  endfunction
+
+  // Fills the lane and snoop queues while traffic is on
+  task automatic traffic_process();
+    forever begin
+      tick();
+      if (store_traffic) begin
+        while (lane0_queue.size() < 2)
+          void'(store_at(0, next_store_line(), 0, !rng.chance(5), rng.chance(7)));
+        while (lane1_queue.size() < 2)
+          void'(store_at(1, next_store_line(), 0, !rng.chance(5), rng.chance(7)));
+      end
+      if (snoop_traffic && snoop_queue.size() < 2 && rng.chance(snoop_rate_pct))
+        void'(snoop_at(next_snoop_line(), 0));
+    end
+  endtask
+
+  // Ends a test: stops traffic, lets the L2 grant everything and checks the counters
+  task automatic finish_test();
+    longint value[20];
+    int quiet = 200 + 12 * (int'(cfg_written.throttle_interval) + 1);
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    l2_stray_pct = 0;
+    l2_replay_pct = 0;
+    wait_stores_idle(4);
+    wait_snoops_idle();
+    l2_mode = L2_AUTO;
+    l2_latency_min = 4;
+    l2_latency_max = 12;
+    req_ready_pct = 100;
+    rsp_ready_pct = 100;
+    release_open(4);
+    l2_stale.delete();
+    for (int round = 0; round < 40; round++) begin
+      wait_request_quiet(quiet, 20000);
+      if (model.inflight.size() == 0 && grant_queue.size() == 0 && !l2_fill_valid)
+        break;
+      wait_cycles(20);
+    end
+    wait_snoops_idle();
+    wait_cycles(20);
+    read_counters(value);
+    model.check_drained();
+    model.check_counters(value, throttle_free);
+    $display("counters:");
+    for (int i = 0; i < 20; i++)
+      $display("  %2d %-24s %0d", i, counter_name(i), value[i]);
+    $display("cycles %0d, stores %0d, snoops %0d, requests %0d, most outstanding %0d, strictly timed answers %0d",
+             cyc, stores_accepted_total, snoops_accepted_total, l2_log.size(), max_outstanding, strict_answers);
+  endtask
+
+  // Gets requests in flight by storing again and again to one line, which emits two new lines each time
+  task automatic make_requests(int wanted, int half, int timeout, bit must = 1'b1);
+    longint page = fresh_page(half);
+    int stores = 0;
+    int made = 0;
+    longint limit = cyc + timeout;
+    while (l2_open.size() < wanted && cyc < limit) begin
+      if (made > 25 && cyc - last_request_cycle > 60)
+        break;
+      if (stores == 30) begin
+        page = fresh_page(half);
+        stores = 0;
+      end
+      void'(store_at(half, line_of(page, 0), cyc + 1));
+      stores++;
+      made++;
+      wait_cycles(3);
+    end
+    wait_stores_idle(4);
+    wait_request_quiet(30, 2000);
+    if (must && l2_open.size() < wanted)
+      fail($sformatf("only %0d of %0d requests are open", l2_open.size(), wanted));
+  endtask
+
+  // Snoops every line that the model holds pending, so that later training meets no old line
+  task automatic release_pending();
+    longint lines[$];
+    foreach (model.pending[line])
+      lines.push_back(line);
+    foreach (lines[i])
+      void'(snoop_at(lines[i], cyc + 2 + i));
+    wait_snoops_idle();
+  endtask
+
+  function automatic spf_cfg_t burst_config();
+    spf_cfg_t c = CFG_DEFAULT;
+    c.threshold = 0;
+    c.distance = 63;
+    c.degree2 = 1'b1;
+    return c;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // tests
+  //--------------------------------------------------------------------------
+
+  task automatic test_random();
+    spf_cfg_t c = CFG_DEFAULT;
+    int cycles = 9000;
+    case (seed % 4)
+      1: begin
+        l2_latency_min = 8;
+        l2_latency_max = 80;
+        l2_status_pct = '{85, 5, 5, 5};
+      end
+      2: begin
+        c.threshold = 1;
+        c.distance = 12;
+        c.degree2 = 1'b1;
+        c.throttle_interval = 1;
+        c.throttle_burst = 3;
+        l2_latency_min = 30;
+        l2_latency_max = 140;
+        l2_status_pct = '{75, 10, 10, 5};
+        snoop_rate_pct = 50;
+      end
+      0: begin
+        c.distance = 20;
+        c.degree2 = 1'b1;
+        l2_latency_min = 60;
+        l2_latency_max = 64;
+        snoop_rate_pct = 60;
+        stream_count = 4;
+      end
+      default: begin
+        c.threshold = 0;
+        c.distance = 3;
+        c.degree2 = 1'b1;
+        c.throttle_interval = 3;
+        c.throttle_burst = 1;
+        l2_latency_min = 4;
+        l2_latency_max = 200;
+        l2_status_pct = '{70, 10, 10, 10};
+        snoop_rate_pct = 70;
+        stream_count = 8;
+      end
+    endcase
+    apply_config(c);
+    store_gap_pct = 30;
+    req_ready_pct = 75;
+    rsp_ready_pct = 80;
+    l2_reorder = 1'b1;
+    l2_replay_pct = seed % 4 == 0 ? 10 : 3;
+    l2_stray_pct = seed % 4 == 0 ? 8 : 2;
+    collect_targets = 1'b1;
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(cycles / 2);
+
+    // heavier pressure in the second half
+    store_gap_pct = 5;
+    req_ready_pct = 50;
+    rsp_ready_pct = 60;
+    wait_cycles(cycles / 2);
+    finish_test();
+  endtask
+
+  // A store, a snoop and a grant on one line in every order, the same cycle and one cycle apart
+  typedef struct {
+    int store_time;
+    int snoop_time;
+    int grant_time;
+    int status;
+    int lanes;
+    bit trained;
+  } order_case_t;
+
+  task automatic test_ordering();
+    order_case_t cases[$];
+    order_case_t oc;
+    int done_cases = 0;
+    l2_mode = L2_MANUAL;
+    apply_config(burst_config());
+
+    for (int s = -1; s <= 2; s++)
+      for (int n = -1; n <= 2; n++)
+        for (int g = 0; g <= 2; g++) begin
+          oc.store_time = s;
+          oc.snoop_time = n;
+          oc.grant_time = g;
+          oc.status = 0;
+          oc.lanes = 1 + (cases.size() % 2);
+          oc.trained = cases.size() % 7 == 3;
+          cases.push_back(oc);
+        end
+    for (int status = 1; status <= 3; status++)
+      for (int variant = 0; variant < 4; variant++) begin
+        oc.store_time = variant == 1 ? 0 : variant == 3 ? 2 : -1;
+        oc.snoop_time = variant == 2 ? 2 : variant == 0 ? -1 : -1;
+        oc.grant_time = 1;
+        oc.status = status;
+        oc.lanes = 1 + variant % 2;
+        oc.trained = 1'b0;
+        cases.push_back(oc);
+      end
+    // both lanes to one line, in flight and then pending
+    oc = '{store_time: 0, snoop_time: -1, grant_time: 2, status: 0, lanes: 3, trained: 1'b0};
+    cases.push_back(oc);
+    oc = '{store_time: 2, snoop_time: -1, grant_time: 0, status: 0, lanes: 3, trained: 1'b0};
+    cases.push_back(oc);
+    oc = '{store_time: 0, snoop_time: 0, grant_time: 0, status: 0, lanes: 3, trained: 1'b0};
+    cases.push_back(oc);
+
+    while (done_cases < cases.size()) begin
+      request_t lines[$];
+      int case_index[$];
+      int snoop_id[$];
+      int follow_id[$];
+      int store_ids[$];
+      int lane0_id[$];
+      int lane1_id[$];
+      longint base;
+      int batch;
+
+      make_requests(16, done_cases % 2, 1500, 1'b0);
+      batch = l2_open.size() < 16 ? l2_open.size() : 16;
+      if (batch == 0)
+        break;
+      base = cyc + 10;
+      for (int i = 0; i < batch && done_cases < cases.size(); i++) begin
+        request_t r = l2_open.pop_front();
+        longint t = base + 10 * i;
+        int id0 = -1;
+        int id1 = -1;
+        int sid = -1;
+        oc = cases[done_cases];
+        if (oc.store_time >= 0) begin
+          if (oc.lanes & 1)
+            id0 = store_at(0, r.line, t + oc.store_time, 1'b1, !oc.trained);
+          if (oc.lanes & 2)
+            id1 = store_at(1, r.line, t + oc.store_time, 1'b1, !oc.trained);
+        end
+        if (oc.snoop_time >= 0)
+          sid = snoop_at(r.line, t + oc.snoop_time);
+        grant_at(r.tag, r.line, oc.status, t + oc.grant_time);
+        lines.push_back(r);
+        case_index.push_back(done_cases);
+        snoop_id.push_back(sid);
+        lane0_id.push_back(id0);
+        lane1_id.push_back(id1);
+        done_cases++;
+      end
+      wait_until(base + 10 * lines.size() + 8);
+
+      // a later snoop shows whether the line was left pending
+      foreach (lines[i])
+        follow_id.push_back(snoop_at(lines[i].line, base + 10 * lines.size() + 10 + i));
+      wait_until(base + 10 * lines.size() + 40 + lines.size());
+      wait_snoops_idle();
+
+      foreach (lines[i]) begin
+        longint t = base + 10 * i;
+        bit written_before;
+        bit snooped_before;
+        bit pending_after;
+        bit store_after;
+        bit snoop_after;
+        int expected_answer;
+        int expected_follow;
+        oc = cases[case_index[i]];
+
+        // the plan must have been applied exactly
+        if (lane0_id[i] >= 0 && store_accepted[lane0_id[i]] != t + oc.store_time)
+          fail($sformatf("ordering case %0d: lane 0 store accepted at %0d, planned %0d", case_index[i],
+                         store_accepted[lane0_id[i]], t + oc.store_time));
+        if (lane1_id[i] >= 0 && store_accepted[lane1_id[i]] != t + oc.store_time)
+          fail($sformatf("ordering case %0d: lane 1 store accepted at %0d, planned %0d", case_index[i],
+                         store_accepted[lane1_id[i]], t + oc.store_time));
+        if (snoop_id[i] >= 0 && snoop_accepted[snoop_id[i]] != t + oc.snoop_time)
+          fail($sformatf("ordering case %0d: snoop accepted at %0d, planned %0d", case_index[i],
+                         snoop_accepted[snoop_id[i]], t + oc.snoop_time));
+
+        // outcome from the ordering table of the interface
+        written_before = oc.store_time >= 0 && oc.store_time <= oc.grant_time;
+        snooped_before = oc.snoop_time >= 0 && oc.snoop_time <= oc.grant_time;
+        pending_after = oc.status == 0 && !written_before && !snooped_before;
+        store_after = oc.store_time > oc.grant_time;
+        snoop_after = oc.snoop_time > oc.grant_time;
+        if (oc.snoop_time >= 0) begin
+          if (snooped_before)
+            expected_answer = 2;
+          else if (pending_after && !(store_after && oc.store_time <= oc.snoop_time))
+            expected_answer = 1;
+          else
+            expected_answer = 0;
+          if (snoop_result[snoop_id[i]] != expected_answer)
+            fail($sformatf("ordering case %0d (store %0d snoop %0d grant %0d status %0d): answer %0d, expected %0d",
+                           case_index[i], oc.store_time, oc.snoop_time, oc.grant_time, oc.status,
+                           snoop_result[snoop_id[i]], expected_answer));
+        end
+        expected_follow = pending_after && !store_after && !snoop_after ? 1 : 0;
+        if (snoop_result[follow_id[i]] != expected_follow)
+          fail($sformatf("ordering case %0d (store %0d snoop %0d grant %0d status %0d): later snoop answered %0d, expected %0d",
+                         case_index[i], oc.store_time, oc.snoop_time, oc.grant_time, oc.status,
+                         snoop_result[follow_id[i]], expected_follow));
+      end
+    end
+    if (done_cases < cases.size())
+      fail($sformatf("only %0d of %0d ordering cases ran", done_cases, cases.size()));
+
+    // a store or snoop accepted before the store that emits a line never acts on that line's request
+    begin
+      longint page = fresh_page(0);
+      longint base;
+      int early[2];
+      int late[4];
+      int open_before;
+      void'(store_at(0, line_of(page, 0), cyc + 2));
+      wait_stores_idle(10);
+      wait_request_quiet(20, 500);
+      open_before = l2_open.size();
+      base = cyc + 4;
+      void'(store_at(0, line_of(page, 3), base, 1'b1, 1'b1));
+      void'(store_at(1, line_of(page, 0), base));
+      void'(store_at(0, line_of(page, 5), base + 5, 1'b1, 1'b1));
+      void'(store_at(0, line_of(page, 0), base + 6));
+      void'(store_at(0, line_of(page, 0), base + 12));
+      early[0] = snoop_at(line_of(page, 7), base + 12);
+      early[1] = snoop_at(line_of(page, 9), base + 17);
+      void'(store_at(0, line_of(page, 0), base + 18));
+      wait_stores_idle(10);
+      wait_request_quiet(20, 500);
+      if (l2_open.size() != open_before + 8)
+        fail($sformatf("%0d requests from the early store and snoop cases, expected 8", l2_open.size() - open_before));
+      release_open(2);
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++)
+        late[i] = snoop_at(line_of(page, 3 + 2 * i), cyc + 2 + i);
+      wait_snoops_idle();
+      if (snoop_result[early[0]] != 0 || snoop_result[early[1]] != 0)
+        fail($sformatf("snoops accepted before their line was emitted answered %0d and %0d, expected miss",
+                       snoop_result[early[0]], snoop_result[early[1]]));
+      foreach (late[i])
+        if (snoop_result[late[i]] != 1)
+          fail($sformatf("line %0d, with a store or snoop older than its candidate, answered %0d after its grant, expected released",
+                         3 + 2 * i, snoop_result[late[i]]));
+    end
+    $display("ordering cases run: %0d", done_cases);
+    finish_test();
+  endtask
+
+  // Training through both lanes: interleaved streams in one half, merges, halves, set collisions
+  task automatic test_lane_order();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint pa;
+    longint pb;
+    longint pc;
+    longint pd;
+    longint pe;
+    longint base;
+    int id0[$];
+    int id1[$];
+    c.threshold = 1;
+    c.distance = 6;
+    apply_config(c);
+    l2_latency_min = 16;
+    l2_latency_max = 16;
+
+    // two interleaved streams on pages of one half, lanes swapped halfway, then back to back
+    model.strict_sequence = 1'b1;
+    pa = fresh_page(0);
+    pb = fresh_page(0);
+    base = cyc + 4;
+    for (int i = 0; i < 28; i++) begin
+      longint t = base + 4 * i;
+      if (i < 10) begin
+        id0.push_back(store_at(0, line_of(pa, 2 * i), t));
+        id1.push_back(store_at(1, line_of(pb, 63 - i), t));
+      end else if (i < 20) begin
+        id0.push_back(store_at(0, line_of(pb, 63 - i), t));
+        id1.push_back(store_at(1, line_of(pa, 2 * i), t));
+      end else if (i % 2 == 0) begin
+        void'(store_at(1, line_of(pa, 2 * i), t));
+      end else begin
+        void'(store_at(0, line_of(pb, 63 - i), t));
+      end
+    end
+    wait_stores_idle(30);
+    foreach (id0[i])
+      if (store_accepted[id0[i]] != store_accepted[id1[i]])
+        fail($sformatf("pair %0d was split: lane 0 at %0d, lane 1 at %0d", i, store_accepted[id0[i]], store_accepted[id1[i]]));
+    pa = fresh_page(0);
+    pb = fresh_page(0);
+    base = cyc + 2;
+    for (int i = 0; i < 16; i++) begin
+      void'(store_at(i % 2, line_of(pa, 3 * i), base));
+      void'(store_at(1 - i % 2, line_of(pb, 60 - 2 * i), base));
+    end
+    wait_stores_idle(30);
+    wait_request_quiet(40, 2000);
+    if (model.candidates.size() != 0)
+      fail($sformatf("%0d candidates of the interleaved streams were never requested", model.candidates.size()));
+    release_pending();
+
+    // two stores of a pair to one page merge, lane 0 first
+    pc = fresh_page(1);
+    base = cyc + 2;
+    for (int i = 0; i < 12; i++) begin
+      void'(store_at(0, line_of(pc, 2 * i), base + 3 * i));
+      void'(store_at(1, line_of(pc, 2 * i + 1), base + 3 * i));
+    end
+    void'(store_at(0, line_of(pc, 30), base + 40));
+    void'(store_at(1, line_of(pc, 30), base + 40));
+    pc = fresh_page(1);
+    for (int i = 0; i < 10; i++) begin
+      void'(store_at(0, line_of(pc, 63 - 2 * i), base + 44 + 2 * i));
+      void'(store_at(1, line_of(pc, 62 - 2 * i), base + 44 + 2 * i));
+    end
+    wait_stores_idle(30);
+
+    // pairs in different halves, back to back
+    pd = fresh_page(0);
+    pe = fresh_page(1);
+    base = cyc + 2;
+    for (int i = 0; i < 15; i++) begin
+      void'(store_at(0, line_of(pd, i), base + 2 * i));
+      void'(store_at(1, line_of(pe, 3 * i), base + 2 * i));
+    end
+    wait_stores_idle(30);
+    wait_request_quiet(40, 2000);
+    if (model.candidates.size() != 0)
+      fail($sformatf("%0d candidates of the paired streams were never requested", model.candidates.size()));
+    model.strict_sequence = 1'b0;
+    release_pending();
+
+    // three pages on one stream set: victim and age
+    begin
+      longint q1 = fresh_page(0);
+      longint q2 = q1 + (longint'(1) << 7);
+      longint q3 = q1 + (longint'(2) << 7);
+      int order[12] = '{1, 1, 2, 2, 3, 3, 1, 1, 2, 3, 3, 1};
+      int xs[12] = '{0, 1, 10, 11, 20, 21, 40, 41, 12, 22, 23, 42};
+      base = cyc + 2;
+      for (int i = 0; i < 12; i++) begin
+        longint page = order[i] == 1 ? q1 : order[i] == 2 ? q2 : q3;
+        void'(store_at(i % 2, line_of(page, xs[i]), base + 3 * i));
+      end
+      wait_stores_idle(30);
+    end
+
+    // uncacheable and non-temporal stores inside a stream
+    pc = fresh_page(1);
+    base = cyc + 2;
+    for (int i = 0; i < 24; i++)
+      void'(store_at(i % 2, line_of(pc, i), base + 3 * i, i % 5 != 4, i % 3 == 2));
+    wait_stores_idle(30);
+
+    // long strides, jumps beyond 15 lines, descending to the page start
+    pc = fresh_page(0);
+    pd = fresh_page(1);
+    pe = fresh_page(0);
+    base = cyc + 2;
+    for (int i = 0; i < 5; i++)
+      void'(store_at(0, line_of(pc, 15 * i), base + 3 * i));
+    for (int i = 0; i < 9; i++)
+      void'(store_at(1, line_of(pd, 63 - 7 * i), base + 3 * i));
+    begin
+      int xs[8] = '{0, 1, 2, 40, 41, 42, 43, 5};
+      foreach (xs[i])
+        void'(store_at(0, line_of(pe, xs[i]), base + 30 + 3 * i));
+    end
+    wait_stores_idle(30);
+    finish_test();
+  endtask
+
+  // DR-10: a stream evicted over its pending lines and trained again
+  task automatic test_retrain();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint p;
+    longint alias_page;
+    longint value[20];
+    longint prior[20];
+    longint r_page[6];
+    int xs[6] = '{0, 1, 2, 2, 2, 2};
+    int sid[4];
+    c.degree2 = 1'b1;
+    apply_config(c);
+    l2_mode = L2_MANUAL;
+
+    // eight lines pending that no store has written
+    p = fresh_page(0);
+    foreach (xs[i])
+      void'(store_at(0, line_of(p, xs[i]), cyc + 2 + 4 * i));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    if (l2_open.size() != 8)
+      fail($sformatf("expected 8 requests from the first training, saw %0d", l2_open.size()));
+    release_open(2);
+    wait_cycles(40);
+
+    // one line is consumed, so the retrained stream may ask for it again
+    void'(store_at(1, line_of(p, 7), cyc + 2, 1'b1, 1'b1));
+    wait_stores_idle(10);
+
+    // evict the stream and train it again over its own pending lines
+    void'(store_at(0, line_of(p + (longint'(1) << 7), 40), cyc + 2));
+    void'(store_at(0, line_of(p + (longint'(1) << 7), 41), cyc + 5));
+    void'(store_at(0, line_of(p + (longint'(2) << 7), 50), cyc + 8));
+    void'(store_at(0, line_of(p + (longint'(2) << 7), 51), cyc + 11));
+    wait_stores_idle(10);
+    read_counters(prior);
+    foreach (xs[i])
+      void'(store_at(0, line_of(p, xs[i]), cyc + 2 + 4 * i));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    if (l2_open.size() != 1 || l2_open[0].line != line_of(p, 7))
+      fail($sformatf("the retrained stream left %0d requests, expected only the consumed line", l2_open.size()));
+    else begin
+      request_t again = l2_open.pop_front();
+      int s;
+      grant_at(again.tag, again.line, 0, cyc + 2);
+      s = snoop_at(again.line, cyc + 8);
+      wait_snoops_idle();
+      if (snoop_result[s] != 1)
+        fail($sformatf("a consumed line requested and granted again answered %0d, expected released", snoop_result[s]));
+    end
+
+    // a page of another stream set with the same partial tags
+    alias_page = p ^ (longint'(1) << 5);
+    foreach (xs[i])
+      if (i < 4)
+        void'(store_at(1, line_of(alias_page, xs[i]), cyc + 2 + 4 * i));
+    wait_stores_idle(10);
+    wait_cycles(40);
+    read_counters(value);
+    if (value[C_DROP_MATCH] - prior[C_DROP_MATCH] != 11 || model.emitted_over_held != 11)
+      fail($sformatf("retrained and aliased candidates over pending lines: %0d dropped at issue, model %0d, expected 11",
+                     value[C_DROP_MATCH] - prior[C_DROP_MATCH], model.emitted_over_held));
+    if (l2_open.size() != 0)
+      fail($sformatf("%0d requests left for lines already pending", l2_open.size()));
+
+    // a store consumes, and a snoop after it never releases
+    void'(store_at(0, line_of(p, 3), cyc + 2, 1'b1, 1'b1));
+    void'(store_at(1, line_of(p, 4), cyc + 2, 1'b1, 1'b1));
+    sid[0] = snoop_at(line_of(p, 3), cyc + 4);
+    sid[1] = snoop_at(line_of(p, 5), cyc + 5);
+    sid[2] = snoop_at(line_of(p, 4), cyc + 6);
+    sid[3] = snoop_at(line_of(alias_page, 6), cyc + 7);
+    wait_stores_idle(10);
+    wait_snoops_idle();
+    if (snoop_result[sid[0]] != 0 || snoop_result[sid[1]] != 1 || snoop_result[sid[2]] != 0 || snoop_result[sid[3]] != 0)
+      fail($sformatf("answers after consuming: %0d %0d %0d %0d, expected 0 1 0 0", snoop_result[sid[0]],
+                     snoop_result[sid[1]], snoop_result[sid[2]], snoop_result[sid[3]]));
+
+    // a store to the line of a snoop that has long been answered, with no snoop after it, still goes through
+    void'(snoop_at(line_of(p, 8) ^ FOREIGN, cyc + 2));
+    wait_snoops_idle();
+    wait_cycles(30);
+    read_counters(prior);
+    void'(store_at(0, line_of(p, 8) ^ FOREIGN, cyc + 2, 1'b1, 1'b1));
+    void'(store_at(1, line_of(p, 8), cyc + 2, 1'b1, 1'b1));
+    wait_stores_idle(10);
+    wait_cycles(40);
+    read_counters(value);
+    if (value[C_CONSUMED] - prior[C_CONSUMED] != 1)
+      fail($sformatf("a store behind a store to an answered snoop's line consumed %0d lines, expected 1",
+                     value[C_CONSUMED] - prior[C_CONSUMED]));
+
+    // four ways of one pending set taken, so a fifth line is dropped
+    c.threshold = 0;
+    c.distance = 1;
+    c.degree2 = 1'b0;
+    apply_config(c);
+    read_counters(prior);
+    r_page[0] = fresh_page(1) & ~longint'(30);
+    for (int k = 1; k < 5; k++)
+      r_page[k] = r_page[0] + longint'(2 * k);
+    r_page[5] = r_page[4] ^ (longint'(1) << 5);
+    for (int k = 0; k < 5; k++)
+      void'(store_at(0, line_of(r_page[k], 19), cyc + 2 + 4 * k));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    read_counters(value);
+    if (value[C_DROP_NO_WAY] - prior[C_DROP_NO_WAY] != 1 || l2_open.size() != 4)
+      fail($sformatf("five lines for one pending set: %0d requests and %0d dropped for no way, expected 4 and 1",
+                     l2_open.size(), value[C_DROP_NO_WAY] - prior[C_DROP_NO_WAY]));
+
+    // a release frees a way for the next line of that set
+    begin
+      request_t first = l2_open.pop_front();
+      int s;
+      grant_at(first.tag, first.line, 0, cyc + 2);
+      s = snoop_at(first.line, cyc + 8);
+      wait_snoops_idle();
+      if (snoop_result[s] != 1)
+        fail($sformatf("snoop of a pending line answered %0d, expected released", snoop_result[s]));
+    end
+    void'(store_at(1, line_of(r_page[5], 19), cyc + 2));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    if (l2_open.size() != 4)
+      fail($sformatf("after a way was freed, %0d requests are open, expected 4", l2_open.size()));
+    finish_test();
+  endtask
+
+  // DR-1 and DR-11: a snoop every cycle, alone and with stores that hit the pending filter
+  task automatic test_snoop_pressure();
+    longint held[$];
+    longint phase_start;
+    longint accepted_before;
+    longint strict_before;
+    longint stores_before;
+    l2_mode = L2_MANUAL;
+    apply_config(burst_config());
+    make_requests(12, 0, 1500);
+    make_requests(24, 1, 1500);
+    for (int i = 0; i < 12 && l2_open.size() > 0; i++) begin
+      request_t r = l2_open.pop_front();
+      grant_at(r.tag, r.line, 0, cyc + 2 + i);
+    end
+    wait_cycles(30);
+    foreach (model.pending[line])
+      held.push_back(line);
+    foreach (l2_open[i])
+      held.push_back(l2_open[i].line);
+    rsp_ready_pct = 100;
+
+    // one snoop every cycle: pending, in flight, aliases and strangers
+    phase_start = cyc;
+    accepted_before = snoops_accepted_total;
+    strict_before = strict_answers;
+    for (int i = 0; i < 600; i++) begin
+      longint line;
+      case (i % 4)
+        0: line = held[i / 4 % held.size()];
+        1: line = held[(i / 4 + 7) % held.size()] ^ FOREIGN;
+        2: line = FOREIGN | longint'(rng.next() & 64'hfffffff);
+        default: line = held[(i / 4 + 3) % held.size()];
+      endcase
+      void'(snoop_at(line, phase_start + 2 + i));
+    end
+    wait_until(phase_start + 610);
+    wait_snoops_idle();
+    if (snoops_accepted_total - accepted_before != 600)
+      fail("not every snoop of the first phase was accepted");
+    if (cyc - phase_start > 640)
+      fail($sformatf("600 snoops took %0d cycles, not one a cycle", cyc - phase_start));
+    if (strict_answers - strict_before < 590)
+      fail($sformatf("only %0d of 600 answers were timed against the 5-cycle bound", strict_answers - strict_before));
+
+    // stores that hit the filter, snoops that miss it: the bound still holds
+    phase_start = cyc;
+    strict_before = strict_answers;
+    for (int i = 0; i < 400; i++) begin
+      longint line;
+      do
+        line = FOREIGN | longint'(rng.next() & 64'hfffffff);
+      while (model.maybe_filter_hit(line));
+      void'(snoop_at(line, phase_start + 2 + i));
+      void'(store_at(0, held[(2 * i) % held.size()] ^ FOREIGN, phase_start + 2 + i, 1'b1, 1'b1));
+      void'(store_at(1, held[(2 * i + 1) % held.size()] ^ FOREIGN, phase_start + 2 + i, 1'b1, 1'b1));
+    end
+    wait_stores_idle(8);
+    wait_snoops_idle();
+    $display("800 stores that hit the filter beside 400 snoops that miss it took %0d cycles", cyc - phase_start);
+    if (strict_answers - strict_before < 390)
+      fail($sformatf("only %0d of 400 answers were timed against the 5-cycle bound", strict_answers - strict_before));
+
+    // stores and snoops that both hit the filter: stores must keep moving
+    phase_start = cyc;
+    stores_before = stores_accepted_total;
+    store_patience = 32;
+    for (int i = 0; i < 400; i++) begin
+      void'(snoop_at(held[(3 * i) % held.size()] ^ FOREIGN, phase_start + 2 + i));
+      void'(store_at(0, held[(3 * i + 1) % held.size()] ^ FOREIGN, phase_start + 2 + i, 1'b1, 1'b1));
+      void'(store_at(1, held[(3 * i + 2) % held.size()] ^ FOREIGN, phase_start + 2 + i, 1'b1, 1'b1));
+    end
+    wait_stores_idle(8);
+    wait_snoops_idle();
+    if (stores_accepted_total - stores_before != 800)
+      fail($sformatf("%0d of 800 stores that hit the filter were accepted", stores_accepted_total - stores_before));
+    store_patience = 300;
+    $display("snoop phases: strictly timed answers %0d", strict_answers);
+    finish_test();
+  endtask
+
+  // Resets of the core domain alone, with traffic, with a full tracker and with answers waiting
+  task automatic test_core_reset();
+    spf_cfg_t c = CFG_DEFAULT;
+    int depth;
+    int reused;
+    int stale_count;
+    int first_st;
+    int first_snp;
+    c.threshold = 1;
+    c.distance = 5;
+    c.degree2 = 1'b1;
+    apply_config(c);
+    l2_latency_min = 10;
+    l2_latency_max = 100;
+    store_gap_pct = 20;
+    req_ready_pct = 80;
+    rsp_ready_pct = 85;
+    snoop_rate_pct = 40;
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(1500);
+
+    // mid-traffic, with a store, a snoop and a stale grant waiting through the reset
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    fork
+      core_reset(6, 1'b0);
+      begin
+        wait (rst_n == 1'b0);
+        wait_cycles(2);
+        first_st = store_at(0, line_of(fresh_page(0), 5), 0);
+        void'(store_at(1, line_of(fresh_page(1), 6), 0));
+        first_snp = snoop_at(FOREIGN | 64'h1234, 0);
+        if (l2_stale.size() > 0) begin
+          grant_at(l2_stale[0].tag, l2_stale[0].line, 0, 0, 1'b0);
+          void'(l2_stale.pop_front());
+        end
+        apb_expect(A_ID, ID_VALUE, "ID during the core reset");
+      end
+    join
+    wait_cycles(20);
+    if (store_accepted[first_st] - last_reset_edge < 4 || store_accepted[first_st] - last_reset_edge > 16)
+      fail($sformatf("the store waiting through the reset was accepted %0d edges after it", store_accepted[first_st] - last_reset_edge));
+    if (snoop_accepted[first_snp] - last_reset_edge < 4 || snoop_accepted[first_snp] - last_reset_edge > 16)
+      fail($sformatf("the snoop waiting through the reset was accepted %0d edges after it", snoop_accepted[first_snp] - last_reset_edge));
+    expect_config(c, "configuration after a core reset");
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    foreach (l2_stale[i])
+      grant_at(l2_stale[i].tag, l2_stale[i].line, rng.below(4), cyc + rng.range(1, 200), 1'b0);
+    l2_stale.delete();
+    wait_cycles(1000);
+
+    // DR-3: a full tracker, a reset, then stale grants while new requests reuse the tags
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    wait_stores_idle(4);
+    wait_snoops_idle();
+    req_ready_pct = 100;
+    rsp_ready_pct = 100;
+    store_gap_pct = 0;
+    apply_config(burst_config());
+    l2_mode = L2_HOLD;
+    release_open(0);
+    wait_cycles(120);
+    make_requests(64, 0, 3000, 1'b0);
+    depth = model.inflight.size();
+    if (depth < 24 || depth > 44)
+      fail($sformatf("the tracker held %0d requests when full, outside 24 to 44", depth));
+    $display("tracker full at %0d requests", depth);
+    core_reset(5, 1'b0);
+    stale_count = l2_stale.size();
+    make_requests(10, 1, 2000);
+    reused = 0;
+    foreach (l2_stale[i]) begin
+      if (model.inflight.exists(l2_stale[i].tag))
+        reused++;
+      grant_at(l2_stale[i].tag, l2_stale[i].line, 0, cyc + 2 + i, 1'b0);
+    end
+    l2_stale.delete();
+    wait_cycles(stale_count + 20);
+    if (reused == 0)
+      fail("no stale grant named a tag that a new request was using");
+    $display("stale grants %0d, %0d of them on reused tags", stale_count, reused);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 10;
+    l2_latency_max = 40;
+    release_open(2);
+    wait_cycles(200);
+
+    // answers and requests waiting in the output buffers are cancelled
+    rsp_ready_pct = 0;
+    req_ready_pct = 0;
+    for (int i = 0; i < 4; i++)
+      void'(store_at(0, line_of(fresh_page(0), 0), cyc + 1 + 3 * i));
+    for (int i = 0; i < 6; i++)
+      void'(snoop_at(FOREIGN | longint'(i), cyc + 1 + i));
+    wait_cycles(30);
+    if (l2_req_valid !== 1'b1 || snp_rsp_valid !== 1'b1)
+      fail("no request and no answer were waiting when the core reset came");
+    core_reset(4, 1'b0);
+    rsp_ready_pct = 100;
+    req_ready_pct = 100;
+    l2_stale.delete();
+    wait_cycles(40);
+
+    // DR-5: the core keeps its configuration over its own reset
+    c.threshold = 0;
+    c.distance = 2;
+    c.degree2 = 1'b0;
+    apply_config(c);
+    core_reset(5, 1'b0);
+    wait_cycles(10);
+    expect_config(c, "configuration after a core reset");
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(1000);
+  endtask
+
+  // APB registers, errors and the APB reset alone
+  task automatic test_apb_reset();
+    logic [31:0] rdata;
+    spf_cfg_t c;
+    longint value[20];
+    longint prior[20];
+    logic [11:0] bad[12] = '{12'h002, 12'h014, 12'h018, 12'h01c, 12'h028, 12'h02c, 12'h034, 12'h040,
+                             12'h0fc, 12'h150, 12'h200, 12'hffc};
+
+    // identity, defaults and field masks
+    apb_expect(A_ID, ID_VALUE, "ID");
+    expect_config(CFG_DEFAULT, "reset value");
+    apb_expect(A_MBIST_CTRL, 32'h0, "MBIST_CTRL at reset");
+    apb_expect(A_SNAPSHOT, 32'h0, "SNAPSHOT at reset");
+    apb_write(A_CTRL, 32'hffff_fffe);
+    apb_expect(A_CTRL, 32'h0, "CTRL unused bits");
+    apb_write(A_DETECT, 32'hffff_ffff);
+    apb_expect(A_DETECT, 32'h0001_3f07, "DETECT unused bits");
+    apb_write(A_THROTTLE, 32'hffff_ffff);
+    apb_expect(A_THROTTLE, 32'h0000_0fff, "THROTTLE unused bits");
+    apb_write(A_AGE, 32'hffff_ffff);
+    apb_expect(A_AGE, 32'h0000_0f0f, "AGE unused bits");
+    apb_write(A_CTRL, 32'h1);
+    apb_write(A_DETECT, detect_word(CFG_DEFAULT));
+    apb_write(A_THROTTLE, throttle_word(CFG_DEFAULT));
+    apb_write(A_AGE, 32'h0);
+
+    // errors change nothing
+    foreach (bad[i]) begin
+      apb_read(bad[i], rdata, 1'b1);
+      apb_write(bad[i], 32'hffff_ffff, 1'b1);
+    end
+    apb_write(A_ID, 32'h0, 1'b1);
+    apb_write(A_MBIST_STATUS, 32'hffff_ffff, 1'b1);
+    apb_write(A_COUNTER, 32'hffff_ffff, 1'b1);
+    apb_write(A_COUNTER + 12'd76, 32'hffff_ffff, 1'b1);
+    apb_expect(A_ID, ID_VALUE, "ID after a write");
+    expect_config(CFG_DEFAULT, "configuration after bad accesses");
+    wait_cycles(80);
+
+    // traffic, with a throttle that only shapes timing
+    c = CFG_DEFAULT;
+    c.throttle_interval = 2;
+    c.throttle_burst = 1;
+    apply_config(c);
+    store_gap_pct = 10;
+    req_ready_pct = 90;
+    rsp_ready_pct = 90;
+    snoop_rate_pct = 40;
+    l2_latency_min = 10;
+    l2_latency_max = 60;
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(800);
+
+    // the APB reset in mid-traffic, and an access in its first cycle out of reset
+    stores_during_preset = 0;
+    snoops_during_preset = 0;
+    apb_reset(4);
+    apb_expect(A_ID, ID_VALUE, "ID right after the APB reset");
+    if (stores_during_preset == 0 || snoops_during_preset == 0)
+      fail($sformatf("the core accepted %0d stores and %0d snoops during the APB reset, expected some of each",
+                     stores_during_preset, snoops_during_preset));
+    expect_config(CFG_DEFAULT, "configuration after the APB reset");
+    wait_cycles(100);
+
+    // the throttle is back to no waiting, as the registers say
+    read_counters(prior);
+    wait_cycles(1200);
+    read_counters(value);
+    if (value[C_THROTTLE] != prior[C_THROTTLE])
+      fail($sformatf("throttle waits went on after the APB reset restored interval 0 (%0d more)",
+                     value[C_THROTTLE] - prior[C_THROTTLE]));
+
+    // DR-5: after an even and an odd number of writes, the core takes the defaults again
+    for (int writes = 2; writes >= 1; writes--) begin
+      c = CFG_DEFAULT;
+      c.threshold = 0;
+      c.distance = 3;
+      apply_config(c);
+      if (writes == 2) begin
+        c.threshold = 1;
+        c.distance = 4;
+        c.degree2 = 1'b1;
+        apply_config(c);
+      end
+      wait_cycles(400);
+      store_traffic = 1'b0;
+      wait_stores_idle(24);
+      apb_reset(3);
+      wait_cycles(80);
+      model.cfg = CFG_DEFAULT;
+      expect_config(CFG_DEFAULT, "configuration after the APB reset");
+      new_streams();
+      store_traffic = 1'b1;
+      wait_cycles(500);
+    end
+  endtask
+
+  // Configuration changed in mid-stream, the throttle and ageing
+  task automatic test_config();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint page[3];
+    int x[3] = '{0, 63, 1};
+    int stride[3] = '{1, -2, 3};
+    longint value[20];
+    longint prior[20];
+    longint start;
+    longint first;
+    int seen;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    page[0] = fresh_page(0);
+    page[1] = fresh_page(1);
+    page[2] = fresh_page(0);
+    model.strict_sequence = 1'b1;
+    for (int phase = 0; phase < 8; phase++) begin
+      case (phase)
+        1: c.threshold = 0;
+        2: c.distance = 2;
+        3: begin
+          c.degree2 = 1'b1;
+          c.distance = 10;
+        end
+        4: c.enable = 1'b0;
+        5: begin
+          c.enable = 1'b1;
+          c.threshold = 7;
+        end
+        6: begin
+          c.threshold = 3;
+          c.distance = 0;
+        end
+        7: c = CFG_DEFAULT;
+        default: ;
+      endcase
+      if (phase > 0)
+        apply_config(c);
+      start = cyc + 2;
+      for (int i = 0; i < 36; i++) begin
+        int s = i % 3;
+        void'(store_at(i % 2, line_of(page[s], x[s]), start + 3 * i));
+        x[s] += stride[s];
+        if (x[s] < 0 || x[s] > 63) begin
+          page[s] = fresh_page(s == 1);
+          x[s] = stride[s] > 0 ? 0 : 63;
+        end
+      end
+      wait_stores_idle(30);
+      wait_request_quiet(30, 1000);
+      if (model.candidates.size() != 0)
+        fail($sformatf("configuration phase %0d: %0d candidates never requested", phase, model.candidates.size()));
+      release_pending();
+    end
+    model.strict_sequence = 1'b0;
+
+    // throttle: a burst after idle, then one request per interval
+    c = burst_config();
+    c.throttle_interval = 7;
+    c.throttle_burst = 3;
+    apply_config(c);
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+    l2_status_pct = '{0, 0, 100, 0};
+    for (int i = 0; i < 10; i++)
+      void'(store_at(i % 2, line_of(fresh_page(i % 2), 0), cyc + 2 + i));
+    wait_stores_idle(4);
+    wait_request_quiet(40, 2000);
+    wait_cycles(100);
+    throttle_check = 1'b1;
+    throttle_from = cyc;
+    request_times.delete();
+    read_counters(prior);
+    first = -1;
+    start = l2_log.size();
+    for (int i = 0; i < 3; i++)
+      void'(store_at(i % 2, line_of(fresh_page(i % 2), 0), cyc + 2 + i));
+    wait_requests(1, 200);
+    first = l2_log[start].cycle;
+    wait_cycles(8);
+    seen = 0;
+    for (int i = start; i < l2_log.size(); i++)
+      if (l2_log[i].cycle <= first + 5)
+        seen++;
+    if (seen < 4) begin
+      fail($sformatf("%0d requests in the burst after idle, expected the 4 tokens of burst 3", seen));
+      for (int i = start; i < l2_log.size(); i++)
+        $display("  request at %0d line %h", l2_log[i].cycle, l2_log[i].line);
+    end
+    start = cyc;
+    for (int i = 0; i < 400; i++)
+      void'(store_at(i % 2, line_of(fresh_page(i % 2), rng.below(60)), start + 2 + 2 * i));
+    wait_until(start + 200);
+    first = l2_log.size();
+    wait_until(start + 1000);
+    seen = l2_log.size() - first;
+    if (seen < 80)
+      fail($sformatf("%0d requests in 800 cycles of backlog with interval 7, expected at least 80", seen));
+    wait_stores_idle(4);
+    read_counters(value);
+    if (value[C_THROTTLE] == prior[C_THROTTLE])
+      fail("no throttle wait counted while the throttle held a backlog");
+    throttle_check = 1'b0;
+
+    // an interval longer than 64 cycles, one token at most
+    c.throttle_interval = 100;
+    c.throttle_burst = 0;
+    apply_config(c);
+    start = cyc;
+    for (int i = 0; i < 220; i++)
+      void'(store_at(i % 2, line_of(fresh_page(i % 2), rng.below(60)), start + 2 + 8 * i));
+    wait_until(start + 100);
+    first = l2_log.size();
+    wait_until(start + 1700);
+    seen = l2_log.size() - first;
+    if (seen < 12 || seen > 20)
+      fail($sformatf("%0d requests in 1,600 cycles of backlog with interval 100, expected about 16", seen));
+    wait_stores_idle(4);
+
+    c.throttle_interval = 0;
+    c.throttle_burst = 15;
+    apply_config(c);
+    wait_request_quiet(60, 5000);
+    read_counters(prior);
+    start = cyc;
+    for (int i = 0; i < 200; i++)
+      void'(store_at(i % 2, line_of(fresh_page(i % 2), rng.below(60)), start + 2 + 3 * i));
+    wait_stores_idle(4);
+    wait_request_quiet(30, 2000);
+    read_counters(value);
+    if (value[C_THROTTLE] != prior[C_THROTTLE])
+      fail($sformatf("%0d throttle waits with interval 0", value[C_THROTTLE] - prior[C_THROTTLE]));
+    l2_status_pct = '{100, 0, 0, 0};
+
+    // ageing: pending lines are forgotten, lines in flight are not
+    c = burst_config();
+    c.max_age = 3;
+    c.epoch_shift = 0;
+    apply_config(c);
+    l2_mode = L2_MANUAL;
+    wait_request_quiet(30, 2000);
+    release_open(2);
+    wait_cycles(60);
+    make_requests(12, 0, 1000);
+    begin
+      request_t kept = l2_open.pop_front();
+      int answers[$];
+      int s;
+      foreach (l2_open[i])
+        grant_at(l2_open[i].tag, l2_open[i].line, 0, cyc + 2 + i);
+      wait_cycles(20);
+      for (int i = 0; i < 3; i++)
+        answers.push_back(snoop_at(l2_open[i].line, cyc + 2 + i));
+      wait_snoops_idle();
+      foreach (answers[i])
+        if (snoop_result[answers[i]] != 1)
+          fail($sformatf("a pending line snooped before its age limit answered %0d", snoop_result[answers[i]]));
+      read_counters(prior);
+      wait_cycles(1200);
+      for (int i = 3; i < l2_open.size(); i++)
+        void'(snoop_at(l2_open[i].line, cyc + 2 + i));
+      s = snoop_at(kept.line, cyc + 20);
+      wait_snoops_idle();
+      if (snoop_result[s] != 2)
+        fail($sformatf("a line held in flight for 1200 cycles answered %0d, expected in flight", snoop_result[s]));
+      read_counters(value);
+      if (value[C_AGED] - prior[C_AGED] != l2_open.size() - 3)
+        fail($sformatf("%0d lines aged out, expected %0d", value[C_AGED] - prior[C_AGED], l2_open.size() - 3));
+      l2_open.delete();
+      l2_open.push_back(kept);
+    end
+    c.max_age = 0;
+    apply_config(c);
+    finish_test();
+  endtask
+
+  // Runs one memory test with traffic offered throughout, and checks its result
+  task automatic run_mbist(string what, bit inject = 1'b0, int macro = 0, int row = 0, bit apb_reset_during = 1'b0);
+    logic [31:0] rdata;
+    logic [31:0] start_word;
+    logic [31:0] expected;
+    int polls = 0;
+    int clears = mbist_clears;
+    start_word = 32'h1 | (32'(inject) << 1) | (32'(macro) << 2) | (32'(row) << 8);
+    if (inject && !(macro < 4 && row > 63))
+      expected = 32'h1 | (32'h1 << (8 + macro)) | (32'(macro) << 16) | (32'(row) << 24);
+    else
+      expected = 32'h3;
+    mbist_window = 1'b1;
+    mbist_request_after = 0;
+    apb_write(A_MBIST_CTRL, start_word);
+    apb_read(A_MBIST_CTRL, rdata);
+    if (rdata != start_word)
+      fail($sformatf("%s: MBIST_CTRL reads %h right after the start %h, expected busy and the fields as started", what, rdata, start_word));
+
+    // a grant while the test runs is stray
+    fork
+      begin
+        while (cyc - last_input_accept < 200 && mbist_window)
+          tick();
+        if (mbist_window)
+          grant_at(rng.below(64), FOREIGN | 64'h5a5a5, 0, cyc + 1, 1'b0);
+      end
+    join_none
+
+    // an APB reset in the middle of the test lets it run to its end
+    if (apb_reset_during) begin
+      while (cyc - last_input_accept < 300)
+        tick();
+      apb_reset(3);
+      model.cfg = CFG_DEFAULT;
+      apb_read(A_MBIST_CTRL, rdata);
+      if (!rdata[0])
+        fail($sformatf("%s: MBIST_CTRL not busy after an APB reset in the middle of the test", what));
+    end
+
+    do begin
+      wait_cycles(100);
+      apb_read(A_MBIST_CTRL, rdata);
+      if (++polls > 100) begin
+        fail($sformatf("%s: memory BIST never finished", what));
+        break;
+      end
+    end while (rdata[0]);
+    apb_read(A_MBIST_STATUS, rdata);
+    if (rdata != expected)
+      fail($sformatf("%s: MBIST_STATUS %h, expected %h", what, rdata, expected));
+    for (int i = 0; i < 400 && mbist_clears == clears; i++)
+      wait_cycles(1);
+    if (mbist_clears != clears + 1)
+      fail($sformatf("%s: no quiet period of 600 cycles without lane and snoop transfers was seen", what));
+    else
+      $display("%s: lanes and snoops quiet for %0d cycles", what, last_input_accept - mbist_quiet_from);
+    mbist_window = 1'b0;
+  endtask
+
+  task automatic test_mbist();
+    spf_cfg_t c = CFG_DEFAULT;
+    int id;
+    c.threshold = 1;
+    c.degree2 = 1'b1;
+    apply_config(c);
+    l2_latency_min = 10;
+    l2_latency_max = 60;
+    snoop_rate_pct = 100;
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(1500);
+    run_mbist("memory BIST under traffic");
+    new_streams();
+    wait_cycles(1000);
+
+    // injected faults: a pending bank, a stream bank, and a stream-bank row that does not exist
+    run_mbist("memory BIST with pending bank 2 row 77 injected", 1'b1, 6, 77);
+    new_streams();
+    wait_cycles(600);
+    run_mbist("memory BIST with stream bank 3 row 5 injected", 1'b1, 3, 5);
+    new_streams();
+    wait_cycles(600);
+    run_mbist("memory BIST with stream bank 1 row 70 injected", 1'b1, 1, 70);
+    new_streams();
+    wait_cycles(600);
+    run_mbist("memory BIST across an APB reset", 1'b0, 0, 0, 1'b1);
+    new_streams();
+    wait_cycles(600);
+
+    // the L2 holds its grants until the block answers a snoop to another line
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    wait_stores_idle(4);
+    wait_snoops_idle();
+    apply_config(burst_config());
+    l2_mode = L2_HOLD;
+    make_requests(6, 0, 1000);
+    fork
+      run_mbist("memory BIST with a grant held");
+      begin
+        wait_cycles(150);
+        id = snoop_at(FOREIGN | 64'h777, 0);
+        release_on_answer = id;
+        wait (release_on_answer < 0);
+        l2_mode = L2_AUTO;
+        wait_cycles(300);
+        new_streams();
+        store_traffic = 1'b1;
+        snoop_traffic = 1'b1;
+      end
+    join
+    wait_cycles(1000);
+    finish_test();
+  endtask
+
+  // The power virus: a new stream on both lanes every cycle and a snoop every cycle
+  task automatic test_workload();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint window_start;
+    longint window_cycles = 4000;
+    longint start;
+    real issue;
+    c.threshold = 0;
+    // ageing with an epoch of 2^21 cycles keeps the sweep reading without dropping a line
+    c.max_age = 1;
+    c.epoch_shift = 15;
+    apply_config(c);
+    l2_latency_min = 64;
+    l2_latency_max = 64;
+    req_ready_pct = 100;
+    rsp_ready_pct = 100;
+    page_base = longint'(rng.next() & 64'h3ff) << 23;
+    collect_targets = 1'b1;
+    start = cyc + 2;
+    fork
+      begin
+        // The line steps through the pending sets every cycle and the partial tag every 32 cycles,
+        // so no two candidates within 512 cycles share a set and partial tag
+        for (longint n = 0; n < 4400; n++) begin
+          longint page0 = page_base + (n << 5) + (((n / 32) % 16) << 1);
+          int x = 2 * int'(n % 32);
+          void'(store_at(0, line_of(page0, x), start + n));
+          void'(store_at(1, line_of(page0 + 1, x), start + n));
+          tick();
+        end
+      end
+      begin
+        for (longint n = 0; n < 4400; n++) begin
+          longint line = -1;
+          while (snoop_targets.size() > 0 && line < 0) begin
+            line = snoop_targets.pop_front();
+            if (!model.is_pending(line))
+              line = -1;
+          end
+          if (line < 0) begin
+            line = model.pick_pending(rng.below(1000));
+            if (line >= 0)
+              line = line ^ FOREIGN;
+          end
+          if (line < 0) begin
+            line = model.pick_inflight(rng.below(1000));
+            line = line < 0 ? FOREIGN | longint'(rng.next() & 64'hfffffff) : line ^ FOREIGN;
+          end
+          void'(snoop_at(line, start + n + 1));
+          tick();
+        end
+      end
+      begin
+        wait_until(start + 300);
+        window_start = cyc;
+        window_on = 1'b1;
+        window_requests = 0;
+        window_trained = 0;
+        window_pending_reads = 0;
+        window_snoops = 0;
+        window_max_outstanding = 0;
+        wait_until(window_start + window_cycles);
+        window_on = 1'b0;
+      end
+    join
+    finish_test();
+    issue = real'(window_requests) * 1000.0 / real'(window_cycles);
+    $display("FIGURE issue_per_kcycle %0.1f", issue);
+    $display("FIGURE tracker_entries %0d", window_max_outstanding);
+    // each trained store reads and writes both ways of its half, two banks of four
+    $display("FIGURE stream_bank_reads_per_cycle %0.3f", real'(2 * window_trained) / real'(4 * window_cycles));
+    $display("FIGURE stream_bank_writes_per_cycle %0.3f", real'(2 * window_trained) / real'(4 * window_cycles));
+    // a filter hit reads all four pending banks, and a request writes the bank of its way
+    $display("FIGURE pending_bank_reads_per_cycle %0.3f", real'(window_pending_reads) / real'(window_cycles));
+    $display("FIGURE pending_bank_writes_per_cycle %0.3f", real'(window_requests) / real'(4 * window_cycles));
+    $display("FIGURE snoops_per_cycle %0.3f", real'(window_snoops) / real'(window_cycles));
+    $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(window_start + window_cycles) * period_ns);
+    $display("FIGURE cycles %0d", cyc);
+    if (window_max_outstanding > 0)
+      $display("issue rate against depth over 64 cycles: %0.1f %%", issue * 6.4 / real'(window_max_outstanding));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    rng = new(longint'(seed));
+    model = new();
+    page_base = longint'(rng.next() & 64'h3ff_ffff) << 6;
+    new_streams();
+    fork
+      traffic_process();
+    join_none
+    first_reset();
+    $display("test %s, seed %0d, clk %0.4f ns, pclk %0.3f ns", test_name, seed, period_ns, pclk_ns);
+    case (test_name)
+      "random": test_random();
+      "ordering": test_ordering();
+      "lane_order": test_lane_order();
+      "retrain": test_retrain();
+      "snoop_pressure": test_snoop_pressure();
+      "resets": begin
+        test_apb_reset();
+        test_core_reset();
+        finish_test();
+      end
+      "config": test_config();
+      "mbist": test_mbist();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    verdict();
+  end
+
+endmodule
