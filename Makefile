@@ -27,6 +27,8 @@ RTL ?= rtl/spf_pkg.sv $(filter-out rtl/spf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 # Kit
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT_DIR)/lib/NLDM
 LEF_DIR := $(KIT_DIR)/lef
@@ -188,38 +190,35 @@ macro-power-check-bad: $(PLACE_DB) scripts/check_macro_power.tcl
 	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_macro_power_bad.log
 
 # IR drop at placement
-# The placed netlist runs the testbench's workload, and its nets' activity
-# over the sustained window gives the cell power. The kit's cell models are
-# copied for each threshold voltage, without the sequential tables that the
-# simulator can't read, whose cells flow/ir_cells.v models instead.
+# The placed netlist runs the testbench's workload with the kit's cell models,
+# copied for each threshold voltage, and its nets' activity over the sustained
+# window gives the cell power.
 IR_OUT := $(BUILD)/ir
 IR_SIM := $(IR_OUT)/sim
 CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
-	SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) $(KIT_DIR)/verilog/stdcell/empty.v
-BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+	SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(KIT_DIR)/verilog/stdcell/empty.v
+DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH := $(call DESIGN_FIELD," ".join(d["bench"]["files"]))
+BENCH_TOP := $(call DESIGN_FIELD,d["bench"]["top"])
+BENCH_TIMESCALE := $(call DESIGN_FIELD,d["bench"]["timescale"])
+PERIOD_NS := $(call DESIGN_FIELD,d["clocks"][0]["period_ns"])
 
-$(IR_SIM)/cells.v: $(CELL_MODELS) flow/ir_cells.v
+$(IR_SIM)/cells.v: $(CELL_MODELS)
 	mkdir -p $(IR_SIM)
-	for vt in R L SL; do \
-		cat $(CELL_MODELS) flow/ir_cells.v | sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
-	done > $@
+	for vt in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@
 
-$(IR_SIM)/workload.log: $(PLACE_DB) $(IR_SIM)/cells.v flow/ir_activity.sv flow/ir_trace.vlt $(BENCH) $(wildcard rtl/macros/*.sv)
-	rm -rf $(IR_SIM)/obj_dir
-	@echo "netlist simulation, log in $(IR_SIM)/build.log"
-	@cd $(IR_SIM) && verilator --binary --timing --trace --trace-depth 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		-j $(THREADS) --top-module ir_activity $(abspath flow/ir_trace.vlt $(IR_SIM)/cells.v $(FLOW_OUT)/2_place.v \
-		$(wildcard rtl/macros/*.sv) rtl/spf_pkg.sv $(BENCH) flow/ir_activity.sv) -o ir_activity > build.log 2>&1 \
-		|| (tail -20 build.log; false)
-	$(IR_SIM)/obj_dir/ir_activity +test=workload +seed=1 +period_ns=$(PERIOD_NS) +verilator+rand+reset+1 \
-		+dump=$(IR_SIM)/activity.vcd > $@.run 2>&1 || (tail -20 $@.run; false)
+$(IR_SIM)/workload.log: $(PLACE_DB) $(IR_SIM)/cells.v $(BENCH) $(wildcard rtl/macros/*.sv)
+	$(if $(SIM_DUMP_CMD),,$(error SIM_DUMP_CMD is not set in tools/tools.mk))
+	@echo "workload on the placed netlist, log in $@"
+	@$(SIM_DUMP_CMD) $(IR_SIM)/activity.vcd --top $(BENCH_TOP) $(IR_SIM)/cells.v $(FLOW_OUT)/2_place.v \
+		$(wildcard rtl/macros/*.sv) rtl/spf_pkg.sv $(BENCH) +test=workload +seed=1 +period_ns=$(PERIOD_NS) \
+		> $@.run 2>&1 || (tail -20 $@.run; false)
 	@grep -E '^(FIGURE|BENCH)' $@.run
 	@grep -q '^BENCH PASS' $@.run
 	mv $@.run $@
 
 IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=signoff/spf.limits.toml \
-	IR_ACTIVITY=$(IR_SIM)/activity.vcd IR_ACTIVITY_LOG=$(IR_SIM)/workload.log
+	IR_ACTIVITY=$(IR_SIM)/activity.vcd IR_ACTIVITY_LOG=$(IR_SIM)/workload.log IR_SCOPE=$(BENCH_TOP)/dut
 
 ir: $(IR_SIM)/workload.log flow/ir.tcl
 	@$(IR_ENV) IR_OUT=$(IR_OUT)/nominal IR_SOURCES=signoff/spf.toml \

@@ -61,6 +61,8 @@ module spf
 
   // resets
   logic reset_n;
+  logic request_valid;
+  logic answer_valid;
   logic apb_reset_n;
 
   spf_reset_sync u_core_reset (
@@ -338,7 +340,7 @@ module spf
     .reserve_line          (reserve_line),
     .reserve_stream        (reserve_stream),
     .reserve_tag           (reserve_tag),
-    .l2_req_valid          (l2_req_valid),
+    .l2_req_valid          (request_valid),
     .l2_req_ready          (l2_req_ready),
     .l2_req_data           (l2_req_data),
     .issue_dropped_match   (events.issue_dropped_match),
@@ -495,7 +497,7 @@ module spf
     .snp_req_valid     (snp_req_valid),
     .snp_req_data      (snp_req_data),
     .ready_q           (snoop_ready),
-    .snp_rsp_valid     (snp_rsp_valid),
+    .snp_rsp_valid     (answer_valid),
     .snp_rsp_ready     (snp_rsp_ready),
     .snp_rsp_data      (snp_rsp_data),
     .in_valid          (snoop_in_valid),
@@ -618,12 +620,14 @@ module spf
   // drained for the memory test; the candidate queue may keep its entries
   assign core_drained = tracker_empty & (&lane_idle) & train_idle & consume_idle;
 
-  // Every ready falls with the core reset at once: the synchronizer's output
-  // drops asynchronously, the ready flops only at the next edge.
+  // Every ready and valid output falls with the core reset at once: the
+  // synchronizer's output drops asynchronously, the flops only at the next edge.
   assign st0_ready = lane0_ready & reset_n;
   assign st1_ready = lane1_ready & reset_n;
   assign l2_fill_ready = fill_ready & reset_n;
   assign snp_req_ready = snoop_ready & reset_n;
+  assign l2_req_valid = request_valid & reset_n;
+  assign snp_rsp_valid = answer_valid & reset_n;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
