@@ -543,47 +543,48 @@ Size
 
 The tracker depth (``TRACKER_DEPTH``) is the sizing parameter, 40 planned and
 24 to 44 allowed. Sustained issue is the depth over the 64-cycle L2 round trip,
-0.375 requests a cycle at 24, 0.625 at 40 and 0.69 at 44. The depth is chosen
-from the first synthesis.
+0.375 requests a cycle at 24, 0.625 at 40 and 0.69 at 44. The first synthesis
+at 40 gave 47,807 cells, so the depth is 44, the value nearest 50,000
+(run record ``first_synthesis.rst``).
 
 .. list-table:: Cells per unit
    :header-rows: 1
 
    * - Unit
      - First estimate
-     - First synthesis
-   * - Lanes and training
-     - 3,000
-     -
-   * - Stream table logic and detector
-     - 7,000
-     -
+     - Synthesis at depth 44 (commit 603711a)
+   * - Lanes and training (with the stream table logic and detector)
+     - 10,000
+     - 6,833
    * - Candidate queue
      - 3,000
-     -
-   * - Tracker with two CAM ports (40 entries)
+     - 4,150
+   * - Tracker (44 entries)
      - 9,000
-     -
+     - 6,510
    * - Pending table and filter
      - 10,000
-     -
-   * - Snoop resolver
+     - 22,502
+   * - Snoop resolver and issue
      - 2,000
-     -
-   * - APB, counters and crossings
+     - 2,220
+   * - APB, counters, crossings and resets
      - 6,000
-     -
+     - 5,198
    * - Memory BIST
      - 4,000
+     - 845
+   * - SRAM wrappers and top
      -
+     - 869
    * - Total
      - 44,000
-     -
+     - 49,127
 
-The last column is filled from the first synthesis and then replaces the
-estimates. Scan, the clock tree and repair add 15 to 20%, so about 50,600 to
-52,800 cells are placed. The tracker scales at about 9,000 / 40 = 225 cells an
-entry, so 24 entries save about 3,600 cells and 44 add about 900.
+The pending table is twice its estimate because its filter holds 3,072 flops
+(128 sets, four ways, six bits) and serves five lookup ports. Scan, taps and
+repair brought the placed count to 55,834. The tracker scales at about 150
+cells an entry.
 
 Floorplan
 ---------
@@ -609,10 +610,13 @@ gives A_core = 8,710 / 0.52 = 16,750 µm² and an outline of about 182 x 92 µm.
      - At RTL freeze
    * - Cell area A_cells
      - about 6,650 µm²
-     - from the first synthesis
-   * - Outline W x H
+     - 7,530 µm² at depth 44 (commit 603711a)
+   * - Core W x H
      - about 182 x 92 µm
-     - computed from the line above, then fixed
+     - 191.916 x 96.120 µm, in a die of 194.076 x 98.280 µm
+
+The outline is not frozen yet. It is computed from the synthesized area at
+every run and is fixed at RTL freeze.
 
 .. list-table:: Regions
    :header-rows: 1

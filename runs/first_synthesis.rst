@@ -52,7 +52,7 @@ We set ``TRACKER_DEPTH`` to 44. At that depth, on commit 603711a:
      - 108
      - 13
    * - eight SRAM wrappers, resets, top
-     - 1,077
+     - 881
      - 2,062 (macros included)
    * - total
      - 49,127
