@@ -695,7 +695,7 @@ package spf_ref_model_pkg;
                         hi[index] != lo[index] ? $sformatf(" to %0d", hi[index]) : ""));
     endfunction
 
-    // Counters after a drained test; throttle_free is set when the interval stayed 0 since the core reset
+    // Counters after a drained test. Throttle waits must be 0 when the interval stayed 0 since the core reset.
     function void check_counters(longint value[20], bit throttle_free);
       longint left;
       longint pending_yes = 0;

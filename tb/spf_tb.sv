@@ -294,7 +294,7 @@ module spf_tb;
     join_none
   end
 
-  // helpers for directed stimulus
+  // directed stimulus
 
   function automatic longint line_of(longint page, int x);
     return (page << 6) | longint'(x & 63);
@@ -564,7 +564,7 @@ module spf_tb;
     started = 1'b1;
   endtask
 
-  // The core domain resets alone; valid stays on the inputs so that the first cycle out of reset is used
+  // The core domain resets alone. Valid stays on the inputs, so the first cycle out of reset is used.
   task automatic core_reset(int cycles, bit keep_inputs);
     real phase = period_ns * (0.15 + 0.7 * real'(rng.below(100)) / 100.0);
     tick();
@@ -1114,9 +1114,7 @@ module spf_tb;
     return c;
   endfunction
 
-  //--------------------------------------------------------------------------
   // tests
-  //--------------------------------------------------------------------------
 
   task automatic test_random();
     spf_cfg_t c = CFG_DEFAULT;
@@ -1615,6 +1613,48 @@ module spf_tb;
     wait_request_quiet(30, 1000);
     if (l2_open.size() != 4)
       fail($sformatf("after a way was freed, %0d requests are open, expected 4", l2_open.size()));
+    release_open(2);
+    wait_cycles(40);
+
+    // line 0: written in flight, then evicted, requested again and left pending
+    apply_config(burst_config());
+    begin
+      int xs0[3] = '{5, 4, 3};
+      int s;
+      bit seen;
+      foreach (xs0[i])
+        void'(store_at(0, line_of(0, xs0[i]), cyc + 2 + 4 * i));
+      wait_stores_idle(10);
+      wait_request_quiet(30, 1000);
+      void'(store_at(0, 0, cyc + 2, 1'b1, 1'b1));
+      wait_stores_idle(10);
+      release_open(4);
+      wait_cycles(40);
+      for (int k = 1; k <= 2; k++) begin
+        void'(store_at(0, line_of(longint'(k) << 7, 40), cyc + 2));
+        void'(store_at(0, line_of(longint'(k) << 7, 41), cyc + 6));
+        wait_stores_idle(10);
+      end
+      wait_request_quiet(30, 1000);
+      release_open(4);
+      wait_cycles(40);
+      foreach (xs0[i])
+        void'(store_at(0, line_of(0, xs0[i]), cyc + 2 + 4 * i));
+      wait_stores_idle(10);
+      wait_request_quiet(30, 1000);
+      seen = 1'b0;
+      foreach (l2_open[i])
+        if (l2_open[i].line == 0)
+          seen = 1'b1;
+      if (!seen)
+        fail("the retrained stream on page 0 did not ask for line 0 again");
+      release_open(4);
+      wait_cycles(40);
+      s = snoop_at(0, cyc + 2);
+      wait_snoops_idle();
+      if (seen && snoop_result[s] != 1)
+        fail($sformatf("line 0, requested again and granted, answered %0d, expected released", snoop_result[s]));
+    end
     finish_test();
   endtask
 
@@ -1677,7 +1717,10 @@ module spf_tb;
     end
     wait_stores_idle(8);
     wait_snoops_idle();
-    $display("800 stores that hit the filter beside 400 snoops that miss it took %0d cycles", cyc - phase_start);
+    // The macro port reads one set a cycle, and these snoops never want it, so the stores get every cycle
+    if (cyc - phase_start > 860)
+      fail($sformatf("800 stores that hit the filter beside snoops that miss it took %0d cycles, more than one a cycle",
+                     cyc - phase_start));
     if (strict_answers - strict_before < 390)
       fail($sformatf("only %0d of 400 answers were timed against the 5-cycle bound", strict_answers - strict_before));
 
@@ -1695,6 +1738,29 @@ module spf_tb;
     if (stores_accepted_total - stores_before != 800)
       fail($sformatf("%0d of 800 stores that hit the filter were accepted", stores_accepted_total - stores_before));
     store_patience = 300;
+
+    // snoops held behind a full answer buffer, then stores to the same lines after the answers left
+    begin
+      longint value[20];
+      longint prior[20];
+      int n = l2_open.size() < 8 ? l2_open.size() : 8;
+      read_counters(prior);
+      rsp_ready_pct = 0;
+      for (int i = 0; i < n; i++)
+        void'(snoop_at(l2_open[i].line ^ FOREIGN, cyc + 2 + i));
+      wait_cycles(40);
+      rsp_ready_pct = 100;
+      wait_snoops_idle();
+      for (int i = 0; i < n; i++) begin
+        void'(store_at(0, l2_open[i].line ^ FOREIGN, cyc + 2 + 4 * i, 1'b1, 1'b1));
+        void'(store_at(0, l2_open[i].line, cyc + 3 + 4 * i, 1'b1, 1'b1));
+      end
+      wait_stores_idle(10);
+      wait_cycles(40);
+      read_counters(value);
+      if (n < 4 || value[C_WRITTEN] - prior[C_WRITTEN] != n)
+        fail($sformatf("stores behind answered snoops marked %0d of %0d lines in flight", value[C_WRITTEN] - prior[C_WRITTEN], n));
+    end
     $display("snoop phases: strictly timed answers %0d", strict_answers);
     finish_test();
   endtask
@@ -2175,16 +2241,13 @@ module spf_tb;
     new_streams();
     wait_cycles(1000);
 
-    // injected faults: a pending bank, a stream bank, and a stream-bank row that does not exist
-    run_mbist("memory BIST with pending bank 2 row 77 injected", 1'b1, 6, 77);
-    new_streams();
-    wait_cycles(600);
-    run_mbist("memory BIST with stream bank 3 row 5 injected", 1'b1, 3, 5);
-    new_streams();
-    wait_cycles(600);
-    run_mbist("memory BIST with stream bank 1 row 70 injected", 1'b1, 1, 70);
-    new_streams();
-    wait_cycles(600);
+    // a fault injected in every macro, and at a stream-bank row that does not exist
+    for (int macro = 0; macro < 9; macro++) begin
+      int row = macro == 8 ? 70 : macro < 4 ? (37 * macro + 5) % 64 : (37 * macro + 5) % 128;
+      run_mbist($sformatf("memory BIST with macro %0d row %0d injected", macro % 8, row), 1'b1, macro % 8, row);
+      new_streams();
+      wait_cycles(300);
+    end
     run_mbist("memory BIST across an APB reset", 1'b0, 0, 0, 1'b1);
     new_streams();
     wait_cycles(600);
