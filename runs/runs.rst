@@ -59,6 +59,20 @@ clock tree and routing exist. Area is the placed standard-cell and macro area.
      - 55,834
      - 9,962
 
+   * - ``ci-7c9f079``
+     - 7c9f079
+     - placement
+     - +34.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 48,878 synthesized, 55,757 placed
+     - 9,909
+
+The last row is the CI run on a clean clone. Its function checks passed too:
+design, all twelve bench runs, and mutants with 30 of 30 and 20 of 20 caught.
+
 Records
 -------
 
