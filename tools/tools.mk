@@ -11,6 +11,11 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 # Layout scripts take OpenROAD's commands; the log is written beside the database.
 PNR_CMD = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
+# Netlist run of the testbench with every net dumped, for power. The recipe
+# adds the dump's path, the sources and the plusargs.
+SIM_DUMP_CMD = $(SIM_TOOL) sim -nospecify --timescale $(BENCH_TIMESCALE) --threads $(THREADS) \
+	--build-threads $(THREADS) --top $(BENCH_TOP) -vcd
+
 # Reference for equivalence: the RTL with the scan outputs taken off
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --names verilog --remove-port scan_out
 
