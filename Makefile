@@ -210,7 +210,7 @@ $(IR_SIM)/cells.v: $(CELL_MODELS)
 $(IR_SIM)/workload.log: $(PLACE_DB) $(IR_SIM)/cells.v $(BENCH) $(wildcard rtl/macros/*.sv)
 	$(if $(SIM_DUMP_CMD),,$(error SIM_DUMP_CMD is not set in tools/tools.mk))
 	@echo "workload on the placed netlist, log in $@"
-	@$(SIM_DUMP_CMD) $(IR_SIM)/activity.vcd --top $(BENCH_TOP) $(IR_SIM)/cells.v $(FLOW_OUT)/2_place.v \
+	@$(SIM_DUMP_CMD) $(IR_SIM)/activity.vcd $(IR_SIM)/cells.v $(FLOW_OUT)/2_place.v \
 		$(wildcard rtl/macros/*.sv) rtl/spf_pkg.sv $(BENCH) +test=workload +seed=1 +period_ns=$(PERIOD_NS) \
 		> $@.run 2>&1 || (tail -20 $@.run; false)
 	@grep -E '^(FIGURE|BENCH)' $@.run
@@ -221,17 +221,20 @@ IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=signoff/spf.lim
 	IR_ACTIVITY=$(IR_SIM)/activity.vcd IR_ACTIVITY_LOG=$(IR_SIM)/workload.log IR_SCOPE=$(BENCH_TOP)/dut
 
 ir: $(IR_SIM)/workload.log flow/ir.tcl
+	@mkdir -p $(IR_OUT)
 	@$(IR_ENV) IR_OUT=$(IR_OUT)/nominal IR_SOURCES=signoff/spf.toml \
 		$(PNR_CMD) -log $(IR_OUT)/nominal.log flow/ir.tcl > /dev/null || (tail -20 $(IR_OUT)/nominal.log; false)
 	@grep -E '^IR ' $(IR_OUT)/nominal.log
 
-# The bump map shifted by half a pitch, in x and then in y
+# The bump map shifted by half a pitch east, north, west and south. West and
+# south give the sites of east and north with the rails swapped.
 ir-shifted: $(IR_SIM)/workload.log flow/ir.tcl
-	@for shift in x:25:0 y:0:25; do \
+	@for shift in east:25:0 north:0:25 west:-25:0 south:0:-25; do \
 		name=$${shift%%:*}; offset=$${shift#*:}; \
-		$(IR_ENV) IR_OUT=$(IR_OUT)/shift_$$name IR_BUMP_SHIFT="$${offset%%:*} $${offset#*:}" \
-			$(PNR_CMD) -log $(IR_OUT)/shift_$$name.log flow/ir.tcl > /dev/null || (tail -20 $(IR_OUT)/shift_$$name.log; exit 1) || exit 1; \
-		grep -E '^IR ' $(IR_OUT)/shift_$$name.log; \
+		$(IR_ENV) IR_OUT=$(IR_OUT)/shift_$$name IR_BUMP_SHIFT="$${offset%%:*} $${offset#*:}" IR_SPLIT=0 \
+			$(PNR_CMD) -log $(IR_OUT)/shift_$$name.log flow/ir.tcl > /dev/null \
+			|| { tail -20 $(IR_OUT)/shift_$$name.log; exit 1; }; \
+		grep -E '^IR (bump|VDD|VSS)' $(IR_OUT)/shift_$$name.log; \
 	done
 
 .PHONY: macro-power-check macro-power-check-bad ir ir-shifted

@@ -204,14 +204,15 @@ before sign-off.
        in that corner, against 15.1 mV for the whole grid. Even with an even
        load the far corners reach 13.9 mV (VDD) and 15.8 mV (VSS).
      - high
-     - Open until the IR run at placement. The budget gives the top straps
-       10.5 mV. The proposed fix moves the stream-table pairs from the
-       north-west corner to mid-height of the west region, where a bump of
-       each rail lies within about 40 µm. It also keeps low-activity logic
-       (the APB side and MBIST) in the die corners and widens the M5 and M6
-       straps there, so that they carry part of the spreading. The run
-       decides the floorplan before the outline is frozen.
-     - Layout run: IR at placement, the worst drop and its place per rail
+     - Fixed from the IR run at placement. The first run gave 16.78 mV
+       (2.66%) on VDD at stream bank 0 in the north-west corner, with 10.5 mV
+       in M9 and M8 and 4.4 mV in M6 and M5 over the bank. Each macro now has
+       four M5 pairs and extra M7 connections over it, and the stream-table
+       pairs start 10 µm in from the west edge, still flush with the north
+       edge. VDD then dropped 10.67 mV (1.69%) and VSS 8.44 mV (1.34%).
+       Moving the pairs to mid-height was also measured and not taken,
+       because the inset was enough.
+     - Layout run: ``make ir`` at placement (run record ``ir_placed.rst``)
    * - R-5
      - The plan did not say how the reserved third of M7 is laid out. As one
        10 µm band every 30 µm it leaves M6 straps running 10 µm without a way

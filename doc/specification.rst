@@ -637,14 +637,15 @@ every run and is fixed at RTL freeze.
        synchronizers, near the APB pins
 
 Each stream-table pair is a mirrored (MY) bank facing a normal (R0) bank across
-a 12 µm channel, 8.36 + 12 + 8.36 = 28.7 µm wide and 28 µm tall. The two pairs
-take 57.4 µm of the 60 µm west region. In the pending-table cluster, banks 0
+a 12 µm channel, 8.36 + 12 + 8.36 = 28.7 µm wide and 28 µm tall. The pairs start
+10 µm in from the west edge, which the first IR run called for (the corner
+bank lay 61 µm from the nearest VDD pad), and stand back to back 4 µm apart. In the pending-table cluster, banks 0
 and 1 are mirrored on the left and banks 2 and 3 normal on the right, across a
 16 µm channel. The cluster is 8.36 + 16 + 8.36 = 32.7 µm wide and
 2 x 33.6 = 67.2 µm tall. The channels hold the compare logic and the hold
-buffers that the macro inputs need. Whether the stream-table pairs stay flush
-with the north edge is decided by the first IR run at placement (R-4 in the
-design review).
+buffers that the macro inputs need. Every macro is crossed by a VDD and VSS pair of M5 straps in each quarter
+of its width, and gets extra M7 connections over it, because a 64x64 bank
+draws about 6.3 mA through its own M4 stripes.
 
 Macros keep orientation R0 or MY. Their signal pins are all on M4 along one
 short edge (the left under R0, the right under MY), so each bank's pins face

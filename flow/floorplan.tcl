@@ -97,15 +97,21 @@ proc place_bank {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# Stream table: two pairs in the north-west corner. Within a pair the
-# mirrored bank of way 0 faces the normal bank of way 1 across a 12 um
-# channel that holds the tag compares. The pairs stand back to back.
+# Stream table: two pairs along the north edge. Within a pair the mirrored
+# bank of way 0 faces the normal bank of way 1 across a 12 um channel that
+# holds the tag compares. The pairs stand back to back.
 set halo 2.0
 set stream_width [um [[$stream(0) getMaster] getWidth]]
 set stream_height [um [[$stream(0) getMaster] getHeight]]
 set stream_channel 12.0
 set stream_y [expr {$core_top - $stream_height}]
-set x $core_left
+
+# The pairs start 10 um in from the west edge. The north-west corner is the
+# farthest point from a VDD bump, and the bank placed there had the worst
+# drop of the first IR run. Moved in, it reaches the VDD straps that rise
+# from the bump at (25, 25), and the corner holds standard cells instead.
+set stream_inset 10.0
+set x [expr {$core_left + $stream_inset}]
 foreach half {0 1} {
     place_bank $stream([expr {2 * $half}]) $x $stream_y MY
     set x [expr {$x + $stream_width + $stream_channel}]

@@ -48,10 +48,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
 # Their supply pins are M4 stripes across the macro. A VDD and VSS pair of M5
-# straps crosses each macro near a quarter and three quarters of its width.
+# straps crosses each quarter of a macro's width, because the bank's whole
+# current climbs through them.
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo $halo -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.388 -pitch [expr {0.5 * $stream_width}] \
-    -offset [expr {0.25 * $stream_width - 0.35 - 0.5 * $m5_width}]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.388 -pitch [expr {0.25 * $stream_width}] \
+    -offset [expr {0.125 * $stream_width - 0.35 - 0.5 * $m5_width}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
@@ -106,6 +107,28 @@ if {$first_band - $core_left > 2 * $stub_half / $dbu + 1.0} {
     lappend free_centers [expr {round(($m7_offset + $track * $m7_pitch) * $dbu)}]
 }
 
+# Over a macro, each band period gets two more connections, 20 tracks to
+# either side of the first, so that the bank's current reaches M7 with little
+# of M6 between.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set side_offset [expr {round(20 * $m7_pitch * $dbu)}]
+
+proc over_macro {x1 y1 x2 y2} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x1 >= $left && $x2 <= $right && $y1 >= $bottom && $y2 <= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set stubs 0
 set vias {}
 foreach net_name {VDD VSS} {
@@ -142,7 +165,16 @@ foreach net_name {VDD VSS} {
             dict set vias $key [list $upper $lower]
         }
         lassign [dict get $vias $key] upper lower
+        set columns {}
         foreach x $free_centers {
+            lappend columns $x
+            foreach side [list [expr {$x - $side_offset}] [expr {$x + $side_offset}]] {
+                if {[over_macro [expr {$side - $stub_half}] $y1 [expr {$side + $stub_half}] $y2]} {
+                    lappend columns $side
+                }
+            }
+        }
+        foreach x $columns {
             if {$x - $stub_half < [$box xMin] || $x + $stub_half > [$box xMax]} continue
             odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - $stub_half}] $y1 [expr {$x + $stub_half}] $y2 STRIPE
             odb::dbSBox_create $swire $upper $x [expr {($y1 + $y2) / 2}] STRIPE
