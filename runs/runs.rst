@@ -70,7 +70,48 @@ clock tree and routing exist. Area is the placed standard-cell and macro area.
      - 48,878 synthesized, 55,757 placed
      - 9,909
 
-The last row is the CI run on a clean clone. Its function checks passed too:
+   * - ``ir-base``
+     - 652da35
+     - placement
+     - +34.0
+     - 0
+     -
+     -
+     -
+     - 55,757
+     - 9,909
+   * - ``ir-grid``
+     - 652da35 with the macro grid
+     - placement
+     - +25.6
+     - 0
+     -
+     -
+     -
+     - 55,757
+     - 9,909
+   * - ``ir-final``
+     - 8ca40f9
+     - placement
+     - +30.5
+     - 0
+     -
+     -
+     -
+     - 55,828
+     - 9,913
+   * - ``ir-midheight`` (not taken)
+     - 652da35 with the pairs at mid-height
+     - placement
+     - +35.1
+     - 0
+     -
+     -
+     -
+     - 55,659
+     - 9,902
+
+The ``ci-7c9f079`` row is the CI run on a clean clone. Its function checks passed too:
 design, all twelve bench runs, and mutants with 30 of 30 and 20 of 20 caught.
 
 Records
