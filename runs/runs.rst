@@ -69,7 +69,6 @@ clock tree and routing exist. Area is the placed standard-cell and macro area.
      - not routed
      - 48,878 synthesized, 55,757 placed
      - 9,909
-
    * - ``ir-base``
      - 652da35
      - placement
