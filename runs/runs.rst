@@ -110,7 +110,9 @@ clock tree and routing exist. Area is the placed standard-cell and macro area.
      - 55,659
      - 9,902
 
-The ``ci-7c9f079`` row is the CI run on a clean clone. Its function checks passed too:
+The ``ci-7c9f079`` row is a CI run on a clean clone. The CI run of 61de7c0,
+after the IR changes, gave the figures of ``ir-final`` again (+30.5 ps, 55,828
+placed cells, 54.13% utilization after placement, SLVT 5.1%). Its function checks passed too:
 design, all twelve bench runs, and mutants with 30 of 30 and 20 of 20 caught.
 
 Records
