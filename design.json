@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 7,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",

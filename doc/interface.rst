@@ -332,7 +332,7 @@ read returns 0 then.
    * - 0x008
      - ``DETECT``
      - RW
-     - [2:0] threshold (2), [13:8] distance in lines (8), [16] degree2 (0)
+     - [2:0] threshold (2), [13:8] distance in strides (8), [16] degree2 (0)
    * - 0x00C
      - ``THROTTLE``
      - RW
@@ -390,7 +390,7 @@ configuration registers read back what was written.
    * - 10
      - lines made pending
    * - 11
-     - grants whose line was not made pending
+     - grants, stray ones excluded, whose line was not made pending
    * - 12
      - pending lines consumed by stores
    * - 13

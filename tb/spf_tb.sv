@@ -2131,7 +2131,10 @@ module spf_tb;
     wait_request_quiet(30, 2000);
     release_open(2);
     wait_cycles(60);
+
+    // two pages with the same lines, so that each pending set holds two ways that age together
     make_requests(12, 0, 1000);
+    make_requests(24, 0, 1000);
     begin
       request_t kept = l2_open.pop_front();
       int answers[$];
