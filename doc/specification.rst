@@ -123,8 +123,9 @@ magnitude and direction together):
   stride.
 
 In every case the last line becomes *x*, and a frontier that moves outside 0 to
-63 sets frontier done. A done frontier counts as ahead of *x*, so a matching
-store does not bring it back into the page.
+63 sets frontier done, while one that moves back inside clears it. A done
+frontier counts as ahead of *x*, so a matching store does not bring it back
+into the page.
 
 Candidates
 ~~~~~~~~~~
@@ -136,7 +137,9 @@ to two when it is 2. A line is emitted only while (line - *x*) / *s* is at most
 the configured distance and the line lies inside the page. The frontier then
 points past the last emitted line (done when that leaves the page). A candidate
 carries its line address and stream number. When the block is disabled
-(``CTRL.enable`` = 0) no candidates are emitted, and training goes on.
+(``CTRL.enable`` = 0) no candidates are emitted and the frontier stays where it
+is, and training goes on. Within a cycle, lane 0's candidates come before lane
+1's, and each store's in stride order.
 
 Pairs
 ~~~~~
