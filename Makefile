@@ -138,7 +138,7 @@ place-check-bad: $(PLACE_DB)
 space := $(subst ,, )
 comma := ,
 
-equivalence: $(PLACE_DB) tools/eqcheck.yaml.in flow/drop_port.tcl
+equivalence: $(PLACE_DB) tools/equivalence.yaml.in flow/drop_port.tcl
 	rm -rf $(EQUIV_OUT)
 	mkdir -p $(EQUIV_OUT)/ref
 	$(EQUIV_REF_CMD) --top $(TOP) -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
@@ -147,7 +147,7 @@ equivalence: $(PLACE_DB) tools/eqcheck.yaml.in flow/drop_port.tcl
 	tclsh flow/drop_port.tcl $(FLOW_OUT)/2_place.v $(EQUIV_OUT)/net/$(TOP).v scan_out
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/stages
 	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(abspath $(MACRO_LIBS))))|' \
-		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(EQUIV_OUT)/job.yaml
+		-e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml.in > $(EQUIV_OUT)/job.yaml
 	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV_CMD) job.yaml
 
 # Pictures
