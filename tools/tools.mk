@@ -16,6 +16,12 @@ PNR_CMD = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 SIM_DUMP_CMD = $(SIM_TOOL) sim -nospecify --timescale $(BENCH_TIMESCALE) --threads $(THREADS) \
 	--build-threads $(THREADS) --top $(BENCH_TOP) -vcd
 
+# Netlist run of a bench of its own, in four states from X and without a dump.
+# The recipe adds the bench's top, the sources and the plusargs. The simulator
+# exits 1 on $error or $fatal.
+NETLIST_SIM_CMD = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) \
+	--build-threads $(THREADS) --top
+
 # Reference for equivalence: the RTL with the scan outputs taken off
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --names verilog --remove-port scan_out
 
