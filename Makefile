@@ -41,7 +41,10 @@ SLOW_LIBS := $(foreach vt,$(VTS), \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+# Fast corner for hold, from the clock tree on
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MACRO_LIBS := $(VIEWS)/fakeregfile_64x64.lib $(VIEWS)/fakeregfile_128x64.lib
+FAST_MACRO_LIBS := $(VIEWS)/fakeregfile_64x64_fast.lib $(VIEWS)/fakeregfile_128x64_fast.lib
 
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -53,7 +56,7 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 export THREADS TRACKER_DEPTH KIT_DIR
 
 # Macro views
-$(MACRO_LIBS) &: flow/macro_views.tcl
+$(MACRO_LIBS) $(FAST_MACRO_LIBS) &: flow/macro_views.tcl
 	tclsh flow/macro_views.tcl $(KIT_DIR) $(VIEWS)
 
 views: $(MACRO_LIBS)
@@ -80,6 +83,7 @@ FLOW_ENV = FLOW_OUT=$(FLOW_OUT) SYNTH_OUT=$(SYNTH_OUT) FLOW_LIBS="$(SLOW_LIBS) $
 
 FLOORPLAN_DB := $(FLOW_OUT)/1_floorplan.odb
 PLACE_DB := $(FLOW_OUT)/2_place.odb
+CTS_DB := $(FLOW_OUT)/3_cts.odb
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/setup.tcl flow/floorplan.tcl \
 		flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
@@ -100,6 +104,58 @@ $(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/place_checks.tcl flow/scan_stit
 	tclsh flow/netlist_report.tcl $(FLOW_OUT)/2_place.v $(FLOW_OUT)/2_place_units.txt $(LEFS)
 	@grep -E '^(PLACE|CHECK|SCAN)' $(FLOW_OUT)/2_place.log
 	@tail -3 $(FLOW_OUT)/2_place_units.txt
+
+# Clock tree and repair at both corners
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl
+	@echo "clock tree, log in $(FLOW_OUT)/3_cts.log"
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" \
+		$(PNR_CMD) -log $(FLOW_OUT)/3_cts.log flow/cts.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/3_cts.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/3_cts.log
+	@grep -E '^CTS (slow|fast)' $(FLOW_OUT)/3_cts.log
+
+cts: $(CTS_DB)
+
+# Global and detailed routing
+ROUTE_DB := $(FLOW_OUT)/4_route.odb
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl
+	@echo "routing, log in $(FLOW_OUT)/4_route.log"
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" \
+		$(PNR_CMD) -log $(FLOW_OUT)/4_route.log flow/route.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/4_route.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/4_route.log
+	@grep -E '^(GRT|REPAIR) (slow|fast)' $(FLOW_OUT)/4_route.log
+
+route: $(ROUTE_DB)
+
+# ECO on the routed database, then the final database and its GDS
+ECO_DB := $(FLOW_OUT)/5_eco.odb
+FINAL_DEF := $(FLOW_OUT)/final.def
+FINAL_GDS := $(FLOW_OUT)/final.gds
+
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl
+	@echo "ECO, log in $(FLOW_OUT)/5_eco.log"
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" \
+		$(PNR_CMD) -log $(FLOW_OUT)/5_eco.log flow/eco.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/5_eco.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/5_eco.log
+	@grep -E '^(ROUTED (slow|fast)|ECO )' $(FLOW_OUT)/5_eco.log
+
+$(FINAL_DEF): $(ECO_DB) flow/finish.tcl
+	@echo "final database, log in $(FLOW_OUT)/6_final.log"
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" FINISH_FROM=5_eco.odb \
+		$(PNR_CMD) -log $(FLOW_OUT)/6_final.log flow/finish.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/6_final.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/6_final.log
+	@grep -E '^FINAL (slow|fast)' $(FLOW_OUT)/6_final.log
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	$(MAKE) --no-print-directory gds GDS_DEF=$(FINAL_DEF) GDS_OUT=$(FINAL_GDS)
+
+eco: $(ECO_DB)
+
+final: $(FINAL_GDS)
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -171,7 +227,7 @@ ci:
 clean:
 	rm -rf $(VIEWS) $(SYNTH_OUT) $(FLOW_OUT) $(EQUIV_OUT)
 
-.PHONY: all views synth floorplan place sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
+.PHONY: all views synth floorplan place cts route eco final sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
 	picture clean
 
 # Macro power: each instance counts the specification's figure and nothing
@@ -238,3 +294,161 @@ ir-shifted: $(IR_SIM)/workload.log flow/ir.tcl
 	done
 
 .PHONY: macro-power-check macro-power-check-bad ir ir-shifted
+
+# Any layout script in the flow's setting, at both corners: make tcl SCRIPT=FILE
+tcl:
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" $(PNR_CMD) $(SCRIPT)
+
+.PHONY: tcl
+
+# Netlist checks in the simulator
+# Scan shift through every chain and the four-state reset, on the placed
+# netlist or on the one that NETLIST names. Each bad target breaks a copy of
+# the netlist with its case from tests/cases/, and the check must fail on it.
+NETLIST ?= $(FLOW_OUT)/2_place.v
+SCAN_LOG ?= $(FLOW_OUT)/2_place.log
+SIMCHECK_OUT := $(BUILD)/simchecks
+SCAN_RUN ?= scan_shift
+RESET_RUN ?= reset_sim
+
+# $(call netlist_sim,BENCH,LOG,TAG,PLUSARGS): the run passes only with exit 0
+# and its TAG PASS line.
+define netlist_sim
+	@test -r $(NETLIST) || { echo "$(3) FAIL cannot read $(NETLIST)"; exit 1; }
+	@$(NETLIST_SIM_CMD) $(1) $(IR_SIM)/cells.v $(NETLIST) $(wildcard rtl/macros/*.sv) tb/$(1).sv $(4) \
+		> $(2) 2>&1; status=$$?; \
+	grep -E '^$(3) ' $(2); \
+	if [ $$status -eq 0 ] && grep -q '^$(3) PASS' $(2); then exit 0; fi; \
+	grep -q '^$(3) FAIL' $(2) || { tail -20 $(2); echo "$(3) FAIL simulator exit $$status, no result, log in $(2)"; }; \
+	exit 1
+endef
+
+scan-shift: $(IR_SIM)/cells.v scripts/scan_chains.tcl
+	@mkdir -p $(SIMCHECK_OUT)
+	@tclsh scripts/scan_chains.tcl $(NETLIST) $(SCAN_LOG) $(SIMCHECK_OUT)/$(SCAN_RUN).args
+	$(call netlist_sim,spf_scan_shift_tb,$(SIMCHECK_OUT)/$(SCAN_RUN).log,SCAN,-f $(SIMCHECK_OUT)/$(SCAN_RUN).args)
+
+scan-shift-bad: $(IR_SIM)/cells.v tests/cases/scan_chain_swap.tcl scripts/netlist_edit.tcl
+	@mkdir -p $(SIMCHECK_OUT)
+	tclsh tests/cases/scan_chain_swap.tcl $(NETLIST) $(SIMCHECK_OUT)/scan_chain_swap.v
+	@! $(MAKE) --no-print-directory scan-shift NETLIST=$(SIMCHECK_OUT)/scan_chain_swap.v SCAN_RUN=scan_shift_bad
+	@grep -qE '^SCAN FAIL chain [0-9]+: ' $(SIMCHECK_OUT)/scan_shift_bad.log
+
+reset-sim: $(IR_SIM)/cells.v
+	@mkdir -p $(SIMCHECK_OUT)
+	$(call netlist_sim,spf_reset_tb,$(SIMCHECK_OUT)/$(RESET_RUN).log,RESET,)
+
+reset-sim-bad: $(IR_SIM)/cells.v tests/cases/reset_lost.tcl scripts/netlist_edit.tcl
+	@mkdir -p $(SIMCHECK_OUT)
+	tclsh tests/cases/reset_lost.tcl $(NETLIST) $(SIMCHECK_OUT)/reset_lost.v
+	@! $(MAKE) --no-print-directory reset-sim NETLIST=$(SIMCHECK_OUT)/reset_lost.v RESET_RUN=reset_sim_bad
+	@grep -qE '^RESET FAIL .*apb_pslverr x after reset' $(SIMCHECK_OUT)/reset_sim_bad.log
+
+.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
+
+# GDS
+# The cells come from the kit's GDS of each threshold voltage. The kit has no
+# layout for the register files, so they are drawn from their LEF.
+GDS_DEF ?= $(FLOW_OUT)/final.def
+GDS_OUT ?= $(GDS_DEF:.def=.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_ONLY_MACROS := fakeregfile_64x64 fakeregfile_128x64
+GDS_MERGE = $(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt --abstract $(LEF_ONLY_MACROS)
+
+# $(call need,FILE,TARGET): stop when an input is missing
+need = test -f $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+
+# The GDS and the hand-off views are taken from the layout as it stands, and
+# never start the flow.
+gds: flow/gds_merge.py
+	@$(call need,$(GDS_DEF),gds)
+	@mkdir -p $(dir $(GDS_OUT))
+	@echo "GDS of $(GDS_DEF), log in $(GDS_OUT).log"
+	@$(GDS_MERGE) --top $(TOP) --lef $(LEFS) --gds $(CELL_GDS) --def $(GDS_DEF) --out $(GDS_OUT) \
+		> $(GDS_OUT).log 2>&1 || { tail -5 $(GDS_OUT).log; exit 1; }
+	@grep '^GDS' $(GDS_OUT).log
+
+# The merge must fail on a DEF whose vias the reader drops, which the test
+# case's routing loses without the technology LEF, and on a cell without a
+# layout.
+GDS_CHECK_OUT := $(BUILD)/handoff/gds_check_bad
+
+gds-check-bad: flow/gds_merge.py tests/cases/gds_lef_vias.def
+	@$(call need,$(FLOW_OUT)/2_place.def,gds-check-bad)
+	@mkdir -p $(GDS_CHECK_OUT)
+	@$(GDS_MERGE) --top gds_lef_vias --lef $(LEFS) --gds $(CELL_GDS) --def tests/cases/gds_lef_vias.def \
+		--out $(GDS_CHECK_OUT)/vias.gds > $(GDS_CHECK_OUT)/vias.log 2>&1 || { cat $(GDS_CHECK_OUT)/vias.log; exit 1; }
+	@! $(GDS_MERGE) --top gds_lef_vias --lef $(filter-out %/asap7_tech_1x_201209.lef,$(LEFS)) --gds $(CELL_GDS) \
+		--def tests/cases/gds_lef_vias.def --out $(GDS_CHECK_OUT)/vias_lost.gds > $(GDS_CHECK_OUT)/vias_lost.log 2>&1
+	@grep '^GDS FAIL' $(GDS_CHECK_OUT)/vias_lost.log
+	@! $(GDS_MERGE) --top $(TOP) --lef $(LEFS) --gds $(filter-out %_SL_220121a.gds,$(CELL_GDS)) \
+		--def $(FLOW_OUT)/2_place.def --out $(GDS_CHECK_OUT)/no_slvt.gds > $(GDS_CHECK_OUT)/no_slvt.log 2>&1
+	@grep '^GDS FAIL' $(GDS_CHECK_OUT)/no_slvt.log | cut -c 1-100
+	@grep -q '^GDS FAIL: [0-9]* cells without a layout' $(GDS_CHECK_OUT)/no_slvt.log
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own with only that
+# corner's libraries loaded. With several loaded, the fast model would take the
+# slow clock-to-output, which hides hold misses at the top. The register files
+# have a typical view alone, which every corner takes. Set HANDOFF_TREE=0 for a
+# database without a clock tree.
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_DB ?= $(FLOW_OUT)/final.odb
+HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
+HANDOFF_TREE ?= 1
+HANDOFF_ENV = $(FLOW_ENV) FLOW_FAST_LIBS= HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_DB=$(HANDOFF_DB) \
+	HANDOFF_TREE=$(HANDOFF_TREE)
+
+# $(call handoff_step,LOG,SETTINGS)
+handoff_step = $(HANDOFF_ENV) $(2) $(PNR_CMD) -log $(HANDOFF_OUT)/$(1).log flow/handoff.tcl > /dev/null \
+	|| { grep -E '^(HANDOFF|FAULT|CHECK)' $(HANDOFF_OUT)/$(1).log; tail -5 $(HANDOFF_OUT)/$(1).log; exit 1; }
+
+handoff: $(MACRO_LIBS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) flow/handoff.tcl flow/gds_merge.py
+	@$(call need,$(HANDOFF_DB),handoff)
+	@$(call need,$(HANDOFF_DEF),handoff)
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)
+	@$(GDS_MERGE) --top $(TOP) --lef $(LEFS) --gds $(CELL_GDS) --def $(HANDOFF_DEF) --out $(HANDOFF_OUT)/$(TOP).gds \
+		> $(HANDOFF_OUT)/gds.log 2>&1 || { tail -5 $(HANDOFF_OUT)/gds.log; exit 1; }
+	@$(call handoff_step,layout,HANDOFF_STEP=layout)
+	@$(call handoff_step,sdc_func,HANDOFF_STEP=sdc HANDOFF_MODE=func)
+	@$(call handoff_step,sdc_shift,HANDOFF_STEP=sdc HANDOFF_MODE=shift)
+	@$(call handoff_step,model_slow,HANDOFF_STEP=model HANDOFF_CORNER=slow FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)")
+	@$(call handoff_step,model_typical,HANDOFF_STEP=model HANDOFF_CORNER=typical FLOW_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)")
+	@$(call handoff_step,model_fast,HANDOFF_STEP=model HANDOFF_CORNER=fast FLOW_LIBS="$(FAST_LIBS) $(MACRO_LIBS)")
+	@for log in sdc_func sdc_shift model_slow model_typical model_fast; do \
+		tclsh flow/check_log.tcl $(HANDOFF_OUT)/$$log.log || exit 1; done
+	@$(call handoff_step,check,HANDOFF_STEP=check FLOW_LIBS=)
+	@grep -h '^GDS' $(HANDOFF_OUT)/gds.log
+	@grep -hE '^(HANDOFF|CHECK)' $(HANDOFF_OUT)/layout.log $(HANDOFF_OUT)/sdc_*.log $(HANDOFF_OUT)/model_*.log \
+		$(HANDOFF_OUT)/check.log
+
+# The check of the views must fail on a database that they no longer match.
+handoff-check-bad: tests/cases/handoff_bad.tcl
+	@$(call need,$(HANDOFF_OUT)/$(TOP).lef,handoff-check-bad)
+	@! $(HANDOFF_ENV) FLOW_LIBS= HANDOFF_STEP=check CHECK_CASE=tests/cases/handoff_bad.tcl \
+		$(PNR_CMD) -log $(HANDOFF_OUT)/check_bad.log flow/handoff.tcl > /dev/null
+	@grep -E '^(FAULT|CHECK)' $(HANDOFF_OUT)/check_bad.log
+	@grep -q '^CHECK FAIL' $(HANDOFF_OUT)/check_bad.log
+
+.PHONY: gds gds-check-bad handoff handoff-check-bad
+
+# Clock skew and insertion delay at both corners
+CHECK_DB ?= $(FLOW_OUT)/final.odb
+
+clock-check: scripts/check_clock.tcl
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) \
+		$(PNR_CMD) -log $(FLOW_OUT)/check_clock.log scripts/check_clock.tcl > /dev/null; \
+		status=$$?; grep -E '^(CLOCK|FAULT|CHECK)' $(FLOW_OUT)/check_clock.log; exit $$status
+
+# The check must fail on a tree with one register clocked from the port.
+clock-check-bad: scripts/check_clock.tcl tests/cases/clock_bad.tcl
+	@! $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) \
+		CHECK_CASE=tests/cases/clock_bad.tcl \
+		$(PNR_CMD) -log $(FLOW_OUT)/check_clock_bad.log scripts/check_clock.tcl > /dev/null
+	@grep -E '^(CLOCK|FAULT|CHECK)' $(FLOW_OUT)/check_clock_bad.log
+	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_clock_bad.log
+
+.PHONY: clock-check clock-check-bad

@@ -81,19 +81,31 @@ foreach bank {0 1 2 3} {
     }
 }
 
-# Macro places are kept on the 0.048 um grid of the M4 and M5 tracks, so that
-# every macro pin sits on a track.
+# Macro places are kept on the 0.048 um grid of the M4 tracks in y, so that
+# every macro pin sits on a track. In x the pin column lies halfway between
+# two M5 tracks. A pin under an M5 track is reached by a via from above, whose
+# M4 landing runs into the macro, where the 128x64 bank's supply stripes
+# begin 24 nm behind its pins. Between tracks, the pins are reached on M4.
 set grid 0.048
 set core_left $margin
 set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
 set core_right [expr {$margin + $core_width}]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set pin_offset [expr {[lindex $m5_tracks 0] + $m5_pitch / 2}]
 
 proc place_bank {inst x y orient} {
-    set x [snap_up $x $::grid]
+    set master [$inst getMaster]
+    set box [lindex [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+    set pin_center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$orient eq "MY"} {
+        set pin_center [expr {[$master getWidth] - $pin_center}]
+    }
+    set track [expr {int(ceil((round($x * $::dbu) + $pin_center - $::pin_offset) / double($::m5_pitch)))}]
     set y [snap_down $y $::grid]
     $inst setOrient $orient
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setLocation [expr {$::pin_offset + $track * $::m5_pitch - $pin_center}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus FIRM
 }
 

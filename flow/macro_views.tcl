@@ -39,4 +39,17 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
         exit 1
     }
     puts "macro_views: $macro: $dropped power groups removed"
+
+    # The fast corner reads the same typical view under a library name of
+    # its own, because the timer takes one library name once.
+    set in [open [file join $out_dir $macro.lib]]
+    set text [read $in]
+    close $in
+    if {![regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_fast)" text]} {
+        puts stderr "macro_views: $macro: no library statement"
+        exit 1
+    }
+    set out [open [file join $out_dir ${macro}_fast.lib] w]
+    puts -nonewline $out $text
+    close $out
 }

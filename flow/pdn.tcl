@@ -137,7 +137,7 @@ foreach net_name {VDD VSS} {
     set m6_rows {}
     foreach box [$swire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m6} {
-            lappend m6_rows [list [$box yMin] [$box yMax]]
+            lappend m6_rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
         }
     }
     foreach box [$swire getWires] {
@@ -154,7 +154,7 @@ foreach net_name {VDD VSS} {
         if {$under eq ""} {
             error "pdn: the $net_name M8 strap at [expr {$y1 / double($dbu)}] um has no M6 strap under it"
         }
-        lassign $under low high
+        lassign $under low high m6_left m6_right
         set key [expr {$y2 - $y1}]_[expr {$high - $low}]
         if {![dict exists $vias $key]} {
             lassign [via_array "m7_upper_$key" [$tech findLayer M7] $v7 $m8 [expr {2 * $stub_half}] [expr {$y2 - $y1}]] upper upper_cuts
@@ -175,7 +175,10 @@ foreach net_name {VDD VSS} {
             }
         }
         foreach x $columns {
+            # The grid trims each M6 strap at its last M5 crossing, and a
+            # connection past that end would leave a notch on M6.
             if {$x - $stub_half < [$box xMin] || $x + $stub_half > [$box xMax]} continue
+            if {$x - $stub_half < $m6_left || $x + $stub_half > $m6_right} continue
             odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - $stub_half}] $y1 [expr {$x + $stub_half}] $y2 STRIPE
             odb::dbSBox_create $swire $upper $x [expr {($y1 + $y2) / 2}] STRIPE
             odb::dbSBox_create $swire $lower $x [expr {($low + $high) / 2}] STRIPE

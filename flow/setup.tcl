@@ -1,8 +1,20 @@
 # Libraries, threads and wire models for every layout stage
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+# From the clock tree on, every stage times the slow corner and the fast
+# one. The macros have a typical view alone, which both corners take.
+if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(FLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 set kit $::env(KIT_DIR)
@@ -61,4 +73,25 @@ proc check_macros {} {
     }
     puts "MACRO [llength $macros] macros, $faults faults"
     return $faults
+}
+
+# Worst slack and total negative slack at one corner, in ps
+proc corner_slack {corner min_max} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $corner} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+            return [list $worst $total]
+        }
+    }
+    error "corner_slack: no corner $corner"
+}
+
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        lassign [corner_slack $corner max] setup_wns setup_tns
+        lassign [corner_slack $corner min] hold_wns hold_tns
+        puts [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+            $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    }
 }

@@ -90,6 +90,6 @@ reason = "snapshot and MBIST status held on clk, read on pclk behind the synchro
 
 # Supply feed points under the bumps, written by flow/update_sources.tcl
 [power]
-# Feed points of 8 bumps on a die of 191.538 x 96.930 um, written by flow/bumps.tcl
+# Feed points of 8 bumps on a die of 193.212 x 98.010 um, written by flow/bumps.tcl
 sources.VDD = [["M9", 31.580, 17.000], ["M9", 31.580, 21.000], ["M9", 31.580, 25.000], ["M9", 31.580, 29.000], ["M9", 31.580, 33.000], ["M9", 25.580, 17.000], ["M9", 25.580, 21.000], ["M9", 25.580, 25.000], ["M9", 25.580, 29.000], ["M9", 25.580, 33.000], ["M9", 19.580, 17.000], ["M9", 19.580, 21.000], ["M9", 19.580, 25.000], ["M9", 19.580, 29.000], ["M9", 19.580, 33.000], ["M9", 79.580, 67.000], ["M9", 79.580, 71.000], ["M9", 79.580, 75.000], ["M9", 79.580, 79.000], ["M9", 79.580, 83.000], ["M9", 73.580, 67.000], ["M9", 73.580, 71.000], ["M9", 73.580, 75.000], ["M9", 73.580, 79.000], ["M9", 73.580, 83.000], ["M9", 67.580, 67.000], ["M9", 67.580, 71.000], ["M9", 67.580, 75.000], ["M9", 67.580, 79.000], ["M9", 67.580, 83.000], ["M9", 127.580, 17.000], ["M9", 127.580, 21.000], ["M9", 127.580, 25.000], ["M9", 127.580, 29.000], ["M9", 127.580, 33.000], ["M9", 121.580, 17.000], ["M9", 121.580, 21.000], ["M9", 121.580, 25.000], ["M9", 121.580, 29.000], ["M9", 121.580, 33.000], ["M9", 181.580, 67.000], ["M9", 181.580, 71.000], ["M9", 181.580, 75.000], ["M9", 181.580, 79.000], ["M9", 181.580, 83.000], ["M9", 175.580, 67.000], ["M9", 175.580, 71.000], ["M9", 175.580, 75.000], ["M9", 175.580, 79.000], ["M9", 175.580, 83.000], ["M9", 169.580, 67.000], ["M9", 169.580, 71.000], ["M9", 169.580, 75.000], ["M9", 169.580, 79.000], ["M9", 169.580, 83.000]]
 sources.VSS = [["M9", 28.580, 67.000], ["M9", 28.580, 71.000], ["M9", 28.580, 75.000], ["M9", 28.580, 79.000], ["M9", 28.580, 83.000], ["M9", 22.580, 67.000], ["M9", 22.580, 71.000], ["M9", 22.580, 75.000], ["M9", 22.580, 79.000], ["M9", 22.580, 83.000], ["M9", 82.580, 17.000], ["M9", 82.580, 21.000], ["M9", 82.580, 25.000], ["M9", 82.580, 29.000], ["M9", 82.580, 33.000], ["M9", 76.580, 17.000], ["M9", 76.580, 21.000], ["M9", 76.580, 25.000], ["M9", 76.580, 29.000], ["M9", 76.580, 33.000], ["M9", 70.580, 17.000], ["M9", 70.580, 21.000], ["M9", 70.580, 25.000], ["M9", 70.580, 29.000], ["M9", 70.580, 33.000], ["M9", 130.580, 67.000], ["M9", 130.580, 71.000], ["M9", 130.580, 75.000], ["M9", 130.580, 79.000], ["M9", 130.580, 83.000], ["M9", 124.580, 67.000], ["M9", 124.580, 71.000], ["M9", 124.580, 75.000], ["M9", 124.580, 79.000], ["M9", 124.580, 83.000], ["M9", 118.580, 67.000], ["M9", 118.580, 71.000], ["M9", 118.580, 75.000], ["M9", 118.580, 79.000], ["M9", 118.580, 83.000], ["M9", 178.580, 17.000], ["M9", 178.580, 21.000], ["M9", 178.580, 25.000], ["M9", 178.580, 29.000], ["M9", 178.580, 33.000], ["M9", 172.580, 17.000], ["M9", 172.580, 21.000], ["M9", 172.580, 25.000], ["M9", 172.580, 29.000], ["M9", 172.580, 33.000]]

@@ -1,0 +1,50 @@
+# Clock tree of spf: trees for clk and pclk, macro clock pins on the register tree, repair at both corners
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db [file join $build 2_place.odb]
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Clock wires
+# The trees are routed on M4 to M7, mostly M5, whose resistance is well
+# under the platform's estimate for clock wires.
+set_wire_rc -clock -layer M5
+
+# Tree
+# Buffers are LVT, from 4 to 12 times drive. Skew is held to half the
+# specification's 80 ps, so that routing and the macro taps fit in the rest.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port budgets follow the tree: the constraints are read again with the
+# tree built, so that every port delay counts from the mean arrival at the
+# registers of its clock, as sign-off counts it.
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair at both corners
+# The fast corner's hold takes buffers in front of the register files too,
+# whose inputs want 50 ps of hold.
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_corners CTS
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > [file join $build 3_cts_setup.rpt]
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    > [file join $build 3_cts_hold.rpt]
+
+write_db [file join $build 3_cts.odb]
+write_def [file join $build 3_cts.def]

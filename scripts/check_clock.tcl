@@ -1,0 +1,73 @@
+# Clock skew and insertion delay of each clock at each corner, against the specification
+# Latencies are those at register and macro clock pins, rising edge, with
+# the 5% derates of the constraints, so the skew counts the early and late
+# spread as the timer sees it. Clock gates are no sinks.
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set skew_limit 80.0
+set insertion_limit 350.0
+
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CHECK_CASE)]} {
+    source $::env(CHECK_CASE)
+}
+
+# Extracted wires on a routed layout, estimated ones before
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+} else {
+    estimate_parasitics -placement
+}
+
+set faults 0
+set measured 0
+foreach corner {slow fast} {
+    with_output_to_variable text {report_clock_latency -digits 1 -corner $corner}
+    set clock ""
+    set edge ""
+    foreach line [split $text \n] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set edge ""
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
+            set edge $from
+        } elseif {$edge eq "rise" && [regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> early late]} {
+            set insertion($clock,$corner) $late
+            set first($clock,$corner) $early
+        } elseif {$edge eq "rise" && [regexp {^\s+([-\d.]+) skew$} $line -> skew]} {
+            set spread($clock,$corner) $skew
+        }
+    }
+    foreach clock {clk pclk} {
+        if {![info exists insertion($clock,$corner)] || ![info exists spread($clock,$corner)]} {
+            puts "FAULT no latency report for $clock at $corner"
+            incr faults
+            continue
+        }
+        incr measured
+        set verdict ok
+        if {$spread($clock,$corner) > $skew_limit || $insertion($clock,$corner) > $insertion_limit} {
+            set verdict FAIL
+            incr faults
+        }
+        puts [format "CLOCK %-4s %-4s latency %6.1f to %6.1f ps, skew %5.1f ps (limit %.0f), insertion %6.1f ps (limit %.0f) %s" \
+            $clock $corner $first($clock,$corner) $insertion($clock,$corner) $spread($clock,$corner) $skew_limit \
+            $insertion($clock,$corner) $insertion_limit $verdict]
+    }
+}
+
+if {$faults || $measured != 4} {
+    puts "CHECK FAIL: clock skew and insertion, $faults faults"
+    exit 1
+}
+puts "CHECK PASS: clock skew and insertion"
