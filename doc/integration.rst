@@ -184,7 +184,10 @@ the block's.
 Hand-off views
 --------------
 
-The Makefile builds every view from the signed-off database.
+``make handoff`` writes every view into ``build/handoff/`` from the final
+database and the DEF beside it, and then holds the abstract and the timing
+models to the database: the same signal ports and directions, the die's size,
+and no obstruction in a reserved M7 band.
 
 .. list-table::
    :header-rows: 1
@@ -192,21 +195,32 @@ The Makefile builds every view from the signed-off database.
    * - View
      - Content
    * - GDS
-     - The layout. The kit's register-file macros have no layout, so the GDS
-       holds them as empty cells of their names, and the chip's merge must
-       allow that.
+     - The layout, with the kit's cells of all three threshold voltages. The
+       kit has no layout for the register files, so each is drawn from its
+       LEF as its outline (235/0), its pins as M4 metal and pin shapes (40/0
+       and 40/251) and their labels. The chip's merge replaces these cells by
+       name where it has their layout.
    * - LEF
-     - The outline, the pins on their edges, obstructions on M1 to M7 except
-       the reserved M7 bands, and the M9 pads as supply pins.
+     - The outline and the pins. The obstructions follow the block's own
+       shapes on M1 to M9, grown until they merge, and leave the reserved M7
+       bands free. The supply pins carry the whole grid, from the M1 rails to
+       the M9 pads.
    * - Liberty
-     - One file for each corner (SS, TT and FF). Each is written from the
-       constraints without the block's own port drivers, so the top level's
-       drivers count once. Since every port is registered, no arc passes
-       through an SRAM macro, whose own views are typical only.
+     - One file for each corner (SS, TT and FF), each written with only that
+       corner's cell libraries loaded. The models are written from the
+       ``func`` constraints without the block's own port drivers, so the top
+       level's drivers count once. Since every port is registered, no arc
+       passes through a register-file macro, whose own views are typical
+       only. The writer leaves out exceptions that name a ``-to`` point (the
+       bounds between ``clk`` and ``pclk``), so a port path from one clock's
+       registers to the other's would be held to a single cycle.
    * - Netlist
-     - The final Verilog netlist, with the scan chains stitched.
+     - The final Verilog netlist, with the scan chains stitched, and a second
+       one with the supply connections of every cell.
    * - SPEF
-     - The parasitics extracted from the final layout.
+     - The parasitics extracted from the routed layout with the kit's RC
+       rules, which have one corner. The same file serves every corner.
    * - SDC
      - The ``func`` and ``shift`` constraints that the block was signed off
-       with.
+       with, as the timer read them, with the port delays counted from the
+       register named as each port's reference pin.

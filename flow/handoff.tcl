@@ -1,0 +1,224 @@
+# Hand-off views of the block, one step to a session
+source [file join [file dirname [info script]] setup.tcl]
+
+set out $::env(HANDOFF_OUT)
+set step $::env(HANDOFF_STEP)
+file mkdir $out
+
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+set top [$block getName]
+set spef [file join $out $top.spef]
+
+proc written {path} {
+    if {![file exists $path] || [file size $path] == 0} {
+        puts "HANDOFF FAIL: $path was not written"
+        exit 1
+    }
+    puts "HANDOFF wrote $path, [file size $path] bytes"
+}
+
+# The reserved M7 bands, which the database holds as obstructions for the
+# block's own router
+proc reserved_bands {} {
+    set bands {}
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M7"} {
+            lappend bands [list $obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $bands
+}
+
+proc routed_nets {} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    return $routed
+}
+
+# Constraints as sign-off reads them, against the tree's mean arrival once it
+# is built. Before routing the wires are estimated from the placement.
+proc read_mode {sdc} {
+    global spef kit
+    set ::clock_tree_built $::env(HANDOFF_TREE)
+    set routed [routed_nets]
+    if {$routed} {
+        read_spef $spef
+    }
+    read_sdc $sdc
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    if {!$routed} {
+        source [file join $kit setRC.tcl]
+        estimate_parasitics -placement
+    }
+    puts "HANDOFF $sdc read, clock tree $::clock_tree_built, [expr {$routed ? {extracted} : {estimated}}] parasitics"
+}
+
+# Ports that a view lacks, adds or turns around, against the database's
+proc port_faults {view ports found} {
+    set wrong {}
+    foreach name [lsort -unique [concat [dict keys $ports] [dict keys $found]]] {
+        if {![dict exists $ports $name] || ![dict exists $found $name] ||
+            [dict get $ports $name] ne [dict get $found $name]} {
+            lappend wrong $name
+        }
+    }
+    puts "HANDOFF $view: [dict size $found] signal pins, [llength $wrong] differ from the database"
+    if {[llength $wrong]} {
+        puts "FAULT $view differs on [join [lrange $wrong 0 9] {, }]"
+        return 1
+    }
+    return 0
+}
+
+switch $step {
+    layout {
+        # The top level routes in the reserved bands, so the abstract must
+        # leave them free. Its obstructions follow the block's own shapes,
+        # grown to merge, once the bands' obstructions are taken out.
+        set bands [reserved_bands]
+        foreach band $bands {
+            odb::dbObstruction_destroy [lindex $band 0]
+        }
+        puts "HANDOFF abstract without [llength $bands] reserved M7 bands"
+        write_abstract_lef [file join $out $top.lef]
+        written [file join $out $top.lef]
+
+        # Netlists without and with the supply connections, which the
+        # second one gives to the physical cells as well
+        write_verilog [file join $out $top.v]
+        written [file join $out $top.v]
+        write_verilog -include_pwr_gnd [file join $out ${top}_pg.v]
+        written [file join $out ${top}_pg.v]
+
+        # A design without signal wires, before routing, is extracted for
+        # its pins alone. Once it is routed, an open or a short stops the step.
+        set routed [routed_nets]
+        set rules [file join $kit rcx_patterns.rules]
+        if {$routed} {
+            puts "HANDOFF extraction of $routed routed nets"
+            extract_parasitics -ext_model_file $rules
+        } else {
+            puts "HANDOFF no signal net is routed, the parasitics hold the pins alone"
+            extract_parasitics -ext_model_file $rules -allow_connection_faults
+        }
+        write_spef $spef
+        written $spef
+    }
+    sdc {
+        set mode $::env(HANDOFF_MODE)
+        read_mode [file join constraints ${top}_$mode.sdc]
+        write_sdc [file join $out ${top}_$mode.sdc]
+        written [file join $out ${top}_$mode.sdc]
+    }
+    model {
+        # The model is written from the functional constraints without their
+        # input drivers, because write_timing_model adds the driving cell's
+        # delay to every arc from an input, and the top level's own drivers
+        # would count twice.
+        set corner $::env(HANDOFF_CORNER)
+        set in [open [file join constraints ${top}_func.sdc]]
+        set lines [split [read $in] "\n"]
+        close $in
+        set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+        set dropped [expr {[llength $lines] - [llength $kept]}]
+        set sdc [file join $out ${top}_func_model.sdc]
+        set model_sdc [open $sdc w]
+        puts -nonewline $model_sdc [join $kept "\n"]
+        close $model_sdc
+        puts "HANDOFF $corner model from $sdc, $dropped set_driving_cell lines dropped"
+
+        read_mode $sdc
+        puts [format "HANDOFF %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+            [sta::worst_slack -max] [sta::worst_slack -min]]
+        write_timing_model -library_name ${top}_$corner -cell_name $top [file join $out ${top}_$corner.lib]
+        written [file join $out ${top}_$corner.lib]
+    }
+    check {
+        if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+            source $::env(CHECK_CASE)
+        }
+        set faults 0
+
+        # Ports of the database
+        set ports {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] ni {POWER GROUND}} {
+                dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
+            }
+        }
+
+        # Abstract: the die's size and the same signal pins
+        read_lef -library [file join $out $top.lef]
+        set master [[ord::get_db] findMaster $top]
+        set die [$block getDieArea]
+        if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+            puts "FAULT abstract is [$master getWidth] x [$master getHeight], the die [$die dx] x [$die dy]"
+            incr faults
+        }
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
+            }
+        }
+        incr faults [port_faults abstract $ports $pins]
+
+        # Abstract: no M7 obstruction in a reserved band
+        set bands [reserved_bands]
+        set blocked 0
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne "M7"} continue
+            foreach band $bands {
+                lassign $band obstruction x1 y1 x2 y2
+                if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                    incr blocked
+                }
+            }
+        }
+        puts "HANDOFF abstract: $blocked M7 obstructions in [llength $bands] reserved bands"
+        if {$blocked || ![llength $bands]} {
+            puts "FAULT abstract blocks the reserved M7 bands, or the database has none"
+            incr faults
+        }
+
+        # Timing models: one cell each, with the same ports and directions.
+        # The step runs without the cell libraries, and each model is its own corner's.
+        define_corners slow typical fast
+        foreach corner {slow typical fast} {
+            read_liberty -corner $corner [file join $out ${top}_$corner.lib]
+            set model {}
+            foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+                dict set model [get_name $pin] [get_property $pin direction]
+            }
+            incr faults [port_faults "$corner model" $ports $model]
+        }
+
+        # Parasitics of this design
+        set in [open $spef]
+        set head [read $in 4096]
+        close $in
+        if {![regexp "\\*DESIGN \"$top\"" $head]} {
+            puts "FAULT $spef is not of $top"
+            incr faults
+        }
+
+        if {$faults} {
+            puts "CHECK FAIL: $faults faults in the hand-off views"
+            exit 1
+        }
+        puts "CHECK PASS: hand-off views"
+    }
+    default {
+        puts "HANDOFF FAIL: unknown step $step"
+        exit 1
+    }
+}
