@@ -9,3 +9,8 @@ set_input_delay {*}$core 0 [get_ports scan_en]
 # test_mode reaches the APB outputs through the reset bypass, so it is timed
 # on pclk, and its paths into the core domain take the crossing bound.
 set_input_delay {*}$apb 0 [get_ports test_mode]
+
+# Reset ports
+# Shift mode times both resets as inputs of their clocks, with hold and
+# removal checks at the synchronizers, so the layout repairs those paths too.
+unset_path_exceptions -hold -from [get_ports {rst_n preset_n}]

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+extract_for_timing [file join $build 5_eco_routed.spef]
 report_corners ROUTED
 
 # Hold endpoints

@@ -11,7 +11,7 @@ write_db [file join $build final.odb]
 write_def [file join $build final.def]
 write_verilog [file join $build final.v]
 
-extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+extract_for_timing [file join $build 6_final.spef]
 report_corners FINAL
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} > [file join $build 5_final_setup.rpt]

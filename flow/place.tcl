@@ -16,6 +16,16 @@ global_placement -skip_io -density $density
 source [file join [file dirname [info script]] pins.tcl]
 place_block_pins
 
+# Pending filter
+# The filter's 3,072 flops and the 128-way selects of its four lookup ports
+# sit south-east of the pending cluster, where the global route ran 10% over
+# what detailed routing fills and the router was left with pin-access
+# violations on M2. A free site on either side of each of its cells gives the
+# pins room.
+set filter_cells [get_cells u_pending_table.u_filter.*]
+set_placement_padding -left 1 -right 1 -instances $filter_cells
+puts "PLACE padding on [llength $filter_cells] cells of the pending filter"
+
 # Timing-driven placement at the slow corner
 global_placement -timing_driven -density $density
 

@@ -95,3 +95,12 @@ proc report_corners {stage} {
             $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
     }
 }
+
+# Extracted parasitics for timing. The timer sees the extraction only once
+# it is written and read back as SPEF.
+proc extract_for_timing {spef} {
+    global kit
+    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
+}

@@ -1,7 +1,7 @@
 # Clock skew and insertion delay of each clock at each corner, against the specification
-# Latencies are those at register and macro clock pins, rising edge, with
-# the 5% derates of the constraints, so the skew counts the early and late
-# spread as the timer sees it. Clock gates are no sinks.
+# Latencies are those at register and macro clock pins, rising edge, without
+# the 5% derates, which the timing checks carry. Skew is the largest minus
+# the smallest latency of one clock at one corner. Clock gates are no sinks.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set skew_limit 80.0
@@ -11,10 +11,7 @@ read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
-
-if {[info exists ::env(CHECK_CASE)]} {
-    source $::env(CHECK_CASE)
-}
+unset_timing_derate
 
 # Extracted wires on a routed layout, estimated ones before
 set routed 0
@@ -25,9 +22,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+    extract_for_timing [file join $build check_clock.spef]
 } else {
     estimate_parasitics -placement
+}
+
+if {[info exists ::env(CHECK_CASE)]} {
+    source $::env(CHECK_CASE)
 }
 
 set faults 0

@@ -1,14 +1,7 @@
-# A clock tree with one register taken off its leaf and hung on the clock
-# port's own net, so that it is clocked some 200 ps before the others
-set block [ord::get_db_block]
-set root [[$block findBTerm clk] getNet]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    if {$net eq "NULL" || $net eq $root || ![string match clknet_leaf_*_clk [$net getName]]} continue
-    $clock_pin disconnect
-    $clock_pin connect $root
-    puts "FAULT [$inst getName] clocked from the port"
-    break
+# A clock tree with one leaf buffer of clk made 150 ps slower at both
+# corners, as a buffer far too weak for its load would be
+set leaf [get_full_name [lindex [get_cells clkbuf_leaf_*_clk] 0]]
+foreach corner {slow fast} {
+    set_assigned_delay -cell -corner $corner -from [get_pins $leaf/A] -to [get_pins $leaf/Y] 150
 }
+puts "FAULT $leaf 150 ps slow"
