@@ -105,7 +105,14 @@ def reader_options(tech_file, lef_files, gds_files):
 
 
 def lef_abstract(technology, lef_files, macro):
-    """The macro's outline, pins and labels from its LEF, with metal under each pin."""
+    """The macro's outline (235/0) from its LEF, and nothing else.
+
+    The register files' LEF puts their M4 supply stripes 24 nm from the
+    signal pins, under the 40 nm M4 spacing of the DRC deck, so drawn pins
+    and stripes would break it where the macro itself will not. The cell
+    stays a black box with its outline, as it is for a block streamed by the
+    stock flow, and its pins are known from the LEF.
+    """
     options = technology.load_layout_options
     config = options.lefdef_config
     config.lef_files = [os.path.abspath(lef_files[0])]
@@ -121,11 +128,14 @@ def lef_abstract(technology, lef_files, macro):
         cell = layout.cell(macro)
         if cell is None:
             break
+        kept = 0
         for index in layout.layer_indexes():
-            info = layout.get_info(index)
-            if info.name.endswith(".PIN") and info.datatype == 251:
-                drawn = layout.layer(db.LayerInfo(info.layer, 0, info.name[:-4]))
-                cell.shapes(drawn).insert(cell.shapes(index))
+            if (layout.get_info(index).layer, layout.get_info(index).datatype) == (235, 0):
+                kept += cell.shapes(index).size()
+            else:
+                cell.shapes(index).clear()
+        if not kept:
+            fail(f"the LEF of {macro} gives no outline")
         return layout, cell
     fail(f"no LEF defines macro {macro}")
 
@@ -161,7 +171,7 @@ def main():
         cell.copy_tree(source)
         drawn.append(macro)
         print(f"GDS {macro}: no layout in the kit, written from its LEF "
-              f"(outline, pins, labels, metal under the pins)")
+              f"(outline only, a black box)")
 
     # Every master must have a layout
     missing = sorted(master for master in masters
