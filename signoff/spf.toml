@@ -45,6 +45,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties scan_out low; scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
+# Inputs that the block does not read
+# The interface carries these fields for the neighbours, and the block
+# ignores them by specification (interface document, Store lanes, Snoop and
+# Registers).
+[[allow]]
+what = "unread_input"
+names = ["st0_data[40]", "st0_data[41]", "st0_data[42]", "st0_data[43]", "st0_data[44]", "st0_data[45]",
+  "st0_data[46]", "st0_data[47]", "st0_data[48]", "st0_data[49]", "st0_data[50]", "st0_data[51]", "st0_data[52]",
+  "st0_data[53]", "st0_data[54]", "st0_data[55]", "st0_data[56]", "st0_data[58]",
+  "st1_data[40]", "st1_data[41]", "st1_data[42]", "st1_data[43]", "st1_data[44]", "st1_data[45]",
+  "st1_data[46]", "st1_data[47]", "st1_data[48]", "st1_data[49]", "st1_data[50]", "st1_data[51]", "st1_data[52]",
+  "st1_data[53]", "st1_data[54]", "st1_data[55]", "st1_data[56]", "st1_data[58]"]
+reason = "byte offset, size code, store-queue tag and full-line attribute of a store: training works on whole lines and never answers a store"
+
+[[allow]]
+what = "unread_input"
+names = ["snp_req_data[0]", "snp_req_data[1]", "snp_req_data[2]", "snp_req_data[3]"]
+reason = "snoop kind: every kind of snoop is handled alike"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+  "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits that no register field holds (bit 15 and bits 31 to 17)"
+
 # Resets
 # Both resets assert asynchronously and are released by spf_reset_sync. In
 # both test modes test_mode bypasses the synchronizers and the tester holds the
