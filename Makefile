@@ -224,33 +224,48 @@ model:
 ci:
 	bash scripts/ci.sh
 
+# Sign-off from a clean build: the layout to GDS, the whole sign-off run and
+# the project's own checks, with a tally as the last line. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf $(VIEWS) $(SYNTH_OUT) $(FLOW_OUT) $(EQUIV_OUT)
 
-.PHONY: all views synth floorplan place cts route eco final sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
+.PHONY: all views synth floorplan place cts route eco final signoff sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
 	picture clean
 
 # Macro power: each instance counts the specification's figure and nothing
-# from its Liberty view
-macro-power-check: $(PLACE_DB) scripts/check_macro_power.tcl
-	@$(FLOW_ENV) CHECK_LIMITS=signoff/spf.limits.toml \
-		$(PNR_CMD) -log $(FLOW_OUT)/check_macro_power.log scripts/check_macro_power.tcl > /dev/null; \
-		status=$$?; grep -E '^(instance|u_|FAULT|CHECK)' $(FLOW_OUT)/check_macro_power.log; exit $$status
+# from its Liberty view, on the placed database unless MACRO_POWER_DB names
+# another, with its logs in MACRO_POWER_OUT
+MACRO_POWER_DB ?= $(PLACE_DB)
+MACRO_POWER_OUT ?= $(FLOW_OUT)
+MACRO_POWER_ENV = $(FLOW_ENV) CHECK_LIMITS=signoff/spf.limits.toml CHECK_DB=$(MACRO_POWER_DB) CHECK_OUT=$(MACRO_POWER_OUT)
+
+macro-power-check: $(MACRO_POWER_DB) scripts/check_macro_power.tcl
+	@mkdir -p $(MACRO_POWER_OUT)
+	@$(MACRO_POWER_ENV) \
+		$(PNR_CMD) -log $(MACRO_POWER_OUT)/check_macro_power.log scripts/check_macro_power.tcl > /dev/null; \
+		status=$$?; grep -E '^(database|instance|u_|FAULT|CHECK)' $(MACRO_POWER_OUT)/check_macro_power.log; exit $$status
 
 # The check must fail on the kit's own views, which charge every clock edge.
-macro-power-check-bad: $(PLACE_DB) scripts/check_macro_power.tcl
-	@! $(FLOW_ENV) CHECK_LIMITS=signoff/spf.limits.toml \
+macro-power-check-bad: $(MACRO_POWER_DB) scripts/check_macro_power.tcl
+	@mkdir -p $(MACRO_POWER_OUT)
+	@! $(MACRO_POWER_ENV) \
 		FLOW_LIBS="$(SLOW_LIBS) $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib" \
-		$(PNR_CMD) -log $(FLOW_OUT)/check_macro_power_bad.log scripts/check_macro_power.tcl > /dev/null
-	@grep -E '^(FAULT|CHECK)' $(FLOW_OUT)/check_macro_power_bad.log
-	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_macro_power_bad.log
+		$(PNR_CMD) -log $(MACRO_POWER_OUT)/check_macro_power_bad.log scripts/check_macro_power.tcl > /dev/null
+	@grep -E '^(FAULT|CHECK)' $(MACRO_POWER_OUT)/check_macro_power_bad.log
+	@grep -q '^CHECK FAIL' $(MACRO_POWER_OUT)/check_macro_power_bad.log
 
-# IR drop at placement
-# The placed netlist runs the testbench's workload with the kit's cell models,
-# copied for each threshold voltage, and its nets' activity over the sustained
-# window gives the cell power.
+# IR drop, on the placed database unless IR_DB and IR_NETLIST name another
+# The database's netlist runs the testbench's workload with the kit's cell
+# models, copied for each threshold voltage, and its nets' activity over the
+# sustained window gives the cell power.
 IR_OUT := $(BUILD)/ir
 IR_SIM := $(IR_OUT)/sim
+IR_DB ?= $(PLACE_DB)
+IR_NETLIST ?= $(FLOW_OUT)/2_place.v
 CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
 	SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(KIT_DIR)/verilog/stdcell/empty.v
 DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
@@ -263,24 +278,28 @@ $(IR_SIM)/cells.v: $(CELL_MODELS)
 	mkdir -p $(IR_SIM)
 	for vt in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@
 
-$(IR_SIM)/workload.log: $(PLACE_DB) $(IR_SIM)/cells.v $(BENCH) $(wildcard rtl/macros/*.sv)
+$(IR_SIM)/workload.log: $(IR_DB) $(IR_SIM)/cells.v $(BENCH) $(wildcard rtl/macros/*.sv)
 	$(if $(SIM_DUMP_CMD),,$(error SIM_DUMP_CMD is not set in tools/tools.mk))
-	@echo "workload on the placed netlist, log in $@"
-	@$(SIM_DUMP_CMD) $(IR_SIM)/activity.vcd $(IR_SIM)/cells.v $(FLOW_OUT)/2_place.v \
+	@echo "workload on $(IR_NETLIST), log in $@"
+	@$(SIM_DUMP_CMD) $(IR_SIM)/activity.vcd $(IR_SIM)/cells.v $(IR_NETLIST) \
 		$(wildcard rtl/macros/*.sv) rtl/spf_pkg.sv $(BENCH) +test=workload +seed=1 +period_ns=$(PERIOD_NS) \
 		> $@.run 2>&1 || (tail -20 $@.run; false)
 	@grep -E '^(FIGURE|BENCH)' $@.run
 	@grep -q '^BENCH PASS' $@.run
 	mv $@.run $@
 
-IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=signoff/spf.limits.toml \
+IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=signoff/spf.limits.toml IR_DB=$(IR_DB) \
 	IR_ACTIVITY=$(IR_SIM)/activity.vcd IR_ACTIVITY_LOG=$(IR_SIM)/workload.log IR_SCOPE=$(BENCH_TOP)/dut
+
+IR_SOURCES ?= signoff/spf.toml
+IR_NOMINAL ?= nominal
 
 ir: $(IR_SIM)/workload.log flow/ir.tcl
 	@mkdir -p $(IR_OUT)
-	@$(IR_ENV) IR_OUT=$(IR_OUT)/nominal IR_SOURCES=signoff/spf.toml \
-		$(PNR_CMD) -log $(IR_OUT)/nominal.log flow/ir.tcl > /dev/null || (tail -20 $(IR_OUT)/nominal.log; false)
-	@grep -E '^IR ' $(IR_OUT)/nominal.log
+	@$(IR_ENV) IR_OUT=$(IR_OUT)/$(IR_NOMINAL) IR_SOURCES=$(IR_SOURCES) \
+		$(PNR_CMD) -log $(IR_OUT)/$(IR_NOMINAL).log flow/ir.tcl > /dev/null; status=$$?; \
+		grep -E '^(IR |CHECK)' $(IR_OUT)/$(IR_NOMINAL).log; \
+		[ $$status -eq 0 ] || tail -5 $(IR_OUT)/$(IR_NOMINAL).log; exit $$status
 
 # The bump map shifted by half a pitch east, north, west and south. West and
 # south give the sites of east and north with the rails swapped.
@@ -452,3 +471,54 @@ clock-check-bad: scripts/check_clock.tcl tests/cases/clock_bad.tcl
 	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_clock_bad.log
 
 .PHONY: clock-check clock-check-bad
+
+# Checks on the final routed database
+# The IR runs take the workload on the final netlist, whose nets match the
+# database, and keep their results apart from those of the placed design.
+FINAL_CHECK_OUT := $(BUILD)/checks
+IR_FINAL_SETTINGS = IR_DB=$(FLOW_OUT)/final.odb IR_NETLIST=$(FLOW_OUT)/final.v IR_OUT=$(BUILD)/ir_final
+
+ir-final:
+	@$(call need,$(FLOW_OUT)/final.odb,ir-final)
+	@$(MAKE) --no-print-directory ir $(IR_FINAL_SETTINGS)
+
+ir-final-shifted:
+	@$(call need,$(FLOW_OUT)/final.odb,ir-final-shifted)
+	@$(MAKE) --no-print-directory ir-shifted $(IR_FINAL_SETTINGS)
+
+# The verdict must fail with each rail fed at a single point.
+ir-final-bad:
+	@$(call need,$(FLOW_OUT)/final.odb,ir-final-bad)
+	@! $(MAKE) --no-print-directory ir $(IR_FINAL_SETTINGS) IR_SPLIT=0 IR_SOURCES=tests/cases/ir_one_bump.toml \
+		IR_NOMINAL=one_bump
+	@grep -q '^CHECK FAIL' $(BUILD)/ir_final/one_bump.log
+
+.PHONY: ir-final ir-final-shifted ir-final-bad
+
+# Threshold-voltage mix, the reserved M7 bands and the signal layers of the
+# routed DEF
+LAYOUT_DEF ?= $(FLOW_OUT)/final.def
+
+layout-check: scripts/check_layout.tcl
+	@$(call need,$(LAYOUT_DEF),layout-check)
+	@mkdir -p $(FINAL_CHECK_OUT)
+	@$(FLOW_ENV) CHECK_DEF=$(LAYOUT_DEF) $(PNR_CMD) -log $(FINAL_CHECK_OUT)/layout_check.log \
+		scripts/check_layout.tcl > /dev/null; status=$$?; \
+		grep -E '^(LAYOUT|FAULT|CHECK)' $(FINAL_CHECK_OUT)/layout_check.log; \
+		[ $$status -eq 0 ] && grep -q '^CHECK PASS' $(FINAL_CHECK_OUT)/layout_check.log
+
+# The check must fail on a copy of the DEF with too many SLVT cells, a band
+# dropped, signal and supply shapes in a band and a signal on M8.
+layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad.tcl
+	@$(call need,$(LAYOUT_DEF),layout-check-bad)
+	@mkdir -p $(FINAL_CHECK_OUT)
+	tclsh tests/cases/layout_bad.tcl $(LAYOUT_DEF) $(FINAL_CHECK_OUT)/layout_bad.def
+	@! $(FLOW_ENV) CHECK_DEF=$(FINAL_CHECK_OUT)/layout_bad.def $(PNR_CMD) \
+		-log $(FINAL_CHECK_OUT)/layout_check_bad.log scripts/check_layout.tcl > /dev/null
+	@grep -E '^(LAYOUT|FAULT|CHECK)' $(FINAL_CHECK_OUT)/layout_check_bad.log
+	@for fault in 'SLVT is .* above 25%' 'of the M7 tracks lie in reserved bands' \
+		'has a wire on M7 in a reserved band' 'has a via VIA67 on M7 in a reserved band' \
+		'net VDD has a special wire on M7 in a reserved band' 'has a wire on M8' '^CHECK FAIL'; do \
+		grep -q "$$fault" $(FINAL_CHECK_OUT)/layout_check_bad.log || { echo "no fault: $$fault"; exit 1; }; done
+
+.PHONY: layout-check layout-check-bad

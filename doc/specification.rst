@@ -452,7 +452,10 @@ south-west region with its registers.
      - at most 80 ps
 
 Both are targets at SS. A script of the project's own measures them on the
-final database.
+final database, at SS and FF, from the clock arrivals at every register and
+macro clock pin without the OCV derates, which the timing checks carry. The
+insertion delay is the latest arrival, and the skew is the latest minus the
+earliest arrival of one clock.
 
 The tree is estimated and routed on M5 and M6 (about 19 and 12 Ω/µm at
 minimum width), so the estimate during placement matches the routed wire. Its

@@ -1,15 +1,43 @@
-# Static IR drop of the placed design at power-virus power
+# Static IR drop of the placed or routed design at power-virus power
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db [file join $build 2_place.odb]
+set db [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : [file join $build 2_place.odb]}]
+set out $::env(IR_OUT)
+file mkdir $out
+read_db $db
+
+# A routed database has its clock tree, and its wires are extracted. The
+# switching power of the cells depends on the net capacitance, and power sees
+# the extracted wires only once they are read back from SPEF.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built $routed
 load_constraints
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+    set spef [file join $out parasitics.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
+        error "ir: the extracted parasitics miss on many nets: $annotation"
+    }
+} else {
+    estimate_parasitics -placement
+}
+puts "IR database $db, [expr {$routed ? {extracted} : {estimated}}] parasitics"
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set out $::env(IR_OUT)
-file mkdir $out
 
 proc um {value} {
     return [expr {double($value) / $::dbu}]
@@ -293,3 +321,23 @@ if {![info exists ::env(IR_SPLIT)] || $::env(IR_SPLIT)} {
     file delete {*}[glob -nocomplain [file join $out *.ideal.*]]
 }
 close $summary
+
+# Verdict
+# On the nominal bump map each rail's worst drop must lie within the limit.
+# The shifted maps show the margin for a top level that cannot keep the
+# phase, and are only reported.
+set limit_mv [expr {$limit_pct * 10 * $supply}]
+set over {}
+foreach net_name {VDD VSS} {
+    if {$drops($net_name,worst) > $limit_mv} {
+        lappend over $net_name
+    }
+}
+if {$shift ne ""} {
+    puts "IR shifted map: [llength $over] rails over the limit of [format %.1f $limit_mv] mV"
+} elseif {[llength $over]} {
+    puts "CHECK FAIL: IR drop over [format %.1f $limit_mv] mV on $over"
+    exit 1
+} else {
+    puts "CHECK PASS: IR drop within [format %.1f $limit_mv] mV on both rails"
+}

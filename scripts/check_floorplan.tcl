@@ -357,6 +357,60 @@ if {$share < 1.0 / 3} {
     fault [format "only %.1f%% of the M7 tracks are reserved" [expr {100 * $share}]]
 }
 
+# Each band is 32 tracks wide, and a band starts every 96 tracks, so that
+# the grid reaches M8 from M6 in every period. A band cut short by the core's
+# east edge is only counted.
+set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set starts {}
+foreach box [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $bands] {
+    set inside 0
+    foreach x $tracks {
+        if {$x > [$box xMin] && $x < [$box xMax]} {
+            incr inside
+        }
+    }
+    if {$inside != 32 && [$box xMax] < [$core xMax] - 32 * $pitch} {
+        fault "the M7 band at [expr {[$box xMin] / 1000.0}] um holds $inside tracks, not 32"
+    }
+    lappend starts [$box xMin]
+}
+for {set index 1} {$index < [llength $starts]} {incr index} {
+    set period [expr {([lindex $starts $index] - [lindex $starts $index-1]) / double($pitch)}]
+    if {abs($period - 96) > 0.5} {
+        fault [format "M7 bands %.0f tracks apart at %.2f um, not 96" $period [expr {[lindex $starts $index] / 1000.0}]]
+    }
+}
+puts "M7 bands: [llength $starts], 32 tracks in every 96"
+
+# M5 straps over the register files: at least one of each net in either half
+# of every macro, over nine tenths of its height or more (a strap runs from the
+# first to the last M4 supply stripe of its net)
+set m5 [$tech findLayer M5]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach net {VDD VSS} {
+        set left 0
+        set right 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach strap [$swire getWires] {
+                if {[$strap isVia] || [$strap getTechLayer] ne $m5} continue
+                set covered [expr {min([$strap yMax], [$box yMax]) - max([$strap yMin], [$box yMin])}]
+                if {$covered < 0.9 * ([$box yMax] - [$box yMin])} continue
+                set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+                if {$x > [$box xMin] && $x < $middle} {
+                    incr left
+                } elseif {$x >= $middle && $x < [$box xMax]} {
+                    incr right
+                }
+            }
+        }
+        if {!$left || !$right} {
+            fault "macro [$inst getName] has $left $net M5 straps over its left half and $right over its right half"
+        }
+    }
+}
+
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {

@@ -1,9 +1,38 @@
-# Macro power per instance on the placed spf
+# Macro power per instance on the placed or routed spf
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-read_db [file join $build 2_place.odb]
+set db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file join $build 2_place.odb]}]
+set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : $build}]
+read_db $db
+
+# Extracted wires on a routed layout, estimated ones before. Power sees the
+# extracted wires only once they are read back from SPEF.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built $routed
 load_constraints
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
+    file mkdir $out
+    set spef [file join $out macro_power.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
+        error "macro power: the extracted parasitics miss on many nets: $annotation"
+    }
+} else {
+    estimate_parasitics -placement
+}
+puts "database $db, [expr {$routed ? {extracted} : {estimated}}] parasitics"
 
 set faults 0
 proc fault {text} {
@@ -32,7 +61,7 @@ set macros [get_cells -filter "ref_name =~ fakeregfile_*"]
 if {[llength $macros] != 8} {
     fault "[llength $macros] macros, not 8"
 }
-set report [file join $build macro_power.rpt]
+set report [file join $out macro_power.rpt]
 report_power -instances $macros -digits 9 > $report
 set in [open $report]
 set rows {}

@@ -33,9 +33,9 @@ step() {
   report "$name" $? $((SECONDS - start))
 }
 
-# function: lock, design, bench and mutants, in the background
+# function: lock, design, bench, mutants and coverage, in the background
 function_start=$SECONDS
-signoff run signoff/spf.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci-function \
+signoff run signoff/spf.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
   >build/ci/function.log 2>&1 &
 function_pid=$!
 
@@ -46,6 +46,13 @@ step equivalence make equivalence
 step early make early
 step floorplan_check make floorplan-check
 step floorplan_check_bad make floorplan-check-bad
+
+# netlist checks on the placed netlist, and the GDS merge's failing cases
+step scan_shift make scan-shift
+step scan_shift_bad make scan-shift-bad
+step reset_sim make reset-sim
+step reset_sim_bad make reset-sim-bad
+step gds_check_bad make gds-check-bad
 
 wait "$function_pid"
 report function $? $((SECONDS - function_start))

@@ -50,3 +50,32 @@ foreach obstruction [$block getObstructions] {
         break
     }
 }
+
+# Another band widened to 40 tracks
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $layer $x1 $y1 [expr {$x2 + 8 * 64}] $y2
+        break
+    }
+}
+
+# The M5 straps over one stream bank taken away
+foreach inst [$block getInsts] {
+    if {[string match *stream_bank1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set bank [$inst getBBox]
+    }
+}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach strap [$swire getWires] {
+            if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M5"} continue
+            if {[$strap xMax] > [$bank xMin] && [$strap xMin] < [$bank xMax] && [$strap yMax] > [$bank yMin] && [$strap yMin] < [$bank yMax]} {
+                odb::dbSBox_destroy $strap
+            }
+        }
+    }
+}

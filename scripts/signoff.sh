@@ -1,0 +1,60 @@
+#!/bin/bash
+# Sign-off from a clean build: the layout to GDS, the whole sign-off run, then
+# the project's own checks with the cases that each must fail on. Every step
+# runs even if an earlier one failed, and the tally is the last line.
+set -u
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+out=build/signoff-steps
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  "$@" >"$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+  fi
+  grep -E '^(CHECK|CLOCK|LAYOUT|SCAN|RESET|IR|FINAL|GDS|SIGNOFF|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
+}
+
+final="build/flow/final"
+
+# Layout to GDS
+step final make final THREADS="$threads"
+
+# The whole sign-off run
+step signoff signoff run signoff/spf.toml ${SIGNOFF_ARGS:-}
+
+# Own checks on the final database and netlist
+step scan_shift make scan-shift NETLIST="$final.v" THREADS=4
+step scan_shift_bad make scan-shift-bad NETLIST="$final.v" THREADS=4
+step reset_sim make reset-sim NETLIST="$final.v" THREADS=4
+step reset_sim_bad make reset-sim-bad NETLIST="$final.v" THREADS=4
+step floorplan_check make floorplan-check THREADS=4
+step floorplan_check_bad make floorplan-check-bad THREADS=4
+step clock_check make clock-check CHECK_DB="$final.odb" THREADS=4
+step clock_check_bad make clock-check-bad CHECK_DB="$final.odb" THREADS=4
+step layout_check make layout-check THREADS=4
+step layout_check_bad make layout-check-bad THREADS=4
+step macro_power_check make macro-power-check MACRO_POWER_DB="$final.odb" MACRO_POWER_OUT=build/checks THREADS=4
+step macro_power_check_bad make macro-power-check-bad MACRO_POWER_DB="$final.odb" MACRO_POWER_OUT=build/checks THREADS=4
+step ir_final make ir-final THREADS=4
+step ir_final_bad make ir-final-bad THREADS=4
+step ir_final_shifted make ir-final-shifted THREADS=4
+
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
