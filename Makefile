@@ -207,10 +207,10 @@ equivalence: $(PLACE_DB) tools/equivalence.yaml.in flow/drop_port.tcl
 	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV_CMD) job.yaml
 
 # Pictures
-picture: runs/spf_place.png
+picture: runs/spf.png
 
-runs/spf_place.png: $(PLACE_DB) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(FLOW_OUT)/2_place.def IMAGE=$(abspath $@) \
+runs/spf.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(FINAL_DEF) IMAGE=$(abspath $@) \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 	test -s $@
 

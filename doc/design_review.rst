@@ -9,20 +9,21 @@ turned up while the physical budgets in the specification were derived. Every
 fix below is in the specification or the interface document, except where the
 row says it is still open.
 
-The last column names the test or run that must show each fix. The bench runs
-(``test=NAME``), the two Murphi models (messages and pipeline) and the layout
-runs listed there are the planned ones, and each row is checked against them
-before sign-off.
+The last column names the check that shows each fix as the project stands: a
+bench run (``+test=NAME``, see ``tb/README.rst``), a Murphi model run of
+``make model`` (``model/README.rst``), a netlist check, one of the project's own
+make targets, or a run record in ``runs/``. Where that cover is missing or only
+partial, the row says so and names what is still needed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 8 30 20
+   :widths: 6 30 6 28 30
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Must be covered by (planned)
+     - Covered by
    * - DR-1
      - With ``l2_req_ready`` and ``snp_rsp_ready`` registered, an output flop
        cannot reload at the edge where it transfers, so each port sends at
@@ -34,8 +35,14 @@ before sign-off.
      - Both ready inputs drive the load enable of a two-entry output buffer
        directly, which the 578 and 468 ps left inside allow. Only valid and
        data inputs are registered at once.
-     - ``test=workload`` (issue-rate goal), ``test=snoop_pressure`` (every
-       snoop answered within 5 cycles at one snoop a cycle)
+     - Bench run ``+test=workload`` prints ``issue_per_kcycle`` and
+       ``tracker_entries``, and sign-off's goal holds the issue rate to at
+       least 93% of the depth. The netlist run of that workload in
+       ``runs/ir_placed.rst`` gave 655 requests per 1,000 cycles at 44 entries
+       (95.3%). Bench run ``+test=snoop_pressure`` offers 600 snoops at one a
+       cycle and fails on any answer later than 5 cycles, when the 600 snoops
+       take more than 640 cycles, and when fewer than 590 answers were held to
+       the bound. The pipeline model checks the same bound.
    * - DR-2
      - ``rst_n`` falls just after an edge. The ready flops reset only at the
        next edge, so one more snoop is accepted in reset and lost, and the
@@ -45,9 +52,16 @@ before sign-off.
        falls asynchronously. A core reset cancels every accepted snoop and
        request whose answer has not left, and the L2 and L3 sides treat the
        reset as that cancellation.
-     - ``test=resets``: each reset alone, in mid-traffic, an access in the
-       first cycle after it, and an assertion that no handshake completes in
-       reset
+     - Bench run ``+test=resets``. At every edge in a core reset and the three
+       after it, the bench fails on a lane, snoop or grant transfer and on a
+       high request or answer valid. When ``rst_n`` falls, at a random point of
+       the cycle, the readies and both valids must be low 1 ps later. Inputs
+       held valid through a reset must be taken 4 to 16 edges after it. A
+       request or answer that waited in its output buffer at a reset fails the
+       reference model if it appears afterwards, because the model drops
+       everything at a core reset. On the placed netlist, ``make reset-sim``
+       checks from an unknown state that every core control output is low 10 ps
+       after a reset in mid-cycle.
    * - DR-3
      - The tracker is full and the core resets. Grants held from before
        arrive afterwards. Entry 0 has been reused for line Y, the old grant
@@ -56,8 +70,17 @@ before sign-off.
      - high
      - A grant carries its line address, which must equal its entry's. A
        mismatch, or a grant for a free entry, is dropped and counted as stray.
-     - ``test=resets``: reset with a full tracker, old grants delivered while
-       new requests reuse the tags
+     - Partly covered. Bench run ``+test=resets`` resets a full tracker and
+       then delivers the stale grants while new requests reuse their tags, and
+       the reference model counts each one as stray. No snoop or store meets a
+       reused line before its own grant, however, and a later core reset clears
+       the counters before they are read, so this case cannot fail on the
+       fault. Taking a stale grant and dropping the real one also leaves the
+       grant counters' sums unchanged. The fault can only show by chance in
+       ``+test=random``, where stray grants name an in-flight tag with another
+       line and later snoops may meet the real line. The case still needs a
+       snoop of every reused line after the stale grants, which must answer "in
+       flight", and a counter read before the next reset.
    * - DR-4
      - MBIST starts under traffic. It takes the macros for about 1,300 cycles
        while stores, snoops and grants still need them, and afterwards the
@@ -65,8 +88,14 @@ before sign-off.
      - medium
      - A start waits until the core has quiesced, and every table is cleared
        when the test ends.
-     - ``test=mbist``: start under traffic, no lane or snoop transfer during
-       the test, training from empty tables afterwards
+     - Partly covered. Bench run ``+test=mbist`` starts each memory test under
+       store and snoop traffic. It fails unless lanes and snoops stay quiet for
+       at least 600 cycles around each test, and on any request that leaves in
+       that time. The reference model then clears its tables, so the training
+       that follows is checked from empty tables. A test takes 774 cycles, so a
+       lane or snoop transfer in roughly its first or last 170 cycles still
+       leaves 600 quiet cycles and goes unnoticed. The bench should require a
+       quiet stretch of at least the test's 774 cycles.
    * - DR-5
      - After an even number of configuration writes, an APB reset restores
        the defaults without a toggle edge. The core keeps the old values while
@@ -74,8 +103,14 @@ before sign-off.
      - medium
      - The APB side flips its update toggle in its first cycle out of reset,
        and the core reloads the held configuration when its own reset ends.
-     - ``test=resets``: each reset alone after configuration writes, readback
-       compared with behaviour
+     - Bench run ``+test=resets``. After an even and after an odd number of
+       configuration writes, an APB reset must read back the defaults, and the
+       traffic that follows is checked against the reference model with the
+       defaults. After a core reset the written configuration must read back,
+       and the traffic after it is checked with that configuration up to the
+       counters at the end of the run. An APB read in the first cycle out of
+       the APB reset must complete, and throttle waits must stop once the reset
+       restores interval 0.
    * - DR-6
      - At 76 to 96 mW over 16,700 µm² (4.5 to 5.7 W/mm²), scaling a reported
        ASAP7 grid at this bump pitch gives 4.3 to 5.4% per rail against 2.4%.
@@ -85,8 +120,16 @@ before sign-off.
        each whole pad. Every layer change gets via arrays, and the drop is
        budgeted per layer in the specification. IR is measured on the placed
        design before the outline is frozen.
-     - Layout run: IR at placement. Sign-off IR in every full run, with the
-       worst drop and its place before and after the fixes.
+     - ``make ir`` measured the drop at placement before and after the fixes,
+       with its place and a split by layer against the budget
+       (``runs/ir_placed.rst``), and ``make ir-final`` measures it again on the
+       routed database and fails over the limit (``make ir-final-bad`` shows
+       that it does). Sign-off's ir check passed on the routed block, with
+       11.7 mV (1.85%) on VDD at ``u_stream_bank0`` and 10.2 mV (1.63%) on VSS
+       (``runs/signoff_first.rst``). All figures are estimates, because the
+       macros have a typical view only. ``make floorplan-check`` fails when the
+       flow's signal or clock layers reach above M7 or a signal pin lies on M8
+       or M9.
    * - DR-7
      - Sign-off adds 4 or 5 mW to each macro instance, and the kit's Liberty
        already charges 1.345 pJ per edge on ``rclk`` and ``wclk``, about
@@ -96,8 +139,13 @@ before sign-off.
      - The flow and sign-off read a run-time copy of the macro Liberty
        without its power groups, with the reason beside the script that
        writes it.
-     - Sign-off power report per instance, checked by the project's own
-       script for 4.0 and 5.0 mW per macro
+     - ``make macro-power-check`` reads the placed or the final database with
+       the run-time views that ``signoff/spf.toml`` also names, and fails
+       unless every instance counts 4.0 or 5.0 mW with nothing from its view.
+       ``make macro-power-check-bad`` must fail on the kit's own views, and did
+       with 16 faults. Sign-off's power check on the routed block counted
+       36.04 mW for the eight macros: the 36 mW of the limits and 40 µW of
+       switching on their output pins (``runs/signoff_first.rst``).
    * - DR-8
      - Copies abutted or mirrored on a chip-wide 50 µm array see other bump
        offsets than the one the block was signed off with. The pad at
@@ -105,7 +153,11 @@ before sign-off.
      - medium
      - Every copy sits at the same phase of the bump array and unmirrored, as
        the integration notes require. Feed points lie only inside the die.
-     - Layout runs: IR with the bump map shifted by half a pitch in x and in y
+     - ``make ir-shifted`` with the bump map moved by half a pitch east, north,
+       west and south (``runs/ir_placed.rst``). Off its phase the block misses
+       the limit by up to 2.8 mV, which is why the integration notes fix the
+       phase. Mirrored copies were not run, because the integration notes
+       forbid them.
    * - DR-9
      - The power virus cannot write every pending bank every cycle. The
        plan's allocation, grant and release writes came to about 1.9 a cycle
@@ -113,7 +165,15 @@ before sign-off.
      - medium
      - The specification states the highest rates that traffic reaches, and
        macro power counts at the full 4 and 5 mW whatever the rate.
-     - ``test=workload``: FIGURE lines with each table's read and write rates
+     - Partly covered. Bench run ``+test=workload`` prints FIGURE lines with
+       the read and write rates of both tables. The IR runs and
+       ``make macro-power-check`` count every macro at its fixed 4 or 5 mW. The
+       bench works the rates out from port events (two bank accesses per
+       trained store, one bank write per request, and one read of all pending
+       banks per store or snoop that may hit the filter), so the sweep's reads
+       are left out and nothing is counted at the macros. The rates of a
+       workload run are not yet recorded in ``runs/`` or compared with the
+       specification's table.
    * - DR-10
      - A stream is evicted while its lines are pending and is then retrained.
        The tracker check misses a line that is pending but no longer in
@@ -124,8 +184,14 @@ before sign-off.
      - Issue looks the candidate's set up in the filter and drops the
        candidate on a partial-tag match. Stores and snoops act on every
        matching way.
-     - ``test=retrain``, and the pipeline model's check that no line is held
-       in two ways
+     - Bench run ``+test=retrain``. The retrained stream must request only the
+       line that a store consumed, and all 11 candidates that fall on held
+       lines, those of a page with the same partial tags included, must be
+       dropped at issue. After stores consume two lines, snoops of them and of
+       an aliased line must answer miss. The reference model fails any request
+       whose set and partial tag match a line in flight or pending, and the
+       pipeline model's invariant "one way a line" holds in every run of
+       ``make model``.
    * - DR-11
      - Two stores to one page go to one filter half, and snoops had absolute
        priority on the macro read port, so a snoop every cycle held stores
@@ -134,8 +200,11 @@ before sign-off.
      - Stores enter the consume check in order, one per half a cycle. A
        lookup that has waited two cycles goes ahead of a snoop, and the
        5-cycle snoop bound is stated for cycles without such a wait.
-     - ``test=snoop_pressure``: a snoop every cycle with stores that hit the
-       filter, the latency assertion and a store-progress watchdog
+     - Bench run ``+test=snoop_pressure``. A snoop every cycle runs beside
+       stores that hit the filter, where at least 390 of 400 answers must be
+       held to the 5-cycle bound, and then with both hitting it, where every
+       store must be taken within 32 cycles. The pipeline model checks the
+       bound with the same exception for a lookup that has waited two cycles.
    * - DR-12
      - An in-flight snoop hit promised a give-back that no port carries,
        because the fill port cannot refuse and the answer has already left.
@@ -145,8 +214,12 @@ before sign-off.
        keeps the line from becoming pending. The flags live in tracker flops,
        are set in the snoop's first cycle, and the grant's decision waits for
        earlier stores and snoops by forwarding.
-     - Pipeline model, and ``test=ordering``: a store, a snoop and a grant on
-       one line in every order, in one cycle and one cycle apart
+     - The pipeline model compares every snoop answer and grant decision with a
+       reference in acceptance order, and a copy without the grant's forwarding
+       from older stores must fail (``make model``). Bench run
+       ``+test=ordering`` puts a store, a snoop and a grant on one line in
+       every order, in one cycle and one cycle apart, and checks each answer
+       and a later snoop against the ordering table of the interface.
    * - DR-13
      - Reservation, the grant and both lanes' written marks can all want one
        bank's write port in one cycle, and a grant that wins after a store's
@@ -155,7 +228,11 @@ before sign-off.
      - Valid, in-flight and written states live in flops (filter and
        tracker), so no change needs a read. The macros are written only at
        reservation, at most once a cycle.
-     - Pipeline model, and ``test=ordering``
+     - The pipeline model, whose macro rows change only at a reservation as in
+       the RTL, compares the tracker's written and snooped flags and the
+       pending lines with its reference whenever the pipeline is empty
+       (``make model``). Bench run ``+test=ordering`` checks the outcome of a
+       store, a snoop and a grant on one line in every order.
    * - DR-14
      - Lane 1 holds store B while lane 0 moves on, and lane 0's younger store
        C to B's page merges with B as if B were the younger. The stream trains
@@ -163,8 +240,10 @@ before sign-off.
      - medium
      - Lane 0 is the older within a cycle, stores train strictly in acceptance
        order, and lane 0 is held whenever lane 1 is.
-     - ``test=lane_order``: two interleaved streams on pages of one half, the
-       strides checked through the issued lines
+     - Bench run ``+test=lane_order``. Both stores of a pair must be taken in
+       one cycle, and every request must follow the reference model's
+       candidates in order, with none skipped or left over. The bench also
+       fails at any edge where ``st0_ready`` and ``st1_ready`` differ.
    * - R-1
      - A grant with status "already owned" or "refused" made the line pending
        in the plan. A snoop could then release a line that the L2 held
@@ -172,8 +251,10 @@ before sign-off.
      - high
      - Only status "granted", with neither the written nor the snooped flag
        set, makes a line pending (specification, Issue, throttle and tracker).
-     - ``test=ordering``: grants with status 2 and 3 followed by a snoop that
-       must answer "miss", and the message model
+     - Bench run ``+test=ordering`` sends grants with status 1, 2 and 3, each
+       followed by a snoop that must answer miss. In the message model, the
+       invariant that a pending line is owned and clean and the assertion
+       against releasing a written line hold (``make model``).
    * - R-2
      - Nothing told the L2 that a released line had been given up. The core
        could still write its copy while the L3 side granted the line to
@@ -183,7 +264,9 @@ before sign-off.
        That invalidation must complete, returning the data if a store has
        written the line since, before the line is granted elsewhere
        (interface, Snoop).
-     - Message model: never two owners
+     - The message model's invariant that no line has two owners holds over two
+       cores and two lines (``make model``). That model leaves out L2
+       evictions, core resets and stray grants.
    * - R-3
      - Two cores start MBIST together while each has an RFO in flight for a
        line pending in the other. If each stops taking snoops first, neither
@@ -192,9 +275,11 @@ before sign-off.
      - high
      - The quiesce stops issue, keeps answering snoops until the tracker is
        empty, and only then holds snoops (specification, Memory BIST).
-     - Message model with two cores, which also shows the snoops-first order
-       deadlocking, and ``test=mbist`` with an RFO whose grant waits for a
-       snoop answer
+     - ``make model`` passes the message model's liveness property with the
+       specified quiesce, and must find the deadlock as a counterexample with
+       the snoops-first order, which it does. Bench run ``+test=mbist`` starts
+       a test while the L2 holds its grants until a snoop is answered, and
+       fails if the test never ends.
    * - R-4
      - The M8 and M9 straps are thin (0.34 and 0.36 Ω a square) and each net
        gets a third of each layer, since straps need 1 µm spacing. The
@@ -212,7 +297,9 @@ before sign-off.
        edge. VDD then dropped 10.67 mV (1.69%) and VSS 8.44 mV (1.34%).
        Moving the pairs to mid-height was also measured and not taken,
        because the inset was enough.
-     - Layout run: ``make ir`` at placement (run record ``ir_placed.rst``)
+     - ``make ir`` at placement, from 16.78 mV in ``ir-base`` to 10.67 mV in
+       ``ir-final`` on VDD (``runs/ir_placed.rst``). The figures are estimates,
+       because the macros have a typical view only.
    * - R-5
      - The plan did not say how the reserved third of M7 is laid out. As one
        10 µm band every 30 µm it leaves M6 straps running 10 µm without a way
@@ -223,8 +310,12 @@ before sign-off.
      - The reservation is 32 tracks in every 96 (2.05 µm in every 6.14 µm),
        so the grid reaches down from M8 once in every period (specification,
        Layers).
-     - Floorplan check (M7 band share and width), and the IR run at
-       placement
+     - ``make floorplan-check`` fails when less than a third of the M7 tracks
+       are reserved, when a band is not 32 tracks wide or bands are not 96
+       tracks apart, or when a supply strap lies in a band, and its failing
+       case shows each. ``make layout-check`` holds the routed DEF to the
+       same share and finds no signal, clock or supply shape in a band. The
+       IR runs measured the grid as built (``runs/ir_placed.rst``).
    * - R-6
      - A 64x64 bank draws 6.3 mA through 18 VDD stripes on M4, 0.35 mA each,
        8.2 µm long and 0.096 µm wide (about 37 Ω). M5 straps at a 5.4 µm pitch
@@ -235,4 +326,9 @@ before sign-off.
      - At least two M5 straps of each net cross every macro, near a quarter
        and three quarters of its width, which brings the stripe drop to about
        0.4 mV (specification, Power grid and IR drop).
-     - Floorplan check (straps per macro), and the IR run at placement
+     - ``make floorplan-check`` fails unless every macro has an M5 strap of each
+       net over either half of its width, running over nine tenths of its
+       height or more, and its failing case shows it. The IR runs show the
+       effect, with 0.36 mV for V4 to V2, M4 and M3 at the worst bank against
+       a budget of 1.2 mV (``runs/ir_placed.rst``, and 0.36 mV again on the
+       routed block in ``make ir-final``).

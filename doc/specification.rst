@@ -592,6 +592,16 @@ The pending table is twice its estimate because its filter holds 3,072 flops
 repair brought the placed count to 55,834. The tracker scales at about 150
 cells an entry.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit e0a927c, the last that changed ``rtl/``, with
+``TRACKER_DEPTH`` at 44. Synthesis gives 48,870 cells (48,774 without buffers
+and ties), and the outline is fixed at a die of 193.212 x 98.010 µm and a core
+of 191.052 x 95.850 µm at 52.0% utilization at the floorplan. A later change
+to the RTL needs a reason from a report, a review or a failing test, which
+its commit names.
+
 Floorplan
 ---------
 

@@ -2,8 +2,11 @@ Runs
 ====
 
 Every run that reached a stage, newest last. WNS and TNS are setup at SS with
-5% OCV and 33 ps uncertainty; hold, overflow and DRC stay empty until the
-clock tree and routing exist. Area is the placed standard-cell and macro area.
+5% OCV and 33 ps uncertainty, and hold is the worst hold slack over both
+corners; both stay empty or "not judged" before the clock tree. Overflow is
+the global route's, DRC the detailed router's violations or, for a sign-off
+run, the DRC deck's. Cells are placed cells without fill, and area is the
+placed standard-cell and macro area in µm².
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +113,67 @@ clock tree and routing exist. Area is the placed standard-cell and macro area.
      - 55,659
      - 9,902
 
+   * - ``route-1``
+     - 43051b1 (before)
+     - detailed route
+     - +101 (no wires, see first_routing.rst)
+     - 0
+     - not judged
+     - 174 tracks over the adjusted capacity, none short
+     - 985
+     - 
+     - 
+   * - ``route-4``
+     - 43051b1
+     - final database
+     - +101 (no wires)
+     - 0
+     - +0.4 (no wires)
+     - 174 tracks, none short
+     - 0
+     - 59,060
+     - 10,482
+   * - ``signoff-1``
+     - 613e272
+     - whole sign-off
+     - +38.9
+     - 0
+     - -10.3 (``shift`` FF removal)
+     - 
+     - 44 M4.S.2 (our macro drawing)
+     - 59,060
+     - 10,482
+   * - ``route-5``
+     - 57d3c55 (before)
+     - detailed route
+     - 
+     - 
+     - 
+     - 198 tracks, none short
+     - 100
+     - 
+     - 
+   * - ``route-6``
+     - 57d3c55
+     - final database
+     - +37.4
+     - 0
+     - +14.8 (FF)
+     - 65 tracks, none short
+     - 0
+     - 59,147
+     - 10,483
+   * - ``signoff-2``
+     - eef3253
+     - whole sign-off
+     - +47.7
+     - 0
+     - +13.9 (FF)
+     - 
+     - 0
+     - 59,147
+     - 10,483
+
 The ``ci-7c9f079`` row is a CI run on a clean clone. The CI run of 61de7c0,
 after the IR changes, gave the figures of ``ir-final`` again (+30.5 ps, 55,828
 placed cells, 54.13% utilization after placement, SLVT 5.1%). Its function checks passed too:
@@ -122,3 +186,5 @@ Records
   depth.
 * ``first_placement.rst``: placement at full size and the worst paths.
 * ``ir_placed.rst``: the first IR run on the placed design.
+* ``first_routing.rst``: clock tree, routing and the register-file pins.
+* ``signoff_first.rst``: the first two whole sign-off runs.
