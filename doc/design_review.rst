@@ -171,9 +171,11 @@ partial, the row says so and names what is still needed.
        bench works the rates out from port events (two bank accesses per
        trained store, one bank write per request, and one read of all pending
        banks per store or snoop that may hit the filter), so the sweep's reads
-       are left out and nothing is counted at the macros. The rates of a
-       workload run are not yet recorded in ``runs/`` or compared with the
-       specification's table.
+       are left out and nothing is counted at the macros. The rates of the
+       workload run are recorded and compared with the specification's table
+       in ``runs/signoff_first.rst`` (pending banks written 0.164 times a
+       cycle each). Counting the accesses at the macros' own pins is still
+       missing.
    * - DR-10
      - A stream is evicted while its lines are pending and is then retrained.
        The tracker check misses a line that is pending but no longer in

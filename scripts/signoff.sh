@@ -35,6 +35,10 @@ final="build/flow/final"
 # Layout to GDS
 step final make final THREADS="$threads"
 
+# Hand-off views from the final database
+step handoff make handoff THREADS=2
+step handoff_check_bad make handoff-check-bad THREADS=2
+
 # The whole sign-off run
 step signoff signoff run signoff/spf.toml ${SIGNOFF_ARGS:-}
 
