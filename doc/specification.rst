@@ -466,7 +466,10 @@ of the IR hot spots.
 The macro clock pins (``rclk`` and ``wclk`` of every bank) hang on the register
 tree and not on a separate macro tree. Each bank is then clocked with the flops
 that launch into it and capture from it. The macro inputs need 50 ps of hold,
-and the pending-table read above has no room for a bank clocked late.
+and the pending-table read above has no room for a bank clocked late. In the
+built tree each macro clock pin has a leaf buffer of its own, balanced with the
+register leaves, and the skew and insertion figures above count the macro pins
+as sinks.
 
 Clock gates are ICG cells behind ``spf_clock_gate``. Their test enable is
 ``scan_en``, so every gated register shifts.
