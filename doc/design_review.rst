@@ -70,17 +70,15 @@ partial, the row says so and names what is still needed.
      - high
      - A grant carries its line address, which must equal its entry's. A
        mismatch, or a grant for a free entry, is dropped and counted as stray.
-     - Partly covered. Bench run ``+test=resets`` resets a full tracker and
-       then delivers the stale grants while new requests reuse their tags, and
-       the reference model counts each one as stray. No snoop or store meets a
-       reused line before its own grant, however, and a later core reset clears
-       the counters before they are read, so this case cannot fail on the
-       fault. Taking a stale grant and dropping the real one also leaves the
-       grant counters' sums unchanged. The fault can only show by chance in
-       ``+test=random``, where stray grants name an in-flight tag with another
-       line and later snoops may meet the real line. The case still needs a
-       snoop of every reused line after the stale grants, which must answer "in
-       flight", and a counter read before the next reset.
+     - Bench run ``+test=resets`` resets a full tracker and then delivers the
+       stale grants while new requests reuse their tags. Every reused line is
+       snooped before its own grant and must answer "in flight", every stale
+       line must answer "miss", and the counters are read through APB before
+       any further reset: stray grants must equal the 44 stale ones, and the
+       other grant and snoop counters must match the reference model. A grant
+       taken without its line compare, and one taken for a free entry, each
+       made this run fail on a copy of the RTL (``tb/README.rst``, Seen to
+       fail). The second fault shows in the counters only.
    * - DR-4
      - MBIST starts under traffic. It takes the macros for about 1,300 cycles
        while stores, snoops and grants still need them, and afterwards the
@@ -88,14 +86,17 @@ partial, the row says so and names what is still needed.
      - medium
      - A start waits until the core has quiesced, and every table is cleared
        when the test ends.
-     - Partly covered. Bench run ``+test=mbist`` starts each memory test under
-       store and snoop traffic. It fails unless lanes and snoops stay quiet for
-       at least 600 cycles around each test, and on any request that leaves in
-       that time. The reference model then clears its tables, so the training
-       that follows is checked from empty tables. A test takes 774 cycles, so a
-       lane or snoop transfer in roughly its first or last 170 cycles still
-       leaves 600 quiet cycles and goes unnoticed. The bench should require a
-       quiet stretch of at least the test's 774 cycles.
+     - Bench run ``+test=mbist`` starts each memory test under store and snoop
+       traffic and watches it from the start write until done is read. No
+       store or request may transfer once the start has crossed (the 8 ``clk``
+       plus 4 ``pclk`` cycles of a configuration write), no snoop once the
+       tracker has been empty for 8 cycles, and the first transfer afterwards
+       must come at least 775 cycles after the last event the test waits for.
+       The reference model then clears its tables, and lines pending before
+       the test are snooped and must miss. Readies raised before the end of
+       the test and a test started before the tracker empties each made the
+       run fail on a copy of the RTL. A ready raised up to 6 cycles early would
+       still pass (``tb/README.rst``).
    * - DR-5
      - After an even number of configuration writes, an APB reset restores
        the defaults without a toggle edge. The core keeps the old values while

@@ -205,12 +205,21 @@ module spf_tb;
   longint snoops_accepted_total = 0;
   longint stores_accepted_total = 0;
 
-  // memory BIST window
+  // memory BIST window, from the start write until done is read
+  localparam int MBIST_TEST_CYCLES = 774;
+  localparam int SNOOP_HOLD_CYCLES = 8;
   bit     mbist_window = 1'b0;
-  longint mbist_quiet_from = 0;
+  bit     mbist_started = 1'b0;
+  bit     mbist_resumed = 1'b0;
+  longint mbist_start_cycle = 0;
+  longint mbist_lane_deadline = 0;
+  longint mbist_empty_cycle = -1;
+  longint mbist_last_before = 0;
+  longint mbist_resume_cycle = 0;
+  longint mbist_last_store = 0;
+  longint mbist_last_snoop = 0;
+  longint mbist_old_pending[$];
   longint last_input_accept = 0;
-  int     mbist_clears = 0;
-  longint mbist_request_after = 0;
 
   // configuration as written through APB
   spf_cfg_t cfg_written = CFG_DEFAULT;
@@ -235,6 +244,7 @@ module spf_tb;
   bit     store_traffic = 1'b0;
   bit     snoop_traffic = 1'b0;
   int     snoop_rate_pct = 30;
+  int     traffic_half = -1;
   longint stream_page[8];
   int     stream_x[8];
   int     stream_stride[8];
@@ -522,14 +532,19 @@ module spf_tb;
     apb_expect(A_AGE, age_word(c), what);
   endtask
 
-  // A configuration reaches the core within 8 clk and 4 pclk cycles, so trained stores pause around it.
-  // The model takes the new values one cycle after that bound, which checks the bound too.
+  // A configuration write reaches the core within 8 clk and 4 pclk cycles
+  function automatic int crossing_cycles();
+    return 8 + int'($ceil(4.0 * pclk_ns / period_ns));
+  endfunction
+
+  // Trained stores pause around a configuration write. The model takes the new values one cycle after
+  // the crossing bound, which checks the bound too.
   task automatic apply_config(spf_cfg_t c);
     bit traffic = store_traffic;
     store_traffic = 1'b0;
     wait_stores_idle(24);
     write_config(c);
-    wait_cycles(9 + int'($ceil(4.0 * pclk_ns / period_ns)));
+    wait_cycles(crossing_cycles() + 1);
     model.cfg = c;
     store_traffic = traffic;
   endtask
@@ -675,15 +690,9 @@ module spf_tb;
     if (rst_n && snp_rsp_ready !== 1'b1)
       last_rsp_ready_low = cyc;
 
-    // Memory BIST: the first lane or snoop transfer after the test sees cleared tables. A March C- test
-    // over 128 rows takes at least 768 cycles, so 600 quiet cycles with traffic offered mark the test.
-    if (mbist_window && (take_st0 || take_st1 || take_snp) && cyc - last_input_accept >= 600) begin
-      model.mbist_clear(cyc);
-      mbist_clears++;
-      mbist_quiet_from = last_input_accept;
-      if (mbist_request_after > last_input_accept + 4)
-        fail($sformatf("a request left at cycle %0d while memory BIST had the block quiet", mbist_request_after));
-    end
+    // memory BIST quiesce and test
+    if (mbist_started && !mbist_resumed)
+      mbist_transfers(take_st0 || take_st1, take_snp, take_req);
     if (take_st0 || take_st1 || take_snp)
       last_input_accept = cyc;
 
@@ -702,6 +711,17 @@ module spf_tb;
       on_grant();
     if (take_rsp)
       on_answer();
+
+    // The test starts only after the tracker has emptied, snp_req_ready has fallen and the last snoop
+    // has been answered
+    if (mbist_started && !mbist_resumed) begin
+      if (take_st0 || take_st1 || take_rsp || snp_req_ready === 1'b1)
+        mbist_last_before = cyc;
+      if (mbist_empty_cycle < 0 && cyc >= mbist_lane_deadline && model.inflight.size() == 0) begin
+        mbist_empty_cycle = cyc;
+        mbist_last_before = cyc;
+      end
+    end
 
     if (!preset_n) begin
       if (take_st0 || take_st1)
@@ -749,8 +769,6 @@ module spf_tb;
     model.request(r.tag, r.stream, r.line, cyc);
     l2_log.push_back(r);
     last_request_cycle = cyc;
-    if (mbist_window && cyc > mbist_request_after)
-      mbist_request_after = cyc;
     if (model.inflight.size() > max_outstanding)
       max_outstanding = model.inflight.size();
 
@@ -873,6 +891,36 @@ module spf_tb;
     end
   endfunction
 
+  // Transfers between the memory BIST start write and the first transfer after the test. Stores and
+  // requests stop once the start has crossed, and snoops soon after the tracker has emptied. The test
+  // cannot start before the tracker is empty and the last snoop is answered, so the first lane or snoop
+  // transfer after it comes more than a whole test later, and the model then clears its tables.
+  function automatic void mbist_transfers(bit store, bit snoop, bit request);
+    if ((store || snoop) && mbist_empty_cycle >= 0 && model.answers.size() == 0 &&
+        cyc > mbist_last_before + MBIST_TEST_CYCLES) begin
+      mbist_resumed = 1'b1;
+      mbist_resume_cycle = cyc;
+      foreach (model.pending[line])
+        if (model.is_pending(line) && mbist_old_pending.size() < 16)
+          mbist_old_pending.push_back(line);
+      model.mbist_clear(cyc);
+      return;
+    end
+    if (store && cyc > mbist_lane_deadline)
+      fail($sformatf("a store was accepted %0d cycles after the memory BIST start write and %0d cycles after the last event that the test waits for",
+                     cyc - mbist_start_cycle, cyc - mbist_last_before));
+    if (snoop && mbist_empty_cycle >= 0 && cyc > mbist_empty_cycle + SNOOP_HOLD_CYCLES)
+      fail($sformatf("a snoop was accepted %0d cycles after the tracker emptied for memory BIST and %0d cycles after the last event that the test waits for",
+                     cyc - mbist_empty_cycle, cyc - mbist_last_before));
+    if (request && cyc > mbist_lane_deadline)
+      fail($sformatf("a request left %0d cycles after the memory BIST start write, before the test had ended",
+                     cyc - mbist_start_cycle));
+    if (store)
+      mbist_last_store = cyc;
+    if (snoop)
+      mbist_last_snoop = cyc;
+  endfunction
+
   // drivers, updated after every edge
 
   function automatic void drive_inputs(bit take_st0, bit take_st1, bit take_snp, bit take_fill);
@@ -952,7 +1000,10 @@ module spf_tb;
   function automatic longint random_page();
     longint tag = longint'(rng.next() & 64'h3ffffff);
     longint set = rng.chance(50) ? longint'(collision_sets[rng.below(4)]) : longint'(rng.below(64));
-    return (tag << 7) | (set << 1) | longint'(rng.below(2));
+    int half = rng.below(2);
+    if (traffic_half >= 0)
+      half = traffic_half;
+    return (tag << 7) | (set << 1) | longint'(half);
   endfunction
 
   function automatic void new_stream(int s);
@@ -1769,10 +1820,14 @@ module spf_tb;
   task automatic test_core_reset();
     spf_cfg_t c = CFG_DEFAULT;
     int depth;
-    int reused;
-    int stale_count;
     int first_st;
     int first_snp;
+    request_t stale[$];
+    longint reused_lines[$];
+    int reused_snoops[$];
+    int stale_snoops[$];
+    longint value[20];
+    int grant_counters[7] = '{C_REQUESTS, C_GRANTS, C_MADE_PENDING, C_NOT_PENDING, C_SNOOPS, C_RELEASED, C_IN_FLIGHT};
     c.threshold = 1;
     c.distance = 5;
     c.degree2 = 1'b1;
@@ -1838,24 +1893,48 @@ module spf_tb;
       fail($sformatf("the tracker held %0d requests when full, outside 24 to 44", depth));
     $display("tracker full at %0d requests", depth);
     core_reset(5, 1'b0);
-    stale_count = l2_stale.size();
-    make_requests(10, 1, 2000);
-    reused = 0;
-    foreach (l2_stale[i]) begin
-      if (model.inflight.exists(l2_stale[i].tag))
-        reused++;
-      grant_at(l2_stale[i].tag, l2_stale[i].line, 0, cyc + 2 + i, 1'b0);
-    end
+    stale = l2_stale;
     l2_stale.delete();
-    wait_cycles(stale_count + 20);
-    if (reused == 0)
+    make_requests(10, 1, 2000);
+    foreach (stale[i]) begin
+      if (model.inflight.exists(stale[i].tag))
+        reused_lines.push_back(model.inflight[stale[i].tag].line);
+      grant_at(stale[i].tag, stale[i].line, 0, cyc + 2 + i, 1'b0);
+    end
+    wait_cycles(stale.size() + 20);
+    if (reused_lines.size() == 0)
       fail("no stale grant named a tag that a new request was using");
-    $display("stale grants %0d, %0d of them on reused tags", stale_count, reused);
+    $display("stale grants %0d, %0d of them on reused tags", stale.size(), reused_lines.size());
+
+    // Before their own grants, the reused lines are still in flight and the stale lines are not held
+    foreach (reused_lines[i])
+      reused_snoops.push_back(snoop_at(reused_lines[i], cyc + 2 + i));
+    foreach (stale[i])
+      stale_snoops.push_back(snoop_at(stale[i].line, cyc + 2 + reused_lines.size() + i));
+    wait_snoops_idle();
+    foreach (reused_snoops[i])
+      if (!snoop_result.exists(reused_snoops[i]) || snoop_result[reused_snoops[i]] != 2)
+        fail($sformatf("line %h on a reused tag, snooped after a stale grant for that tag, did not answer in flight", reused_lines[i]));
+    foreach (stale_snoops[i])
+      if (!snoop_result.exists(stale_snoops[i]) || snoop_result[stale_snoops[i]] != 0)
+        fail($sformatf("line %h of a stale grant did not answer miss", stale[i].line));
+    read_counters(value);
+    if (value[C_STRAY] != stale.size())
+      fail($sformatf("%0d stray grants counted after %0d stale grants", value[C_STRAY], stale.size()));
+    foreach (grant_counters[i])
+      model.check_counter(grant_counters[i], value[grant_counters[i]]);
+
+    // their own grants are not stray
     l2_mode = L2_AUTO;
     l2_latency_min = 10;
     l2_latency_max = 40;
     release_open(2);
     wait_cycles(200);
+    read_counters(value);
+    if (value[C_STRAY] != stale.size())
+      fail($sformatf("%0d stray grants counted after %0d stale grants and the reused tags' own grants", value[C_STRAY], stale.size()));
+    foreach (grant_counters[i])
+      model.check_counter(grant_counters[i], value[grant_counters[i]]);
 
     // answers and requests waiting in the output buffers are cancelled
     rsp_ready_pct = 0;
@@ -2173,15 +2252,22 @@ module spf_tb;
     logic [31:0] start_word;
     logic [31:0] expected;
     int polls = 0;
-    int clears = mbist_clears;
     start_word = 32'h1 | (32'(inject) << 1) | (32'(macro) << 2) | (32'(row) << 8);
     if (inject && !(macro < 4 && row > 63))
       expected = 32'h1 | (32'h1 << (8 + macro)) | (32'(macro) << 16) | (32'(row) << 24);
     else
       expected = 32'h3;
     mbist_window = 1'b1;
-    mbist_request_after = 0;
+    mbist_resumed = 1'b0;
+    mbist_empty_cycle = -1;
+    mbist_old_pending.delete();
     apb_write(A_MBIST_CTRL, start_word);
+    mbist_start_cycle = cyc;
+    mbist_lane_deadline = cyc + crossing_cycles();
+    mbist_last_before = cyc;
+    mbist_last_store = -1;
+    mbist_last_snoop = -1;
+    mbist_started = 1'b1;
     apb_read(A_MBIST_CTRL, rdata);
     if (rdata != start_word)
       fail($sformatf("%s: MBIST_CTRL reads %h right after the start %h, expected busy and the fields as started", what, rdata, start_word));
@@ -2218,13 +2304,21 @@ module spf_tb;
     apb_read(A_MBIST_STATUS, rdata);
     if (rdata != expected)
       fail($sformatf("%s: MBIST_STATUS %h, expected %h", what, rdata, expected));
-    for (int i = 0; i < 400 && mbist_clears == clears; i++)
-      wait_cycles(1);
-    if (mbist_clears != clears + 1)
-      fail($sformatf("%s: no quiet period of 600 cycles without lane and snoop transfers was seen", what));
+
+    // The readies rise when the result is posted, before the APB side can read it
+    if (!mbist_resumed)
+      fail($sformatf("%s: done read at cycle %0d, and no store or snoop accepted after the test", what, cyc));
     else
-      $display("%s: lanes and snoops quiet for %0d cycles", what, last_input_accept - mbist_quiet_from);
+      $display("%s: last store %0d and last snoop %0d cycles after the start write, tracker seen empty at %0d, first transfer %0d cycles after the last edge that the test waits for, %0d pending lines snooped again",
+               what, mbist_last_store < 0 ? -1 : mbist_last_store - mbist_start_cycle,
+               mbist_last_snoop < 0 ? -1 : mbist_last_snoop - mbist_start_cycle,
+               mbist_empty_cycle - mbist_start_cycle, mbist_resume_cycle - mbist_last_before, mbist_old_pending.size());
+    mbist_started = 1'b0;
     mbist_window = 1'b0;
+
+    // The model expects lines pending before the test to miss now, unless they were requested again
+    foreach (mbist_old_pending[i])
+      void'(snoop_at(mbist_old_pending[i], cyc + 1 + i));
   endtask
 
   task automatic test_mbist();
@@ -2272,12 +2366,20 @@ module spf_tb;
         wait (release_on_answer < 0);
         l2_mode = L2_AUTO;
         wait_cycles(300);
+        traffic_half = 1;
         new_streams();
         store_traffic = 1'b1;
         snoop_traffic = 1'b1;
       end
     join
-    wait_cycles(1000);
+
+    // The posted result holds while stores retrain half 1 only, which leaves stream banks 0 and 1 at
+    // the zeros that the test wrote
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(250);
+      apb_expect(A_MBIST_STATUS, 32'h3, "MBIST_STATUS while the tables train again");
+    end
+    traffic_half = -1;
     finish_test();
   endtask
 
