@@ -112,7 +112,6 @@ placed standard-cell and macro area in µm².
      -
      - 55,659
      - 9,902
-
    * - ``route-1``
      - 43051b1 (before)
      - detailed route
@@ -121,8 +120,8 @@ placed standard-cell and macro area in µm².
      - not judged
      - 174 tracks over the adjusted capacity, none short
      - 985
-     - 
-     - 
+     -
+     -
    * - ``route-4``
      - 43051b1
      - final database
@@ -139,20 +138,20 @@ placed standard-cell and macro area in µm².
      - +38.9
      - 0
      - -10.3 (``shift`` FF removal)
-     - 
+     -
      - 44 M4.S.2 (our macro drawing)
      - 59,060
      - 10,482
    * - ``route-5``
      - 57d3c55 (before)
      - detailed route
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 198 tracks, none short
      - 100
-     - 
-     - 
+     -
+     -
    * - ``route-6``
      - 57d3c55
      - final database
@@ -169,7 +168,17 @@ placed standard-cell and macro area in µm².
      - +47.7
      - 0
      - +13.9 (FF)
-     - 
+     -
+     - 0
+     - 59,147
+     - 10,483
+   * - ``signoff-3``
+     - b250928
+     - ``make signoff``, clean clone
+     - +47.7
+     - 0
+     - +13.9 (FF)
+     - 65 tracks, none short
      - 0
      - 59,147
      - 10,483
@@ -187,4 +196,8 @@ Records
 * ``first_placement.rst``: placement at full size and the worst paths.
 * ``ir_placed.rst``: the first IR run on the placed design.
 * ``first_routing.rst``: clock tree, routing and the register-file pins.
-* ``signoff_first.rst``: the first two whole sign-off runs.
+* ``signoff_first.rst``: the whole sign-off runs, up to the clean run
+  that passed.
+* ``ir_routed.rst``: IR drop on the routed block, and the clock-buffer
+  spreading that was not kept.
+* ``signoff.csv``: the figures of ``signoff-3``, written by ``--record``.

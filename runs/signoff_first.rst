@@ -1,5 +1,5 @@
-First whole sign-off runs
-=========================
+Whole sign-off runs
+===================
 
 Two whole ``signoff run signoff/spf.toml`` runs on the routed block, in both
 modes (``func`` and ``shift``) and at SS, TT and FF, each in about 16 minutes
@@ -111,3 +111,31 @@ The antenna check does not apply (the kit has no antenna rules). The DRC deck
 ran on 40 of the die's 200 windows, as sign-off draws them. LVS traced metal to
 every pin and extracted no devices, since ASAP7 has no LVS deck, and the
 register files were checked at their pins only.
+
+The clean run
+-------------
+
+``signoff-3`` is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit b250928, which adds the stronger bench cases of DR-3 and DR-4 to
+``signoff-2``. It built the layout from synthesis to GDS in 184 s, wrote and
+checked the hand-off views, ran the whole sign-off and then every own check
+with its failing case, 19 steps in 29 minutes::
+
+  SIGNOFF PASS spf: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  19 passed, 0 failed
+
+The layout and every timing, power and IR figure equal those of
+``signoff-2``, and the run wrote them to ``runs/signoff.csv``. Control mutants
+were caught at 100% (95% in ``signoff-2``, before the new bench cases). The
+lock check had nothing to compare in the clone, which has no locked copy
+beside it, and passed in the working checkout (``signoff-1`` and
+``signoff-2``). The record check writes rather than compares on a run with
+``--record``.
+
+The own checks on the final database gave: scan shift through all eight
+chains (9,124 flops, 4,068 shift cycles); no control output unknown after
+either reset in the four-state run; clock skew 54.6 ps and insertion 276.3 ps
+for ``clk`` and 13.9 ps and 106.8 ps for ``pclk`` at SS (37.8 and 159.9 ps,
+8.2 and 56.9 ps at FF); SLVT 4.9% of 59,147 cells; 1,001 of 2,985 M7 tracks
+reserved in 32 bands with no routed shape in them; 4.000 and 5.000 mW per
+macro instance; and the IR drops of ``ir_routed.rst``.
