@@ -114,6 +114,15 @@ from = ["u_counters.snapshot", "u_mbist.status_done", "u_mbist.status_fail", "u_
 to = ["u_apb.prdata_q"]
 reason = "snapshot and MBIST status held on clk, read on pclk behind the synchronized acknowledge"
 
+# Faults of this design, each planted in a copy of the project
+[[fault]]
+patch = "tests/cases/fault_ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_grant_no_compare.patch"
+fails = "bench"
+
 # Supply feed points under the bumps, written by flow/update_sources.tcl
 [power]
 # Feed points of 8 bumps on a die of 193.212 x 98.010 um, written by flow/bumps.tcl
