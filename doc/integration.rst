@@ -196,10 +196,9 @@ and no obstruction in a reserved M7 band.
      - Content
    * - GDS
      - The layout, with the kit's cells of all three threshold voltages. The
-       kit has no layout for the register files, so each is drawn from its
-       LEF as its outline (235/0), its pins as M4 metal and pin shapes (40/0
-       and 40/251) and their labels. The chip's merge replaces these cells by
-       name where it has their layout.
+       kit has no layout for the register files, so each is a black box with
+       its outline (235/0) alone, as the stock flow streams it. The chip's
+       merge replaces these cells by name where it has their layout.
    * - LEF
      - The outline and the pins. The obstructions follow the block's own
        shapes on M1 to M9, grown until they merge, and leave the reserved M7
