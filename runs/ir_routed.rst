@@ -7,8 +7,9 @@ netlist with the kit's cell models, every one of its 249,216 pins takes its
 activity from that run over the sustained window, the wires come from the
 router's extraction, and each macro draws its 4 or 5 mW. The rails are fed at
 the feed points of ``signoff/spf.toml``. The figures below are from the
-final database of ``make signoff`` at commit b250928 (``signoff-3``, the
-same layout as ``route-6``), and are estimates, since the register files have
+final database of ``make signoff`` at commits b250928 and d83604e
+(``signoff-3`` and ``signoff-4``, the same layout as ``route-6``), and are
+estimates, since the register files have
 a typical view only.
 
 .. list-table::

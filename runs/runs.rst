@@ -182,6 +182,16 @@ placed standard-cell and macro area in µm².
      - 0
      - 59,147
      - 10,483
+   * - ``signoff-4``
+     - d83604e
+     - ``make signoff``, clean clone, with the planted faults
+     - +47.7
+     - 0
+     - +13.9 (FF)
+     - 65 tracks, none short
+     - 0
+     - 59,147
+     - 10,483
 
 The ``ci-7c9f079`` row is a CI run on a clean clone. The CI run of 61de7c0,
 after the IR changes, gave the figures of ``ir-final`` again (+30.5 ps, 55,828
@@ -200,4 +210,4 @@ Records
   that passed.
 * ``ir_routed.rst``: IR drop on the routed block, and the clock-buffer
   spreading that was not kept.
-* ``signoff.csv``: the figures of ``signoff-3``, written by ``--record``.
+* ``signoff.csv``: the figures of ``signoff-3`` and ``signoff-4``, written by ``--record``.

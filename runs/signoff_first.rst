@@ -139,3 +139,13 @@ for ``clk`` and 13.9 ps and 106.8 ps for ``pclk`` at SS (37.8 and 159.9 ps,
 8.2 and 56.9 ps at FF); SLVT 4.9% of 59,147 cells; 1,001 of 2,985 M7 tracks
 reserved in 32 bands with no routed shape in them; 4.000 and 5.000 mW per
 macro instance; and the IR drops of ``ir_routed.rst``.
+
+``signoff-4`` repeated the same ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of commit d83604e, whose sign-off configuration adds two
+``[[fault]]`` entries: lane 0's ready left up in a core reset, and a grant
+taken without its line compare. The bench caught both, the first in
+``+test=resets`` (a ready high after the core reset was asserted, cycle 9325)
+and the second in ``+test=random +seed=1`` through the pending filter's own
+assertion. The run ended ``SIGNOFF PASS spf: 28 passed`` and ``19 passed, 0
+failed`` in 26 minutes, with the layout, every figure and
+``runs/signoff.csv`` equal to ``signoff-3``'s.
