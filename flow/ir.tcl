@@ -6,33 +6,8 @@ set out $::env(IR_OUT)
 file mkdir $out
 read_db $db
 
-# A routed database has its clock tree, and its wires are extracted. The
-# switching power of the cells depends on the net capacitance, and power sees
-# the extracted wires only once they are read back from SPEF.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-set ::clock_tree_built $routed
-load_constraints
-if {$routed} {
-    set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
-    set spef [file join $out parasitics.spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-        $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
-        error "ir: the extracted parasitics miss on many nets: $annotation"
-    }
-} else {
-    estimate_parasitics -placement
-}
+# The switching power of the cells depends on the net capacitance.
+set routed [stage_parasitics [file join $out parasitics.spef]]
 puts "IR database $db, [expr {$routed ? {extracted} : {estimated}}] parasitics"
 
 set block [ord::get_db_block]

@@ -96,11 +96,40 @@ proc report_corners {stage} {
     }
 }
 
-# Extracted parasitics for timing. The timer sees the extraction only once
-# it is written and read back as SPEF.
+# Extracted parasitics for timing and power. The timer sees the extraction
+# only once it is written and read back as SPEF, and fails here if the SPEF
+# leaves more than 1% of the nets without parasitics.
 proc extract_for_timing {spef} {
     global kit
     extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
     write_spef $spef
     read_spef $spef
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
+        error "the extracted parasitics miss on many nets: $annotation"
+    }
+}
+
+# Constraints and parasitics of a saved stage: a routed database has its
+# clock tree and extracted wires, an earlier one estimated wires. Returns
+# whether the database is routed.
+proc stage_parasitics {spef} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    set ::clock_tree_built $routed
+    load_constraints
+    if {$routed} {
+        set_propagated_clock [all_clocks]
+        extract_for_timing $spef
+        file delete $spef
+    } else {
+        estimate_parasitics -placement
+    }
+    return $routed
 }

@@ -5,33 +5,8 @@ set db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file join $bui
 set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : $build}]
 read_db $db
 
-# Extracted wires on a routed layout, estimated ones before. Power sees the
-# extracted wires only once they are read back from SPEF.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-set ::clock_tree_built $routed
-load_constraints
-if {$routed} {
-    set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
-    file mkdir $out
-    set spef [file join $out macro_power.spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-        $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
-        error "macro power: the extracted parasitics miss on many nets: $annotation"
-    }
-} else {
-    estimate_parasitics -placement
-}
+file mkdir $out
+set routed [stage_parasitics [file join $out macro_power.spef]]
 puts "database $db, [expr {$routed ? {extracted} : {estimated}}] parasitics"
 
 set faults 0
