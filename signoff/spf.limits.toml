@@ -92,3 +92,10 @@ load_ff = 10.0
 figure = "issue_rate_vs_depth_pct"
 value = "bench_issue_per_kcycle * 6.4 / bench_tracker_entries"
 min = 93.0
+
+# Outline fixed at RTL freeze: die 193.212 x 98.010 um (2:1, 52% starting
+# utilization at TRACKER_DEPTH 44).
+[[goal]]
+figure = "die_area_um2"
+min = 18936.0
+max = 18937.0
