@@ -292,6 +292,35 @@ rises. Traffic goes on meanwhile. The counters are not touched. A memory test
 or a counter snapshot that is under way runs to its end, and ``MBIST_CTRL`` and
 ``SNAPSHOT`` read busy until it has ended.
 
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are low in operation. The tester raises
+``test_mode`` before the first shift and holds ``rst_n`` and ``preset_n`` high
+while it shifts.
+
+With ``scan_en`` low and both resets high, ``test_mode`` changes nothing that is
+seen at the ports: traffic goes on as in operation. Its only effect is that a
+reset then acts on the registers at once in both directions, since the two
+reset synchronizers are bypassed, and the readies may rise in the first
+``clk`` edge after ``rst_n`` rises.
+
+A cycle with ``scan_en`` high loses the state of both domains. Every clock gate
+is open and every flop takes its scan input, so the tables, the tracker, the
+counters, the configuration and every port register are undefined, and so are
+all outputs, readies included. The neighbours must offer no transfer from the
+first ``scan_en`` cycle until both resets below have ended, and treat that
+cycle as a core reset: every accepted store, snoop and request whose answer has
+not left is cancelled, and a grant that arrives for one later is stray.
+
+To leave test mode the tester lowers ``scan_en``, then ``test_mode``, and then
+asserts ``rst_n`` and ``preset_n``, in either order or together. From the end
+of the later of the two resets the block is as after power-up: the
+configuration holds its defaults, the tables and the tracker are empty, the
+counters read zero and no memory test is running. The reset rules above hold
+once ``test_mode`` is low, and the first transfer may come in the first cycle
+in which a ready is high.
+
 Memory BIST
 -----------
 
