@@ -53,7 +53,11 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(LEF_DIR)/fakeregfile_64x64.lef \
 	$(LEF_DIR)/fakeregfile_128x64.lef
 
-export THREADS TRACKER_DEPTH KIT_DIR
+# GRID=first builds the first power grid and stream-table place, whose IR
+# drop is the report's "before".
+GRID ?= final
+
+export THREADS TRACKER_DEPTH KIT_DIR GRID
 
 # Macro views
 $(MACRO_LIBS) $(FAST_MACRO_LIBS) &: flow/macro_views.tcl
@@ -301,18 +305,16 @@ ir: $(IR_SIM)/workload.log flow/ir.tcl
 		grep -E '^(IR |CHECK)' $(IR_OUT)/$(IR_NOMINAL).log; \
 		[ $$status -eq 0 ] || tail -5 $(IR_OUT)/$(IR_NOMINAL).log; exit $$status
 
-# The bump map shifted by half a pitch east, north, west and south. West and
-# south give the sites of east and north with the rails swapped.
-ir-shifted: $(IR_SIM)/workload.log flow/ir.tcl
-	@for shift in east:25:0 north:0:25 west:-25:0 south:0:-25; do \
-		name=$${shift%%:*}; offset=$${shift#*:}; \
-		$(IR_ENV) IR_OUT=$(IR_OUT)/shift_$$name IR_BUMP_SHIFT="$${offset%%:*} $${offset#*:}" IR_SPLIT=0 \
-			$(PNR_CMD) -log $(IR_OUT)/shift_$$name.log flow/ir.tcl > /dev/null \
-			|| { tail -20 $(IR_OUT)/shift_$$name.log; exit 1; }; \
-		grep -E '^IR (bump|VDD|VSS)' $(IR_OUT)/shift_$$name.log; \
-	done
+# Every registration of the block on the bump array: phases in steps of
+# 12.5 um and the mirrored copies, reported one line each with the worst.
+ir-registrations: $(IR_SIM)/workload.log flow/ir.tcl
+	@mkdir -p $(IR_OUT)
+	@$(IR_ENV) IR_OUT=$(IR_OUT)/registrations IR_SOURCES=$(IR_SOURCES) IR_SPLIT=0 IR_REGISTRATIONS=1 \
+		$(PNR_CMD) -log $(IR_OUT)/registrations.log flow/ir.tcl > /dev/null; status=$$?; \
+		grep -E '^IR (VDD|VSS) worst |^IR registration|^CHECK' $(IR_OUT)/registrations.log | cut -c 1-200; \
+		[ $$status -eq 0 ] || tail -5 $(IR_OUT)/registrations.log; exit $$status
 
-.PHONY: macro-power-check macro-power-check-bad ir ir-shifted
+.PHONY: macro-power-check macro-power-check-bad ir ir-registrations
 
 # Any layout script in the flow's setting, at both corners: make tcl SCRIPT=FILE
 tcl:
@@ -482,9 +484,9 @@ ir-final:
 	@$(call need,$(FLOW_OUT)/final.odb,ir-final)
 	@$(MAKE) --no-print-directory ir $(IR_FINAL_SETTINGS)
 
-ir-final-shifted:
-	@$(call need,$(FLOW_OUT)/final.odb,ir-final-shifted)
-	@$(MAKE) --no-print-directory ir-shifted $(IR_FINAL_SETTINGS)
+ir-final-registrations:
+	@$(call need,$(FLOW_OUT)/final.odb,ir-final-registrations)
+	@$(MAKE) --no-print-directory ir-registrations $(IR_FINAL_SETTINGS)
 
 # The verdict must fail with each rail fed at a single point.
 ir-final-bad:
@@ -493,7 +495,7 @@ ir-final-bad:
 		IR_NOMINAL=one_bump
 	@grep -q '^CHECK FAIL' $(BUILD)/ir_final/one_bump.log
 
-.PHONY: ir-final ir-final-shifted ir-final-bad
+.PHONY: ir-final ir-final-registrations ir-final-bad
 
 # Threshold-voltage mix, the reserved M7 bands and the signal layers of the
 # routed DEF

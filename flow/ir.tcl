@@ -109,19 +109,58 @@ if {![regexp -line {^ir_drop_pct = ([0-9.]+)} $limits -> limit_pct]} {
 }
 
 # Feed points
-# The nominal map is the one in the sign-off configuration. A shifted map
-# moves the bump array and places its feed points as the floorplan does: on
-# every M9 strap of the bump's net under its 16 um pad, 4 um apart, for each
-# bump whose centre lies inside the die.
-set shift [expr {[info exists ::env(IR_BUMP_SHIFT)] ? $::env(IR_BUMP_SHIFT) : ""}]
+# The nominal map is the one in the sign-off configuration. A registration
+# places the bump array elsewhere on the block, in the block's own
+# coordinates: bumps at (x + 50 i, y + 50 j), VDD where i + j + swap is even.
+# Its feed points lie as the floorplan's do, on every M9 strap of the bump's
+# net under its 16 um pad, 4 um apart. A pad that overhangs the die edge feeds
+# the straps under its part over the die, and nothing else.
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set m9 [$tech findLayer M9]
-set points [dict create VDD {} VSS {}]
 
-if {$shift eq ""} {
+set m9_straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                dict lappend m9_straps $net_name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            }
+        }
+    }
+}
+
+proc registration_points {phase_x phase_y swap} {
+    global die_width die_height m9_straps
+    set pad_half 8.0
+    set step 4.0
+    set points [dict create VDD {} VSS {}]
+    set first_i [expr {int(floor((-$pad_half - $phase_x) / 50.0))}]
+    set first_j [expr {int(floor((-$pad_half - $phase_y) / 50.0))}]
+    for {set i $first_i} {$phase_x + 50 * $i - $pad_half < $die_width} {incr i} {
+        for {set j $first_j} {$phase_y + 50 * $j - $pad_half < $die_height} {incr j} {
+            set bump_x [expr {$phase_x + 50.0 * $i}]
+            set bump_y [expr {$phase_y + 50.0 * $j}]
+            if {$bump_x + $pad_half <= 0 || $bump_y + $pad_half <= 0} continue
+            set net_name [expr {($i + $j + $swap) % 2 == 0 ? "VDD" : "VSS"}]
+            foreach box [dict get $m9_straps $net_name] {
+                lassign $box x1 y1 x2 y2
+                set x [expr {0.5 * ($x1 + $x2)}]
+                if {$x < $bump_x - $pad_half || $x > $bump_x + $pad_half} continue
+                for {set y [expr {$bump_y - $pad_half}]} {$y <= $bump_y + $pad_half} {set y [expr {$y + $step}]} {
+                    if {$y < $y1 || $y > $y2} continue
+                    dict lappend points $net_name [list $x $y]
+                }
+            }
+        }
+    }
+    return $points
+}
+
+proc nominal_points {} {
     set config [read_text $::env(IR_SOURCES)]
+    set points [dict create VDD {} VSS {}]
     foreach net_name {VDD VSS} {
         if {![regexp -line "^sources\\.$net_name = (.*)\$" $config -> list]} {
             error "ir: no feed points for $net_name in $::env(IR_SOURCES)"
@@ -130,66 +169,39 @@ if {$shift eq ""} {
             dict lappend points $net_name [list $x $y]
         }
     }
-    puts "IR feed points of $::env(IR_SOURCES)"
-} else {
-    lassign $shift shift_x shift_y
-    set pad_half 8.0
-    set step 4.0
-    for {set i -1} {25 + $shift_x + 50 * $i < $die_width} {incr i} {
-        for {set j -1} {25 + $shift_y + 50 * $j < $die_height} {incr j} {
-            set bump_x [expr {25.0 + $shift_x + 50 * $i}]
-            set bump_y [expr {25.0 + $shift_y + 50 * $j}]
-            if {$bump_x <= 0 || $bump_y <= 0} continue
-            set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-            foreach swire [[$block findNet $net_name] getSWires] {
-                foreach box [$swire getWires] {
-                    if {[$box isVia] || [$box getTechLayer] ne $m9} continue
-                    set x [expr {0.5 * ([um [$box xMin]] + [um [$box xMax]])}]
-                    if {$x < $bump_x - $pad_half || $x > $bump_x + $pad_half} continue
-                    for {set y [expr {$bump_y - $pad_half}]} {$y <= $bump_y + $pad_half} {set y [expr {$y + $step}]} {
-                        if {$y < [um [$box yMin]] || $y > [um [$box yMax]]} continue
-                        dict lappend points $net_name [list $x $y]
-                    }
-                }
-            }
-            puts [format "IR bump %s at (%.0f, %.0f)" $net_name $bump_x $bump_y]
-        }
-    }
-    puts "IR bump map shifted by $shift_x um in x and $shift_y um in y"
+    return $points
 }
 
 # Every feed point must lie on an M9 strap of its net.
-dict for {net_name list} $points {
-    set boxes {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $m9} {
-                lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+proc write_sources {points tag} {
+    global out supply m9_straps
+    dict for {net_name list} $points {
+        if {[llength $list] == 0} {
+            error "ir: $net_name has no feed point$tag"
+        }
+        set file [open [file join $out $net_name$tag.vsrc] w]
+        foreach point $list {
+            lassign $point x y
+            set on_strap 0
+            foreach box [dict get $m9_straps $net_name] {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set on_strap 1
+                    break
+                }
             }
-        }
-    }
-    set file [open [file join $out $net_name.vsrc] w]
-    foreach point $list {
-        lassign $point x y
-        set on_strap 0
-        foreach box $boxes {
-            lassign $box x1 y1 x2 y2
-            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-                set on_strap 1
-                break
+            if {!$on_strap} {
+                error "ir: the $net_name feed point ($x, $y) lies on no M9 strap of its net"
             }
+            puts $file "$x, $y, 0.1, [expr {$net_name eq "VDD" ? $supply : 0.0}]"
         }
-        if {!$on_strap} {
-            error "ir: the $net_name feed point ($x, $y) lies on no M9 strap of its net"
-        }
-        puts $file "$x, $y, 0.1, [expr {$net_name eq "VDD" ? $supply : 0.0}]"
-    }
-    close $file
-    puts "IR $net_name: [llength $list] feed points"
-    if {[llength $list] == 0} {
-        error "ir: $net_name has no feed point"
+        close $file
     }
 }
+
+set points [nominal_points]
+write_sources $points ""
+puts "IR feed points of $::env(IR_SOURCES): [llength [dict get $points VDD]] VDD, [llength [dict get $points VSS]] VSS"
 
 # Solve
 # The worst pin of a rail is the lowest VDD or the highest VSS voltage in the
@@ -202,10 +214,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc solve {net_name tag {watch {}}} {
+proc solve {net_name tag {watch {}} {sources ""}} {
     global out
     set voltages [file join $out $net_name$tag.voltage.csv]
-    analyze_power_grid -net $net_name -vsrc [file join $out $net_name.vsrc] -voltage_file $voltages \
+    analyze_power_grid -net $net_name -vsrc [file join $out $net_name$sources.vsrc] -voltage_file $voltages \
         -enable_em -em_outfile [file join $out $net_name$tag.current.csv]
     set result [dict create worst {-1.0} cell {-1.0}]
     set in [open $voltages]
@@ -295,22 +307,62 @@ if {![info exists ::env(IR_SPLIT)] || $::env(IR_SPLIT)} {
     }
     file delete {*}[glob -nocomplain [file join $out *.ideal.*]]
 }
+
+# Registrations
+# A tile array can put the block at any phase of the bump array, and a
+# mirrored copy sees the array mirrored. The phases run in steps of 12.5 um,
+# over 100 um in x, where the rails swap every 50 um, and 50 um in y, where a
+# step of 50 um equals one of 50 um in x. The three mirrored copies are taken
+# at the phase that the unmirrored block has.
+set limit_mv [expr {$limit_pct * 10 * $supply}]
+set registrations {}
+if {[info exists ::env(IR_REGISTRATIONS)] && $::env(IR_REGISTRATIONS)} {
+    for {set step_x 0} {$step_x < 8} {incr step_x} {
+        for {set step_y 0} {$step_y < 4} {incr step_y} {
+            lappend registrations [list R0 [expr {12.5 * $step_x}] [expr {12.5 * $step_y}] 0]
+        }
+    }
+    set mirror_x [expr {fmod($die_width - 25.0, 100.0)}]
+    set mirror_y [expr {fmod($die_height - 25.0, 100.0)}]
+    lappend registrations [list MY $mirror_x 25.0 0]
+    lappend registrations [list MX 25.0 [expr {$mirror_y - 50.0}] 1]
+    lappend registrations [list R180 $mirror_x [expr {$mirror_y - 50.0}] 1]
+}
+set registration_worst {0.0 none}
+foreach registration $registrations {
+    lassign $registration orient phase_x phase_y swap
+    set name [format "%s x %.3f y %.3f%s" $orient $phase_x $phase_y [expr {$swap ? " swapped" : ""}]]
+    set points [registration_points $phase_x $phase_y $swap]
+    write_sources $points .registration
+    set line [format "registration %-30s" $name]
+    foreach net_name {VDD VSS} {
+        set result [solve $net_name .registration {} .registration]
+        lassign [dict get $result worst] drop inst x y
+        append line [format "  %s %2d points %6.2f mV (%.2f %%) at (%.1f, %.1f) %s" $net_name \
+            [llength [dict get $points $net_name]] $drop [expr {100 * $drop / ($supply * 1e3)}] $x $y $inst]
+        if {$drop > [lindex $registration_worst 0]} {
+            set registration_worst [list $drop "$net_name at $name"]
+        }
+    }
+    summarize $line
+}
+file delete {*}[glob -nocomplain [file join $out *.registration.*]]
+if {[llength $registrations]} {
+    lassign $registration_worst drop where
+    summarize [format "registrations: worst %.2f mV (%.2f %%), %s, over %d registrations" $drop \
+        [expr {100 * $drop / ($supply * 1e3)}] $where [llength $registrations]]
+}
 close $summary
 
 # Verdict
 # On the nominal bump map each rail's worst drop must lie within the limit.
-# The shifted maps show the margin for a top level that cannot keep the
-# phase, and are only reported.
-set limit_mv [expr {$limit_pct * 10 * $supply}]
 set over {}
 foreach net_name {VDD VSS} {
     if {$drops($net_name,worst) > $limit_mv} {
         lappend over $net_name
     }
 }
-if {$shift ne ""} {
-    puts "IR shifted map: [llength $over] rails over the limit of [format %.1f $limit_mv] mV"
-} elseif {[llength $over]} {
+if {[llength $over]} {
     puts "CHECK FAIL: IR drop over [format %.1f $limit_mv] mV on $over"
     exit 1
 } else {
