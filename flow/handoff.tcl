@@ -61,6 +61,46 @@ proc read_mode {sdc} {
     puts "HANDOFF $sdc read, clock tree $::clock_tree_built, [expr {$routed ? {extracted} : {estimated}}] parasitics"
 }
 
+# Worst hold slack from one interface's inputs. A pattern that matches no
+# input, or a timed interface without a path, stops the step.
+proc input_hold {corner interface patterns timed} {
+    set ports {}
+    foreach pattern $patterns {
+        set matched [get_ports -quiet -filter "direction == input" $pattern]
+        if {![llength $matched]} {
+            puts "HANDOFF FAIL: $corner input hold $interface: no input port $pattern"
+            exit 1
+        }
+        lappend ports {*}$matched
+    }
+    set worst {}
+    foreach path [find_timing_paths -from $ports -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            puts "HANDOFF FAIL: $corner input hold $interface: slack $slack"
+            exit 1
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set start [lindex [$path points] 0]
+            set arrival [sta::time_sta_ui [$start arrival]]
+            set clock [get_name [$path source_clk]]
+        }
+    }
+    if {$worst eq ""} {
+        if {$timed} {
+            puts "HANDOFF FAIL: $corner input hold $interface: no hold path from [llength $ports] ports"
+            exit 1
+        }
+        puts "HANDOFF $corner input hold $interface not timed"
+        return
+    }
+    # The model counts an input from the edge at the block's clock pin, and
+    # in those terms the input's own arrival is the mean clock arrival.
+    puts [format "HANDOFF %s input hold %s %.1f ps, arrival at least %.1f ps after the mean clock arrival, %.1f ps after the edge at %s" \
+        $corner $interface $worst [expr {max(0.0, -$worst)}] [expr {$arrival - $worst}] $clock]
+}
+
 # Ports that a view lacks, adds or turns around, against the database's
 proc port_faults {view ports found} {
     set wrong {}
@@ -138,6 +178,28 @@ switch $step {
         read_mode $sdc
         puts [format "HANDOFF %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
             [sta::worst_slack -max] [sta::worst_slack -min]]
+
+        # Input hold by interface
+        # Without the drivers an input edge is ideal, so the input paths are
+        # shorter here than in sign-off and can miss hold. The shortfall is
+        # what the top level must add after the mean clock arrival, which is
+        # where the minimum input delay of 0 is counted from.
+        foreach {interface patterns} {
+            st0 st0_* st1 st1_* l2_fill l2_fill_* l2_req_ready l2_req_ready
+            snp_req snp_req_* snp_rsp_ready snp_rsp_ready apb apb_*
+            scan_in[6:0] {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+            scan_in[7] scan_in[7]
+        } {
+            input_hold $corner $interface $patterns 1
+        }
+
+        # The resets have no hold check by constraint, and functional mode
+        # holds test_mode and scan_en constant. They are reported should a
+        # path appear.
+        foreach port {rst_n preset_n test_mode scan_en} {
+            input_hold $corner $port $port 0
+        }
+
         write_timing_model -library_name ${top}_$corner -cell_name $top [file join $out ${top}_$corner.lib]
         written [file join $out ${top}_$corner.lib]
     }
