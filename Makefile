@@ -218,6 +218,19 @@ runs/spf.png: $(FINAL_DEF) flow/picture.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
 	test -s $@
 
+# IR drop maps of a sign-off run, one a rail, on the die of that run's layout
+DROP_MAP_DIR ?= $(BUILD)/signoff/$(TOP)/ir
+DROP_MAP_OUT ?= runs
+DROP_MAP_DEF ?= $(DROP_MAP_DIR)/../layout/final.def
+
+drop-maps: flow/drop_map.py
+	@mkdir -p $(DROP_MAP_OUT)
+	@for rail in VDD VSS; do \
+		python3 flow/drop_map.py --rail $$rail --def $(DROP_MAP_DEF) $(DROP_MAP_DIR)/$$rail.voltage.csv \
+			$(DROP_MAP_OUT)/ir_drop_$$rail.png || exit 1; done
+
+.PHONY: drop-maps
+
 # Protocol models in Murphi, run by hand and not in CI (about ten minutes)
 model:
 	sh model/run_models.sh $(BUILD)/model
