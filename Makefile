@@ -469,6 +469,15 @@ handoff-check-bad: tests/cases/handoff_bad.tcl
 
 .PHONY: gds gds-check-bad handoff handoff-check-bad
 
+# Pin table of the integration notes, from the pins as placed
+PIN_TABLE_DEF ?= $(FINAL_DEF)
+
+pin-table: scripts/pin_table.py
+	@$(call need,$(PIN_TABLE_DEF),pin-table)
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --out doc/integration_pins.rst
+
+.PHONY: pin-table
+
 # Clock skew and insertion delay at both corners
 CHECK_DB ?= $(FLOW_OUT)/final.odb
 
