@@ -11,41 +11,117 @@ Ports and edges
 ---------------
 
 Every port is registered inside the block, so no path runs through it from
-input to output. The top level owns the outside part of each budget, counted
-from the mean arrival of the block's clock at its registers. The block is
-timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every
-output.
+input to output. The store lanes enter on the west edge, the L2 ports leave on
+the east edge, and the snoop, APB, clock, reset and test pins are on the south
+edge. The north edge has no pins, because the register files sit flush with it.
+
+The table below is generated from the final DEF by ``make pin-table``.
+Positions are pin centres, counted from the die's lower-left corner along the
+edge (y on the west and east edges, x on the south edge). The pin placer
+spreads each group over its region, so the pins are not on one pitch, and the
+table gives the closest spacing in each group.
+
+.. include:: integration_pins.rst
+
+Port budgets and timing models
+------------------------------
+
+The top level owns the outside part of each budget, counted from the mean
+arrival of the block's clock at its registers. The block is signed off with a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output. The
+minimum outside delay is 0 on every port.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
+   * - Ports
      - Faces
-     - Outside budget
-   * - West
-     - ``st0_*``, ``st1_*``
+     - Clock
+     - Outside budget in ``func``
+   * - ``st0_*``, ``st1_*``
      - the core's store queue
+     - ``clk``
      - 445 ps
-   * - East
-     - ``l2_req_*``, ``l2_fill_*``
+   * - ``l2_req_*``, ``l2_fill_*``
      - the L2 miss queue
+     - ``clk``
      - 500 ps
-   * - South
-     - ``snp_req_*``, ``snp_rsp_*``
+   * - ``snp_req_*``, ``snp_rsp_*``
      - the L3 side
+     - ``clk``
      - 610 ps
-   * - South
-     - ``apb_*``
+   * - ``apb_*``
      - the configuration bus
+     - ``pclk``
      - 5 ns
-   * - South
-     - ``clk``, ``rst_n``, ``pclk``, ``preset_n``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - clock, reset and test distribution
-     -
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - the tester
+     - ``clk``
+     - 444 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - the tester
+     - ``pclk``
+     - 4 ns
 
-The north edge has no pins.
+In ``shift`` both clocks run at 10 ns and every port has a 4 ns budget. The
+resets have no budget. Inside the block their assertion is held to one period
+of their own clock from the pin to the synchronizers and the ready outputs
+(1111 ps for ``rst_n``, 10 ns for ``preset_n``), and they have no hold check.
+
+The Liberty models do not carry the budgets as numbers. Each input has a setup
+and a hold constraint, and each output a delay, counted from the edge at the
+block's clock pin (``clk`` or ``pclk``), so the block's own insertion delay is
+inside them. A top-level timer that reads a model therefore times the real
+outside paths against the real inside ones, and a setup path that keeps within
+its budget meets the model. The models leave out the block's clock uncertainty
+(33 ps for setup, 8 ps for hold), because the top level applies its own. We
+checked this on ``st0_data[31]``, ``st1_data[4]`` and ``snp_req_data[20]`` in
+the SS model: at ideal slews each constraint differs from the limit in the
+model's own session by exactly 33 or 8 ps.
+
+Input hold
+~~~~~~~~~~
+
+The models are written without the input drivers, because
+``write_timing_model`` would add the driver's delay to every arc from an
+input, and the top level's own drivers would then count twice. In the model's
+session an input edge is therefore ideal and arrives earlier than in sign-off,
+where every input meets hold. ``make handoff`` reports, for each corner, the
+worst hold slack from every input interface in that session, and the least
+arrival that the top level must give the interface, max(0, -slack), counted
+from the mean clock arrival like the budgets. The top level's driver and wire
+count towards it. The figures are the ``HANDOFF <corner> input hold`` lines of
+``build/handoff/model_slow.log``, ``model_typical.log`` and ``model_fast.log``.
+
+The table comes from ``make handoff`` at commit bb65f0a on the final database
+then in ``build/``, whose ``make final`` log reads setup WNS 37.4 ps at SS and
+hold WNS 14.8 ps at FF. The closing run will replace these figures.
+
+.. csv-table:: Hold slack at the inputs without drivers (ps)
+   :header: "Inputs", "SS", "TT", "FF", "Least arrival after the mean clock arrival"
+
+   ``st0_*``, 28.2, 17.1, 7.9, 0
+   ``st1_*``, 11.1, 4.8, -0.2, 0.2
+   ``l2_fill_*``, 29.9, 15.7, 5.4, 0
+   ``l2_req_ready``, 44.3, 31.7, 22.2, 0
+   ``snp_req_*``, 26.0, 12.5, 4.6, 0
+   ``snp_rsp_ready``, 18.5, 14.0, 8.8, 0
+   ``apb_*``, 42.7, 24.3, 14.6, 0
+   ``scan_in[6:0]``, -11.5, -6.3, -6.8, 11.5
+   ``scan_in[7]``, 55.3, 31.6, 18.5, 0
+
+``rst_n`` and ``preset_n`` have no hold check, and ``func`` holds
+``test_mode`` and ``scan_en`` at 0, so these four are not timed for hold.
+
+The log also gives each requirement counted from the edge at the block's clock
+pin, as the model counts it. For ``st1_*`` at FF that is 112.1 ps, and the FF
+model's hold constraint on ``st1_data[4]`` at ideal slews is 104.1 ps, which
+is the same requirement without the 8 ps of uncertainty.
+
+The paths from ``scan_in[6:0]`` end at the scan inputs of flops, which capture
+nothing while ``scan_en`` is low, so their miss in ``func`` has no effect in
+operation. In ``shift`` they are held to the shift constraints, which are handed
+off as SDC alone, without a model.
 
 Clocks and resets
 -----------------
@@ -69,12 +145,15 @@ Clocks and resets
 The block's insertion delay is in its Liberty view, and the top level's tree
 balances against it.
 
-Each reset is asserted asynchronously and released through a synchronizer
-inside the block, and either can be asserted alone at any time.
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer inside the block. The top level can assert either one alone at any
+time and release it without regard to the clock.
 
-A core reset (``rst_n``) empties every table in the block and cancels every
-store, snoop and request that was accepted and whose answer has not left. The
-L2 and L3 sides see the same reset and must treat it as that cancellation.
+A core reset (``rst_n``) empties every table in the block, clears the counters
+and the memory test result, and cancels every store, snoop and request that was
+accepted and whose answer has not left. The readies and valids on the core
+ports fall as soon as ``rst_n`` does, without waiting for a clock edge. The L2
+and L3 sides must see the same reset and treat it as that cancellation.
 
 * A request that was cancelled may still be granted. The block drops such a
   grant as stray, and the L2 keeps the line as an ordinary owned line. If a
@@ -87,14 +166,100 @@ L2 and L3 sides see the same reset and must treat it as that cancellation.
 * A request or an answer that the block still presents at the first edge after
   ``rst_n`` falls belongs to the cancelled set as well.
 
-The readies fall as soon as ``rst_n`` does and rise at the earliest in the third
-``clk`` edge after it rises. The APB registers keep their values through a core
-reset.
+The readies rise at the earliest in the third ``clk`` edge after ``rst_n``
+rises, and a transfer can be accepted in the first cycle in which a ready is
+high. The APB registers keep their values through a core reset.
 
-An APB reset (``preset_n``) restores the configuration defaults, and the core
-takes them over shortly after ``preset_n`` rises while traffic goes on.
-Software must write the configuration again after an APB reset. The counters
-are not touched.
+An APB reset (``preset_n``) holds ``apb_pready`` low and restores the
+configuration defaults, and the core takes them over shortly after
+``preset_n`` rises while traffic goes on. Software must write the
+configuration again after an APB reset. The counters are not touched, and a
+memory test or counter snapshot that is under way runs to its end, with
+``MBIST_CTRL`` and ``SNAPSHOT`` reading busy until then.
+
+Test mode
+---------
+
+In operation the top level holds ``test_mode`` and ``scan_en`` at 0. Scan has
+eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz. Chains 0
+to 6 hold ``clk`` flops and chain 7 holds ``pclk`` flops. Each flop inverts the
+chain, so a chain of odd length shifts out the inverse of what went in. The
+chain lengths are listed with the scan stitching run.
+
+The tester must follow this order:
+
+1. Raise ``test_mode`` before the first shift, and hold ``rst_n`` and
+   ``preset_n`` high while shifting. With ``scan_en`` low and both resets high,
+   ``test_mode`` changes nothing at the ports, except that a reset then acts at
+   once in both directions because the synchronizers are bypassed.
+2. Shift with ``scan_en`` high. The first cycle with ``scan_en`` high loses the
+   state of both domains, and every output, the readies included, is undefined
+   from then on. The neighbours must offer no transfer from that cycle until
+   both resets of step 3 have ended, and must treat it as a core reset.
+3. To leave, lower ``scan_en``, then ``test_mode``, and then assert ``rst_n``
+   and ``preset_n``, in either order or together. From the end of the later of
+   the two resets the block is as after power-up, with the configuration at
+   its defaults, the tables and tracker empty, the counters at zero and no
+   memory test running.
+
+Memory BIST across cores
+------------------------
+
+Software runs the memory test of a core's block through its APB registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Register
+     - Value
+   * - Start
+     - write
+     - ``MBIST_CTRL`` (0x020)
+     - 0x0000_0001, that is [0] start with [1] inject at 0
+   * - Wait
+     - read, repeated
+     - ``MBIST_CTRL`` (0x020)
+     - until [0] busy reads 0. The other fields read back as started.
+   * - Result
+     - read
+     - ``MBIST_STATUS`` (0x024)
+     - 0x0000_0003 ([0] done and [1] pass) when all eight macros pass
+   * - On a fail
+     - read
+     - ``MBIST_STATUS`` (0x024)
+     - [0] done, [1] pass at 0, [15:8] one bit per failing macro (stream banks
+       0 to 3 in bits 8 to 11, pending banks 0 to 3 in bits 12 to 15),
+       [18:16] the first failing macro, [30:24] the first failing row
+
+A start written while ``MBIST_CTRL`` reads busy is ignored, and
+``MBIST_STATUS`` reads 0 until the test has ended. A core reset clears the
+result.
+
+To test the result logic itself, software sets [1] inject with a macro in
+[4:2] (0 to 3 the stream banks, 4 to 7 the pending banks) and a row in [14:8].
+The test then inverts the expected word of that macro at that row, so a good
+macro fails there. For example, writing 0x0000_0A17 to ``MBIST_CTRL`` injects
+into pending bank 1 (macro 5) at row 10, and ``MBIST_STATUS`` then reads
+0x0A05_2001: done, no pass, bit 13 set, first macro 5, first row 10. The
+testbench's memory test runs check these words.
+
+The block first quiesces. It stops issuing, stops taking stores, keeps
+answering snoops until its tracker is empty, and only then holds snoops. The
+March C- test takes 774 ``clk`` cycles (0.86 µs). With a drained core the
+result is posted about 790 ``clk`` cycles after the start write, plus a few
+cycles of each clock for the crossings, and the quiesce adds as long as the L2
+needs to grant the block's last request.
+
+Several cores may start together. Because a quiescing core keeps answering
+snoops until its own requests are granted, an RFO whose grant waits for a
+snoop to another quiescing core is still served, so no pair of cores can
+deadlock (R-3 in the design review). A snoop to a core whose test has started
+waits until the test ends. The store lanes stay not ready from the start of the
+quiesce to the end of the test, and a store queue that waits for them waits
+that long. ``l2_fill_ready`` stays high, and a grant during the test is stray.
+After the test every table is empty and the block trains from scratch.
 
 Snoop answers and ownership
 ---------------------------
@@ -125,35 +290,6 @@ for the one exception).
 copy, and granting the line elsewhere before the invalidation completes leaves
 two owners (R-2 in the design review).
 
-Memory BIST across cores
-------------------------
-
-Software starts the test by writing 1 to ``MBIST_CTRL.start`` and reads the
-result from ``MBIST_STATUS`` once ``MBIST_CTRL`` no longer reads busy. The block
-first quiesces. It stops issuing, stops taking stores, keeps answering snoops
-until its tracker is empty, and only then holds snoops. The test itself takes
-about 1,300 ``clk`` cycles (1.4 µs), and the quiesce takes as long as the L2
-needs to grant the block's last request.
-
-Several cores may start together. Because a quiescing core keeps answering
-snoops until its own requests are granted, an RFO whose grant waits for a
-snoop to another quiescing core is still served, so no pair of cores can
-deadlock (R-3 in the design review). A snoop to a core whose test has started
-waits until the test ends. The store lanes stay not ready from the start of the
-quiesce to the end of the test, and a store queue that waits for them waits
-that long. After the test every table is empty and the block trains from
-scratch.
-
-Test
-----
-
-``test_mode`` and ``scan_en`` are static in operation and held at 0. Scan has
-eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 100 MHz. Chains 0 to
-6 hold ``clk`` flops and chain 7 holds ``pclk`` flops. Each flop inverts the
-chain, so a chain of odd length shifts out the inverse of what went in. The
-chain lengths are listed with the scan stitching run. The tester holds
-``rst_n`` and ``preset_n`` high in both test modes.
-
 Placement and routing around the block
 --------------------------------------
 
@@ -169,11 +305,15 @@ if the top level cannot keep this (DR-8). Their figures are recorded with those
 runs.
 
 One third of the M7 tracks over the block stays free for the top level's
-core-to-L2 buses, as bands of 32 tracks in every 96 (2.05 µm in every
-6.14 µm). The block draws nothing in these bands, and its LEF leaves them free.
-M7 runs north to south, so a bus can use the bands only to cross the block in
-that direction. M8 and M9 over the block carry its supply grid and take no top
-level signals.
+core-to-L2 buses. M7 runs north to south on a 64 nm pitch, with its vertical
+tracks at x = 0.016 + 0.064 *n* µm, and the reserved bands are 32 tracks in
+every 96 over the whole height of the die. The first band takes tracks 17 to
+48, from x = 1.072 to 3.120 µm, and band *k* starts 6.144 *k* µm further east,
+for *k* = 0 to 31. The first 31 bands are 2.048 µm wide, and the last is cut at
+the core's east edge to 9 tracks, from x = 191.536 to 192.112 µm. The block
+draws nothing in these bands, and its LEF leaves them free. A bus can use them
+only to cross the block from north to south. M8 and M9 over the block carry its
+supply grid and take no top level signals.
 
 The block's static IR drop is signed off on its own, from its M9 pads down to
 the cells, at 2.4% per rail at its power-virus power (3% at 1.25 times that
@@ -181,45 +321,113 @@ power). The drop from the bumps through the package and the top level's metal
 to those pads adds to it, so the chip's budget for that path comes on top of
 the block's.
 
+Estimates
+---------
+
+The register files have a typical Liberty view only, and no layout. Every
+figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What rests on the typical view
+   * - Power
+     - The macros count at the specification's 4 mW (64x64) and 5 mW (128x64)
+       each, not from their view. The IR run of ``signoff-4`` worked at
+       43.9 mW.
+   * - Static IR drop
+     - VDD 1.85% and VSS 1.63% in ``signoff-4``, at that power. ``make
+       drop-maps`` draws each rail's drop over the die from a sign-off run.
+   * - Macro timing
+     - Every path into and out of a register file is timed with the typical
+       view at all three corners, with a 10% derate in place of 5%. The timing
+       models have no arc through a register file, but the block's own timing
+       closure rests on these paths.
+   * - GDS
+     - Each register file is a black box with its outline, and the chip's merge
+       must replace it.
+
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-database and the DEF beside it, and then holds the abstract and the timing
-models to the database: the same signal ports and directions, the die's size,
-and no obstruction in a reserved M7 band.
+``make handoff`` (which ``make signoff`` also runs) writes every view into
+``build/handoff/`` from the final database and the DEF beside it. Each step
+fails if its file is missing or empty.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
+     - Corner and mode
      - Content
    * - GDS
+     - ``spf.gds``
+     -
      - The layout, with the kit's cells of all three threshold voltages. The
        kit has no layout for the register files, so each is a black box with
        its outline (235/0) alone, as the stock flow streams it. The chip's
        merge replaces these cells by name where it has their layout.
    * - LEF
+     - ``spf.lef``
+     -
      - The outline and the pins. The obstructions follow the block's own
        shapes on M1 to M9, grown until they merge, and leave the reserved M7
        bands free. The supply pins carry the whole grid, from the M1 rails to
        the M9 pads.
    * - Liberty
-     - One file for each corner (SS, TT and FF), each written with only that
-       corner's cell libraries loaded. The models are written from the
-       ``func`` constraints without the block's own port drivers, so the top
-       level's drivers count once. Since every port is registered, no arc
-       passes through a register-file macro, whose own views are typical
-       only. The writer leaves out exceptions that name a ``-to`` point (the
-       bounds between ``clk`` and ``pclk``), so a port path from one clock's
-       registers to the other's would be held to a single cycle.
+     - ``spf_slow.lib``, ``spf_typical.lib``, ``spf_fast.lib``
+     - SS, TT and FF, ``func``
+     - One file for each corner, each written in a session with only that
+       corner's cell libraries loaded, from the ``func`` constraints without
+       the input drivers. Since every port is registered, no arc passes through
+       a register-file macro. The writer leaves out exceptions that name a
+       ``-to`` point (the bounds between ``clk`` and ``pclk``), so a port path
+       from one clock's registers to the other's would be held to a single
+       cycle.
    * - Netlist
+     - ``spf.v``, ``spf_pg.v``
+     -
      - The final Verilog netlist, with the scan chains stitched, and a second
        one with the supply connections of every cell.
    * - SPEF
-     - The parasitics extracted from the routed layout with the kit's RC
-       rules, which have one corner. The same file serves every corner.
+     - ``spf.spef``
+     - every corner
+     - The parasitics extracted from the routed layout. The kit's extraction
+       rules have one RC corner, so this one SPEF serves SS, TT and FF alike.
+       An open or a short in the routing stops the extraction.
    * - SDC
-     - The ``func`` and ``shift`` constraints that the block was signed off
-       with, as the timer read them, with the port delays counted from the
-       register named as each port's reference pin.
+     - ``spf_func.sdc``, ``spf_shift.sdc``
+     - ``func`` and ``shift``
+     - The constraints that the block was signed off with, as the timer read
+       them, with the port delays counted from the register named as each
+       port's reference pin.
+
+The checks that ``make handoff`` makes are these:
+
+* The GDS merge fails unless every cell but the two register files has a
+  layout, every via of the DEF is in the layout with its cuts, there is one top
+  cell, and its extent is the die.
+* The sessions that write the SDC and the models must log no timer warning,
+  apart from a known one on arcs of the kit's fast XOR cells, and each model
+  session fails on an input interface without a port or a hold path.
+* The check step compares the abstract's size with the die, and its signal
+  pins and their directions with the database's ports. It fails on any M7
+  obstruction of the abstract that overlaps a reserved band of the database,
+  or on a database without bands. It compares the pins and directions of each
+  corner's model, read alone, with the database's ports, and checks that the
+  SPEF names the design ``spf``.
+
+``make handoff-check-bad`` runs the check step on a database with an added
+port, ``rst_n`` turned into an output, a die one row taller and a reserved band
+over an M7 strap, and the step must fail. In the run of the table above it
+reported all four, in the abstract and in each model.
+
+What is not checked: the pin shapes, layers and positions of the abstract
+against the DEF, that its obstructions cover the block's shapes, and its
+supply pins. The arcs of the models are not compared with the block's own
+timing, apart from the hold constraints noted above, and ``shift`` has no
+model. The netlists get no equivalence run, the SPEF no annotation count, and
+the GDS no DRC or LVS within ``make handoff``. The written SDC is not compared
+with the committed one.
