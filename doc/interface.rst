@@ -329,6 +329,21 @@ While the test runs, ``st0_ready``, ``st1_ready`` and ``snp_req_ready`` are low,
 and no request leaves. ``l2_fill_ready`` stays high, and a grant during the test
 is stray. After the test the tables are empty and traffic trains from scratch.
 
+Stores stop first. A store may still be accepted up to the fourth ``clk`` edge
+after the ``pclk`` edge at which the write that starts the test completes, and
+none after it. A ``clk`` edge at the same instant as that ``pclk`` edge is not
+counted.
+
+The test starts at the later of two ``clk`` edges: the fourth after the last
+edge at which ``snp_req_ready`` is high, and the first after the last answer
+has left. This holds when ``snp_rsp_ready`` has stayed high since the start
+write, because otherwise ``snp_req_ready`` may fall early for lack of room, and
+the test then starts later. From the starting edge, the six March elements take
+774 cycles, and the last reads, the clearing of the tables and the release of
+the holds take six more. ``st0_ready``, ``st1_ready`` and ``snp_req_ready`` are
+therefore high again at the 780th edge after the start and at none before it,
+so the first store or snoop after the test can be accepted at that edge.
+
 A start with ``inject`` set runs the same test but inverts the expected word of
 the injected macro (0 to 3 the stream banks, 4 to 7 the pending banks) at the
 injected row in every read. A good macro then fails at exactly that row, which

@@ -205,8 +205,11 @@ module spf_tb;
   longint snoops_accepted_total = 0;
   longint stores_accepted_total = 0;
 
-  // memory BIST window, from the start write until done is read
-  localparam int MBIST_TEST_CYCLES = 774;
+  // memory BIST window, from the start write until done is read. The edge counts are those of the
+  // interface: stores up to the fourth clk edge after the start write, and the readies high again 780
+  // edges after the test starts.
+  localparam int MBIST_STORE_EDGES = 4;
+  localparam int MBIST_READY_EDGES = 780;
   localparam int SNOOP_HOLD_CYCLES = 8;
   bit     mbist_window = 1'b0;
   bit     mbist_started = 1'b0;
@@ -214,11 +217,17 @@ module spf_tb;
   longint mbist_start_cycle = 0;
   longint mbist_lane_deadline = 0;
   longint mbist_empty_cycle = -1;
-  longint mbist_last_before = 0;
+  bit     mbist_tracker_busy = 1'b0;
+  longint mbist_tracker_emptied = 0;
+  longint mbist_snoop_ready_last = 0;
+  longint mbist_answer_last = -1;
+  longint mbist_test_start = 0;
   longint mbist_resume_cycle = 0;
   longint mbist_last_store = 0;
   longint mbist_last_snoop = 0;
   longint mbist_old_pending[$];
+  real    apb_done_time = 0.0;
+  real    last_edge_time = 0.0;
   longint last_input_accept = 0;
 
   // configuration as written through APB
@@ -457,6 +466,7 @@ module spf_tb;
     apb_penable = 1'b1;
     forever begin
       @(posedge pclk);
+      apb_done_time = $realtime;
       if (apb_pready === 1'b1)
         break;
       if (++waits > 2000) begin
@@ -645,6 +655,7 @@ module spf_tb;
     bit settled;
 
     cyc = cyc + 1;
+    last_edge_time = $realtime;
     if (!rst_n)
       last_reset_edge = cyc;
     early = cyc - last_reset_edge <= 3;
@@ -712,15 +723,21 @@ module spf_tb;
     if (take_rsp)
       on_answer();
 
-    // The test starts only after the tracker has emptied, snp_req_ready has fallen and the last snoop
-    // has been answered
+    // The edges that the start of the test follows: the tracker emptying, the last edge with
+    // snp_req_ready high and the last answer
     if (mbist_started && !mbist_resumed) begin
-      if (take_st0 || take_st1 || take_rsp || snp_req_ready === 1'b1)
-        mbist_last_before = cyc;
-      if (mbist_empty_cycle < 0 && cyc >= mbist_lane_deadline && model.inflight.size() == 0) begin
-        mbist_empty_cycle = cyc;
-        mbist_last_before = cyc;
+      if (model.inflight.size() != 0) begin
+        mbist_tracker_busy = 1'b1;
+      end else if (mbist_tracker_busy) begin
+        mbist_tracker_busy = 1'b0;
+        mbist_tracker_emptied = cyc;
       end
+      if (snp_req_ready === 1'b1)
+        mbist_snoop_ready_last = cyc;
+      if (take_rsp)
+        mbist_answer_last = cyc;
+      if (mbist_empty_cycle < 0 && cyc >= mbist_lane_deadline && model.inflight.size() == 0)
+        mbist_empty_cycle = cyc;
     end
 
     if (!preset_n) begin
@@ -891,27 +908,43 @@ module spf_tb;
     end
   endfunction
 
-  // Transfers between the memory BIST start write and the first transfer after the test. Stores and
-  // requests stop once the start has crossed, and snoops soon after the tracker has emptied. The test
-  // cannot start before the tracker is empty and the last snoop is answered, so the first lane or snoop
-  // transfer after it comes more than a whole test later, and the model then clears its tables.
+  // Transfers from the memory BIST start write until the readies rise after the test. A store may be
+  // accepted up to the fourth clk edge after the write, and snoops soon after the tracker has emptied.
+  // The test starts four edges after the last edge with snp_req_ready high, or one after the last
+  // answer if that is later, and the readies are high again exactly 780 edges after that start. The
+  // model clears its tables at that edge, ahead of its transfers.
   function automatic void mbist_transfers(bit store, bit snoop, bit request);
-    if ((store || snoop) && mbist_empty_cycle >= 0 && model.answers.size() == 0 &&
-        cyc > mbist_last_before + MBIST_TEST_CYCLES) begin
-      mbist_resumed = 1'b1;
-      mbist_resume_cycle = cyc;
-      foreach (model.pending[line])
-        if (model.is_pending(line) && mbist_old_pending.size() < 16)
-          mbist_old_pending.push_back(line);
-      model.mbist_clear(cyc);
+    longint due;
+    mbist_test_start = mbist_snoop_ready_last + 4;
+    if (mbist_answer_last + 1 > mbist_test_start)
+      mbist_test_start = mbist_answer_last + 1;
+    due = mbist_test_start + MBIST_READY_EDGES;
+    if (cyc > mbist_start_cycle + MBIST_STORE_EDGES && cyc < due && (st0_ready === 1'b1 || st1_ready === 1'b1)) begin
+      if (cyc <= mbist_start_cycle + 2 * MBIST_STORE_EDGES)
+        fail($sformatf("st0_ready %b and st1_ready %b at clk edge %0d after the memory BIST start write, where stores stop after edge %0d%s",
+                       st0_ready, st1_ready, cyc - mbist_start_cycle, MBIST_STORE_EDGES, store ? ", and a store was accepted" : ""));
+      else
+        fail($sformatf("the lane readies rose at edge %0d, %0d edges after the memory test started (snp_req_ready last high at %0d, last answer at %0d), before edge %0d",
+                       cyc, cyc - mbist_test_start, mbist_snoop_ready_last, mbist_answer_last, due));
+      mbist_resume();
       return;
     end
-    if (store && cyc > mbist_lane_deadline)
-      fail($sformatf("a store was accepted %0d cycles after the memory BIST start write and %0d cycles after the last event that the test waits for",
-                     cyc - mbist_start_cycle, cyc - mbist_last_before));
+    if (cyc == due) begin
+      if (st0_ready !== 1'b1 || st1_ready !== 1'b1 || snp_req_ready !== 1'b1)
+        fail($sformatf("st0_ready %b, st1_ready %b and snp_req_ready %b at edge %0d, %0d edges after the memory test started (snp_req_ready last high at %0d, last answer at %0d), expected all high",
+                       st0_ready, st1_ready, snp_req_ready, cyc, MBIST_READY_EDGES, mbist_snoop_ready_last, mbist_answer_last));
+      if (mbist_test_start <= mbist_tracker_emptied)
+        fail($sformatf("the memory test started at edge %0d, and the tracker emptied only at edge %0d",
+                       mbist_test_start, mbist_tracker_emptied));
+      mbist_resume();
+      return;
+    end
+    if (store && cyc > mbist_start_cycle + MBIST_STORE_EDGES)
+      fail($sformatf("a store was accepted at clk edge %0d after the memory BIST start write, where stores stop after edge %0d",
+                     cyc - mbist_start_cycle, MBIST_STORE_EDGES));
     if (snoop && mbist_empty_cycle >= 0 && cyc > mbist_empty_cycle + SNOOP_HOLD_CYCLES)
-      fail($sformatf("a snoop was accepted %0d cycles after the tracker emptied for memory BIST and %0d cycles after the last event that the test waits for",
-                     cyc - mbist_empty_cycle, cyc - mbist_last_before));
+      fail($sformatf("a snoop was accepted %0d cycles after the tracker emptied for memory BIST",
+                     cyc - mbist_empty_cycle));
     if (request && cyc > mbist_lane_deadline)
       fail($sformatf("a request left %0d cycles after the memory BIST start write, before the test had ended",
                      cyc - mbist_start_cycle));
@@ -919,6 +952,15 @@ module spf_tb;
       mbist_last_store = cyc;
     if (snoop)
       mbist_last_snoop = cyc;
+  endfunction
+
+  function automatic void mbist_resume();
+    mbist_resumed = 1'b1;
+    mbist_resume_cycle = cyc;
+    foreach (model.pending[line])
+      if (model.is_pending(line) && mbist_old_pending.size() < 16)
+        mbist_old_pending.push_back(line);
+    model.mbist_clear(cyc);
   endfunction
 
   // drivers, updated after every edge
@@ -2262,9 +2304,15 @@ module spf_tb;
     mbist_empty_cycle = -1;
     mbist_old_pending.delete();
     apb_write(A_MBIST_CTRL, start_word);
-    mbist_start_cycle = cyc;
-    mbist_lane_deadline = cyc + crossing_cycles();
-    mbist_last_before = cyc;
+
+    // Edges are counted from the pclk edge that completed the write. A clk edge at the same instant
+    // samples the request before it rises, so it is not the first.
+    mbist_start_cycle = last_edge_time > apb_done_time ? cyc - 1 : cyc;
+    mbist_lane_deadline = mbist_start_cycle + crossing_cycles();
+    mbist_tracker_busy = model.inflight.size() != 0;
+    mbist_tracker_emptied = mbist_start_cycle;
+    mbist_snoop_ready_last = mbist_start_cycle;
+    mbist_answer_last = -1;
     mbist_last_store = -1;
     mbist_last_snoop = -1;
     mbist_started = 1'b1;
@@ -2307,12 +2355,13 @@ module spf_tb;
 
     // The readies rise when the result is posted, before the APB side can read it
     if (!mbist_resumed)
-      fail($sformatf("%s: done read at cycle %0d, and no store or snoop accepted after the test", what, cyc));
+      fail($sformatf("%s: done read at cycle %0d, and the readies had not risen after the test", what, cyc));
     else
-      $display("%s: last store %0d and last snoop %0d cycles after the start write, tracker seen empty at %0d, first transfer %0d cycles after the last edge that the test waits for, %0d pending lines snooped again",
+      $display("%s: last store %0d and last snoop %0d edges after the start write, tracker empty at %0d, test started at %0d, readies high at %0d, %0d pending lines snooped again",
                what, mbist_last_store < 0 ? -1 : mbist_last_store - mbist_start_cycle,
                mbist_last_snoop < 0 ? -1 : mbist_last_snoop - mbist_start_cycle,
-               mbist_empty_cycle - mbist_start_cycle, mbist_resume_cycle - mbist_last_before, mbist_old_pending.size());
+               mbist_tracker_emptied - mbist_start_cycle, mbist_test_start - mbist_start_cycle,
+               mbist_resume_cycle - mbist_start_cycle, mbist_old_pending.size());
     mbist_started = 1'b0;
     mbist_window = 1'b0;
 
