@@ -240,6 +240,7 @@ module spf_tb;
   longint request_times[$];
 
   // workload measurement
+  localparam real MACRO_RATE_SLACK = 0.005;
   bit     window_on = 1'b0;
   longint window_requests = 0;
   longint window_trained = 0;
@@ -2432,6 +2433,37 @@ module spf_tb;
     finish_test();
   endtask
 
+  // DR-9: the table rates at the macros' enables against those from the port events. The window's
+  // edges cut a few pipelined accesses either way, and the sweep takes the pending-table read cycles
+  // that no snoop or store lookup wants, which the ports do not show.
+  function automatic void check_macro_rates(longint window_cycles);
+    real cycles = real'(window_cycles);
+    real stream_reads = real'(stream_macro_reads) / (4.0 * cycles);
+    real stream_writes = real'(stream_macro_writes) / (4.0 * cycles);
+    real pending_reads = real'(pending_macro_reads) / (4.0 * cycles);
+    real pending_writes = real'(pending_macro_writes) / (4.0 * cycles);
+    real port_stream = real'(2 * window_trained) / (4.0 * cycles);
+    real port_pending_reads = real'(window_pending_reads) / cycles;
+    real port_pending_writes = real'(window_requests) / (4.0 * cycles);
+    $display("FIGURE stream_macro_reads_per_cycle %0.3f", stream_reads);
+    $display("FIGURE stream_macro_writes_per_cycle %0.3f", stream_writes);
+    $display("FIGURE pending_macro_reads_per_cycle %0.3f", pending_reads);
+    $display("FIGURE pending_macro_writes_per_cycle %0.3f", pending_writes);
+    $display("window accesses at the macros: stream %0d reads and %0d writes, pending %0d reads and %0d writes; from the ports: %0d trained stores, %0d pending lookups, %0d requests",
+             stream_macro_reads, stream_macro_writes, pending_macro_reads, pending_macro_writes, window_trained,
+             window_pending_reads, window_requests);
+    if (stream_reads < port_stream - MACRO_RATE_SLACK || stream_reads > port_stream + MACRO_RATE_SLACK)
+      fail($sformatf("stream banks read %0.4f times a cycle at the macros, %0.4f from the trained stores", stream_reads, port_stream));
+    if (stream_writes < port_stream - MACRO_RATE_SLACK || stream_writes > port_stream + MACRO_RATE_SLACK)
+      fail($sformatf("stream banks written %0.4f times a cycle at the macros, %0.4f from the trained stores", stream_writes, port_stream));
+    if (pending_reads < port_pending_reads - MACRO_RATE_SLACK || pending_reads > 1.0)
+      fail($sformatf("pending banks read %0.4f times a cycle at the macros, %0.4f from the lookups seen at the ports",
+                     pending_reads, port_pending_reads));
+    if (pending_writes < port_pending_writes - MACRO_RATE_SLACK || pending_writes > port_pending_writes + MACRO_RATE_SLACK)
+      fail($sformatf("pending banks written %0.4f times a cycle at the macros, %0.4f from the requests", pending_writes,
+                     port_pending_writes));
+  endfunction
+
   // The power virus: a new stream on both lanes every cycle and a snoop every cycle
   task automatic test_workload();
     spf_cfg_t c = CFG_DEFAULT;
@@ -2493,8 +2525,10 @@ module spf_tb;
         window_pending_reads = 0;
         window_snoops = 0;
         window_max_outstanding = 0;
+        macro_window = 1'b1;
         wait_until(window_start + window_cycles);
         window_on = 1'b0;
+        macro_window = 1'b0;
       end
     join
     finish_test();
@@ -2508,6 +2542,7 @@ module spf_tb;
     $display("FIGURE pending_bank_reads_per_cycle %0.3f", real'(window_pending_reads) / real'(window_cycles));
     $display("FIGURE pending_bank_writes_per_cycle %0.3f", real'(window_requests) / real'(4 * window_cycles));
     $display("FIGURE snoops_per_cycle %0.3f", real'(window_snoops) / real'(window_cycles));
+    check_macro_rates(window_cycles);
     $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
     $display("FIGURE window_end_ns %0.1f", real'(window_start + window_cycles) * period_ns);
     $display("FIGURE cycles %0d", cyc);
@@ -2548,3 +2583,47 @@ module spf_tb;
   end
 
 endmodule
+
+// Counts a register file's reads and writes at its own enables while the workload window is open
+module spf_macro_monitor (
+  input logic pending,
+  input logic read_clock,
+  input logic read_enable,
+  input logic write_clock,
+  input logic write_enable
+);
+  import spf_tb_pkg::*;
+
+  always @(posedge read_clock)
+    if (macro_window && read_enable === 1'b1) begin
+      if (pending)
+        pending_macro_reads++;
+      else
+        stream_macro_reads++;
+    end
+
+  always @(posedge write_clock)
+    if (macro_window && write_enable === 1'b1) begin
+      if (pending)
+        pending_macro_writes++;
+      else
+        stream_macro_writes++;
+    end
+
+endmodule
+
+bind fakeregfile_64x64 spf_macro_monitor u_monitor (
+  .pending      (1'b0),
+  .read_clock   (rclk),
+  .read_enable  (ren_in),
+  .write_clock  (wclk),
+  .write_enable (wen_in)
+);
+
+bind fakeregfile_128x64 spf_macro_monitor u_monitor (
+  .pending      (1'b1),
+  .read_clock   (rclk),
+  .read_enable  (ren_in),
+  .write_clock  (wclk),
+  .write_enable (wen_in)
+);

@@ -33,4 +33,11 @@ package spf_tb_pkg;
     endfunction
   endclass
 
+  // Register file accesses in the workload window, counted at the macros' own enables
+  bit     macro_window = 1'b0;
+  longint stream_macro_reads = 0;
+  longint stream_macro_writes = 0;
+  longint pending_macro_reads = 0;
+  longint pending_macro_writes = 0;
+
 endpackage
