@@ -66,8 +66,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3 +pclk_ns=10.08",
       "+test=random +seed=4",
-      "+test=ordering +seed=5",
-      "+test=lane_order +seed=6",
+      "+test=ordering,lane_order +seed=5",
       "+test=retrain +seed=7",
       "+test=snoop_pressure +seed=8",
       "+test=resets +seed=9",

@@ -255,8 +255,27 @@ package spf_ref_model_pkg;
       return stream_front[index] > x;
     endfunction
 
+    // A candidate equal to an earlier one of its pair reaches the queue in the same cycle and is
+    // a duplicate. One equal to a candidate not yet passed by a request may still find it queued.
+    // The queue can only be full when the unmatched candidates, this cycle's included, fill it.
     function void emit(longint line, int stream, longint cycle);
       candidate_t c;
+      bit same_cycle = 1'b0;
+      bit queued = 1'b0;
+      foreach (candidates[i])
+        if (candidates[i].line == line) begin
+          queued = 1'b1;
+          if (candidates[i].source_cycle == cycle)
+            same_cycle = 1'b1;
+        end
+      if (same_cycle) begin
+        count(C_DROP_DUPLICATE, 1, 1);
+      end else begin
+        if (queued)
+          count(C_DROP_DUPLICATE, 0, 1);
+        if (candidates.size() >= 8)
+          count(C_DROP_FULL, 0, 1);
+      end
       c.line = line;
       c.stream = stream;
       c.source_cycle = cycle;
@@ -701,7 +720,7 @@ package spf_ref_model_pkg;
       longint pending_yes = 0;
       longint pending_all = 0;
       for (int i = 0; i < 20; i++)
-        if (i != C_DROP_FULL && i != C_DROP_DUPLICATE && i != C_DROP_MATCH && i != C_DROP_NO_WAY &&
+        if (i != C_DROP_MATCH && i != C_DROP_NO_WAY &&
             i != C_NOT_PENDING && i != C_THROTTLE)
           check_counter(i, value[i]);
 

@@ -1159,9 +1159,12 @@ module spf_tb;
     read_counters(value);
     model.check_drained();
     model.check_counters(value, throttle_free);
-    $display("counters:");
+    $display("counters, with the model's range where it has one:");
     for (int i = 0; i < 20; i++)
-      $display("  %2d %-24s %0d", i, counter_name(i), value[i]);
+      if (i == C_DROP_MATCH || i == C_DROP_NO_WAY || i == C_NOT_PENDING || i == C_THROTTLE)
+        $display("  %2d %-24s %0d", i, counter_name(i), value[i]);
+      else
+        $display("  %2d %-24s %0d (%0d to %0d)", i, counter_name(i), value[i], model.lo[i], model.hi[i]);
     $display("cycles %0d, stores %0d, snoops %0d, requests %0d, most outstanding %0d, strictly timed answers %0d",
              cyc, stores_accepted_total, snoops_accepted_total, l2_log.size(), max_outstanding, strict_answers);
   endtask
@@ -1577,7 +1580,133 @@ module spf_tb;
         void'(store_at(0, line_of(pe, xs[i]), base + 30 + 3 * i));
     end
     wait_stores_idle(30);
+    test_queue_drops();
     finish_test();
+  endtask
+
+  // Stores for the queue cases, one store or one pair every eight cycles
+  typedef struct {
+    longint line0;
+    longint line1;
+  } queue_step_t;
+
+  task automatic queue_steps(queue_step_t steps[$], string what);
+    longint base = cyc + 2;
+    int id0[$];
+    int id1[$];
+    foreach (steps[i]) begin
+      id0.push_back(steps[i].line0 >= 0 ? store_at(0, steps[i].line0, base + 8 * i) : -1);
+      id1.push_back(steps[i].line1 >= 0 ? store_at(1, steps[i].line1, base + 8 * i) : -1);
+    end
+    wait_stores_idle(20);
+    foreach (steps[i])
+      if (id0[i] >= 0 && id1[i] >= 0 && store_accepted[id0[i]] != store_accepted[id1[i]])
+        fail($sformatf("%s: pair %0d was split, lane 0 at %0d and lane 1 at %0d", what, i, store_accepted[id0[i]],
+                       store_accepted[id1[i]]));
+  endtask
+
+  // Counter changes since the last call
+  longint queue_counters[20];
+
+  task automatic expect_queue_drops(longint emitted, longint full, longint duplicate, string what);
+    longint value[20];
+    read_counters(value);
+    if (value[C_EMITTED] - queue_counters[C_EMITTED] != emitted ||
+        value[C_DROP_FULL] - queue_counters[C_DROP_FULL] != full ||
+        value[C_DROP_DUPLICATE] - queue_counters[C_DROP_DUPLICATE] != duplicate)
+      fail($sformatf("%s: %0d candidates, %0d dropped full and %0d as duplicates, expected %0d, %0d and %0d", what,
+                     value[C_EMITTED] - queue_counters[C_EMITTED], value[C_DROP_FULL] - queue_counters[C_DROP_FULL],
+                     value[C_DROP_DUPLICATE] - queue_counters[C_DROP_DUPLICATE], emitted, full, duplicate));
+    queue_counters = value;
+  endtask
+
+  // Both queue drop counters, each on its own. With l2_req_ready low, the two-entry request buffer
+  // and the candidate that the issue unit holds stop issue, and the next eight candidates fill the
+  // queue, so every later candidate's fate is fixed at the ports. Threshold 0 and distance 1 make
+  // each trained store emit one line. A stream stored at x - 1 and then at x emits x + 1 again, which
+  // is a known duplicate when x + 1 is queued.
+  task automatic test_queue_drops();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint r;
+    longint f[9];
+    longint g[2];
+    longint h[4];
+    longint expected[$];
+    queue_step_t steps[$];
+    int first;
+
+    // start empty, so that no held line drops a queued candidate at issue
+    wait_request_quiet(40, 2000);
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+    release_pending();
+    c.threshold = 0;
+    c.distance = 1;
+    apply_config(c);
+    req_ready_pct = 0;
+    wait_cycles(4);
+    read_counters(queue_counters);
+    first = l2_log.size();
+
+    // fill: twelve lines, the last pair finding one free entry, and lane 1's line dropped
+    r = fresh_page(0);
+    for (int k = 0; k < 9; k++)
+      f[k] = fresh_page(k % 2);
+    g[0] = fresh_page(0);
+    g[1] = fresh_page(1);
+    for (int k = 0; k < 4; k++)
+      h[k] = fresh_page(k % 2);
+    steps.push_back('{line0: line_of(r, 0), line1: -1});
+    expected.push_back(line_of(r, 1));
+    for (int k = 0; k < 9; k++) begin
+      steps.push_back('{line0: line_of(f[k], 10 + 5 * k), line1: -1});
+      expected.push_back(line_of(f[k], 11 + 5 * k));
+    end
+    steps.push_back('{line0: line_of(g[0], 56), line1: line_of(g[1], 58)});
+    expected.push_back(line_of(g[0], 57));
+    queue_steps(steps, "queue fill");
+    expect_queue_drops(12, 1, 0, "queue fill");
+
+    // new lines only, alone and in pairs, and streams turned back one line
+    steps.delete();
+    steps.push_back('{line0: line_of(h[0], 20), line1: -1});
+    steps.push_back('{line0: line_of(h[2], 30), line1: line_of(h[1], 40)});
+    steps.push_back('{line0: line_of(f[2], 19), line1: -1});
+    steps.push_back('{line0: line_of(f[3], 24), line1: line_of(f[4], 29)});
+    steps.push_back('{line0: line_of(f[5], 34), line1: -1});
+    queue_steps(steps, "new lines");
+    expect_queue_drops(7, 7, 0, "new lines into a full queue");
+
+    // queued lines only
+    steps.delete();
+    steps.push_back('{line0: line_of(f[2], 20), line1: -1});
+    steps.push_back('{line0: line_of(f[3], 25), line1: line_of(f[4], 30)});
+    queue_steps(steps, "queued lines");
+    expect_queue_drops(3, 0, 3, "queued lines again");
+
+    // both in one cycle: a merged pair, new line first, and a pair of halves, queued line first
+    steps.delete();
+    steps.push_back('{line0: line_of(f[6], 39), line1: line_of(f[6], 40)});
+    steps.push_back('{line0: line_of(f[5], 35), line1: line_of(h[3], 12)});
+    queue_steps(steps, "mixed");
+    expect_queue_drops(4, 2, 2, "a new and a queued line in one cycle");
+
+    // a merged pair whose two stores emit the same new line: the first finds the queue full, and
+    // the second is still a duplicate
+    steps.delete();
+    steps.push_back('{line0: line_of(r, 4), line1: line_of(r, 6)});
+    queue_steps(steps, "one line twice");
+    expect_queue_drops(2, 1, 1, "the same new line twice in one cycle");
+
+    // the held and queued lines leave in order, and nothing else
+    req_ready_pct = 100;
+    wait_requests(expected.size(), 400);
+    wait_request_quiet(40, 2000);
+    if (l2_log.size() - first != expected.size())
+      fail($sformatf("%0d requests after the queue cases, expected %0d", l2_log.size() - first, expected.size()));
+    for (int i = 0; i < expected.size() && first + i < l2_log.size(); i++)
+      if (l2_log[first + i].line != expected[i])
+        fail($sformatf("request %0d after the queue cases is line %h, expected %h", i, l2_log[first + i].line, expected[i]));
   endtask
 
   // DR-10: a stream evicted over its pending lines and trained again
@@ -2563,7 +2692,21 @@ module spf_tb;
     join_none
     first_reset();
     $display("test %s, seed %0d, clk %0.4f ns, pclk %0.3f ns", test_name, seed, period_ns, pclk_ns);
-    case (test_name)
+
+    // a run may chain tests, with commas between their names
+    begin
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    verdict();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "random": test_random();
       "ordering": test_ordering();
       "lane_order": test_lane_order();
@@ -2577,10 +2720,9 @@ module spf_tb;
       "config": test_config();
       "mbist": test_mbist();
       "workload": test_workload();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    verdict();
-  end
+  endtask
 
 endmodule
 
