@@ -1134,6 +1134,22 @@ module spf_tb;
   // Ends a test: stops traffic, lets the L2 grant everything and checks the counters
   task automatic finish_test();
     longint value[20];
+    drain();
+    read_counters(value);
+    model.check_drained();
+    model.check_counters(value, throttle_free);
+    $display("counters, with the model's range where it has one:");
+    for (int i = 0; i < 20; i++)
+      if (i == C_DROP_MATCH || i == C_DROP_NO_WAY || i == C_NOT_PENDING || i == C_THROTTLE)
+        $display("  %2d %-24s %0d", i, counter_name(i), value[i]);
+      else
+        $display("  %2d %-24s %0d (%0d to %0d)", i, counter_name(i), value[i], model.lo[i], model.hi[i]);
+    $display("cycles %0d, stores %0d, snoops %0d, requests %0d, most outstanding %0d, strictly timed answers %0d",
+             cyc, stores_accepted_total, snoops_accepted_total, l2_log.size(), max_outstanding, strict_answers);
+  endtask
+
+  // Stops traffic and lets the L2 grant everything
+  task automatic drain();
     int quiet = 200 + 12 * (int'(cfg_written.throttle_interval) + 1);
     store_traffic = 1'b0;
     snoop_traffic = 1'b0;
@@ -1156,17 +1172,6 @@ module spf_tb;
     end
     wait_snoops_idle();
     wait_cycles(20);
-    read_counters(value);
-    model.check_drained();
-    model.check_counters(value, throttle_free);
-    $display("counters, with the model's range where it has one:");
-    for (int i = 0; i < 20; i++)
-      if (i == C_DROP_MATCH || i == C_DROP_NO_WAY || i == C_NOT_PENDING || i == C_THROTTLE)
-        $display("  %2d %-24s %0d", i, counter_name(i), value[i]);
-      else
-        $display("  %2d %-24s %0d (%0d to %0d)", i, counter_name(i), value[i], model.lo[i], model.hi[i]);
-    $display("cycles %0d, stores %0d, snoops %0d, requests %0d, most outstanding %0d, strictly timed answers %0d",
-             cyc, stores_accepted_total, snoops_accepted_total, l2_log.size(), max_outstanding, strict_answers);
   endtask
 
   // Gets requests in flight by storing again and again to one line, which emits two new lines each time
@@ -1988,6 +1993,107 @@ module spf_tb;
     finish_test();
   endtask
 
+  // DR-3: a stale grant names a free entry whose line register still holds the grant's line. New
+  // requests take lower tags and the first way of the stale lines' pending sets, two of them for the
+  // stale lines themselves. Stale grants with a status other than granted would free those ways if
+  // they were taken, so each new line must still be released after its own grant, and each stale
+  // line that was not requested again must miss.
+  task automatic test_stale_free_entries();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint filler[8];
+    longint stale_page[4];
+    longint again_page[4];
+    request_t stale[$];
+    request_t again[$];
+    int released[4];
+    int missed[2];
+    int statuses[4] = '{1, 2, 3, 3};
+    longint value[20];
+    int grant_counters[5] = '{C_GRANTS, C_STRAY, C_MADE_PENDING, C_NOT_PENDING, C_RELEASED};
+
+    drain();
+    release_pending();
+    store_gap_pct = 0;
+    c.threshold = 0;
+    c.distance = 1;
+    apply_config(c);
+    l2_mode = L2_MANUAL;
+
+    // eight requests take tags 0 to 7, the four stale ones the next tags, each first in its set
+    for (int i = 0; i < 8; i++)
+      filler[i] = fresh_page(i % 2);
+    for (int i = 0; i < 4; i++) begin
+      stale_page[i] = fresh_page(i % 2);
+      again_page[i] = i < 2 ? stale_page[i] : fresh_page(i % 2);
+    end
+    for (int i = 0; i < 8; i++)
+      void'(store_at(0, line_of(filler[i], 3 + 4 * i), cyc + 2 + 6 * i));
+    wait_stores_idle(10);
+    for (int i = 0; i < 4; i++)
+      void'(store_at(0, line_of(stale_page[i], 40 + 4 * i), cyc + 2 + 6 * i));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    if (l2_open.size() != 12) begin
+      fail($sformatf("%0d requests before the reset with stale free entries, expected 12", l2_open.size()));
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      request_t r = l2_open.pop_front();
+      grant_at(r.tag, r.line, 0, cyc + 2 + i);
+    end
+    wait_cycles(30);
+    foreach (l2_open[i])
+      if (l2_open[i].tag < 4)
+        fail($sformatf("the request for line %h took tag %0d, which the requests after the reset will take again",
+                       l2_open[i].line, l2_open[i].tag));
+    core_reset(5, 1'b0);
+    stale = l2_stale;
+    l2_stale.delete();
+
+    // new requests in the stale lines' sets
+    for (int i = 0; i < 4; i++)
+      void'(store_at(0, line_of(again_page[i], 40 + 4 * i), cyc + 2 + 6 * i));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    again = l2_open;
+    l2_open.delete();
+    if (again.size() != 4) begin
+      fail($sformatf("%0d requests after the reset with stale free entries, expected 4", again.size()));
+      return;
+    end
+    foreach (again[i])
+      foreach (stale[j])
+        if (again[i].tag == stale[j].tag)
+          fail($sformatf("a new request took stale tag %0d", again[i].tag));
+
+    // the stale grants, then the new lines' own grants
+    foreach (stale[i])
+      grant_at(stale[i].tag, stale[i].line, statuses[i], cyc + 2 + i, 1'b0);
+    wait_cycles(20);
+    foreach (again[i])
+      grant_at(again[i].tag, again[i].line, 0, cyc + 2 + i);
+    wait_cycles(20);
+    foreach (again[i])
+      released[i] = snoop_at(again[i].line, cyc + 2 + i);
+    for (int i = 0; i < 2; i++)
+      missed[i] = snoop_at(stale[2 + i].line, cyc + 8 + i);
+    wait_snoops_idle();
+    foreach (again[i])
+      if (snoop_result[released[i]] != 1)
+        fail($sformatf("line %h, requested after the reset in the set of a stale line and granted, answered %0d, expected released, after a stale grant with status %0d named free entry %0d",
+                       again[i].line, snoop_result[released[i]], statuses[i], stale[i].tag));
+    for (int i = 0; i < 2; i++)
+      if (snoop_result[missed[i]] != 0)
+        fail($sformatf("stale line %h answered %0d after its grant had named a free entry, expected miss",
+                       stale[2 + i].line, snoop_result[missed[i]]));
+    read_counters(value);
+    if (value[C_STRAY] != 4)
+      fail($sformatf("%0d stray grants counted after 4 stale grants for free entries", value[C_STRAY]));
+    foreach (grant_counters[i])
+      model.check_counter(grant_counters[i], value[grant_counters[i]]);
+    l2_mode = L2_AUTO;
+  endtask
+
   // Resets of the core domain alone, with traffic, with a full tracker and with answers waiting
   task automatic test_core_reset();
     spf_cfg_t c = CFG_DEFAULT;
@@ -2714,6 +2820,7 @@ module spf_tb;
       "snoop_pressure": test_snoop_pressure();
       "resets": begin
         test_apb_reset();
+        test_stale_free_entries();
         test_core_reset();
         finish_test();
       end
