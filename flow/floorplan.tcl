@@ -122,7 +122,8 @@ set stream_y [expr {$core_top - $stream_height}]
 # farthest point from a VDD bump, and the bank placed there had the worst
 # drop of the first IR run. Moved in, it reaches the VDD straps that rise
 # from the bump at (25, 25), and the corner holds standard cells instead.
-set stream_inset 10.0
+# The first floorplan (GRID=first) had them flush with the edge.
+set stream_inset [expr {[info exists ::env(GRID)] && $::env(GRID) eq "first" ? 0.0 : 10.0}]
 set x [expr {$core_left + $stream_inset}]
 foreach half {0 1} {
     place_bank $stream([expr {2 * $half}]) $x $stream_y MY
@@ -150,6 +151,25 @@ place_bank $pending(3) $right_x $lower_y R0
 
 if {$right_x + $pending_width > $core_right || $lower_y < $margin} {
     error "floorplan: the pending cluster does not fit the core"
+}
+
+# Pin access
+# The register files' supply stripes on M4 start 48 nm (128x64) or 96 nm
+# (64x64) behind the pin column. A via from M5 on the track just inside the
+# pins lands its M4 enclosure on a stripe, and the router left such a short on
+# a pending bank in two trial layouts. No V4 cut may sit over the pin column,
+# so every pin is reached on M4 from the channel.
+set v4 [$tech findLayer V4]
+foreach inst [concat [lmap bank {0 1 2 3} {set stream($bank)}] [lmap bank {0 1 2 3} {set pending($bank)}]] {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set outside [expr {round(0.036 * $dbu)}]
+    set inside [expr {round(0.1 * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        odb::dbObstruction_create $block $v4 [expr {$edge - $inside}] [$box yMin] [expr {$edge + $outside}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $v4 [expr {$edge - $outside}] [$box yMin] [expr {$edge + $inside}] [$box yMax]
+    }
 }
 
 # Rows and taps

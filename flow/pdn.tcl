@@ -1,4 +1,10 @@
 # Power grid from the M1 rails up to the M9 straps under the bumps
+# GRID=first builds the grid of the first IR run at placement, for the
+# before-and-after figures of the IR report.
+set grid_version [expr {[info exists ::env(GRID)] ? $::env(GRID) : "final"}]
+if {$grid_version ni {first final}} {
+    error "pdn: unknown grid $grid_version"
+}
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -12,20 +18,65 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 straps
-# A VDD and VSS pair every 5.4 um, and a second set halfway between over the
-# pending cluster and the tracker, where the current is densest.
+# A VDD and VSS pair every 5.4 um. Over the stream table, the pending cluster
+# and the tracker, where the current is densest, the straps come twice as
+# often and alternate every 1.35 um, so no rail runs more than about 1.35 um
+# to a strap of its own net.
+#
+# The first grid had the base pairs everywhere and a second set of pairs
+# 1.35 um to their right over the cluster and the tracker only. That put two
+# straps of one net side by side and left 4 um gaps between them. The routed
+# block's worst points then lay under leaf clock buffers in the top rows of
+# the stream-table channels, 3 to 4 um from the nearest strap of their net,
+# where M1 and M2 carried up to 4.1 mV of the drop.
 set m5_width 0.312
 set m5_pitch 5.4
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.3
-
 set cluster_right [expr {$right_x + $pending_width}]
 set tracker_left [expr {$core_left + 0.69 * $core_width}]
-foreach range [list [list $cluster_left $cluster_right] [list $tracker_left $core_right]] {
-    lassign $range x1 x2
-    set offset [expr {ceil(($x1 - $core_left - 1.65) / $m5_pitch) * $m5_pitch + 1.65}]
-    set count [expr {int(floor(($x2 - $core_left - $offset) / $m5_pitch)) + 1}]
-    if {$count < 1} continue
-    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $offset -number_of_straps $count
+
+if {$grid_version eq "first"} {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.3
+    foreach range [list [list $cluster_left $cluster_right] [list $tracker_left $core_right]] {
+        lassign $range x1 x2
+        set offset [expr {ceil(($x1 - $core_left - 1.65) / $m5_pitch) * $m5_pitch + 1.65}]
+        set count [expr {int(floor(($x2 - $core_left - $offset) / $m5_pitch)) + 1}]
+        add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $offset -number_of_straps $count
+    }
+} else {
+    # Dense ranges, as pair numbers k of the base pairs at 0.3 + 5.4 k um from
+    # the core's left edge
+    set pairs [expr {int(floor(($core_width - 0.3 - 2.7 - $m5_width) / $m5_pitch)) + 1}]
+    set dense {}
+    foreach range [list [list $core_left [expr {$stream_right + $halo}]] [list $cluster_left $cluster_right] \
+            [list $tracker_left $core_right]] {
+        lassign $range x1 x2
+        set first [expr {max(0, int(floor(($x1 - $core_left - 0.3) / $m5_pitch)))}]
+        set last [expr {min($pairs, int(ceil(($x2 - $core_left - 0.3) / $m5_pitch)))}]
+        for {set k $first} {$k < $last} {incr k} {
+            dict set dense $k 1
+        }
+    }
+
+    # One stripe set for each run of base or dense pairs
+    set k 0
+    while {$k < $pairs} {
+        set is_dense [dict exists $dense $k]
+        set end $k
+        while {$end < $pairs && [dict exists $dense $end] == $is_dense} {
+            incr end
+        }
+        set offset [expr {0.3 + $k * $m5_pitch}]
+        if {$is_dense} {
+            set pitch [expr {$m5_pitch / 2}]
+            set count [expr {2 * ($end - $k)}]
+        } else {
+            set pitch $m5_pitch
+            set count [expr {$end - $k}]
+        }
+        add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $pitch -spacing [expr {$pitch / 2 - $m5_width}] \
+            -offset $offset -number_of_straps $count
+        set k $end
+    }
 }
 
 # M6, M8 and M9 straps
@@ -50,9 +101,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Their supply pins are M4 stripes across the macro. A VDD and VSS pair of M5
 # straps crosses each quarter of a macro's width, because the bank's whole
 # current climbs through them.
+# The first grid had two pairs a macro.
+set macro_pairs [expr {$grid_version eq "first" ? 2 : 4}]
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -halo $halo -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.388 -pitch [expr {0.25 * $stream_width}] \
-    -offset [expr {0.125 * $stream_width - 0.35 - 0.5 * $m5_width}]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.388 -pitch [expr {$stream_width / $macro_pairs}] \
+    -offset [expr {0.5 * $stream_width / $macro_pairs - 0.35 - 0.5 * $m5_width}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
@@ -168,6 +221,7 @@ foreach net_name {VDD VSS} {
         set columns {}
         foreach x $free_centers {
             lappend columns $x
+            if {$grid_version eq "first"} continue
             foreach side [list [expr {$x - $side_offset}] [expr {$x + $side_offset}]] {
                 if {[over_macro [expr {$side - $stub_half}] $y1 [expr {$side + $stub_half}] $y2]} {
                     lappend columns $side

@@ -17,14 +17,21 @@ source [file join [file dirname [info script]] pins.tcl]
 place_block_pins
 
 # Pending filter
-# The filter's 3,072 flops and the 128-way selects of its four lookup ports
-# sit south-east of the pending cluster, where the global route ran 10% over
-# what detailed routing fills and the router was left with pin-access
-# violations on M2. A free site on either side of each of its cells gives the
-# pins room.
-set filter_cells [get_cells u_pending_table.u_filter.*]
-set_placement_padding -left 1 -right 1 -instances $filter_cells
-puts "PLACE padding on [llength $filter_cells] cells of the pending filter"
+# The filter's 3,072 flops and the 128-way selects of its lookup ports sit
+# south-east of the pending cluster. The selects are AND-OR trees of three to
+# eight inputs a cell, and where they packed, the global route overflowed
+# and the router was left with pin-access violations on M2. Two free sites on
+# either side of every select cell give their pins room. The flops and their
+# output inverters stay unpadded: a free site on every filter cell instead
+# left 97 tracks of overflow, and one on the flops as well 419.
+set filter_cells {}
+foreach cell [get_cells u_pending_table.u_filter.*] {
+    if {![regexp {^(SDF|INV|ICG|DFF)} [get_property [get_property $cell liberty_cell] name]]} {
+        lappend filter_cells $cell
+    }
+}
+set_placement_padding -left 2 -right 2 -instances $filter_cells
+puts "PLACE padding on [llength $filter_cells] select cells of the pending filter"
 
 # Timing-driven placement at the slow corner
 global_placement -timing_driven -density $density
