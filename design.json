@@ -71,7 +71,8 @@
       "+test=snoop_pressure +seed=8",
       "+test=resets +seed=9",
       "+test=config +seed=10",
-      "+test=mbist +seed=11"
+      "+test=mbist +seed=11",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

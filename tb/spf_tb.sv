@@ -148,6 +148,9 @@ module spf_tb;
   longint last_reset_edge = 0;
   int     core_resets = 0;
 
+  // from the first scan_en cycle until both resets after it have ended
+  bit     test_hold = 1'b0;
+
   // stimulus queues
   store_item_t lane0_queue[$];
   store_item_t lane1_queue[$];
@@ -619,27 +622,32 @@ module spf_tb;
     cfg_written = CFG_DEFAULT;
   endtask
 
+  // Everything accepted and not answered is cancelled, and the grants that the L2 still owes are stale
+  function automatic void cancel_core();
+    model.core_reset(cyc);
+    snoops_in_order.delete();
+    throttle_free = cfg_written.throttle_interval == 0;
+    foreach (l2_open[i])
+      l2_stale.push_back(l2_open[i]);
+    l2_open.delete();
+    foreach (grant_queue[i])
+      if (grant_queue[i].own) begin
+        request_t r;
+        r.tag = int'(grant_queue[i].data[7:2]);
+        r.line = longint'(grant_queue[i].data[47:8]);
+        r.stream = 0;
+        r.cycle = cyc;
+        l2_stale.push_back(r);
+      end
+    grant_queue.delete();
+    snoop_targets.delete();
+    request_times.delete();
+  endfunction
+
   always @(negedge rst_n) begin
     if (started) begin
-      model.core_reset(cyc);
+      cancel_core();
       core_resets++;
-      snoops_in_order.delete();
-      throttle_free = cfg_written.throttle_interval == 0;
-      foreach (l2_open[i])
-        l2_stale.push_back(l2_open[i]);
-      l2_open.delete();
-      foreach (grant_queue[i])
-        if (grant_queue[i].own) begin
-          request_t r;
-          r.tag = int'(grant_queue[i].data[7:2]);
-          r.line = longint'(grant_queue[i].data[47:8]);
-          r.stream = 0;
-          r.cycle = cyc;
-          l2_stale.push_back(r);
-        end
-      grant_queue.delete();
-      snoop_targets.delete();
-      request_times.delete();
     end
   end
 
@@ -669,27 +677,33 @@ module spf_tb;
     take_fill = l2_fill_valid && l2_fill_ready === 1'b1;
     take_rsp = snp_rsp_valid === 1'b1 && snp_rsp_ready === 1'b1;
 
-    // reset rules at the ports
+    // reset rules at the ports; the readies may rise at once after a reset only in test mode
     if (!rst_n || early) begin
       if (take_st0 || take_st1 || take_snp || take_fill)
         fail("a transfer was accepted while the core domain was in reset or within three edges after it");
       if (l2_req_valid === 1'b1 || snp_rsp_valid === 1'b1)
         fail($sformatf("l2_req_valid %b and snp_rsp_valid %b at an edge in the core reset or within three edges after it",
                        l2_req_valid, snp_rsp_valid));
+      if (started && test_mode === 1'b0 && (st0_ready === 1'b1 || st1_ready === 1'b1 || snp_req_ready === 1'b1 ||
+                                            l2_fill_ready === 1'b1))
+        fail($sformatf("st0_ready %b, st1_ready %b, snp_req_ready %b and l2_fill_ready %b %s",
+                       st0_ready, st1_ready, snp_req_ready, l2_fill_ready,
+                       rst_n ? $sformatf("at edge %0d after rst_n rose, so a ready rose before the third edge", cyc - last_reset_edge)
+                             : "in the core reset"));
     end
-    if (started && st0_ready !== st1_ready)
+    if (started && !test_hold && st0_ready !== st1_ready)
       fail("st0_ready and st1_ready differ");
-    if (settled && $isunknown({st0_ready, st1_ready, l2_req_valid, l2_fill_ready, snp_req_ready, snp_rsp_valid}))
+    if (settled && !test_hold && $isunknown({st0_ready, st1_ready, l2_req_valid, l2_fill_ready, snp_req_ready, snp_rsp_valid}))
       fail("a valid or ready output is unknown");
-    if (settled && l2_req_valid === 1'b1 && $isunknown(l2_req_data))
+    if (settled && !test_hold && l2_req_valid === 1'b1 && $isunknown(l2_req_data))
       fail("l2_req_data is unknown while valid");
-    if (settled && snp_rsp_valid === 1'b1 && $isunknown(snp_rsp_data))
+    if (settled && !test_hold && snp_rsp_valid === 1'b1 && $isunknown(snp_rsp_data))
       fail("snp_rsp_data is unknown while valid");
-    if (started && rst_n && cyc - last_reset_edge >= 6 && l2_fill_ready !== 1'b1)
+    if (started && !test_hold && rst_n && cyc - last_reset_edge >= 6 && l2_fill_ready !== 1'b1)
       fail("l2_fill_ready low outside the core reset");
 
     // outputs hold until accepted
-    if (rst_n && settled) begin
+    if (rst_n && settled && !test_hold) begin
       if (prev_req_waiting && (l2_req_valid !== 1'b1 || l2_req_data !== prev_req_data))
         fail("an L2 request was withdrawn or changed before it was accepted");
       if (prev_rsp_waiting && (snp_rsp_valid !== 1'b1 || snp_rsp_data !== prev_rsp_data))
@@ -749,7 +763,7 @@ module spf_tb;
     end
 
     // progress
-    if (rst_n && !early && !mbist_window) begin
+    if (rst_n && !early && !mbist_window && !test_hold) begin
       st0_wait = st0_valid && !take_st0 ? st0_wait + 1 : 0;
       st1_wait = st1_valid && !take_st1 ? st1_wait + 1 : 0;
       snp_wait = snp_req_valid && !take_snp ? snp_wait + 1 : 0;
@@ -1034,7 +1048,7 @@ module spf_tb;
   always @(posedge pclk) begin
     if (!preset_n && apb_psel && apb_penable && apb_pready === 1'b1)
       fail("an APB transfer completed during the APB reset");
-    if (started && preset_n && $isunknown(apb_pready))
+    if (started && preset_n && !test_hold && $isunknown(apb_pready))
       fail("apb_pready is unknown");
   end
 
@@ -2699,6 +2713,197 @@ module spf_tb;
                      port_pending_writes));
   endfunction
 
+  // Test mode: traffic with test_mode high, then scan_en for a while, which loses the state of both
+  // domains. The neighbours offer nothing from the first scan_en cycle, scan_en falls, then
+  // test_mode, and both resets follow. Round 0 asserts rst_n first and ends the APB reset last, and
+  // an access comes in the first cycle after it. Round 1 asserts preset_n first and ends the core
+  // reset last, and the counters must read zero before any traffic.
+  task automatic test_test_mode();
+    spf_cfg_t c = CFG_DEFAULT;
+    c.threshold = 0;
+    c.distance = 4;
+    c.degree2 = 1'b1;
+    c.throttle_interval = 1;
+    c.throttle_burst = 3;
+    for (int round = 0; round < 2; round++) begin
+      apply_config(c);
+      l2_mode = L2_AUTO;
+      l2_latency_min = 20;
+      l2_latency_max = 160;
+      l2_status_pct = '{85, 5, 5, 5};
+      store_gap_pct = 20;
+      req_ready_pct = 85;
+      rsp_ready_pct = 90;
+      snoop_rate_pct = 30;
+      new_streams();
+      store_traffic = 1'b1;
+      snoop_traffic = 1'b1;
+      wait_cycles(400);
+
+      // test mode with scan_en low changes nothing at the ports
+      #(period_ns * (0.2 + 0.6 * real'(rng.below(100)) / 100.0));
+      test_mode = 1'b1;
+      wait_cycles(800);
+      if (round == 0) begin
+        run_mbist("memory BIST in test mode", 1'b1, 5, 17);
+        new_streams();
+      end else begin
+        c.distance = 6;
+        apply_config(c);
+      end
+      wait_cycles(600);
+      scan_and_leave(round);
+      c.distance = 4;
+    end
+    finish_test();
+  endtask
+
+  function automatic void offer_now();
+    if (lane0_queue.size() > 0) begin
+      st0_valid = 1'b1;
+      st0_data = lane0_queue[0].data;
+    end
+    if (lane1_queue.size() > 0) begin
+      st1_valid = 1'b1;
+      st1_data = lane1_queue[0].data;
+    end
+    if (snoop_queue.size() > 0) begin
+      snp_req_valid = 1'b1;
+      snp_req_data = snoop_queue[0].data;
+    end
+  endfunction
+
+  task automatic expect_reset_registers(string what);
+    apb_expect(A_ID, ID_VALUE, what);
+    expect_config(CFG_DEFAULT, what);
+    apb_expect(A_MBIST_CTRL, 32'h0, what);
+    apb_expect(A_MBIST_STATUS, 32'h0, what);
+    apb_expect(A_SNAPSHOT, 32'h0, what);
+  endtask
+
+  task automatic scan_and_leave(int round);
+    longint value[20];
+    int in_flight = model.inflight.size();
+    int held_lines = 0;
+    int owed = 0;
+    int first_st;
+    int first_snp;
+    longint offered;
+    request_t stale[$];
+
+    // lines in flight, lines pending and grants that the L2 still owes
+    foreach (model.pending[line])
+      if (model.is_pending(line))
+        held_lines++;
+    foreach (grant_queue[i])
+      if (grant_queue[i].own)
+        owed++;
+    if (in_flight == 0 || held_lines == 0 || owed == 0)
+      fail($sformatf("test mode round %0d: %0d lines in flight, %0d pending and %0d grants owed when scan_en rises, expected some of each",
+                     round, in_flight, held_lines, owed));
+
+    // The first scan_en cycle: every offer is withdrawn at once, and the state is lost
+    tick();
+    #(period_ns * 0.3);
+    scan_en = 1'b1;
+    test_hold = 1'b1;
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    lane0_queue.delete();
+    lane1_queue.delete();
+    snoop_queue.delete();
+    st0_valid = 1'b0;
+    st1_valid = 1'b0;
+    snp_req_valid = 1'b0;
+    if (l2_fill_valid && grant_shown.own)
+      grant_queue.push_back(grant_shown);
+    l2_fill_valid = 1'b0;
+    req_ready_pct = 0;
+    rsp_ready_pct = 0;
+    req_ready_drive = 1'b0;
+    rsp_ready_drive = 1'b0;
+    cancel_core();
+    for (int i = 0; i < 40; i++) begin
+      scan_in = 8'(rng.below(256));
+      tick();
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait_cycles(3);
+    #(period_ns * 0.4);
+    test_mode = 1'b0;
+    wait_cycles(3);
+
+    // both resets, in the round's order
+    if (round == 0) begin
+      rst_n = 1'b0;
+      #(pclk_ns * 1.3);
+      preset_n = 1'b0;
+      #(pclk_ns * 3.2);
+      rst_n = 1'b1;
+      #(pclk_ns * 2.7);
+      preset_n = 1'b1;
+    end else begin
+      @(posedge pclk);
+      #(pclk_ns * 0.4);
+      preset_n = 1'b0;
+      #(pclk_ns * 1.6);
+      rst_n = 1'b0;
+      #(pclk_ns * 3.1);
+      preset_n = 1'b1;
+      #(pclk_ns * 2.4);
+      rst_n = 1'b1;
+    end
+    cfg_written = CFG_DEFAULT;
+    model.cfg = CFG_DEFAULT;
+    throttle_free = 1'b1;
+    req_ready_pct = 100;
+    rsp_ready_pct = 100;
+    stale = l2_stale;
+    l2_stale.delete();
+
+    if (round == 0) begin
+      // a store on each lane and a snoop in the first cycle after the later reset, and an APB
+      // access in its first pclk cycle
+      first_st = store_at(0, line_of(fresh_page(0), 9), 0);
+      void'(store_at(1, line_of(fresh_page(1), 9), 0));
+      first_snp = snoop_at(FOREIGN | 64'h4321, 0);
+      offered = cyc;
+      offer_now();
+      test_hold = 1'b0;
+      expect_reset_registers("after test mode, the core reset ending first");
+      if (store_accepted[first_st] != offered + 1 || snoop_accepted[first_snp] != offered + 1)
+        fail($sformatf("the store and snoop offered in the first cycle after test mode were accepted at edges %0d and %0d after it, expected the first",
+                       store_accepted[first_st] - offered, snoop_accepted[first_snp] - offered));
+      foreach (stale[i])
+        grant_at(stale[i].tag, stale[i].line, rng.below(4), cyc + rng.range(1, 300), 1'b0);
+    end else begin
+      // nothing offered yet: defaults, zero counters, then the stale grants, all stray
+      wait_cycles(4);
+      test_hold = 1'b0;
+      expect_reset_registers("after test mode, the APB reset ending first");
+      read_counters(value);
+      foreach (value[i])
+        if (value[i] != 0)
+          fail($sformatf("counter %0d (%s) reads %0d after test mode and both resets, expected 0", i, counter_name(i), value[i]));
+      foreach (stale[i])
+        grant_at(stale[i].tag, stale[i].line, rng.below(4), cyc + 2 + i, 1'b0);
+      wait_cycles(stale.size() + 20);
+      read_counters(value);
+      if (value[C_GRANTS] != stale.size() || value[C_STRAY] != stale.size())
+        fail($sformatf("%0d grants and %0d stray after %0d stale grants following test mode", value[C_GRANTS],
+                       value[C_STRAY], stale.size()));
+    end
+    $display("test mode round %0d: %0d requests in flight, %0d lines pending and %0d grants owed when scan_en rose, %0d stale grants sent",
+             round, in_flight, held_lines, owed, stale.size());
+
+    // traffic on the defaults, then the configuration written again
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(800);
+  endtask
+
   // The power virus: a new stream on both lanes every cycle and a snoop every cycle
   task automatic test_workload();
     spf_cfg_t c = CFG_DEFAULT;
@@ -2801,7 +3006,7 @@ module spf_tb;
 
     // a run may chain tests, with commas between their names
     begin
-      int from = 0;
+      automatic int from = 0;
       for (int i = 0; i <= test_name.len(); i++)
         if (i == test_name.len() || test_name[i] == ",") begin
           run_test(test_name.substr(from, i - 1));
@@ -2827,6 +3032,7 @@ module spf_tb;
       "config": test_config();
       "mbist": test_mbist();
       "workload": test_workload();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
