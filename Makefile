@@ -478,6 +478,14 @@ pin-table: scripts/pin_table.py
 
 .PHONY: pin-table
 
+# Timing summary of a sign-off run, written into the docs
+TIMING_SUMMARY_FROM ?= build/signoff/spf
+
+timing-summary: scripts/timing_summary.py
+	python3 scripts/timing_summary.py $(TIMING_SUMMARY_FROM) --out doc/timing_summary.rst
+
+.PHONY: timing-summary
+
 # Clock skew and insertion delay at both corners
 CHECK_DB ?= $(FLOW_OUT)/final.odb
 
