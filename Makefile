@@ -305,7 +305,8 @@ $(IR_SIM)/workload.log: $(IR_DB) $(IR_SIM)/cells.v $(BENCH) $(wildcard rtl/macro
 	@grep -q '^BENCH PASS' $@.run
 	mv $@.run $@
 
-IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=signoff/spf.limits.toml IR_DB=$(IR_DB) \
+IR_LIMITS ?= signoff/spf.limits.toml
+IR_ENV = $(FLOW_ENV) FLOW_SDC=constraints/spf_func.sdc IR_LIMITS=$(IR_LIMITS) IR_DB=$(IR_DB) \
 	IR_ACTIVITY=$(IR_SIM)/activity.vcd IR_ACTIVITY_LOG=$(IR_SIM)/workload.log IR_SCOPE=$(BENCH_TOP)/dut
 
 IR_SOURCES ?= signoff/spf.toml
@@ -320,12 +321,14 @@ ir: $(IR_SIM)/workload.log flow/ir.tcl
 
 # Every registration of the block on the bump array: phases in steps of
 # 12.5 um and the mirrored copies, reported one line each with the worst.
+IR_REGISTRATIONS_RUN ?= registrations
+
 ir-registrations: $(IR_SIM)/workload.log flow/ir.tcl
 	@mkdir -p $(IR_OUT)
-	@$(IR_ENV) IR_OUT=$(IR_OUT)/registrations IR_SOURCES=$(IR_SOURCES) IR_SPLIT=0 IR_REGISTRATIONS=1 \
-		$(PNR_CMD) -log $(IR_OUT)/registrations.log flow/ir.tcl > /dev/null; status=$$?; \
-		grep -E '^IR (VDD|VSS) worst |^IR registration|^CHECK' $(IR_OUT)/registrations.log | cut -c 1-200; \
-		[ $$status -eq 0 ] || tail -5 $(IR_OUT)/registrations.log; exit $$status
+	@$(IR_ENV) IR_OUT=$(IR_OUT)/$(IR_REGISTRATIONS_RUN) IR_SOURCES=$(IR_SOURCES) IR_SPLIT=0 IR_REGISTRATIONS=1 \
+		$(PNR_CMD) -log $(IR_OUT)/$(IR_REGISTRATIONS_RUN).log flow/ir.tcl > /dev/null; status=$$?; \
+		grep -E '^IR (VDD|VSS) worst |^IR registration|^CHECK' $(IR_OUT)/$(IR_REGISTRATIONS_RUN).log | cut -c 1-200; \
+		[ $$status -eq 0 ] || tail -5 $(IR_OUT)/$(IR_REGISTRATIONS_RUN).log; exit $$status
 
 .PHONY: macro-power-check macro-power-check-bad ir ir-registrations
 
@@ -525,7 +528,15 @@ ir-final-bad:
 		IR_NOMINAL=one_bump
 	@grep -q '^CHECK FAIL' $(BUILD)/ir_final/one_bump.log
 
-.PHONY: ir-final ir-final-registrations ir-final-bad
+# The registration verdict must fail with the limit set between the nominal
+# worst and the worst registration.
+ir-final-registrations-bad:
+	@$(call need,$(FLOW_OUT)/final.odb,ir-final-registrations-bad)
+	@! $(MAKE) --no-print-directory ir-registrations $(IR_FINAL_SETTINGS) IR_LIMITS=tests/cases/ir_registration_tight.toml \
+		IR_REGISTRATIONS_RUN=registrations_bad
+	@grep -q '^CHECK FAIL: .*the registration' $(BUILD)/ir_final/registrations_bad.log
+
+.PHONY: ir-final ir-final-registrations ir-final-registrations-bad ir-final-bad
 
 # Threshold-voltage mix, the reserved M7 bands and the signal layers of the
 # routed DEF

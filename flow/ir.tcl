@@ -355,16 +355,20 @@ if {[llength $registrations]} {
 close $summary
 
 # Verdict
-# On the nominal bump map each rail's worst drop must lie within the limit.
+# On the nominal bump map each rail's worst drop must lie within the limit,
+# and so must the worst over the registrations where they were run.
 set over {}
 foreach net_name {VDD VSS} {
     if {$drops($net_name,worst) > $limit_mv} {
         lappend over $net_name
     }
 }
+if {[llength $registrations] && [lindex $registration_worst 0] > $limit_mv} {
+    lappend over "the registration [lindex $registration_worst 1]"
+}
 if {[llength $over]} {
-    puts "CHECK FAIL: IR drop over [format %.1f $limit_mv] mV on $over"
+    puts "CHECK FAIL: IR drop over [format %.1f $limit_mv] mV on [join $over {, }]"
     exit 1
 } else {
-    puts "CHECK PASS: IR drop within [format %.1f $limit_mv] mV on both rails"
+    puts "CHECK PASS: IR drop within [format %.1f $limit_mv] mV on both rails[expr {[llength $registrations] ? " at every registration" : ""}]"
 }

@@ -58,6 +58,7 @@ step macro_power_check_bad make macro-power-check-bad MACRO_POWER_DB="$final.odb
 step ir_final make ir-final THREADS=4
 step ir_final_bad make ir-final-bad THREADS=4
 step ir_final_registrations make ir-final-registrations THREADS=4
+step ir_final_registrations_bad make ir-final-registrations-bad THREADS=4
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
