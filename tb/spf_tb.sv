@@ -2694,6 +2694,14 @@ module spf_tb;
     real port_stream = real'(2 * window_trained) / (4.0 * cycles);
     real port_pending_reads = real'(window_pending_reads) / cycles;
     real port_pending_writes = real'(window_requests) / (4.0 * cycles);
+
+    // The mutant check simulates the design flattened, without the macro instances
+    if (macro_monitors == 0) begin
+      $display("note: no register file instance in the design, so the macro rates are not measured");
+      return;
+    end
+    if (macro_monitors != 8)
+      fail($sformatf("%0d register files found for the macro rates, expected 8", macro_monitors));
     $display("FIGURE stream_macro_reads_per_cycle %0.3f", stream_reads);
     $display("FIGURE stream_macro_writes_per_cycle %0.3f", stream_writes);
     $display("FIGURE pending_macro_reads_per_cycle %0.3f", pending_reads);
@@ -3048,6 +3056,9 @@ module spf_macro_monitor (
   input logic write_enable
 );
   import spf_tb_pkg::*;
+
+  initial
+    macro_monitors++;
 
   always @(posedge read_clock)
     if (macro_window && read_enable === 1'b1) begin

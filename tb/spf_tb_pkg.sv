@@ -34,6 +34,7 @@ package spf_tb_pkg;
   endclass
 
   // Register file accesses in the workload window, counted at the macros' own enables
+  int     macro_monitors = 0;
   bit     macro_window = 1'b0;
   longint stream_macro_reads = 0;
   longint stream_macro_writes = 0;
