@@ -224,6 +224,7 @@ module spf_tb;
   longint mbist_tracker_emptied = 0;
   longint mbist_snoop_ready_last = 0;
   longint mbist_answer_last = -1;
+  bit     mbist_answers_held = 1'b0;
   longint mbist_test_start = 0;
   longint mbist_resume_cycle = 0;
   longint mbist_last_store = 0;
@@ -751,6 +752,8 @@ module spf_tb;
         mbist_snoop_ready_last = cyc;
       if (take_rsp)
         mbist_answer_last = cyc;
+      if (snp_rsp_ready !== 1'b1)
+        mbist_answers_held = 1'b1;
       if (mbist_empty_cycle < 0 && cyc >= mbist_lane_deadline && model.inflight.size() == 0)
         mbist_empty_cycle = cyc;
     end
@@ -927,7 +930,8 @@ module spf_tb;
   // accepted up to the fourth clk edge after the write, and snoops soon after the tracker has emptied.
   // The test starts four edges after the last edge with snp_req_ready high, or one after the last
   // answer if that is later, and the readies are high again exactly 780 edges after that start. The
-  // model clears its tables at that edge, ahead of its transfers.
+  // model clears its tables at that edge, ahead of its transfers. When snp_rsp_ready has been low,
+  // snp_req_ready may have fallen early for lack of room, and the test may start later.
   function automatic void mbist_transfers(bit store, bit snoop, bit request);
     longint due;
     mbist_test_start = mbist_snoop_ready_last + 4;
@@ -944,7 +948,7 @@ module spf_tb;
       mbist_resume();
       return;
     end
-    if (cyc == due) begin
+    if (cyc >= due && (cyc == due && !mbist_answers_held || st0_ready === 1'b1)) begin
       if (st0_ready !== 1'b1 || st1_ready !== 1'b1 || snp_req_ready !== 1'b1)
         fail($sformatf("st0_ready %b, st1_ready %b and snp_req_ready %b at edge %0d, %0d edges after the memory test started (snp_req_ready last high at %0d, last answer at %0d), expected all high",
                        st0_ready, st1_ready, snp_req_ready, cyc, MBIST_READY_EDGES, mbist_snoop_ready_last, mbist_answer_last));
@@ -2563,6 +2567,7 @@ module spf_tb;
     mbist_tracker_emptied = mbist_start_cycle;
     mbist_snoop_ready_last = mbist_start_cycle;
     mbist_answer_last = -1;
+    mbist_answers_held = 1'b0;
     mbist_last_store = -1;
     mbist_last_snoop = -1;
     mbist_started = 1'b1;
@@ -2607,11 +2612,12 @@ module spf_tb;
     if (!mbist_resumed)
       fail($sformatf("%s: done read at cycle %0d, and the readies had not risen after the test", what, cyc));
     else
-      $display("%s: last store %0d and last snoop %0d edges after the start write, tracker empty at %0d, test started at %0d, readies high at %0d, %0d pending lines snooped again",
+      $display("%s: last store %0d and last snoop %0d edges after the start write, tracker empty at %0d, test started at %0d, readies high at %0d%s, %0d pending lines snooped again",
                what, mbist_last_store < 0 ? -1 : mbist_last_store - mbist_start_cycle,
                mbist_last_snoop < 0 ? -1 : mbist_last_snoop - mbist_start_cycle,
                mbist_tracker_emptied - mbist_start_cycle, mbist_test_start - mbist_start_cycle,
-               mbist_resume_cycle - mbist_start_cycle, mbist_old_pending.size());
+               mbist_resume_cycle - mbist_start_cycle, mbist_answers_held ? " (snp_rsp_ready low at times, so at the earliest)" : "",
+               mbist_old_pending.size());
     mbist_started = 1'b0;
     mbist_window = 1'b0;
 
