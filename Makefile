@@ -383,6 +383,34 @@ reset-sim-bad: $(IR_SIM)/cells.v tests/cases/reset_lost.tcl scripts/netlist_edit
 
 .PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
 
+# Table rates at the register files' own enables (DR-9)
+# The workload runs on the RTL with a monitor bound into every register file,
+# which sign-off's testbench leaves out because it reaches inside the design,
+# and the testbench compares the counts with the rates from the port events.
+# The bad target runs the same on a copy of the RTL with a pending bank
+# written twice a request, and must fail.
+MACRO_RATES_OUT := $(BUILD)/macro_rates
+MACRO_RATES_RTL ?= $(call DESIGN_FIELD," ".join(d["files"]))
+MACRO_RATES_RUN ?= macro_rates
+
+macro-rates: $(IR_SIM)/cells.v
+	@mkdir -p $(MACRO_RATES_OUT)
+	@$(NETLIST_SIM_CMD) $(BENCH_TOP) $(IR_SIM)/cells.v $(MACRO_RATES_RTL) $(BENCH) tb/spf_macro_monitor.sv \
+		+test=workload +seed=1 +period_ns=$(PERIOD_NS) > $(MACRO_RATES_OUT)/$(MACRO_RATES_RUN).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE (stream|pending)_|BENCH)' $(MACRO_RATES_OUT)/$(MACRO_RATES_RUN).log; \
+	[ $$status -eq 0 ] && grep -q '^FIGURE pending_macro_writes_per_cycle' $(MACRO_RATES_OUT)/$(MACRO_RATES_RUN).log \
+		&& grep -q '^BENCH PASS' $(MACRO_RATES_OUT)/$(MACRO_RATES_RUN).log
+
+macro-rates-bad: $(IR_SIM)/cells.v tests/cases/fault_pending_write_twice.patch
+	@rm -rf $(MACRO_RATES_OUT)/bad && mkdir -p $(MACRO_RATES_OUT)/bad
+	@cp -r rtl $(MACRO_RATES_OUT)/bad/rtl
+	@patch -s -p1 -d $(MACRO_RATES_OUT)/bad < tests/cases/fault_pending_write_twice.patch
+	@! $(MAKE) --no-print-directory macro-rates MACRO_RATES_RUN=macro_rates_bad \
+		MACRO_RATES_RTL="$(addprefix $(MACRO_RATES_OUT)/bad/,$(call DESIGN_FIELD," ".join(d["files"])))"
+	@grep -q 'pending banks written .* at the macros' $(MACRO_RATES_OUT)/macro_rates_bad.log
+
+.PHONY: macro-rates macro-rates-bad
+
 # GDS
 # The cells come from the kit's GDS of each threshold voltage. The kit has no
 # layout for the register files, so they are drawn from their LEF.

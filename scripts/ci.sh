@@ -54,6 +54,10 @@ step reset_sim make reset-sim
 step reset_sim_bad make reset-sim-bad
 step gds_check_bad make gds-check-bad
 
+# table rates at the register files' own enables, and the fault they must catch
+step macro_rates make macro-rates
+step macro_rates_bad make macro-rates-bad
+
 wait "$function_pid"
 report function $? $((SECONDS - function_start))
 

@@ -47,6 +47,8 @@ step scan_shift make scan-shift NETLIST="$final.v" THREADS=4
 step scan_shift_bad make scan-shift-bad NETLIST="$final.v" THREADS=4
 step reset_sim make reset-sim NETLIST="$final.v" THREADS=4
 step reset_sim_bad make reset-sim-bad NETLIST="$final.v" THREADS=4
+step macro_rates make macro-rates THREADS=4
+step macro_rates_bad make macro-rates-bad THREADS=4
 step floorplan_check make floorplan-check THREADS=4
 step floorplan_check_bad make floorplan-check-bad THREADS=4
 step clock_check make clock-check CHECK_DB="$final.odb" THREADS=4

@@ -2701,9 +2701,10 @@ module spf_tb;
     real port_pending_reads = real'(window_pending_reads) / cycles;
     real port_pending_writes = real'(window_requests) / (4.0 * cycles);
 
-    // The mutant check simulates the design flattened, without the macro instances
+    // The monitors reach inside the register files, so they stand in a file of
+    // their own that only the project's macro-rate run compiles in.
     if (macro_monitors == 0) begin
-      $display("note: no register file instance in the design, so the macro rates are not measured");
+      $display("note: no macro monitor in this run, so the macro rates are not measured");
       return;
     end
     if (macro_monitors != 8)
@@ -3052,50 +3053,3 @@ module spf_tb;
   endtask
 
 endmodule
-
-// Counts a register file's reads and writes at its own enables while the workload window is open
-module spf_macro_monitor (
-  input logic pending,
-  input logic read_clock,
-  input logic read_enable,
-  input logic write_clock,
-  input logic write_enable
-);
-  import spf_tb_pkg::*;
-
-  initial
-    macro_monitors++;
-
-  always @(posedge read_clock)
-    if (macro_window && read_enable === 1'b1) begin
-      if (pending)
-        pending_macro_reads++;
-      else
-        stream_macro_reads++;
-    end
-
-  always @(posedge write_clock)
-    if (macro_window && write_enable === 1'b1) begin
-      if (pending)
-        pending_macro_writes++;
-      else
-        stream_macro_writes++;
-    end
-
-endmodule
-
-bind fakeregfile_64x64 spf_macro_monitor u_monitor (
-  .pending      (1'b0),
-  .read_clock   (rclk),
-  .read_enable  (ren_in),
-  .write_clock  (wclk),
-  .write_enable (wen_in)
-);
-
-bind fakeregfile_128x64 spf_macro_monitor u_monitor (
-  .pending      (1'b1),
-  .read_clock   (rclk),
-  .read_enable  (ren_in),
-  .write_clock  (wclk),
-  .write_enable (wen_in)
-);
