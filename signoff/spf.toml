@@ -123,6 +123,22 @@ fails = "bench"
 patch = "tests/cases/fault_grant_no_compare.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/fault_grant_free_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_mbist_ready_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_queue_twin_full.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_bypass_kept.patch"
+fails = "bench"
+
 # Supply feed points under the bumps, written by flow/update_sources.tcl
 [power]
 # Feed points of 8 bumps on a die of 193.212 x 98.010 um, written by flow/bumps.tcl
