@@ -341,16 +341,25 @@ foreach registration $registrations {
         append line [format "  %s %2d points %6.2f mV (%.2f %%) at (%.1f, %.1f) %s" $net_name \
             [llength [dict get $points $net_name]] $drop [expr {100 * $drop / ($supply * 1e3)}] $x $y $inst]
         if {$drop > [lindex $registration_worst 0]} {
-            set registration_worst [list $drop "$net_name at $name"]
+            set registration_worst [list $drop "$net_name at $name" $points]
         }
     }
     summarize $line
 }
 file delete {*}[glob -nocomplain [file join $out *.registration.*]]
 if {[llength $registrations]} {
-    lassign $registration_worst drop where
+    lassign $registration_worst drop where points
     summarize [format "registrations: worst %.2f mV (%.2f %%), %s, over %d registrations" $drop \
         [expr {100 * $drop / ($supply * 1e3)}] $where [llength $registrations]]
+
+    # The worst registration's feed points, in the form of the sign-off
+    # configuration's [power] sources, so that sign-off can solve it too
+    set file [open [file join $out worst_registration.toml] w]
+    puts $file "# Feed points of the worst registration, $where, written by flow/ir.tcl"
+    dict for {net_name list} $points {
+        puts $file "sources.$net_name = \[[join [lmap point $list {format {["M9", %.3f, %.3f]} {*}$point}] {, }]\]"
+    }
+    close $file
 }
 close $summary
 
