@@ -182,6 +182,14 @@ proc over_macro {x1 y1 x2 y2} {
     return 0
 }
 
+# West of the pending cluster the free part of each band period also carries
+# an M7 strap of each net over the whole height, 23 tracks to either side of
+# the connection. M7's sheet resistance is close to M9's, and the stream
+# banks in the north-west lie farthest from the bumps of a rail at some
+# phases of the bump array, where M9 and M8 carried most of the drop.
+set strap_limit [expr {$grid_version eq "first" ? 0 : round($cluster_left * $dbu)}]
+set strap_offset [expr {round(23 * $m7_pitch * $dbu)}]
+
 set stubs 0
 set vias {}
 foreach net_name {VDD VSS} {
@@ -221,7 +229,7 @@ foreach net_name {VDD VSS} {
         set columns {}
         foreach x $free_centers {
             lappend columns $x
-            if {$grid_version eq "first"} continue
+            if {$grid_version eq "first" || $x < $strap_limit} continue
             foreach side [list [expr {$x - $side_offset}] [expr {$x + $side_offset}]] {
                 if {[over_macro [expr {$side - $stub_half}] $y1 [expr {$side + $stub_half}] $y2]} {
                     lappend columns $side
@@ -241,3 +249,43 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "PDN M7 connections: $stubs"
+
+set straps 0
+set strap_vias {}
+foreach net_name {VDD VSS} side {-1 1} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set m8_boxes {}
+    set m6_boxes {}
+    foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        if {[$box getTechLayer] eq $m8} {
+            lappend m8_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {[$box getTechLayer] eq $m6} {
+            lappend m6_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap box $m8_boxes {lindex $box 1}]]
+    set top [tcl::mathfunc::max {*}[lmap box $m8_boxes {lindex $box 3}]]
+    foreach center $free_centers {
+        if {$center >= $strap_limit} continue
+        set x [expr {$center + $side * $strap_offset}]
+        set x1 [expr {$x - $stub_half}]
+        set x2 [expr {$x + $stub_half}]
+        odb::dbSBox_create $swire [$tech findLayer M7] $x1 $bottom $x2 $top STRIPE
+        incr straps
+        foreach {boxes layer_bottom cut_layer layer_top kind} [list $m8_boxes [$tech findLayer M7] $v7 $m8 upper \
+                $m6_boxes $m6 $v6 [$tech findLayer M7] lower] {
+            foreach box $boxes {
+                lassign $box left low right high
+                if {$x1 < $left || $x2 > $right} continue
+                set key ${kind}_[expr {$high - $low}]
+                if {![dict exists $strap_vias $key]} {
+                    dict set strap_vias $key [lindex [via_array "m7_strap_$key" $layer_bottom $cut_layer $layer_top \
+                        [expr {2 * $stub_half}] [expr {$high - $low}]] 0]
+                }
+                odb::dbSBox_create $swire [dict get $strap_vias $key] $x [expr {($low + $high) / 2}] STRIPE
+            }
+        }
+    }
+}
+puts "PDN M7 straps: $straps"
