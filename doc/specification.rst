@@ -629,13 +629,14 @@ gives A_core = 8,710 / 0.52 = 16,750 µm² and an outline of about 182 x 92 µm.
      - At RTL freeze
    * - Cell area A_cells
      - about 6,650 µm²
-     - 7,530 µm² at depth 44 (commit 603711a)
+     - 7,462 µm² at depth 44 (commit e0a927c)
    * - Core W x H
      - about 182 x 92 µm
-     - 191.916 x 96.120 µm, in a die of 194.076 x 98.280 µm
+     - 191.052 x 95.850 µm, in a die of 193.212 x 98.010 µm
 
-The outline is not frozen yet. It is computed from the synthesized area at
-every run and is fixed at RTL freeze.
+The floorplan script computes the outline from the synthesized area, and the
+sign-off limits hold the die area to the frozen 18,937 µm² as a goal, so a
+netlist that moved the outline would fail sign-off.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -669,7 +670,16 @@ draws about 6.3 mA through its own M4 stripes.
 Macros keep orientation R0 or MY. Their signal pins are all on M4 along one
 short edge (the left under R0, the right under MY), so each bank's pins face
 its channel. Their supply pins are horizontal M4 stripes, which the vertical M5
-straps must cross. A rotated macro would turn the stripes parallel to M5.
+straps must cross. A rotated macro would turn the stripes parallel to M5. The
+stripes start 48 nm (128x64) or 96 nm (64x64) behind the pin column, so a
+via from M5 just inside the pins would land its M4 enclosure on a stripe. The
+floorplan therefore blocks V4 over each macro's pin column, and every pin is
+reached on M4 from its channel.
+
+The pending filter's select cells, AND-OR trees of three to eight inputs that
+pick one set out of 128 for each lookup port, are placed with two free sites
+on either side, so that their pins do not pack. The filter's flops, their
+output inverters and its clock gates are placed without padding.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -781,9 +791,25 @@ need 1 µm between them, so each net gets a third of each layer. Short M7
 connections, outside the reserved bands, join each M8 strap to an M6 strap
 under it. M6 horizontal and M5 vertical straps follow, denser over the tracker
 and the SRAM cluster, and then the M2 and M1 rails along the rows. Every layer
-change has a via array, because ASAP7 cuts are 6.3 to 17 Ω each. At least two
-M5 straps of each net cross every macro, near a quarter and three quarters of
-its width, since the macro's current leaves through thin M4 stripes (R-6).
+change has a via array, because ASAP7 cuts are 6.3 to 17 Ω each. Four M5
+straps of each net cross every macro, one in each quarter of its width, since
+the macro's current leaves through thin M4 stripes (R-6), and each band period
+over a macro has two more M7 connections.
+
+The M5 straps come as a VDD and VSS pair every 5.4 µm. Over the stream table,
+the pending cluster and the tracker they come twice as often and alternate
+every 1.35 µm, so no rail runs more than about 1.35 µm to a strap of its own
+net. An earlier grid added a second set of pairs 1.35 µm to the right of the
+first, which put two straps of one net side by side and left 4 µm between
+them; under the leaf clock buffers at the edges of the stream-table channels
+M2 and M1 then carried up to 4.1 mV (``runs/ir_closure.rst``).
+
+West of the pending cluster each band period's free part also carries an M7
+strap of each net, 0.544 µm wide, over the whole height, joined to every M8
+and M6 strap of its net that it crosses. M7's sheet resistance (0.40 Ω a
+square) is close to M9's (0.36), and at some phases of the bump array the
+north-west stream banks lie 66 µm from the nearest bump of a rail. The straps
+take about a third of the free M7 tracks there, where few signals use M7.
 
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop is
 linear in current, so that is 3% / 1.25 = 2.4% at the virus's own power, or
