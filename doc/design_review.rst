@@ -125,9 +125,10 @@ partial, the row says so and names what is still needed.
        with its place and a split by layer against the budget
        (``runs/ir_placed.rst``), and ``make ir-final`` measures it again on the
        routed database and fails over the limit (``make ir-final-bad`` shows
-       that it does). Sign-off's ir check passed on the routed block, with
-       11.7 mV (1.85%) on VDD at ``u_stream_bank0`` and 10.2 mV (1.63%) on VSS
-       (``runs/signoff_first.rst``). All figures are estimates, because the
+       that it does). Sign-off's ir check on the routed block went from
+       17.8 mV (2.83%) on VDD with the first grid and stream-table place
+       (``make final GRID=first``) to the figures of the closing run
+       (``runs/ir_closure.rst``, ``doc/ir_report.rst``). All figures are estimates, because the
        macros have a typical view only. ``make floorplan-check`` fails when the
        flow's signal or clock layers reach above M7 or a signal pin lies on M8
        or M9.
@@ -152,13 +153,21 @@ partial, the row says so and names what is still needed.
        offsets than the one the block was signed off with. The pad at
        (175, 75) overhangs the 182 µm edge.
      - medium
-     - Every copy sits at the same phase of the bump array and unmirrored, as
-       the integration notes require. Feed points lie only inside the die.
-     - ``make ir-shifted`` with the bump map moved by half a pitch east, north,
-       west and south (``runs/ir_placed.rst``). Off its phase the block misses
-       the limit by up to 2.8 mV, which is why the integration notes fix the
-       phase. Mirrored copies were not run, because the integration notes
-       forbid them.
+     - The block's M9 carries straps of both nets every 3 µm, so a pad lands
+       on straps of its own net wherever it falls, and IR is solved for every
+       registration that a tile array can give. Feed points lie only inside
+       the die.
+     - Covered. ``make
+       ir-final-registrations`` solves both rails for 35 registrations (every
+       phase on a 12.5 µm grid, and the three mirrored copies), with pads that
+       overhang the die feeding only their part over it, and fails when any
+       registration exceeds the limit. ``make ir-final-registrations-bad``
+       must fail at a limit of 2.0%, and does. The first sweep of the
+       signed-off layout reached 16.38 mV (2.60%). After the alternating M5
+       straps and the west M7 straps the worst is 13.60 mV in the project's
+       solver and 14.5 mV (2.30%) in sign-off's ``ir`` on the same feed
+       points (``runs/ir_closure.rst``). Phases between the grid points were
+       not run.
    * - DR-9
      - The power virus cannot write every pending bank every cycle. The
        plan's allocation, grant and release writes came to about 1.9 a cycle
@@ -166,17 +175,15 @@ partial, the row says so and names what is still needed.
      - medium
      - The specification states the highest rates that traffic reaches, and
        macro power counts at the full 4 and 5 mW whatever the rate.
-     - Partly covered. Bench run ``+test=workload`` prints FIGURE lines with
-       the read and write rates of both tables. The IR runs and
-       ``make macro-power-check`` count every macro at its fixed 4 or 5 mW. The
-       bench works the rates out from port events (two bank accesses per
-       trained store, one bank write per request, and one read of all pending
-       banks per store or snoop that may hit the filter), so the sweep's reads
-       are left out and nothing is counted at the macros. The rates of the
-       workload run are recorded and compared with the specification's table
-       in ``runs/signoff_first.rst`` (pending banks written 0.164 times a
-       cycle each). Counting the accesses at the macros' own pins is still
-       missing.
+     - Covered. Bench run ``+test=workload`` prints FIGURE lines with the
+       read and write rates of both tables from the port events, and ``make
+       macro-rates`` runs it with a monitor in every register file that counts
+       the accesses at the macros' own enables, and fails when the two
+       disagree by more than 0.005 a bank a cycle. On the RTL both give
+       stream banks read and written once a cycle and pending banks read once
+       and written 0.164 times a cycle. ``make macro-rates-bad`` must fail on
+       a pending bank written twice a request, and does. The IR runs and
+       ``make macro-power-check`` count every macro at its fixed 4 or 5 mW.
    * - DR-10
      - A stream is evicted while its lines are pending and is then retrained.
        The tracker check misses a line that is pending but no longer in

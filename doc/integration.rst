@@ -294,15 +294,34 @@ Placement and routing around the block
 --------------------------------------
 
 The outline is fixed at RTL freeze and given in the specification (Floorplan).
-Every copy sits at the same phase of the bump array as the block was signed
-off with, and unmirrored. Bump (*i*, *j*) lies at (25 + 50 *i*,
-25 + 50 *j*) µm from the block's lower-left corner and carries VDD where
-*i* + *j* is even and VSS where it is odd, with a 16 µm landing pad on the
-block's M9. Copies can therefore only be offset from one another by
-(50 *a*, 50 *b*) µm with *a* + *b* even, since an odd step swaps VDD and VSS. A
-mirrored or rotated copy no longer has its pads under the bumps. The IR runs with the bump map shifted by half a pitch in x and in y show the margin
-if the top level cannot keep this (DR-8). Their figures are recorded with those
-runs.
+The block was signed off with bump (*i*, *j*) at (25 + 50 *i*, 25 + 50 *j*) µm
+from its lower-left corner, carrying VDD where *i* + *j* is even and VSS where
+it is odd, each with a 16 µm pad over the block's M9. The block's M9 has
+straps of both nets every 3 µm over the whole core, so a pad of either net
+lies over two or three straps of its own net wherever it falls, and the top
+level connects each pad only to the straps of its own net.
+
+A copy may therefore sit at another phase of the bump array, or mirrored.
+``make ir-final-registrations`` solved both rails for the phases 0 to 87.5 µm
+in x and 0 to 37.5 µm in y in steps of 12.5 µm, which cover every placement
+on that grid, and for the copies mirrored about either axis or both, with a
+pad that overhangs the die feeding only the straps under its part over the
+die. The worst of these 35 registrations reads 13.60 mV (2.16%) in the
+project's solver, VSS with the bump rows at y = 12.5 and 62.5 µm, and 14.5 mV
+(2.30%) in sign-off's ``ir`` on the same feed points, against the limit of
+15.1 mV (2.4%) at the workload's power (``runs/ir_closure.rst``). Phases
+between the 12.5 µm grid points were not run. The signed-off phase reads
+11.2 mV on VDD in sign-off.
+
+The block's static IR drop is signed off on its own, from its M9 pads down to
+the cells, with ideal supplies at the pads, against 2.4% per rail at its
+power-virus power (3% at 1.25 times that power). Its drop at the signed-off
+phase uses 1.8% of the supply on VDD and 1.5% on VSS, and up to 2.3% at the
+worst registration. The drop from the bumps through the package and the top
+level's metal to the block's pads adds to it, so the chip's budget for that
+path is what the chip's limit leaves above the block's share: at most 0.1%
+(0.6 mV) at the worst registration, or 0.6% (3.7 mV) on VDD at the signed-off
+phase, at the block's power-virus power.
 
 One third of the M7 tracks over the block stays free for the top level's
 core-to-L2 buses. M7 runs north to south on a 64 nm pitch, with its vertical
@@ -314,12 +333,6 @@ the core's east edge to 9 tracks, from x = 191.536 to 192.112 µm. The block
 draws nothing in these bands, and its LEF leaves them free. A bus can use them
 only to cross the block from north to south. M8 and M9 over the block carry its
 supply grid and take no top level signals.
-
-The block's static IR drop is signed off on its own, from its M9 pads down to
-the cells, at 2.4% per rail at its power-virus power (3% at 1.25 times that
-power). The drop from the bumps through the package and the top level's metal
-to those pads adds to it, so the chip's budget for that path comes on top of
-the block's.
 
 Estimates
 ---------
