@@ -9,17 +9,17 @@ spf,bench_stream_bank_writes_per_cycle,1
 spf,bench_tracker_entries,44
 spf,bench_window_end_ns,4940
 spf,bench_window_start_ns,495.6
-spf,cell_area_um2,8423.39
+spf,cell_area_um2,8488.83
 spf,core_area_um2,18312.3
 spf,die_area_um2,18936.7
 spf,excepted_endpoints,328
 spf,exceptions,16
-spf,hold_slack_ns,0.013857
+spf,hold_slack_ns,0.015653
 spf,issue_rate_vs_depth_pct,95.2727
 spf,max_delays_ns,11.1111
 spf,period_ns,1.1111
-spf,power_mw,43.8693
-spf,setup_slack_ns,0.047653
+spf,power_mw,43.9497
+spf,setup_slack_ns,0.05783
 spf,synth_cells,48870
 spf,timed_endpoints,38888
-spf,wire_length_um,446903
+spf,wire_length_um,453257
