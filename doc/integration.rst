@@ -93,35 +93,36 @@ from the mean clock arrival like the budgets. The top level's driver and wire
 count towards it. The figures are the ``HANDOFF <corner> input hold`` lines of
 ``build/handoff/model_slow.log``, ``model_typical.log`` and ``model_fast.log``.
 
-The table comes from ``make handoff`` at commit bb65f0a on the final database
-then in ``build/``, whose ``make final`` log reads setup WNS 37.4 ps at SS and
-hold WNS 14.8 ps at FF. The closing run will replace these figures.
+The table comes from the hand-off step of ``make signoff`` on a clean clone of
+commit 17a9a49, the layout of Release 1.0.
 
 .. csv-table:: Hold slack at the inputs without drivers (ps)
    :header: "Inputs", "SS", "TT", "FF", "Least arrival after the mean clock arrival"
 
-   ``st0_*``, 28.2, 17.1, 7.9, 0
-   ``st1_*``, 11.1, 4.8, -0.2, 0.2
-   ``l2_fill_*``, 29.9, 15.7, 5.4, 0
-   ``l2_req_ready``, 44.3, 31.7, 22.2, 0
-   ``snp_req_*``, 26.0, 12.5, 4.6, 0
-   ``snp_rsp_ready``, 18.5, 14.0, 8.8, 0
-   ``apb_*``, 42.7, 24.3, 14.6, 0
-   ``scan_in[6:0]``, -11.5, -6.3, -6.8, 11.5
-   ``scan_in[7]``, 55.3, 31.6, 18.5, 0
+   ``st0_*``, 57.8, 32.9, 17.5, 0
+   ``st1_*``, 42.2, 23.7, 12.4, 0
+   ``l2_fill_*``, 46.5, 25.1, 11.8, 0
+   ``l2_req_ready``, 77.3, 51.7, 35.1, 0
+   ``snp_req_*``, 45.5, 25.5, 15.2, 0
+   ``snp_rsp_ready``, 48.2, 31.5, 19.4, 0
+   ``apb_*``, 39.3, 20.6, 13.0, 0
+   ``scan_in[6:0]``, 11.3, 7.6, 4.6, 0
+   ``scan_in[7]``, 35.7, 18.5, 9.3, 0
 
-``rst_n`` and ``preset_n`` have no hold check, and ``func`` holds
-``test_mode`` and ``scan_en`` at 0, so these four are not timed for hold.
+Every input meets hold in the models' own sessions at every corner, so the
+models and the block's sign-off agree, and the top level needs no more than a
+minimum outside delay of 0 at any interface. ``rst_n`` and ``preset_n`` have
+no hold check, and ``func`` holds ``test_mode`` and ``scan_en`` at 0, so these
+four are not timed for hold.
 
 The log also gives each requirement counted from the edge at the block's clock
-pin, as the model counts it. For ``st1_*`` at FF that is 112.1 ps, and the FF
-model's hold constraint on ``st1_data[4]`` at ideal slews is 104.1 ps, which
-is the same requirement without the 8 ps of uncertainty.
+pin, as the model counts it. For ``st1_*`` at FF that is 98.2 ps after the
+edge at the block's ``clk`` pin, which the FF model's hold constraints carry
+without the 8 ps of uncertainty.
 
-The paths from ``scan_in[6:0]`` end at the scan inputs of flops, which capture
-nothing while ``scan_en`` is low, so their miss in ``func`` has no effect in
-operation. In ``shift`` they are held to the shift constraints, which are handed
-off as SDC alone, without a model.
+The layout of ``signoff-4`` left ``scan_in[6:0]`` 6.8 to 11.5 ps short and
+``st1_*`` 0.2 ps short in these sessions. The Release 1.0 layout meets them
+with 4.6 ps and 12.4 ps to spare at FF.
 
 Clocks and resets
 -----------------
@@ -311,16 +312,16 @@ project's solver, VSS with the bump rows at y = 12.5 and 62.5 µm, and 14.5 mV
 (2.30%) in sign-off's ``ir`` on the same feed points, against the limit of
 15.1 mV (2.4%) at the workload's power (``runs/ir_closure.rst``). Phases
 between the 12.5 µm grid points were not run. The signed-off phase reads
-11.2 mV on VDD in sign-off.
+10.8 mV on VDD and 8.95 mV on VSS in sign-off.
 
 The block's static IR drop is signed off on its own, from its M9 pads down to
 the cells, with ideal supplies at the pads, against 2.4% per rail at its
 power-virus power (3% at 1.25 times that power). Its drop at the signed-off
-phase uses 1.8% of the supply on VDD and 1.5% on VSS, and up to 2.3% at the
+phase uses 1.7% of the supply on VDD and 1.4% on VSS, and up to 2.3% at the
 worst registration. The drop from the bumps through the package and the top
 level's metal to the block's pads adds to it, so the chip's budget for that
 path is what the chip's limit leaves above the block's share: at most 0.1%
-(0.6 mV) at the worst registration, or 0.6% (3.7 mV) on VDD at the signed-off
+(0.6 mV) at the worst registration, or 0.7% (4.3 mV) on VDD at the signed-off
 phase, at the block's power-virus power.
 
 One third of the M7 tracks over the block stays free for the top level's

@@ -115,11 +115,19 @@ inverter has few pins for its width.
    * - ``congestion-l``
      - ``congestion-j`` with the dense M5 straps alternating every 1.35 µm
        over the stream table, the pending cluster and the tracker
-       (``ir_closure.rst``); the layout that was kept
+       (``ir_closure.rst``)
      - 47
      - 40
      - +26.4
      - +19.6
+     - 0
+   * - ``ir-m7-straps``
+     - ``congestion-l`` with M7 straps west of the pending cluster
+       (``ir_closure.rst``); the layout that was kept
+     - 41
+     - 44
+     - +50.0
+     - +9.8, +16.0 after the ECO
      - 0
 
 Padding only the select cells took the overflow from 97 to 19 tracks and
@@ -140,10 +148,12 @@ pin is reached on M4 from the channel, and no later trial left a violation.
 What is left
 ------------
 
-The grid of ``ir_closure.rst`` moves the dense M5 straps, and with it the
-overflow came out at 40 tracks (``congestion-l``), spread over the cluster
-and the filter, with setup still met. That layout was kept, because it clears
-the IR hot spots. The table of the closing run gives its figures.
+The grid of ``ir_closure.rst`` moves the dense M5 straps and adds M7 straps
+in the west, and with it the overflow came out at 40 and 44 tracks
+(``congestion-l``, ``ir-m7-straps``), spread over the cluster and the filter,
+with timing met. The last was kept, because it clears the IR hot spots and
+holds every registration on the bump array within the limit. Its figures in
+the closing run are in ``runs.rst``.
 
 In ``congestion-j``, 20 of the 23 remaining tracks lie over the lower right
 pending bank (x 106.6 to 115.1 µm, y 28 to 47 µm), each one track over a

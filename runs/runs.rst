@@ -192,6 +192,156 @@ placed standard-cell and macro area in µm².
      - 0
      - 59,147
      - 10,483
+   * - ``congestion-a``
+     - 3263ad6 and a trial change
+     - final database
+     - +37.4
+     - 0
+     - +14.8 (FF)
+     - 97 tracks
+     - 0
+     -
+     -
+   * - ``congestion-b``
+     - 3263ad6 and a trial change
+     - final database
+     - +40.8
+     - 0
+     - +15.2 (FF)
+     - 19 tracks
+     - 0
+     -
+     -
+   * - ``congestion-c``
+     - 3263ad6 and a trial change
+     - detailed route
+     -
+     -
+     -
+     - 13 tracks
+     - 3, stopped
+     -
+     -
+   * - ``congestion-e``
+     - 3263ad6 and a trial change
+     - final database
+     - +39.5
+     - 0
+     - +18.8 (FF)
+     - 419 tracks
+     - 0
+     -
+     -
+   * - ``congestion-g``
+     - 3263ad6 and a trial change
+     - final database
+     - +24.5
+     - 0
+     - +18.4 (FF)
+     - 46 tracks
+     - 0
+     -
+     -
+   * - ``congestion-h``
+     - 3263ad6 and a trial change
+     - detailed route
+     - -8.0 (repair)
+     - -19.3
+     -
+     - 3530 tracks
+     - 1800, stopped
+     -
+     -
+   * - ``congestion-i``
+     - bce1860 and a trial change
+     - final database
+     - +31.8
+     - 0
+     - +18.8 (FF)
+     - 23 tracks
+     - 0
+     -
+     -
+   * - ``congestion-j``
+     - bce1860 and a trial change
+     - final database
+     - +41.8
+     - 0
+     - +20.0 (FF)
+     - 23 tracks
+     - 0
+     -
+     -
+   * - ``congestion-k``
+     - bce1860 and a trial change
+     - final database
+     - +49.5
+     - 0
+     - +10.4 (FF)
+     - 42 tracks
+     - 0
+     -
+     -
+   * - ``ir-first``
+     - bce1860, GRID=first
+     - final database, sign-off power and ir
+     - +21.1
+     - 0
+     - +19.8 (FF)
+     - 35 tracks
+     - 0
+     -
+     -
+   * - ``congestion-l``
+     - 8c62b52
+     - final database
+     - +26.4
+     - 0
+     - +19.6 (FF)
+     - 40 tracks
+     - 0
+     - 58,930
+     -
+   * - ``preview-8c62b52``
+     - 8c62b52
+     - sign-off without the function checks
+     - +33.7
+     - 0
+     - +18.1 (FF)
+     - 40 tracks
+     - 0 beyond stock
+     - 58,930
+     -
+   * - ``ir-m7-macro``
+     - e23a869 and a trial change
+     - final database
+     - +31.1
+     - 0
+     - +11.8 (FF)
+     - 31 tracks
+     - 0
+     -
+     -
+   * - ``ir-stream-down``
+     - e23a869 and a trial change
+     - final database
+     - +40.8
+     - 0
+     - +14.0 (FF)
+     - 54 tracks
+     - 0
+     -
+     -
+   * - ``ir-m7-straps``
+     - b9d43ee
+     - final database
+     - +50.0
+     - 0
+     - +16.0 (FF)
+     - 44 tracks
+     - 0
+     -
+     -
 
 The ``ci-7c9f079`` row is a CI run on a clean clone. The CI run of 61de7c0,
 after the IR changes, gave the figures of ``ir-final`` again (+30.5 ps, 55,828
@@ -210,4 +360,9 @@ Records
   that passed.
 * ``ir_routed.rst``: IR drop on the routed block, and the clock-buffer
   spreading that was not kept.
-* ``signoff.csv``: the figures of ``signoff-3`` and ``signoff-4``, written by ``--record``.
+* ``congestion.rst``: global-route overflow, its cause in the pending filter
+  and over the lower right pending bank, and the trials.
+* ``ir_closure.rst``: the IR hot spots under the leaf clock buffers, the
+  alternating M5 and west M7 straps, and the sweep over bump registrations.
+* ``signoff.csv``: the figures of the last ``make signoff``, written by
+  ``--record``.
