@@ -37,9 +37,11 @@ take their activity from it.
    * - Snoops per cycle
      - 1.0
 
-The pending banks are written only when a way is reserved, so no traffic
-writes them every cycle (DR-9). The macro power below does not depend on
-these rates.
+The bench works the table rates out from the port events, and ``make
+macro-rates`` counts the same window's accesses at the macros' own enables
+and finds the same rates. The pending banks are written only when a way is
+reserved, so no traffic writes them every cycle (DR-9). The macro power below
+does not depend on these rates.
 
 Power
 -----
