@@ -342,6 +342,35 @@ placed standard-cell and macro area in µm².
      - 0
      -
      -
+   * - ``record-17a9a49``
+     - 17a9a49
+     - ``make signoff`` on a clean clone, then ``signoff run --record``
+     - +57.8
+     - 0
+     - +15.7 (FF)
+     - 44 tracks, none short
+     - 0 beyond stock
+     - 59,979
+     - 10,549
+   * - ``release-1.0``
+     - df48f86
+     - ``make signoff SIGNOFF_ARGS=--release``, clean clone
+     - +57.8
+     - 0
+     - +15.7 (FF)
+     - 44 tracks, none short
+     - 0 beyond stock
+     - 59,979
+     - 10,549
+
+``record-17a9a49`` first ran ``make signoff SIGNOFF_ARGS="--release --record"``,
+whose sign-off step stopped at once because a release compares its figures
+with the record and cannot write it, while every own check passed. The
+sign-off run was then repeated in the same clone with ``--record`` alone and
+ended ``SIGNOFF PASS spf: 29 passed``, and its ``runs/signoff.csv`` was
+committed as df48f86. ``release-1.0`` on a clean clone of df48f86 ended
+``SIGNOFF PASS spf: 30 passed`` with the record compared, and every own check
+passed (``release_1_0.rst``).
 
 The ``ci-7c9f079`` row is a CI run on a clean clone. The CI run of 61de7c0,
 after the IR changes, gave the figures of ``ir-final`` again (+30.5 ps, 55,828
@@ -364,5 +393,5 @@ Records
   and over the lower right pending bank, and the trials.
 * ``ir_closure.rst``: the IR hot spots under the leaf clock buffers, the
   alternating M5 and west M7 straps, and the sweep over bump registrations.
-* ``signoff.csv``: the figures of the last ``make signoff``, written by
-  ``--record``.
+* ``release_1_0.rst``: the release run.
+* ``signoff.csv``: the figures of ``record-17a9a49``, written by ``--record``.
