@@ -112,6 +112,14 @@ inverter has few pins for its width.
      - +49.5
      - +10.4
      - 0
+   * - ``congestion-m``
+     - ``congestion-l`` with the pending banks in one row of two pairs along
+       the north edge instead of a 2x2 cluster
+     - 197
+     - 274
+     - +19.9 (repair)
+     -
+     - not kept, figures after repair only
    * - ``congestion-l``
      - ``congestion-j`` with the dense M5 straps alternating every 1.35 µm
        over the stream table, the pending cluster and the tracker
@@ -164,8 +172,9 @@ filter, whose lookups come from the store lanes in the west, the snoop port in
 the south and the issue unit in the east, so the placer spreads it on both
 sides of the cluster. Holding the filter east of the cluster
 (``congestion-h``) sent all of those wires over both columns of banks instead,
-and widening the gap between the banks (``congestion-k``) only moved the
-crossing. Closing the last tracks needs either fewer nets across the cluster,
+widening the gap between the banks (``congestion-k``) only moved the
+crossing, and a row of two pairs along the north edge (``congestion-m``)
+overflowed by 274 tracks at x 140 to 160 µm, y 20 to 50 µm. Closing the last tracks needs either fewer nets across the cluster,
 which means a different cluster arrangement in the floorplan, or a filter
 split by the side that looks it up, which is an RTL change, and neither was
 made. The remaining overflow lies on edges that all have free tracks, and the

@@ -302,6 +302,16 @@ placed standard-cell and macro area in µm².
      - 0
      - 58,930
      -
+   * - ``congestion-m``
+     - 8c62b52 and a trial change
+     - global route and repair
+     - +19.9 (repair)
+     - 0
+     -
+     - 274 tracks
+     - not routed
+     -
+     -
    * - ``preview-8c62b52``
      - 8c62b52
      - sign-off without the function checks
