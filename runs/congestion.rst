@@ -119,7 +119,7 @@ inverter has few pins for its width.
      - 274
      - +19.9 (repair)
      -
-     - not kept, figures after repair only
+     - routed; only the figures after repair were kept
    * - ``congestion-l``
      - ``congestion-j`` with the dense M5 straps alternating every 1.35 µm
        over the stream table, the pending cluster and the tracker

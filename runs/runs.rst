@@ -304,12 +304,12 @@ placed standard-cell and macro area in µm².
      -
    * - ``congestion-m``
      - 8c62b52 and a trial change
-     - global route and repair
+     - final database; only the figures after repair were kept
      - +19.9 (repair)
      - 0
      -
      - 274 tracks
-     - not routed
+     -
      -
      -
    * - ``preview-8c62b52``
