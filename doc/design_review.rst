@@ -15,6 +15,15 @@ bench run (``+test=NAME``, see ``tb/README.rst``), a Murphi model run of
 make targets, or a run record in ``runs/``. Where that cover is missing or only
 partial, the row says so and names what is still needed.
 
+The plan of release 1.1, which adds ``CTRL.seq_only`` as an ECO on the 1.0
+database, was reviewed the same way before the ECO was built, and E-1 to E-5
+are its findings. Their fixes are in the specification (Sequential-only
+training and Release 1.1 ECO), in the patches and the ECO stage, and in the
+sign-off configuration ``signoff/spf_eco.toml``. Where an E row names a bench
+case of the patched testbench or a check of the ``spf-eco`` sign-off run, it
+names the check that covers the row. Its results are recorded with the ECO in
+``runs/eco_1_1.rst``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 6 28 30
@@ -342,3 +351,81 @@ partial, the row says so and names what is still needed.
        effect, with 0.36 mV for V4 to V2, M4 and M3 at the worst bank against
        a budget of 1.2 mV (``runs/ir_placed.rst``, and 0.36 mV again on the
        routed block in ``make ir-final``).
+   * - E-1
+     - The changed registers' fan-in cones are copied from the new synthesis.
+       ``seq_only`` enters the detectors of both halves, so the next state of
+       the stream table's write word, the steps and the candidates all change,
+       and gate names differ between two syntheses. The copy brings thousands
+       of unsized cells into the loop from ``write_word`` through the detector
+       back to ``write_word``, which met 900 MHz in 1.0 only after repair at
+       three stages and hold buffers on extracted wires.
+     - high
+     - The ECO makes the smallest edit that equivalence proves, hand-written
+       gates at the detectors' decision and in the APB register file (about
+       50 cells). It repairs slew, capacitance, setup and hold on the changed
+       logic with every old cell locked, then hold again on extracted
+       parasitics, and takes the cells and nets to repair from the actual
+       edit (specification, Release 1.1 ECO).
+     - The ``spf-eco`` sign-off run: the cells_added and nets_rerouted figures
+       of its frozen check, and its slack check, setup and hold in ``func``
+       and ``shift`` at SS, TT and FF.
+   * - E-2
+     - The two new flops are put on a free-running clock leaf. Their clock
+       gates are their load enables, so on a free ``pclk`` leaf
+       ``held_seq_only`` takes ``apb_pwdata[1]`` at every APB write, and a
+       ``DETECT`` write of 0x802 (threshold 2, distance 8) sets it. On a free
+       ``clk`` leaf the configuration bit samples the ``pclk`` register every
+       cycle, without waiting for the synchronized toggle.
+     - high
+     - ``held_seq_only`` is clocked by the gated clock of ``CTRL``, and the
+       new ``cfg`` bit by the configuration word's gate. The clock-tree
+       exceptions of the ``[frozen]`` table name those two branches.
+     - The equiv check of the ``spf-eco`` sign-off run (the ECO netlist
+       against the synthesized patched RTL, clock gates proved as enables),
+       its rtl check and its crossings check. A bench case of the patched
+       testbench writes ``DETECT`` with bit 1 set and checks that ``CTRL``
+       reads ``seq_only`` as 0 and that strided streams still train.
+   * - E-3
+     - Blocking only a new stride still lets a stride-2 walk out. With
+       threshold 0 and ``seq_only`` set, a unit stream at line 10 that sees
+       line 12 keeps stride 1, but its frontier walks by the delta of 2 and
+       emits 14 and 16.
+     - medium
+     - Under ``seq_only`` a delta other than one line is handled as a far
+       access, and the stream restarts at the new line with a stride of one
+       line, so the example emits 13 and 14. The exact rule, a store to the
+       same line included, is in the specification (Sequential-only
+       training).
+     - A bench case of the patched testbench with threshold 0, ``degree2``
+       set and deltas of 2, -2 and 15 on live streams, checked at the ports
+       against the reference model.
+   * - E-4
+     - The registers of the configuration word carry their bit indices in
+       their names. Appending ``seq_only`` at bit 0 moves every field up one
+       bit, and an import that matches registers by name then reads
+       threshold 5 and distance 4 from the 1.0 flops at their defaults.
+     - high
+     - ``seq_only`` is the first member of ``spf_cfg_t``, so it takes
+       ``cfg[31]`` and every 1.0 configuration register keeps its name and
+       index. The ECO stage stops if a register name of 1.0 is missing from
+       the new netlist.
+     - ``make eco-names``, with ``make eco-names-bad``, which must fail on a
+       patch that appends the field at bit 0. The gatesim check of the
+       ``spf-eco`` sign-off run runs the bench on the synthesized and the
+       final netlist, with the reset values of ``+test=resets`` and the
+       traffic on the default configuration of ``+test=test_mode``.
+   * - E-5
+     - The ECO's sign-off configuration fails as first planned. The cells
+       that the ECO removes fail the placement item of frozen.
+       ``signoff/spf.toml`` cannot be included, because the files would be
+       set twice. The 1.0 design JSON would hold the ECO netlist to the 1.0
+       RTL and run the 1.0 bench, and without the bump feed points IR would
+       be fed from every top strap.
+     - medium
+     - ``signoff/spf_eco.toml`` has its own design JSON, ``eco/design.json``,
+       with the patched RTL and bench. It restates the modes, macros,
+       inserted scan, allowed inputs, crossings, faults and power sources,
+       and lists the cells that the ECO removes or adds under the
+       ``[frozen]`` table's except, each with its reason.
+     - The ``spf-eco`` sign-off run, checks frozen, rtl, equiv, bench and
+       ir.

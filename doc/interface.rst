@@ -1,10 +1,11 @@
 Laatzen-SPF interface
 =====================
 
-This is what the block shows at its ports and registers. Every port transfers on
-a rising edge of its clock when valid and ready are both high. Valid, data and
-ready outputs come from flops. Once valid is high, the sender holds valid and
-data until the transfer.
+This is what the block shows at its ports and registers in release 1.1, which
+adds the ``CTRL.seq_only`` bit to release 1.0 and changes no port. Every port
+transfers on a rising edge of its clock when valid and ready are both high.
+Valid, data and ready outputs come from flops. Once valid is high, the sender
+holds valid and data until the transfer.
 
 Ports
 -----
@@ -284,13 +285,16 @@ L2 and L3 sides see the same reset and treat it as that cancellation, so a
 grant for a cancelled request may still arrive after the reset and is then
 counted as stray. The readies rise again at the earliest in the third ``clk``
 edge after ``rst_n`` rises, and the block accepts a transfer in the first cycle
-in which a ready is high.
+in which a ready is high. A core reset keeps the configuration, ``seq_only``
+included. The core reloads the held values when its reset ends, so stores
+after the reset train under the bit as it was written.
 
 An APB reset (``preset_n`` low) holds ``apb_pready`` low and restores the
-configuration defaults. The core loads the defaults shortly after ``preset_n``
-rises. Traffic goes on meanwhile. The counters are not touched. A memory test
-or a counter snapshot that is under way runs to its end, and ``MBIST_CTRL`` and
-``SNAPSHOT`` read busy until it has ended.
+configuration defaults, which clears ``seq_only``. The core loads the defaults,
+``seq_only`` = 0 included, shortly after ``preset_n`` rises, and trains under
+the old value until then. Traffic goes on meanwhile. The counters are not
+touched. A memory test or a counter snapshot that is under way runs to its end,
+and ``MBIST_CTRL`` and ``SNAPSHOT`` read busy until it has ended.
 
 Test mode
 ---------
@@ -307,19 +311,21 @@ reset synchronizers are bypassed, and the readies may rise in the first
 
 A cycle with ``scan_en`` high loses the state of both domains. Every clock gate
 is open and every flop takes its scan input, so the tables, the tracker, the
-counters, the configuration and every port register are undefined, and so are
-all outputs, readies included. The neighbours must offer no transfer from the
-first ``scan_en`` cycle until both resets below have ended, and treat that
-cycle as a core reset: every accepted store, snoop and request whose answer has
-not left is cancelled, and a grant that arrives for one later is stray.
+counters, the configuration (``seq_only`` included) and every port register are
+undefined, and so are all outputs, readies included. The neighbours must offer
+no transfer from the first ``scan_en`` cycle until both resets below have
+ended, and treat that cycle as a core reset: every accepted store, snoop and
+request whose answer has not left is cancelled, and a grant that arrives for
+one later is stray.
 
 To leave test mode the tester lowers ``scan_en``, then ``test_mode``, and then
 asserts ``rst_n`` and ``preset_n``, in either order or together. From the end
 of the later of the two resets the block is as after power-up: the
-configuration holds its defaults, the tables and the tracker are empty, the
-counters read zero and no memory test is running. The reset rules above hold
-once ``test_mode`` is low, and the first transfer may come in the first cycle
-in which a ready is high.
+configuration holds its defaults (``seq_only`` reads 0 and training is that of
+release 1.0), the tables and the tracker are empty, the counters read zero and
+no memory test is running. The reset rules above hold once ``test_mode`` is
+low, and the first transfer may come in the first cycle in which a ready is
+high.
 
 Memory BIST
 -----------
@@ -372,7 +378,7 @@ read returns 0 then.
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] enable (1)
+     - [0] enable (1), [1] seq_only (0)
    * - 0x008
      - ``DETECT``
      - RW
@@ -405,6 +411,14 @@ read returns 0 then.
 Unused fields read 0. A configuration write reaches the core within 8 ``clk``
 cycles after the APB transfer that wrote it, plus 4 ``pclk`` cycles. The
 configuration registers read back what was written.
+
+``CTRL[1]`` (``seq_only``) is new in release 1.1 and reads back the value last
+written to it, or 0 after an APB reset. Its effect on training is in the
+specification, section Sequential-only training. In release 1.0 the bit was an
+unused field, so software written for 1.0 must write it as 0 to keep the 1.0
+behaviour. ``DETECT`` and every other register are unchanged from release 1.0,
+and a write to any of them leaves ``seq_only`` as it is. A ``DETECT`` write of
+0x802 (threshold 2, distance 8) has bit 1 set and still does not touch it.
 
 .. list-table:: Counters
    :header-rows: 1

@@ -12,7 +12,11 @@ flat in ASAP7 at 900 MHz as one level, ``spf``.
 The port and register contract, with the outcome of every case in which
 requests meet on one line or resource, is in the interface document (Laatzen-SPF
 interface). This document
-describes how the block works inside, and the sizes and margins behind it.
+describes how release 1.1 of the block works inside, and the sizes and margins
+behind it. Release 1.1 differs from release 1.0 only in the ``CTRL.seq_only``
+bit (Sequential-only training), which is made as an ECO on the 1.0 layout
+(Release 1.1 ECO), so the sizes, figures and layout described below are those
+of release 1.0.
 
 Addresses
 ---------
@@ -156,6 +160,55 @@ time in acceptance order.
 A pipeline of several stages reads, updates and writes the table, so a store
 that follows within a few cycles a write to the same entry takes the written
 value by forwarding. No store ever sees a stale entry.
+
+Sequential-only training
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.seq_only`` (bit 1, reset value 0) as a fallback for
+the chip. If strided prefetching costs more L3 bandwidth than it saves on some
+workload, software can confine the block to sequential streams without
+turning it off. While the bit is 0 the block behaves exactly as release 1.0,
+cycle for cycle. While it is 1, only a step of one line trains. A hit whose
+line *x* is not exactly one line from the last line (\|\ *d*\ \| other than
+1, the same line included) is handled as a far access at a stride of one
+line. The last line becomes *x*, confidence becomes 0, the stride keeps its
+direction and becomes one line, and the frontier moves to *x* + 1 for an
+ascending stream and *x* - 1 for a descending one. The stream keeps its tag
+and way. A hit with \|\ *d*\ \| = 1 is trained as above, so a stream whose
+stride is *d* gains confidence and any other takes the stride *d* with
+confidence 0. Misses are allocated as above.
+
+Candidates then follow the usual rules, so every candidate and every later
+frontier steps by exactly one line, whether the stream trained before or after
+the bit was set. With threshold 0, degree 2 and distance 8, a stream at line 10
+with stride +1 that sees line 12 restarts at 12 and emits 13 and 14. The same
+stream seeing line 8 (*d* = -2) restarts at 8 and emits 9 and 10, and seeing
+line 25 (*d* = 15) restarts at 25 and emits 26 and 27. A stream at line 20
+with stride -3, trained while the bit was 0, that sees line 5 restarts at 5
+and emits 4 and 3, and seeing line 20 again it restarts at 20 and emits 19 and
+18.
+
+Note that a second store to the same line also restarts the stream, so under
+``seq_only`` a stream gains confidence only while every store steps one line.
+Stores of less than a line then train only once the store queue has merged
+them into one store a line. We accepted this because the decision uses the
+one-line compare alone, which is found a cycle ahead of the update step and
+keeps the stream table's update loop at its 1.0 timing.
+
+The entry itself holds no mode. A stream trained to stride +3 while the bit
+was 0 keeps that stride until its next store, which the rules above then
+restart, and a stream restarted under the bit trains to any stride again once
+the bit is 0. Candidates emitted before the new value arrived are still queued
+and issued. Both stores of a merged pair are trained under the same value.
+
+The bit crosses to the core with the other configuration fields, and the core
+loads the new value at one ``clk`` edge. A store is trained under the value
+that the core holds in the cycle of its update step. Stores accepted before
+the APB transfer that writes ``CTRL`` completes are trained under the old value,
+and stores accepted 8 ``clk`` cycles plus 4 ``pclk`` cycles after it under the
+new one. Each store in between is trained under one of the two, and once a
+store has seen the new value every later store does. A core reset keeps the
+bit, which the core reloads when its reset ends, and an APB reset clears it.
 
 Candidate queue
 ---------------
@@ -892,3 +945,60 @@ layer from the node voltages so that it can be compared with this table. The
 figures before and after each fix are recorded with those runs. IR is measured
 on the placed design before the outline is frozen, and the grid is designed
 from that run (DR-6).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built as a functional ECO on the routed 1.0 database rather than
+by a new run from the RTL, so the placement, clock tree, routing and grid that
+closed 900 MHz and the IR limit are kept. The change is small. On the APB side a
+new register ``held_seq_only`` sits beside ``held_enable`` on the gated clock of
+the ``CTRL`` register, so it loads ``apb_pwdata[1]`` only on a ``CTRL`` write
+and takes 0 in an APB reset. On the core side the configuration word ``cfg``
+gains the field ``seq_only``, which is loaded with the rest of the word under
+the word's own clock gate, behind the synchronized update toggle. The RTL
+patch gives each detector a ``seq_only`` input for the rules of
+Sequential-only training. The one-line compare of each store is registered
+with the store's delta (``update_not_adjacent`` and
+``update_second_not_adjacent``, four flops), so the update step only gains a
+gate. In the netlist the decision is made by forcing, in each half, the first
+detector's stride input to one line and its delta input to far, and the
+second detector's delta input to far. The ``CTRL`` read-back completes the
+change. No port
+and no macro changes.
+
+``seq_only`` is the first member of ``spf_cfg_t``, so it takes the top bit
+(``cfg[31]``) and every 1.0 configuration register keeps its name and bit
+index. Appended at bit 0 instead, it would move every field up one bit, and a
+flow that matches registers by name would read threshold 5 and distance 4 out
+of the 1.0 flops at their defaults (E-4 in the design review).
+
+``rtl/``, ``constraints/`` and the 1.0 flow scripts stay unchanged, so make
+still rebuilds the 1.0 database exactly. The RTL and testbench changes are
+patches in ``eco/``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``, and ``make eco-synth`` synthesizes that copy with the 1.0
+settings. The ECO stage then starts from the 1.0 final database:
+
+* It makes the smallest netlist edit that equivalence proves, about 50
+  hand-written cells at the detectors' decision and in the APB register file.
+  Copying the changed registers' fan-in cones from the new netlist would bring
+  thousands of unsized cells into the stream table's write loop (E-1).
+* It stops if a register name of 1.0 is missing from the new netlist
+  (``make eco-names``). ``make eco-names-bad`` must fail on a patch that
+  appends the field at bit 0.
+* The two new flops go on the clock nets of their own clock gates, because the
+  gates are their load enables (E-2). ``held_seq_only`` joins scan chain 7, and
+  the ``cfg`` bit the nearest ``clk`` chain, which becomes one flop longer.
+* The new cells are placed with every old cell locked. Slew, capacitance,
+  setup and hold are repaired on the changed logic, the changed nets are
+  routed incrementally, and hold is repaired again on extracted parasitics.
+  The rows are then refilled and a new GDS is written.
+
+The ECO is signed off with ``signoff/spf_eco.toml``, named ``spf-eco``, under
+the same limits as 1.0. It has a design JSON of its own (``eco/design.json``),
+which names the patched RTL and testbench. ``signoff/spf.toml`` cannot be
+included, because it would set the files twice, so the configuration restates
+the modes, macros, inserted scan, allowed inputs, crossings, faults and the
+bump feed points for IR. Its ``[frozen]`` table compares the result with the
+1.0 final database and lists every cell that the ECO removes or adds, with the
+reason (E-5). The ECO's run record is ``runs/eco_1_1.rst``.
