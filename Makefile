@@ -285,7 +285,10 @@ IR_DB ?= $(PLACE_DB)
 IR_NETLIST ?= $(FLOW_OUT)/2_place.v
 CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
 	SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(KIT_DIR)/verilog/stdcell/empty.v
-DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# The testbench of the design JSON that BENCH_JSON names: the ECO's checks take
+# eco/design.json.
+BENCH_JSON ?= design.json
+DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_JSON)")); print($(1))')
 BENCH := $(call DESIGN_FIELD," ".join(d["bench"]["files"]))
 BENCH_TOP := $(call DESIGN_FIELD,d["bench"]["top"])
 BENCH_TIMESCALE := $(call DESIGN_FIELD,d["bench"]["timescale"])
@@ -460,7 +463,9 @@ gds-check-bad: flow/gds_merge.py tests/cases/gds_lef_vias.def
 # database without a clock tree.
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 HANDOFF_OUT := $(BUILD)/handoff
-HANDOFF_DB ?= $(FLOW_OUT)/final.odb
+# The views of the release come from the ECO's final database; set
+# HANDOFF_DB=build/flow/final.odb for those of 1.0.
+HANDOFF_DB ?= $(ECO_FLOW_OUT)/final.odb
 HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
 HANDOFF_TREE ?= 1
 HANDOFF_ENV = $(FLOW_ENV) FLOW_FAST_LIBS= HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_DB=$(HANDOFF_DB) \
@@ -539,30 +544,32 @@ clock-check-bad: scripts/check_clock.tcl tests/cases/clock_bad.tcl
 # The IR runs take the workload on the final netlist, whose nets match the
 # database, and keep their results apart from those of the placed design.
 FINAL_CHECK_OUT := $(BUILD)/checks
-IR_FINAL_SETTINGS = IR_DB=$(FLOW_OUT)/final.odb IR_NETLIST=$(FLOW_OUT)/final.v IR_OUT=$(BUILD)/ir_final
+FINAL_DIR ?= $(FLOW_OUT)
+IR_FINAL_OUT ?= $(BUILD)/ir_final
+IR_FINAL_SETTINGS = IR_DB=$(FINAL_DIR)/final.odb IR_NETLIST=$(FINAL_DIR)/final.v IR_OUT=$(IR_FINAL_OUT)
 
 ir-final:
-	@$(call need,$(FLOW_OUT)/final.odb,ir-final)
+	@$(call need,$(FINAL_DIR)/final.odb,ir-final)
 	@$(MAKE) --no-print-directory ir $(IR_FINAL_SETTINGS)
 
 ir-final-registrations:
-	@$(call need,$(FLOW_OUT)/final.odb,ir-final-registrations)
+	@$(call need,$(FINAL_DIR)/final.odb,ir-final-registrations)
 	@$(MAKE) --no-print-directory ir-registrations $(IR_FINAL_SETTINGS)
 
 # The verdict must fail with each rail fed at a single point.
 ir-final-bad:
-	@$(call need,$(FLOW_OUT)/final.odb,ir-final-bad)
+	@$(call need,$(FINAL_DIR)/final.odb,ir-final-bad)
 	@! $(MAKE) --no-print-directory ir $(IR_FINAL_SETTINGS) IR_SPLIT=0 IR_SOURCES=tests/cases/ir_one_bump.toml \
 		IR_NOMINAL=one_bump
-	@grep -q '^CHECK FAIL' $(BUILD)/ir_final/one_bump.log
+	@grep -q '^CHECK FAIL' $(IR_FINAL_OUT)/one_bump.log
 
 # The registration verdict must fail with the limit set between the nominal
 # worst and the worst registration.
 ir-final-registrations-bad:
-	@$(call need,$(FLOW_OUT)/final.odb,ir-final-registrations-bad)
+	@$(call need,$(FINAL_DIR)/final.odb,ir-final-registrations-bad)
 	@! $(MAKE) --no-print-directory ir-registrations $(IR_FINAL_SETTINGS) IR_LIMITS=tests/cases/ir_registration_tight.toml \
 		IR_REGISTRATIONS_RUN=registrations_bad
-	@grep -q '^CHECK FAIL: .*the registration' $(BUILD)/ir_final/registrations_bad.log
+	@grep -q '^CHECK FAIL: .*the registration' $(IR_FINAL_OUT)/registrations_bad.log
 
 .PHONY: ir-final ir-final-registrations ir-final-registrations-bad ir-final-bad
 
@@ -718,3 +725,35 @@ eco-equivalence: $(ECO_FINAL_DEF) $(ECO_NETLIST) tools/equivalence.yaml.in flow/
 	cd $$(realpath $(ECO_EQUIV_OUT)) && $(EQUIV_CMD) job.yaml
 
 .PHONY: eco-equivalence
+
+# The ECO's new cells, written into the frozen table of its sign-off
+eco-frozen: eco/update_frozen.tcl
+	@$(call need,$(ECO_FLOW_OUT)/eco_cells.txt,eco-frozen)
+	tclsh eco/update_frozen.tcl $(ECO_FLOW_OUT)/eco_cells.txt signoff/spf_eco.toml
+
+.PHONY: eco-frozen
+
+# The ECO's abstract must equal 1.0's pin for pin. The 1.0 abstract is written
+# from 1.0's final database beside the hand-off views, and the bad target
+# moves one pin of a copy, which the comparison must find.
+HANDOFF_1_0_OUT := $(BUILD)/handoff_1_0
+
+handoff-lef-check: scripts/compare_lef.py
+	@$(call need,$(HANDOFF_OUT)/$(TOP).lef,handoff-lef-check)
+	@$(call need,$(FLOW_OUT)/final.odb,handoff-lef-check)
+	rm -rf $(HANDOFF_1_0_OUT)
+	mkdir -p $(HANDOFF_1_0_OUT)
+	@$(FLOW_ENV) FLOW_FAST_LIBS= HANDOFF_OUT=$(HANDOFF_1_0_OUT) HANDOFF_DB=$(FLOW_OUT)/final.odb HANDOFF_TREE=1 \
+		HANDOFF_STEP=layout $(PNR_CMD) -log $(HANDOFF_1_0_OUT)/layout.log flow/handoff.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF_1_0_OUT)/layout.log; exit 1; }
+	python3 scripts/compare_lef.py --top $(TOP) $(HANDOFF_1_0_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP).lef
+
+handoff-lef-check-bad: scripts/compare_lef.py tests/cases/lef_move_pin.py
+	@$(call need,$(HANDOFF_1_0_OUT)/$(TOP).lef,handoff-lef-check-bad)
+	python3 tests/cases/lef_move_pin.py $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_1_0_OUT)/moved.lef 'st0_data[0]'
+	@! python3 scripts/compare_lef.py --top $(TOP) $(HANDOFF_1_0_OUT)/$(TOP).lef $(HANDOFF_1_0_OUT)/moved.lef \
+		> $(HANDOFF_1_0_OUT)/moved.log
+	@grep -E '^LEF (FAIL|pin)' $(HANDOFF_1_0_OUT)/moved.log
+	@grep -q '^LEF pin st0_data\[0\] differs' $(HANDOFF_1_0_OUT)/moved.log
+
+.PHONY: handoff-lef-check handoff-lef-check-bad

@@ -66,7 +66,8 @@ proc touch {net} {
 }
 
 # One new cell: gate NAME MASTER {PIN NET ...}, where the output's NET is a
-# name for a new net and every input's NET is a net of the database.
+# name for a new net (NAME_out when it is NAME) and every input's NET is a net
+# of the database.
 proc gate {name master connections} {
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} {
@@ -80,6 +81,9 @@ proc gate {name master connections} {
             fail "$master has no pin $pin"
         }
         if {[$iterm getIoType] eq "OUTPUT"} {
+            if {$net eq $name} {
+                set net ${name}_out
+            }
             set net [odb::dbNet_create $::block $net]
             set output $net
         }
@@ -132,8 +136,10 @@ proc move_loads {from to} {
 proc register {name neighbour d_net} {
     set master [[[inst_of $neighbour] getMaster] getName]
     set qn_name "eco_[regsub -all {[^A-Za-z0-9]+} $name _]_qn"
-    set output [gate $name $master [list CLK [pin_net $neighbour CLK] SE [pin_net $neighbour SE] \
-        D $d_net QN $qn_name]]
+    # Bit selects in a register's name are escaped in the database, as the
+    # netlist reader stores those of the other registers.
+    set output [gate [string map {[ \\[ ] \\]} $name] $master [list CLK [pin_net $neighbour CLK] \
+        SE [pin_net $neighbour SE] D $d_net QN $qn_name]]
     dict set ::neighbours [lindex $::added end] [inst_of $neighbour]
     puts "ECO register $name beside $neighbour on [[pin_net $neighbour CLK] getName]"
     return $output
@@ -476,6 +482,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "ECO [llength $eco_cells] cells after repair, [dict size $touched] nets to route"
+
+# The new cells, for the frozen table of the ECO's sign-off
+set file [open [file join $build eco_cells.txt] w]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $eco_cells] {
+    puts $file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $file
 reroute ECO_REPAIR
 report_eco_paths ECO_REPAIR
 
