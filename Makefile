@@ -515,28 +515,33 @@ pin-table: scripts/pin_table.py
 .PHONY: pin-table
 
 # Timing summary of a sign-off run, written into the docs
-TIMING_SUMMARY_FROM ?= build/signoff/spf
+# Release 1.1's run, with 1.0's worst slacks beside it
+TIMING_SUMMARY_FROM ?= build/signoff/spf-eco
+TIMING_SUMMARY_CONFIG ?= signoff/spf_eco.toml
+TIMING_SUMMARY_BASELINE ?= build/signoff/spf
 
 timing-summary: scripts/timing_summary.py
-	python3 scripts/timing_summary.py $(TIMING_SUMMARY_FROM) --out doc/timing_summary.rst
+	python3 scripts/timing_summary.py $(TIMING_SUMMARY_FROM) --config $(TIMING_SUMMARY_CONFIG) \
+		$(if $(TIMING_SUMMARY_BASELINE),--baseline $(TIMING_SUMMARY_BASELINE)) --out doc/timing_summary.rst
 
 .PHONY: timing-summary
 
 # Clock skew and insertion delay at both corners
 CHECK_DB ?= $(FLOW_OUT)/final.odb
+CLOCK_CHECK_OUT ?= $(FLOW_OUT)
 
 clock-check: scripts/check_clock.tcl
 	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) \
-		$(PNR_CMD) -log $(FLOW_OUT)/check_clock.log scripts/check_clock.tcl > /dev/null; \
-		status=$$?; grep -E '^(CLOCK|FAULT|CHECK)' $(FLOW_OUT)/check_clock.log; exit $$status
+		$(PNR_CMD) -log $(CLOCK_CHECK_OUT)/check_clock.log scripts/check_clock.tcl > /dev/null; \
+		status=$$?; grep -E '^(CLOCK|FAULT|CHECK)' $(CLOCK_CHECK_OUT)/check_clock.log; exit $$status
 
 # The check must fail on a tree with one register clocked from the port.
 clock-check-bad: scripts/check_clock.tcl tests/cases/clock_bad.tcl
 	@! $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) \
 		CHECK_CASE=tests/cases/clock_bad.tcl \
-		$(PNR_CMD) -log $(FLOW_OUT)/check_clock_bad.log scripts/check_clock.tcl > /dev/null
-	@grep -E '^(CLOCK|FAULT|CHECK)' $(FLOW_OUT)/check_clock_bad.log
-	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_clock_bad.log
+		$(PNR_CMD) -log $(CLOCK_CHECK_OUT)/check_clock_bad.log scripts/check_clock.tcl > /dev/null
+	@grep -E '^(CLOCK|FAULT|CHECK)' $(CLOCK_CHECK_OUT)/check_clock_bad.log
+	@grep -q '^CHECK FAIL' $(CLOCK_CHECK_OUT)/check_clock_bad.log
 
 .PHONY: clock-check clock-check-bad
 

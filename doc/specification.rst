@@ -203,12 +203,13 @@ and issued. Both stores of a merged pair are trained under the same value.
 
 The bit crosses to the core with the other configuration fields, and the core
 loads the new value at one ``clk`` edge. A store is trained under the value
-that the core holds in the cycle of its update step. Stores accepted before
-the APB transfer that writes ``CTRL`` completes are trained under the old value,
-and stores accepted 8 ``clk`` cycles plus 4 ``pclk`` cycles after it under the
-new one. Each store in between is trained under one of the two, and once a
-store has seen the new value every later store does. A core reset keeps the
-bit, which the core reloads when its reset ends, and an APB reset clears it.
+that the core holds in the cycle of its lookup, one cycle before its update
+step. Stores accepted before the APB transfer that writes ``CTRL`` completes
+are trained under the old value, and stores accepted 8 ``clk`` cycles plus 4
+``pclk`` cycles after it under the new one. Each store in between is trained
+under one of the two, and once a store has seen the new value every later store
+does. A core reset keeps the bit, which the core reloads when its reset ends,
+and an APB reset clears it.
 
 Candidate queue
 ---------------
@@ -956,16 +957,15 @@ new register ``held_seq_only`` sits beside ``held_enable`` on the gated clock of
 the ``CTRL`` register, so it loads ``apb_pwdata[1]`` only on a ``CTRL`` write
 and takes 0 in an APB reset. On the core side the configuration word ``cfg``
 gains the field ``seq_only``, which is loaded with the rest of the word under
-the word's own clock gate, behind the synchronized update toggle. The RTL
-patch gives each detector a ``seq_only`` input for the rules of
-Sequential-only training. The one-line compare of each store is registered
-with the store's delta (``update_not_adjacent`` and
-``update_second_not_adjacent``, four flops), so the update step only gains a
-gate. In the netlist the decision is made by forcing, in each half, the first
-detector's stride input to one line and its delta input to far, and the
-second detector's delta input to far. The ``CTRL`` read-back completes the
-change. No port
-and no macro changes.
+the word's own clock gate, behind the synchronized update toggle. In the
+training pipeline each half decides at the lookup whether its store, and the
+second store of a merged pair, restarts its stream (``seq_only`` set and the
+delta other than one line). Four registers carry that decision beside the
+deltas (``update_restart`` and ``update_second_restart``), so the update step,
+which closed 900 MHz with little to spare, only gains one gate. A restart then
+forces the first detector's stride input to one line and makes both
+detectors' deltas read far. The ``CTRL`` read-back completes the change. No
+port and no macro changes.
 
 ``seq_only`` is the first member of ``spf_cfg_t``, so it takes the top bit
 (``cfg[31]``) and every 1.0 configuration register keeps its name and bit
@@ -979,16 +979,19 @@ patches in ``eco/``, which ``make eco-sources`` applies to a copy in
 ``build/eco/src``, and ``make eco-synth`` synthesizes that copy with the 1.0
 settings. The ECO stage then starts from the 1.0 final database:
 
-* It makes the smallest netlist edit that equivalence proves, about 50
-  hand-written cells at the detectors' decision and in the APB register file.
+* It makes the smallest netlist edit that equivalence proves, 48
+  hand-written cells (six of them registers) at the detectors' decision and in
+  the APB register file.
   Copying the changed registers' fan-in cones from the new netlist would bring
   thousands of unsized cells into the stream table's write loop (E-1).
 * It stops if a register name of 1.0 is missing from the new netlist
   (``make eco-names``). ``make eco-names-bad`` must fail on a patch that
   appends the field at bit 0.
-* The two new flops go on the clock nets of their own clock gates, because the
-  gates are their load enables (E-2). ``held_seq_only`` joins scan chain 7, and
-  the ``cfg`` bit the nearest ``clk`` chain, which becomes one flop longer.
+* The two configuration flops go on the clock nets of their own clock gates,
+  because the gates are their load enables (E-2), and the four restart
+  registers on the leaves of the delta registers beside them. Each joins the
+  scan chain of the register it sits beside, right after it: ``held_seq_only``
+  chain 7, and the five ``clk`` registers chains 0 and 1.
 * The new cells are placed with every old cell locked. Slew, capacitance,
   setup and hold are repaired on the changed logic, the changed nets are
   routed incrementally, and hold is repaired again on extracted parasitics.

@@ -78,8 +78,8 @@ step eco_scan_shift_bad make scan-shift-bad NETLIST="$eco.v" SCAN_LOG=build/eco/
 step eco_reset_sim make reset-sim NETLIST="$eco.v" RESET_RUN=eco_reset_sim THREADS=4
 step eco_reset_sim_bad make reset-sim-bad NETLIST="$eco.v" THREADS=4
 step eco_macro_rates make macro-rates "$eco_bench" MACRO_RATES_OUT=build/eco/macro_rates THREADS=4
-step eco_clock_check make clock-check CHECK_DB="$eco.odb" FLOW_OUT=build/eco/flow THREADS=4
-step eco_clock_check_bad make clock-check-bad CHECK_DB="$eco.odb" FLOW_OUT=build/eco/flow THREADS=4
+step eco_clock_check make clock-check CHECK_DB="$eco.odb" CLOCK_CHECK_OUT=build/eco/flow THREADS=4
+step eco_clock_check_bad make clock-check-bad CHECK_DB="$eco.odb" CLOCK_CHECK_OUT=build/eco/flow THREADS=4
 step eco_layout_check make layout-check LAYOUT_DEF="$eco.def" FINAL_CHECK_OUT=build/eco/checks THREADS=4
 step eco_layout_check_bad make layout-check-bad LAYOUT_DEF="$eco.def" FINAL_CHECK_OUT=build/eco/checks THREADS=4
 step eco_macro_power_check make macro-power-check MACRO_POWER_DB="$eco.odb" MACRO_POWER_OUT=build/eco/checks THREADS=4

@@ -388,7 +388,7 @@ def join_names(names):
 
 
 # The summary
-def summary(folder, config, out):
+def summary(folder, config, out, baseline=None):
     report = Report(os.path.join(folder, "report.json"))
     limits, mode_sdc = read_config(config)
     timing = os.path.join(folder, "timing")
@@ -676,6 +676,26 @@ def summary(folder, config, out):
                 f" Its SDC cuts hold from {join_names(f'``{port}``' for port in cut)}, and with it the removal check."
                 if cut else ""), ""]
 
+    if baseline:
+        # The same figures of an earlier run, such as the release before an ECO
+        base_report = Report(os.path.join(baseline, "report.json"))
+        base_name = base_report.data.get("name") or os.path.basename(baseline)
+        compare_rows = []
+        for mode in MODES:
+            for corner in CORNERS:
+                row = [f"``{mode}``", corner]
+                for name in ("setup", "hold"):
+                    before = base_report.figure(f"{name}_slack_{mode}_{corner}_ns")
+                    after = report.figure(f"{name}_slack_{mode}_{corner}_ns")
+                    row += [ps(before), ps(after), f"{(after - before) * 1000.0:+.1f}"]
+                compare_rows.append(row)
+        lines += section(f"Against ``{base_name}``")
+        lines += [f"The worst slacks of this run beside those of the sign-off run ``{base_name}`` in "
+                  f"``{baseline}``, whose verdict is {base_report.data.get('verdict', 'not given')}.", ""]
+        lines += list_table("Worst slack before and after (ps)",
+                            ["Mode", "Corner", f"Setup ``{base_name}``", "Setup", "Change",
+                             f"Hold ``{base_name}``", "Hold", "Change"], compare_rows)
+
     lines += section("Worst paths")
     lines += ["The table gives each mode's worst setup and hold path at the corner where it binds, as "
               "``setup.rpt`` and ``hold.rpt`` of that corner list it. Each one is the worst path that the sign-off "
@@ -759,9 +779,11 @@ def main():
     parser.add_argument("folder", nargs="?", default="build/signoff/spf")
     parser.add_argument("--config", default="signoff/spf.toml")
     parser.add_argument("--out", default="doc/timing_summary.rst")
+    parser.add_argument("--baseline", help="an earlier sign-off run whose worst slacks are set beside these")
     arguments = parser.parse_args()
     try:
-        summary(arguments.folder.rstrip("/"), arguments.config, arguments.out)
+        summary(arguments.folder.rstrip("/"), arguments.config, arguments.out,
+                arguments.baseline.rstrip("/") if arguments.baseline else None)
     except (Failure, OSError) as failure:
         print(f"TIMING SUMMARY FAIL: {failure}", file=sys.stderr)
         sys.exit(1)
