@@ -77,6 +77,23 @@ diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
      enable: 1'b1,
      threshold: 3'd2,
      distance: 6'd8,
+diff -ruN a/rtl/spf_tracker.sv b/rtl/spf_tracker.sv
+--- a/rtl/spf_tracker.sv
++++ b/rtl/spf_tracker.sv
+@@ -223,9 +223,11 @@
+     return found;
+   endfunction
+ 
+-  assert property (@(posedge clk) disable iff (!reset_n || tables_clear)
++  // A scan_en cycle opens every clock gate and loses the table, so the checks
++  // rest until the reset that must follow it.
++  assert property (@(posedge clk) disable iff (!reset_n || tables_clear || scan_en)
+     allocate |-> !line_in_use(valid_q, line_q, allocate_line));
+-  assert property (@(posedge clk) disable iff (!reset_n || tables_clear) allocate |-> free_any);
++  assert property (@(posedge clk) disable iff (!reset_n || tables_clear || scan_en) allocate |-> free_any);
+ 
+   // events
+   assign grants_received = fill_q;
 diff -ruN a/rtl/spf_train.sv b/rtl/spf_train.sv
 --- a/rtl/spf_train.sv
 +++ b/rtl/spf_train.sv
