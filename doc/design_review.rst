@@ -360,12 +360,13 @@ names the check that covers the row. Its results are recorded with the ECO in
        back to ``write_word``, which met 900 MHz in 1.0 only after repair at
        three stages and hold buffers on extracted wires.
      - high
-     - The ECO makes the smallest edit that equivalence proves, hand-written
-       gates at the detectors' decision and in the APB register file (about
-       50 cells). It repairs slew, capacitance, setup and hold on the changed
-       logic with every old cell locked, then hold again on extracted
-       parasitics, and takes the cells and nets to repair from the actual
-       edit (specification, Release 1.1 ECO).
+     - The ECO makes the smallest edit that equivalence proves, 45
+       hand-written cells at the detectors' decision and in the APB register
+       file, with the restart decided and registered at the lookup so that
+       the update path gains one gate. It repairs slew, capacitance, setup and
+       hold on the changed logic with every old cell and net held, then hold
+       again on extracted parasitics, and takes the cells and nets to repair
+       from the actual edit (specification, Release 1.1 ECO).
      - The ``spf-eco`` sign-off run: the cells_added and nets_rerouted figures
        of its frozen check, and its slack check, setup and hold in ``func``
        and ``shift`` at SS, TT and FF.
@@ -382,9 +383,9 @@ names the check that covers the row. Its results are recorded with the ECO in
        exceptions of the ``[frozen]`` table name those two branches.
      - The equiv check of the ``spf-eco`` sign-off run (the ECO netlist
        against the synthesized patched RTL, clock gates proved as enables),
-       its rtl check and its crossings check. A bench case of the patched
-       testbench writes ``DETECT`` with bit 1 set and checks that ``CTRL``
-       reads ``seq_only`` as 0 and that strided streams still train.
+       its rtl check and its crossings check. ``+test=config,seq_only`` of the
+       patched testbench writes ``DETECT`` with bit 1 set and checks that
+       ``CTRL`` reads ``seq_only`` as 0 and that strided streams still train.
    * - E-3
      - Blocking only a new stride still lets a stride-2 walk out. With
        threshold 0 and ``seq_only`` set, a unit stream at line 10 that sees
@@ -396,9 +397,9 @@ names the check that covers the row. Its results are recorded with the ECO in
        line, so the example emits 13 and 14. The exact rule, a store to the
        same line included, is in the specification (Sequential-only
        training).
-     - A bench case of the patched testbench with threshold 0, ``degree2``
-       set and deltas of 2, -2 and 15 on live streams, checked at the ports
-       against the reference model.
+     - ``+test=config,seq_only`` of the patched testbench, with threshold 0,
+       ``degree2`` set and deltas of 2, -2, 15, -15, 3, 0 and -3 on live
+       streams, each requested line checked against the rule.
    * - E-4
      - The registers of the configuration word carry their bit indices in
        their names. Appending ``seq_only`` at bit 0 moves every field up one
@@ -429,3 +430,28 @@ names the check that covers the row. Its results are recorded with the ECO in
        ``[frozen]`` table's except, each with its reason.
      - The ``spf-eco`` sign-off run, checks frozen, rtl, equiv, bench and
        ir.
+   * - E-6
+     - Found while the ECO was built. Keeping a repeated line of a one-line
+       stream under ``seq_only``, as release 1.0 does, needs the entry's
+       stride, which comes from the write register for a chained entry. The
+       compare put four gates ahead of the first detector's hit, and the
+       first ECO run missed setup by 491 ps at global route.
+     - high
+     - Under ``seq_only`` every hit that is not exactly one line away, a
+       repeated line included, is a far access at a stride of one line, as
+       the plan words it. A store stream with several stores to a line then
+       trains only once they are merged (specification, Sequential-only
+       training).
+     - ``runs/eco_1_1_attempts.rst``, and ``+test=config,seq_only`` with a
+       repeated line on a stream of stride -1.
+   * - E-7
+     - Found by the patched testbench. The tracker's assertions are not
+       disabled while ``scan_en`` is high, where every clock gate is open and
+       the table is lost, so ``+test=test_mode`` fails at some seeds (21, 23
+       and 24 with 1.0's bench and RTL).
+     - low
+     - The RTL patch disables both assertions while ``scan_en`` is high. No
+       logic changes. Release 1.0 keeps the weakness, and its run passes at
+       seed 12.
+     - ``+test=test_mode`` of the patched testbench, which also ran at seeds
+       12, 21, 23, 24, 30 and 31 in the simulator.

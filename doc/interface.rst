@@ -291,8 +291,11 @@ after the reset train under the bit as it was written.
 
 An APB reset (``preset_n`` low) holds ``apb_pready`` low and restores the
 configuration defaults, which clears ``seq_only``. The core loads the defaults,
-``seq_only`` = 0 included, shortly after ``preset_n`` rises, and trains under
-the old value until then. Traffic goes on meanwhile. The counters are not
+``seq_only`` = 0 included, at the latest 7 ``pclk`` plus 8 ``clk`` cycles after
+``preset_n`` rises, and trains under the old values until then. It may load
+them while ``preset_n`` is still low, since the reset forces the update toggle
+to 0, which the core sees as a change whenever an odd number of configuration
+writes came before. Traffic goes on meanwhile. The counters are not
 touched. A memory test or a counter snapshot that is under way runs to its end,
 and ``MBIST_CTRL`` and ``SNAPSHOT`` read busy until it has ended.
 

@@ -979,7 +979,7 @@ patches in ``eco/``, which ``make eco-sources`` applies to a copy in
 ``build/eco/src``, and ``make eco-synth`` synthesizes that copy with the 1.0
 settings. The ECO stage then starts from the 1.0 final database:
 
-* It makes the smallest netlist edit that equivalence proves, 48
+* It makes the smallest netlist edit that equivalence proves, 45
   hand-written cells (six of them registers) at the detectors' decision and in
   the APB register file.
   Copying the changed registers' fan-in cones from the new netlist would bring

@@ -19,8 +19,8 @@ except = [
 ]
 reason = "the six registers of the patched RTL are new sinks of the kept clock tree: held_seq_only and cfg[31] on the nets of their own clock gates, update_restart and update_second_restart beside the delta registers on their leaves; eco/edit.tcl lists every cell it adds in build/eco/flow/eco_cells.txt, and make eco-frozen writes the registers here. The added gates and buffers change no kept item, and the goals below bound them"
 
-# Goals of the ECO, from the patch: 48 hand-written cells (six of them
-# registers) and up to 12 buffers from its repair; about 120 nets gain or lose
+# Goals of the ECO, from the patch: 45 hand-written cells (six of them
+# registers) and up to 15 buffers from its repair; about 120 nets gain or lose
 # a pin, and repair may touch a quarter more. No old cell is removed, moved or
 # resized.
 [[goal]]
