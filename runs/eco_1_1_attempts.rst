@@ -40,8 +40,9 @@ Restart decided at the update
 -----------------------------
 
 The patch then forced the entry's stride to one line after its select and
-made the detectors' deltas read far, with the restart decided in the update
-cycle from ``cfg.seq_only`` and the delta.
+made the detectors' deltas read far. The one-line compare was registered with
+the delta (``update_not_adjacent``), and the restart was that register and
+``cfg.seq_only``, taken in the update cycle.
 
 ::
 
@@ -51,21 +52,21 @@ cycle from ``cfg.seq_only`` and the delta.
     eco_h0_stride_0/Y (OR2x2)                                    739.4
 
 The new configuration register drove every forcing gate of both halves
-unbuffered. Registering the one-line compare with the delta
-(``update_not_adjacent``, decided at the lookup) moved the worst path to that
-register's input, at -248.8 ps, where the new gates had been placed at the
-middle of everything they touch, scan enable and clock nets included. With
-each new register on its neighbour and the gates at the median of their
-drivers and loads it read -172.2 ps, and -28.8 ps after repair of the new
-cells alone, still on the compare's input.
+unbuffered, a gate ahead of the forcing. The whole decision, ``seq_only``
+included, therefore moved to the lookup.
 
 Kept: the restart registered at the lookup
 ------------------------------------------
 
 The kept patch registers the whole decision at the lookup (``update_restart``
 and ``update_second_restart`` take ``seq_only`` and the delta's compare), so a
-forcing gate sees a register output. The compare ends in an OA31 that takes
-delta bits 4 and 5, the latest, alone.
+forcing gate sees a register output. Its first run read -248.8 ps at the new
+registers' inputs, where the new gates had been placed at the middle of
+everything they touch, scan enable and clock nets included. With each new
+register on its neighbour it read -172.2 ps, and -28.8 ps after repair of the
+new cells alone, with the gates at the median of every pin they touch. Placed
+at the median of their drivers and loads, with the compare ending in an OA31
+that takes delta bits 4 and 5, the latest, alone, the edit was kept:
 
 ::
 

@@ -373,6 +373,73 @@ placed standard-cell and macro area in µm².
      - 59,979
      - 10,549
 
+   * - ``eco-hit-gate``
+     - before 4f6c341 (ECO in progress)
+     - ECO global route
+     - -491.0
+     - -17,291.7
+     - +23.8 (FF)
+     - 41 tracks (1.0's), none added
+     - not routed
+     -
+     -
+   * - ``eco-restart-update``
+     - before 4f6c341
+     - ECO global route
+     - -239.7
+     - -7,928.3
+     - +24.3 (FF)
+     - 41 tracks (1.0's), none added
+     - not routed
+     -
+     -
+   * - ``eco-restart-lookup-placed``
+     - before 4f6c341
+     - ECO global route, after repair of the new cells
+     - -28.8
+     - -35.2
+     - +24.6 (FF)
+     - 41 tracks (1.0's), none added
+     - not routed
+     -
+     -
+   * - ``eco-restart-lookup``
+     - 4f6c341
+     - ECO global route, after repair of the new cells
+     - +29.5
+     - 0
+     - +24.5 (FF)
+     - 41 tracks (1.0's), none added
+     - 0
+     - 60,031
+     -
+   * - ``eco-final``
+     - 4f6c341
+     - ECO routed, hold stage and final database (extracted)
+     - +42.6
+     - 0
+     - +16.0 (FF)
+     - 41 tracks (1.0's), none added
+     - 0
+     - 60,031
+     -
+   * - ``record-7f1e726-eco``
+     - 7f1e726
+     - ``signoff run signoff/spf_eco.toml --record``
+     - +52.0
+     - 0
+     - +15.7 (FF)
+     - 41 tracks (1.0's), none added
+     - 0 beyond stock
+     - 60,031
+     - 10,555
+
+The ``eco-*`` rows are the runs of the release 1.1 ECO stage on the 1.0
+final database (``eco_1_1_attempts.rst``), judged at the slow corner on
+estimated wires until ``eco-final``. ``record-7f1e726-eco`` is the ECO's
+sign-off run with ``--record``, which ended ``SIGNOFF PASS spf-eco: 30
+passed``.
+
 ``record-17a9a49`` first ran ``make signoff SIGNOFF_ARGS="--release --record"``,
 whose sign-off step stopped at once because a release compares its figures
 with the record and cannot write it, while every own check passed. The
@@ -404,4 +471,7 @@ Records
 * ``ir_closure.rst``: the IR hot spots under the leaf clock buffers, the
   alternating M5 and west M7 straps, and the sweep over bump registrations.
 * ``release_1_0.rst``: the release run.
+* ``eco_1_1_attempts.rst``: the ECO runs before the kept edit of release 1.1,
+  and the first faults of its sign-off configuration.
+* ``eco_1_1.rst``: the ECO of release 1.1, before and after.
 * ``signoff.csv``: the figures of ``record-17a9a49``, written by ``--record``.

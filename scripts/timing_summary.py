@@ -692,9 +692,10 @@ def summary(folder, config, out, baseline=None):
         lines += section(f"Against ``{base_name}``")
         lines += [f"The worst slacks of this run beside those of the sign-off run ``{base_name}`` in "
                   f"``{baseline}``, whose verdict is {base_report.data.get('verdict', 'not given')}.", ""]
+        this_name = report.data.get("name") or os.path.basename(folder)
         lines += list_table("Worst slack before and after (ps)",
-                            ["Mode", "Corner", f"Setup ``{base_name}``", "Setup", "Change",
-                             f"Hold ``{base_name}``", "Hold", "Change"], compare_rows)
+                            ["Mode", "Corner", f"Setup ``{base_name}``", f"Setup ``{this_name}``", "Change",
+                             f"Hold ``{base_name}``", f"Hold ``{this_name}``", "Change"], compare_rows)
 
     lines += section("Worst paths")
     lines += ["The table gives each mode's worst setup and hold path at the corner where it binds, as "
