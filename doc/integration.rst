@@ -7,6 +7,26 @@ block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
 what the chip around the block has to do.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register bit, ``CTRL[1]`` (``seq_only``, reset value 0),
+and nothing else that the chip sees. No port is added or moved, the outline,
+the supply pads and the grid are those of 1.0, and the abstract equals 1.0's
+pin for pin (``make handoff-lef-check`` compares size, origin, class and the
+direction, use and shapes of all 421 pins). Software that writes ``CTRL``
+must write bit 1 as 0 to keep the behaviour of 1.0, where that bit was unused.
+
+Inside the block the ECO placed 52 cells in place of fill, six of them
+registers, and rerouted 131 nets on M2 to M7. The new M7 wiring keeps out of
+the reserved bands, and nothing changed on M8 or M9. Scan chains 0, 1 and 7
+are two, three and one register longer (1,293, 1,294 and 85). The timing
+models are written from the ECO's database. The APB inputs ``apb_paddr``,
+``apb_psel``, ``apb_penable`` and ``apb_pwdata[1]`` gain a path into the
+``CTRL`` read-back, and the other ports' paths are those of 1.0. The figures
+below are those of release 1.0 unless a paragraph names 1.1. The IR drop of
+1.1 equals 1.0's to 0.01 mV (``doc/ir_report.rst``).
+
 Ports and edges
 ---------------
 

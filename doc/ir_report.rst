@@ -234,6 +234,33 @@ nearest VSS bump 66 µm from the north-west stream banks. It reads 13.60 mV
 limit. The integration notes therefore allow any registration on that grid
 and mirrored copies. Phases between the grid points were not run.
 
+Release 1.1
+-----------
+
+The ECO of release 1.1 adds 52 cells in place of fill and leaves the grid as
+it was, so its drop is 1.0's. Sign-off's ``ir`` on the ECO's database with the
+same workload and feed points (``spf-eco`` in ``release-1.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.0 (``release-1.0``)
+     - Release 1.1 (``release-1.1``)
+   * - VDD
+     - 10.8 mV (1.71%) at ``u_stream_bank0`` (15.26, 82.85)
+     - 10.8 mV (1.71%) at ``u_stream_bank0`` (15.26, 82.85)
+   * - VSS
+     - 8.95 mV (1.42%) at ``u_stream_bank3`` (68.38, 82.85)
+     - 8.96 mV (1.42%) at ``u_stream_bank3`` (68.38, 82.85)
+   * - Power at the workload
+     - 43.95 mW
+     - 43.96 mW
+
+The project's solver gives VDD 10.15 mV and VSS 8.42 mV on the nominal bump
+map for both releases, and 13.60 mV (2.16%) at the worst of the 35
+registrations (``make ir-final-registrations`` on each database).
+
 Estimates
 ---------
 

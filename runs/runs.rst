@@ -434,11 +434,22 @@ placed standard-cell and macro area in µm².
      - 60,031
      - 10,555
 
+   * - ``release-1.1``
+     - 2819ccf
+     - ``make signoff SIGNOFF_ARGS=--release``, clean clone, 1.0 and the ECO
+     - +52.0 (``spf-eco``)
+     - 0
+     - +15.7 (FF)
+     - 44 tracks (1.0's), none added
+     - 0 beyond stock
+     - 60,031
+     - 10,555
 The ``eco-*`` rows are the runs of the release 1.1 ECO stage on the 1.0
 final database (``eco_1_1_attempts.rst``), judged at the slow corner on
 estimated wires until ``eco-final``. ``record-7f1e726-eco`` is the ECO's
 sign-off run with ``--record``, which ended ``SIGNOFF PASS spf-eco: 30
-passed``.
+passed``. ``release-1.1`` ended ``SIGNOFF PASS spf: 30 passed``, ``SIGNOFF
+PASS spf-eco: 31 passed`` and 43 of 43 own steps (``release_1_1.rst``).
 
 ``record-17a9a49`` first ran ``make signoff SIGNOFF_ARGS="--release --record"``,
 whose sign-off step stopped at once because a release compares its figures
@@ -474,4 +485,5 @@ Records
 * ``eco_1_1_attempts.rst``: the ECO runs before the kept edit of release 1.1,
   and the first faults of its sign-off configuration.
 * ``eco_1_1.rst``: the ECO of release 1.1, before and after.
+* ``release_1_1.rst``: the release run of 1.1, with 1.0 rebuilt beside it.
 * ``signoff.csv``: the figures of ``record-17a9a49``, written by ``--record``.

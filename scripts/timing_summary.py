@@ -259,6 +259,18 @@ def read_config(config):
     return ports, modes
 
 
+def read_files_def(config):
+    """The final DEF that a configuration names under [files]."""
+    try:
+        with open(config, "rb") as stream:
+            files = tomllib.load(stream).get("files", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{config}: {error}")
+    if "def" not in files:
+        raise Failure(f"{config} names no files.def")
+    return files["def"]
+
+
 def budgets(entries, mode, names):
     """The limits' outside budgets (input, output) that cover the ports in a mode."""
     found = {"input_ns": set(), "output_ns": set()}
@@ -631,7 +643,7 @@ def summary(folder, config, out, baseline=None):
     name = report.data.get("name")
     version = report.data.get("version")
     verdict = report.data.get("verdict")
-    layout = report.data["inputs"].get("build/flow/final.def")
+    layout = report.data["inputs"].get(read_files_def(config))
     run_words = [f"``{name}``" if name else "unnamed"]
     if version:
         run_words.append(f"sign-off {version}")
