@@ -70,7 +70,7 @@
       "+test=retrain +seed=7",
       "+test=snoop_pressure +seed=8",
       "+test=resets +seed=9",
-      "+test=config +seed=10",
+      "+test=config,seq_only +seed=10",
       "+test=mbist +seed=11",
       "+test=test_mode +seed=12"
     ]

@@ -105,6 +105,7 @@ module spf_apb
   logic       detect_clk;
   logic       throttle_clk;
   logic       age_clk;
+  logic       held_seq_only;
   logic       held_enable;
   logic [2:0] held_threshold;
   logic [5:0] held_distance;
@@ -124,8 +125,10 @@ module spf_apb
 
   always_ff @(posedge ctrl_clk) begin
     if (!apb_reset_n) begin
+      held_seq_only <= CFG_DEFAULT.seq_only;
       held_enable <= CFG_DEFAULT.enable;
     end else begin
+      held_seq_only <= apb_pwdata[1];
       held_enable <= apb_pwdata[0];
     end
   end
@@ -184,6 +187,7 @@ module spf_apb
   end
 
   assign held = '{
+    seq_only: held_seq_only,
     enable: held_enable,
     threshold: held_threshold,
     distance: held_distance,
@@ -277,6 +281,7 @@ module spf_apb
     end
     if (select_ctrl) begin
       read_word[0] = held_enable;
+      read_word[1] = held_seq_only;
     end
     if (select_detect) begin
       read_word[2:0] = held_threshold;

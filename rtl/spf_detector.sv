@@ -15,6 +15,7 @@ module spf_detector
   input  logic [2:0]               threshold,
   input  logic [5:0]               distance,          // furthest candidate, in strides from x
   input  logic                     degree2,           // up to two candidates, else one
+  input  logic                     restart,           // hit taken as a far access (seq_only)
 
   // store
   input  logic                     hit,               // entry valid with the store's stream tag
@@ -51,8 +52,8 @@ module spf_detector
   logic keep;
   logic restride;
 
-  assign same_line = delta_magnitude == '0;
-  assign near = delta_magnitude[5:4] == 2'b00;
+  assign same_line = (delta_magnitude == '0) & !restart;
+  assign near = (delta_magnitude[5:4] == 2'b00) & !restart;
   assign matching = near & !same_line & (delta_magnitude[3:0] == stride_in) & (delta_negative == descending_in);
 
   // A done frontier has left the page in the stride's direction, so it counts

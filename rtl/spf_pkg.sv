@@ -72,6 +72,7 @@ package spf_pkg;
 
   // configuration, held in the core domain
   typedef struct packed {
+    logic       seq_only;
     logic       enable;
     logic [2:0] threshold;
     logic [5:0] distance;
@@ -83,6 +84,7 @@ package spf_pkg;
   } spf_cfg_t;
 
   localparam spf_cfg_t CFG_DEFAULT = '{
+    seq_only: 1'b0,
     enable: 1'b1,
     threshold: 3'd2,
     distance: 6'd8,

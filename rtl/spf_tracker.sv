@@ -223,9 +223,11 @@ module spf_tracker
     return found;
   endfunction
 
-  assert property (@(posedge clk) disable iff (!reset_n || tables_clear)
+  // A scan_en cycle opens every clock gate and loses the table, so the checks
+  // rest until the reset that must follow it.
+  assert property (@(posedge clk) disable iff (!reset_n || tables_clear || scan_en)
     allocate |-> !line_in_use(valid_q, line_q, allocate_line));
-  assert property (@(posedge clk) disable iff (!reset_n || tables_clear) allocate |-> free_any);
+  assert property (@(posedge clk) disable iff (!reset_n || tables_clear || scan_en) allocate |-> free_any);
 
   // events
   assign grants_received = fill_q;

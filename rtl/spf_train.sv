@@ -118,6 +118,8 @@ module spf_train
   logic [1:0]              update_delta_negative;
   logic [1:0][5:0]         update_second_delta;
   logic [1:0]              update_second_delta_negative;
+  logic [1:0]              update_restart;
+  logic [1:0]              update_second_restart;
 
   logic [1:0]              write_active;
   logic [1:0][5:0]         write_set;
@@ -389,6 +391,10 @@ module spf_train
     update_second_delta <= lookup_second_delta;
     update_second_delta_negative <= lookup_second_delta_negative;
     for (int half = 0; half < 2; half++) begin
+      update_restart[half] <= cfg.seq_only & (lookup_delta[half] != 6'd1);
+      update_second_restart[half] <= cfg.seq_only & (lookup_second_delta[half] != 6'd1);
+    end
+    for (int half = 0; half < 2; half++) begin
       update_stride[half] <= lookup_word[half][SE_STRIDE_LSB +: 4];
       update_descending[half] <= lookup_word[half][SE_DESCENDING];
       update_confidence[half] <= lookup_word[half][SE_CONF_LSB +: 3];
@@ -400,6 +406,11 @@ module spf_train
   // The entry comes from the update registers, or from the write register
   // when the event ahead trained the same entry a cycle earlier. Its frontier
   // is walked up to four strides ahead for the first detector.
+  //
+  // Under seq_only a store that is not one line from the last line restarts
+  // its stream as a far access with a stride of one line. The decision is
+  // made at the lookup, so the update path only gains a gate, and the second
+  // store of a merged pair then always meets a stride of one line.
   logic [1:0][3:0]         entry_stride;
   logic [1:0]              entry_descending;
   logic [1:0][2:0]         entry_confidence;
@@ -423,6 +434,9 @@ module spf_train
         entry_frontier_done[half] = update_frontier_done[half];
         entry_steps[half] = update_steps[half];
         entry_walk[half] = {update_walk[half], 2'b00, update_frontier[half]};
+      end
+      if (update_restart[half]) begin
+        entry_stride[half] = 4'd1;
       end
     end
   end
@@ -455,6 +469,7 @@ module spf_train
       .threshold         (cfg.threshold),
       .distance          (cfg.distance),
       .degree2           (cfg.degree2),
+      .restart           (update_restart[half]),
       .hit               (update_hit[half]),
       .line              (update_line[half][5:0]),
       .delta_magnitude   (update_delta[half]),
@@ -483,6 +498,7 @@ module spf_train
       .threshold         (cfg.threshold),
       .distance          (cfg.distance),
       .degree2           (cfg.degree2),
+      .restart           (update_second_restart[half]),
       .hit               (1'b1),
       .line              (update_second),
       .delta_magnitude   (update_second_delta[half]),

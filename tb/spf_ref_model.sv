@@ -91,6 +91,7 @@ package spf_ref_model_pkg;
   class spf_ref_model;
 
     spf_cfg_t cfg;
+    bit       seq_only;
     bit       strict_sequence;
     longint   sweep_cycles;
     longint   now;
@@ -135,6 +136,7 @@ package spf_ref_model_pkg;
 
     function new();
       cfg = CFG_DEFAULT;
+      seq_only = 1'b0;
       sweep_cycles = 512;
       errors = 0;
       first_error = "";
@@ -333,9 +335,15 @@ package spf_ref_model_pkg;
         move_frontier(index, x + 1);
       end else begin
         index = base + way;
-        if (x != stream_last[index]) begin
-          stride = stream_stride[index];
-          delta = x - stream_last[index];
+        stride = stream_stride[index];
+        delta = x - stream_last[index];
+        if (seq_only && delta != 1 && delta != -1) begin
+          // far access at x with a one-line stride in the stream's direction
+          stream_stride[index] = stride < 0 ? -1 : 1;
+          stream_conf[index] = 0;
+          move_frontier(index, x + stream_stride[index]);
+          stream_last[index] = x;
+        end else if (x != stream_last[index]) begin
           if (delta == stride) begin
             if (stream_conf[index] < 7)
               stream_conf[index]++;
