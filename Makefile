@@ -285,8 +285,7 @@ IR_DB ?= $(PLACE_DB)
 IR_NETLIST ?= $(FLOW_OUT)/2_place.v
 CELL_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
 	SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(KIT_DIR)/verilog/stdcell/empty.v
-# The testbench of the design JSON that BENCH_JSON names: the ECO's checks take
-# eco/design.json.
+# The testbench of the design JSON that BENCH_JSON names
 BENCH_JSON ?= design.json
 DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_JSON)")); print($(1))')
 BENCH := $(call DESIGN_FIELD," ".join(d["bench"]["files"]))
@@ -463,9 +462,7 @@ gds-check-bad: flow/gds_merge.py tests/cases/gds_lef_vias.def
 # database without a clock tree.
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 HANDOFF_OUT := $(BUILD)/handoff
-# The views of the release come from the ECO's final database; set
-# HANDOFF_DB=build/flow/final.odb for those of 1.0.
-HANDOFF_DB ?= $(ECO_FLOW_OUT)/final.odb
+HANDOFF_DB ?= $(FLOW_OUT)/final.odb
 HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
 HANDOFF_TREE ?= 1
 HANDOFF_ENV = $(FLOW_ENV) FLOW_FAST_LIBS= HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_DB=$(HANDOFF_DB) \
@@ -515,10 +512,9 @@ pin-table: scripts/pin_table.py
 .PHONY: pin-table
 
 # Timing summary of a sign-off run, written into the docs
-# Release 1.1's run, with 1.0's worst slacks beside it
-TIMING_SUMMARY_FROM ?= build/signoff/spf-eco
-TIMING_SUMMARY_CONFIG ?= signoff/spf_eco.toml
-TIMING_SUMMARY_BASELINE ?= build/signoff/spf
+TIMING_SUMMARY_FROM ?= build/signoff/spf
+TIMING_SUMMARY_CONFIG ?= signoff/spf.toml
+TIMING_SUMMARY_BASELINE ?=
 
 timing-summary: scripts/timing_summary.py
 	python3 scripts/timing_summary.py $(TIMING_SUMMARY_FROM) --config $(TIMING_SUMMARY_CONFIG) \
@@ -605,160 +601,3 @@ layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad.tcl
 		grep -q "$$fault" $(FINAL_CHECK_OUT)/layout_check_bad.log || { echo "no fault: $$fault"; exit 1; }; done
 
 .PHONY: layout-check layout-check-bad
-
-# Release 1.1: seq_only as an ECO on the 1.0 database
-# The patches in eco/ apply to a copy of the RTL and the testbench, which is
-# synthesized with 1.0's settings. The ECO stages start from 1.0's final
-# database and write their own under build/eco/flow.
-ECO_OUT := $(BUILD)/eco
-ECO_SRC := $(ECO_OUT)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_OUT := $(ECO_OUT)/synth
-ECO_NETLIST := $(ECO_SYNTH_OUT)/$(TOP).v
-ECO_FLOW_OUT := $(ECO_OUT)/flow
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-
-$(ECO_SRC)/applied.txt: $(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	@for patch in $(ECO_PATCHES); do sha1sum $$patch; done > $@
-
-eco-sources: $(ECO_SRC)/applied.txt
-
-$(ECO_NETLIST): $(ECO_SRC)/applied.txt $(MACRO_LIBS) constraints/spf_func.sdc tools/synth.tcl flow/netlist_report.tcl
-	rm -rf $(ECO_SYNTH_OUT)
-	mkdir -p $(ECO_SYNTH_OUT)
-	@echo "synthesis of the patched $(TOP), log in $(ECO_SYNTH_OUT)/synth.log"
-	@SYNTH_OUT=$(ECO_SYNTH_OUT) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" \
-		SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=constraints/spf_func.sdc \
-		$(SYNTH_CMD) > $(ECO_SYNTH_OUT)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_OUT)/synth.log; false)
-	@! grep -E '$(SYNTH_SDC_WARNING)' $(ECO_SYNTH_OUT)/synth.log
-	tclsh flow/netlist_report.tcl $@ $(ECO_SYNTH_OUT)/units.txt $(LEFS)
-	@tail -3 $(ECO_SYNTH_OUT)/units.txt
-
-eco-synth: $(ECO_NETLIST)
-
-.PHONY: eco-sources eco-synth
-
-# Every 1.0 register name must stand in the new netlist. The bad target
-# synthesizes a copy with the field appended at bit 0 instead, and the check
-# must fail on it.
-ECO_START := $(FLOW_OUT)/final.v
-NAMES_BAD_OUT := $(ECO_OUT)/names_bad
-
-eco-names: $(ECO_NETLIST) eco/check_names.tcl
-	@$(call need,$(ECO_START),eco-names)
-	tclsh eco/check_names.tcl $(ECO_START) $(ECO_NETLIST)
-
-eco-names-bad: $(MACRO_LIBS) eco/check_names.tcl tests/cases/eco_cfg_appended.patch
-	@$(call need,$(ECO_START),eco-names-bad)
-	rm -rf $(NAMES_BAD_OUT)
-	mkdir -p $(NAMES_BAD_OUT)/src
-	cp -r rtl $(NAMES_BAD_OUT)/src/
-	patch -s -p1 -d $(NAMES_BAD_OUT)/src < tests/cases/eco_cfg_appended.patch
-	@SYNTH_OUT=$(NAMES_BAD_OUT)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(addprefix $(NAMES_BAD_OUT)/src/,$(RTL))" \
-		SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=constraints/spf_func.sdc \
-		$(SYNTH_CMD) > $(NAMES_BAD_OUT)/synth.log 2>&1 || (tail -40 $(NAMES_BAD_OUT)/synth.log; false)
-	@! tclsh eco/check_names.tcl $(ECO_START) $(NAMES_BAD_OUT)/synth/$(TOP).v > $(NAMES_BAD_OUT)/check.log
-	@grep -E '^NAMES (FAIL|missing)' $(NAMES_BAD_OUT)/check.log | head -5
-	@grep -q '^NAMES FAIL [0-9]* registers of .* are missing' $(NAMES_BAD_OUT)/check.log
-
-.PHONY: eco-names eco-names-bad
-
-# ECO layout: the edit, placement and routing of the new cells on 1.0's final
-# database, then 1.0's hold stage and final database in the ECO's folder
-ECO_FLOW_ENV = FLOW_OUT=$(ECO_FLOW_OUT) SYNTH_OUT=$(ECO_SYNTH_OUT) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" FLOW_LEFS="$(LEFS)" FLOW_SDC=constraints/spf_flow.sdc \
-	FLOW_NETLIST=$(ECO_NETLIST)
-ECO_ROUTE_DB := $(ECO_FLOW_OUT)/4_route.odb
-
-$(ECO_ROUTE_DB): $(FLOW_OUT)/final.odb $(ECO_NETLIST) eco/edit.tcl eco/check_names.tcl
-	tclsh eco/check_names.tcl $(ECO_START) $(ECO_NETLIST)
-	mkdir -p $(ECO_FLOW_OUT)
-	@echo "ECO edit and routing, log in $(ECO_FLOW_OUT)/7_eco.log"
-	@$(ECO_FLOW_ENV) ECO_START_DB=$(FLOW_OUT)/final.odb \
-		$(PNR_CMD) -log $(ECO_FLOW_OUT)/7_eco.log eco/edit.tcl > /dev/null \
-		|| (grep -E '^ECO FAIL' $(ECO_FLOW_OUT)/7_eco.log; tail -20 $(ECO_FLOW_OUT)/7_eco.log; false)
-	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/7_eco.log
-	@grep -E '^(ECO_GRT|ECO [0-9]|ECO path|SCAN)' $(ECO_FLOW_OUT)/7_eco.log
-
-eco-route: $(ECO_ROUTE_DB)
-
-.PHONY: eco-route
-
-ECO_HOLD_DB := $(ECO_FLOW_OUT)/5_eco.odb
-ECO_FINAL_DEF := $(ECO_FLOW_OUT)/final.def
-ECO_FINAL_GDS := $(ECO_FLOW_OUT)/final.gds
-
-$(ECO_HOLD_DB): $(ECO_ROUTE_DB) flow/eco.tcl
-	@echo "ECO hold stage, log in $(ECO_FLOW_OUT)/5_eco.log"
-	@$(ECO_FLOW_ENV) $(PNR_CMD) -log $(ECO_FLOW_OUT)/5_eco.log flow/eco.tcl > /dev/null \
-		|| (tail -20 $(ECO_FLOW_OUT)/5_eco.log; false)
-	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/5_eco.log
-	@grep -E '^(ROUTED (slow|fast)|ECO )' $(ECO_FLOW_OUT)/5_eco.log
-
-$(ECO_FINAL_DEF): $(ECO_HOLD_DB) flow/finish.tcl
-	@echo "ECO final database, log in $(ECO_FLOW_OUT)/6_final.log"
-	@$(ECO_FLOW_ENV) FINISH_FROM=5_eco.odb $(PNR_CMD) -log $(ECO_FLOW_OUT)/6_final.log flow/finish.tcl > /dev/null \
-		|| (tail -20 $(ECO_FLOW_OUT)/6_final.log; false)
-	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/6_final.log
-	@grep -E '^FINAL (slow|fast)' $(ECO_FLOW_OUT)/6_final.log
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds_merge.py
-	$(MAKE) --no-print-directory gds GDS_DEF=$(ECO_FINAL_DEF) GDS_OUT=$(ECO_FINAL_GDS)
-
-eco-final: $(ECO_FINAL_GDS)
-
-.PHONY: eco-final
-
-# Equivalence of the ECO's final netlist with the patched RTL, as for 1.0
-ECO_EQUIV_OUT := $(ECO_OUT)/equivalence
-
-eco-equivalence: $(ECO_FINAL_DEF) $(ECO_NETLIST) tools/equivalence.yaml.in flow/drop_port.tcl
-	rm -rf $(ECO_EQUIV_OUT)
-	mkdir -p $(ECO_EQUIV_OUT)/ref
-	$(EQUIV_REF_CMD) --top $(TOP) -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
-		$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(ECO_EQUIV_OUT)/ref/ref.v $(ECO_RTL) \
-		> $(ECO_EQUIV_OUT)/ref.log 2>&1 || (cat $(ECO_EQUIV_OUT)/ref.log; false)
-	tclsh flow/drop_port.tcl $(ECO_FLOW_OUT)/final.v $(ECO_EQUIV_OUT)/net/$(TOP).v scan_out
-	cp -r $(ECO_SYNTH_OUT)/stages $(ECO_EQUIV_OUT)/stages
-	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(abspath $(MACRO_LIBS))))|' \
-		-e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml.in > $(ECO_EQUIV_OUT)/job.yaml
-	cd $$(realpath $(ECO_EQUIV_OUT)) && $(EQUIV_CMD) job.yaml
-
-.PHONY: eco-equivalence
-
-# The ECO's new cells, written into the frozen table of its sign-off
-eco-frozen: eco/update_frozen.tcl
-	@$(call need,$(ECO_FLOW_OUT)/eco_cells.txt,eco-frozen)
-	tclsh eco/update_frozen.tcl $(ECO_FLOW_OUT)/eco_cells.txt signoff/spf_eco.toml
-
-.PHONY: eco-frozen
-
-# The ECO's abstract must equal 1.0's pin for pin. The 1.0 abstract is written
-# from 1.0's final database beside the hand-off views, and the bad target
-# moves one pin of a copy, which the comparison must find.
-HANDOFF_1_0_OUT := $(BUILD)/handoff_1_0
-
-handoff-lef-check: scripts/compare_lef.py
-	@$(call need,$(HANDOFF_OUT)/$(TOP).lef,handoff-lef-check)
-	@$(call need,$(FLOW_OUT)/final.odb,handoff-lef-check)
-	rm -rf $(HANDOFF_1_0_OUT)
-	mkdir -p $(HANDOFF_1_0_OUT)
-	@$(FLOW_ENV) FLOW_FAST_LIBS= HANDOFF_OUT=$(HANDOFF_1_0_OUT) HANDOFF_DB=$(FLOW_OUT)/final.odb HANDOFF_TREE=1 \
-		HANDOFF_STEP=layout $(PNR_CMD) -log $(HANDOFF_1_0_OUT)/layout.log flow/handoff.tcl > /dev/null \
-		|| { tail -5 $(HANDOFF_1_0_OUT)/layout.log; exit 1; }
-	python3 scripts/compare_lef.py --top $(TOP) $(HANDOFF_1_0_OUT)/$(TOP).lef $(HANDOFF_OUT)/$(TOP).lef
-
-handoff-lef-check-bad: scripts/compare_lef.py tests/cases/lef_move_pin.py
-	@$(call need,$(HANDOFF_1_0_OUT)/$(TOP).lef,handoff-lef-check-bad)
-	python3 tests/cases/lef_move_pin.py $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_1_0_OUT)/moved.lef 'st0_data[0]'
-	@! python3 scripts/compare_lef.py --top $(TOP) $(HANDOFF_1_0_OUT)/$(TOP).lef $(HANDOFF_1_0_OUT)/moved.lef \
-		> $(HANDOFF_1_0_OUT)/moved.log
-	@grep -E '^LEF (FAIL|pin)' $(HANDOFF_1_0_OUT)/moved.log
-	@grep -q '^LEF pin st0_data\[0\] differs' $(HANDOFF_1_0_OUT)/moved.log
-
-.PHONY: handoff-lef-check handoff-lef-check-bad

@@ -1,7 +1,6 @@
 #!/bin/bash
 # Runs every CI step, counts them and prints the tally as the last line.
-# The function checks of both releases run beside the layout steps, on five
-# cores each against eight.
+# The function checks run beside the layout steps, on six cores against eight.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -34,17 +33,11 @@ step() {
   report "$name" $? $((SECONDS - start))
 }
 
-# function: lock, design, bench, mutants and coverage of release 1.0 and of
-# the patched copy of release 1.1, in the background
+# function: lock, design, bench, mutants and coverage, in the background
 function_start=$SECONDS
-signoff run signoff/spf.toml -j 5 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
+signoff run signoff/spf.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
   >build/ci/function.log 2>&1 &
 function_pid=$!
-step eco_sources make eco-sources
-eco_function_start=$SECONDS
-signoff run signoff/spf_eco.toml -j 5 --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function \
-  >build/ci/eco_function.log 2>&1 &
-eco_function_pid=$!
 
 # flow through placement, with its own checks
 step synth make synth
@@ -67,8 +60,6 @@ step macro_rates_bad make macro-rates-bad
 
 wait "$function_pid"
 report function $? $((SECONDS - function_start))
-wait "$eco_function_pid"
-report eco_function $? $((SECONDS - eco_function_start))
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

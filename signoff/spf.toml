@@ -139,6 +139,10 @@ fails = "bench"
 patch = "tests/cases/fault_bypass_kept.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/fault_seq_only_restart_on_enable.patch"
+fails = "bench"
+
 # Supply feed points under the bumps, written by flow/update_sources.tcl
 [power]
 # Feed points of 8 bumps on a die of 193.212 x 98.010 um, written by flow/bumps.tcl
