@@ -90,7 +90,7 @@ PLACE_DB := $(FLOW_OUT)/2_place.odb
 CTS_DB := $(FLOW_OUT)/3_cts.odb
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/setup.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
+		flow/pins.tcl flow/pins_1_0.csv flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
 	mkdir -p $(FLOW_OUT)
 	@echo "floorplan, log in $(FLOW_OUT)/1_floorplan.log"
 	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/1_floorplan.log flow/floorplan.tcl > /dev/null \
@@ -99,7 +99,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/setup.tcl f
 
 # Placement also fails on unconstrained endpoints, illegal cells or macros and
 # unconnected supply pins, and the log check on constraints that match nothing.
-$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/pins.tcl \
+$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl \
 		flow/netlist_report.tcl
 	@echo "placement, log in $(FLOW_OUT)/2_place.log"
 	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/2_place.log flow/place.tcl > /dev/null \

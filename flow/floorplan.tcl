@@ -26,9 +26,24 @@ proc snap_up {value step} {
 }
 
 # Outline
-# The core holds the synthesized cells and the macros at 52%, twice as wide
-# as it is tall, with the width along the west-to-east data flow. Flops count
-# at the size of their scan twins, which replace them before placement.
+# The die and core are release 1.0's, fixed at RTL freeze, so that the top
+# level takes the block without rework. The margin holds the pins and the row
+# ends, on the 0.054 um site grid.
+set die_width 193.212
+set die_height 98.010
+set margin 1.08
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source [file join $kit openRoad make_tracks.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Utilization of the synthesized cells and the macros over the core. Flops
+# count at the size of their scan twins, which replace them before
+# placement. The specification's figure is 52%, and a netlist outside 51 to
+# 53% would need a new outline, which the top level can't take.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -44,26 +59,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set utilization 0.52
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-
-# The margin holds the pins and the row ends, on the 0.054 um site grid.
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source [file join $kit openRoad make_tracks.tcl]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
+if {$utilization < 51.0 || $utilization > 53.0} {
+    error [format "floorplan: utilization %.2f%% lies outside 51 to 53%%" $utilization]
+}
 
 # Macros by master and bank number
 foreach inst [$block getInsts] {
@@ -181,8 +182,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 
 # Pins
 source [file join [file dirname [info script]] pins.tcl]
-constrain_pins
-place_block_pins
+place_pins_from_table [file join [file dirname [info script]] pins_1_0.csv]
 
 # Reserved M7 bands
 # A third of the M7 tracks stays free for the buses that cross the block, as

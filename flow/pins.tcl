@@ -1,51 +1,39 @@
-# Pins by edge: store lanes west, L2 ports east, snoop, APB, clocks, resets and test south
+# Pins from the table of release 1.0's pins, so that the abstract stays that
+# of 1.0: every signal port gets the layer and rectangle of its row.
 
-proc ports_matching {args} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
+proc place_pins_from_table {path} {
+    set block [ord::get_db_block]
+    set in [open $path]
+    set rows 0
+    set placed {}
+    while {[gets $in line] >= 0} {
+        if {[string match #* $line] || [string match name,* $line] || [string trim $line] eq ""} continue
+        set fields [split $line ,]
+        if {[llength $fields] != 8} {
+            error "pins: unreadable row '$line' in $path"
+        }
+        lassign $fields name layer x1 y1 x2 y2 edge order
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: $path names $name, which is no port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {0.5 * ($x1 + $x2)}] [expr {0.5 * ($y1 + $y2)}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        dict set placed $name 1
+        incr rows
+    }
+    close $in
+
+    set missing {}
+    foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
-        foreach pattern $args {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
-            }
+        if {![dict exists $placed [$bterm getName]]} {
+            lappend missing [$bterm getName]
         }
     }
-    if {![llength $names]} {
-        error "pins: no port matches $args"
+    if {[llength $missing]} {
+        error "pins: [llength $missing] ports have no row in $path, first [lrange $missing 0 4]"
     }
-    return $names
-}
-
-# The regions are kept in the database for later pin placements.
-proc constrain_pins {} {
-    global die_width die_height margin stream_y halo
-
-    # The core clock enters at the middle of the south edge.
-    place_pin -pin_name clk -layer M5 -location [list [expr {0.5 * $die_width}] 0.1] -force_to_die_boundary
-
-    # West: lane 0 above lane 1, both below the stream-table macros
-    set west_top [expr {$stream_y - $halo}]
-    set west_middle [expr {0.5 * ($margin + $west_top)}]
-    set_io_pin_constraint -pin_names [ports_matching st0_*] -region left:$west_middle-$west_top
-    set_io_pin_constraint -pin_names [ports_matching st1_*] -region left:$margin-$west_middle
-
-    # East
-    set_io_pin_constraint -pin_names [ports_matching l2_*] -region right:$margin-[expr {$die_height - $margin}]
-
-    # South, west to east: APB, test, reset, clock, snoop
-    set apb_end [expr {0.30 * $die_width}]
-    set test_end [expr {0.5 * $die_width - 6.0}]
-    set reset_end [expr {0.5 * $die_width - 1.0}]
-    set snoop_start [expr {0.5 * $die_width + 1.0}]
-    set snoop_end [expr {0.85 * $die_width}]
-    set_io_pin_constraint -pin_names [ports_matching apb_* pclk preset_n] -region bottom:$margin-$apb_end
-    set_io_pin_constraint -pin_names [ports_matching test_mode scan_*] -region bottom:$apb_end-$test_end
-    set_io_pin_constraint -pin_names [ports_matching rst_n] -region bottom:$test_end-$reset_end
-    set_io_pin_constraint -pin_names [ports_matching snp_*] -region bottom:$snoop_start-$snoop_end
-}
-
-proc place_block_pins {} {
-    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+    puts "PINS $rows pins placed from $path"
 }

@@ -1,4 +1,4 @@
-# Placement of spf: global placement, pins, scan chains, repair, legalization
+# Placement of spf: global placement, spare cells, scan chains, repair, legalization
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db [file join $build 1_floorplan.odb]
@@ -9,12 +9,9 @@ set block [ord::get_db_block]
 # Every port gets a buffer of its own, which sign-off asks for.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# Pins follow a first placement with the pins left free.
+# First placement, which the spare groups and the scan chains follow
 set density 0.62
-global_placement -skip_io -density $density
-
-source [file join [file dirname [info script]] pins.tcl]
-place_block_pins
+global_placement -density $density
 
 # Pending filter
 # The filter's 3,072 flops and the 128-way selects of its lookup ports sit

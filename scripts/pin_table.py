@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-# Pin table of the integration notes, from the placed pins of a DEF
+# Pin table of the integration notes, or the committed table of every signal
+# pin that the floorplan places (--csv), from the placed pins of a DEF
 import argparse
+import hashlib
 import re
 import sys
 
@@ -195,13 +197,46 @@ def table(path, out):
     print(f"PINS {len(pins)} pins in {len(rows)} rows from {path}, wrote {out}")
 
 
+def pin_csv(path, out, source):
+    """Every signal pin's layer, rectangle, edge and order along its edge."""
+    units, die, pins = read_pins(path)
+    if not pins:
+        raise Failure(f"{path}: no signal pins")
+    for pin in pins:
+        pin["edge"] = edge_of(pin["box"], die)
+        if pin["edge"] is None:
+            raise Failure(f"{path}: pin {pin['name']} does not lie on exactly one die edge")
+    with open(path, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    lines = [
+        f"# Signal pins of {source}, written by scripts/pin_table.py --csv from its final DEF",
+        f"# (SHA-256 {digest}).",
+        f"# Die {microns(die[2] - die[0], units)} x {microns(die[3] - die[1], units)} um. Rectangles in um from the",
+        "# die's lower-left corner; order counts along the edge, west to east or south to north.",
+        "name,layer,x1,y1,x2,y2,edge,order",
+    ]
+    for edge in EDGES:
+        on_edge = sorted((pin for pin in pins if pin["edge"] == edge), key=lambda pin: (position(pin, edge), pin["name"]))
+        for order, pin in enumerate(on_edge):
+            box = pin["box"]
+            lines.append(",".join([pin["name"], pin["layer"]] + [microns(value, units) for value in box] + [edge, str(order)]))
+    with open(out, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"PINS {len(pins)} pins from {path}, wrote {out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default="build/flow/final.def")
     parser.add_argument("--out", default="doc/integration_pins.rst")
+    parser.add_argument("--csv", help="write the pin table for the floorplan here instead")
+    parser.add_argument("--source", default="the layout", help="the release that the DEF belongs to, for the header")
     arguments = parser.parse_args()
     try:
-        table(arguments.def_path, arguments.out)
+        if arguments.csv:
+            pin_csv(arguments.def_path, arguments.csv, arguments.source)
+        else:
+            table(arguments.def_path, arguments.out)
     except Failure as failure:
         print(f"PINS FAIL: {failure}", file=sys.stderr)
         sys.exit(1)
