@@ -120,16 +120,34 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl
 
 cts: $(CTS_DB)
 
-# Global and detailed routing
+# Global route and repair on its wires, where each arrangement is judged
+GROUTE_DB := $(FLOW_OUT)/4_groute.odb
+
+$(GROUTE_DB): $(CTS_DB) flow/groute.tcl
+	@echo "global route, log in $(FLOW_OUT)/4_groute.log"
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" \
+		$(PNR_CMD) -log $(FLOW_OUT)/4_groute.log flow/groute.tcl > /dev/null \
+		|| (tail -20 $(FLOW_OUT)/4_groute.log; false)
+	tclsh flow/check_log.tcl $(FLOW_OUT)/4_groute.log
+	@grep -E '^(GRT|REPAIR) (slow|fast)' $(FLOW_OUT)/4_groute.log
+
+groute: $(GROUTE_DB)
+
+# Figures of the arrangement at global route
+arrangement: $(GROUTE_DB) flow/arrangement.tcl
+	@FLOW_OUT=$(FLOW_OUT) $(PNR_CMD) -log $(FLOW_OUT)/arrangement.log flow/arrangement.tcl > /dev/null \
+		|| (tail -5 $(FLOW_OUT)/arrangement.log; false)
+	@grep '^ARRANGE' $(FLOW_OUT)/arrangement.log
+
+# Detailed routing
 ROUTE_DB := $(FLOW_OUT)/4_route.odb
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl
+$(ROUTE_DB): $(GROUTE_DB) flow/route.tcl
 	@echo "routing, log in $(FLOW_OUT)/4_route.log"
 	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" \
 		$(PNR_CMD) -log $(FLOW_OUT)/4_route.log flow/route.tcl > /dev/null \
 		|| (tail -20 $(FLOW_OUT)/4_route.log; false)
 	tclsh flow/check_log.tcl $(FLOW_OUT)/4_route.log
-	@grep -E '^(GRT|REPAIR) (slow|fast)' $(FLOW_OUT)/4_route.log
 
 route: $(ROUTE_DB)
 
@@ -250,7 +268,7 @@ signoff:
 clean:
 	rm -rf $(VIEWS) $(SYNTH_OUT) $(FLOW_OUT) $(EQUIV_OUT)
 
-.PHONY: all views synth floorplan place cts route eco final signoff sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
+.PHONY: all views synth floorplan place cts groute arrangement route eco final signoff sources early floorplan-check floorplan-check-bad place-check-bad equivalence ci \
 	picture clean
 
 # Macro power: each instance counts the specification's figure and nothing

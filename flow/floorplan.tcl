@@ -206,12 +206,45 @@ for {set track $first_track} {$track <= $last_track} {incr track $period_tracks}
 }
 puts "FLOORPLAN reserved M7 bands: [llength $reserved_bands]"
 
+# Scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Unit places
+# A first global placement, undone at once, shows where each unit lands in
+# this arrangement, and the dense parts of the grid follow the units found
+# there. A span is the x range of the middle 90% of a unit's cells.
+global_placement -density 0.62
+
+proc unit_span {patterns} {
+    set xs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} continue
+        set box [$inst getBBox]
+        lappend xs [expr {0.5 * ([$box xMin] + [$box xMax]) / $::dbu}]
+    }
+    if {[llength $xs] < 20} {
+        error "floorplan: only [llength $xs] placed cells match $patterns"
+    }
+    set xs [lsort -real $xs]
+    set count [llength $xs]
+    return [list [lindex $xs [expr {int(0.05 * $count)}]] [lindex $xs [expr {int(0.95 * $count)}]]]
+}
+
+set tracker_span [unit_span {u_tracker.* u_issue.*}]
+set train_span [unit_span u_train.*]
+puts [format "FLOORPLAN tracker and issue x %.1f to %.1f um, training x %.1f to %.1f um" {*}$tracker_span {*}$train_span]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+        $inst setLocation 0 0
+    }
+}
+
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] bumps.tcl]
-
-# Scan flops
-source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Checks
 if {[check_macros]} {

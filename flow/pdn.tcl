@@ -31,12 +31,33 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # where M1 and M2 carried up to 4.1 mV of the drop.
 set m5_width 0.312
 set m5_pitch 5.4
-set cluster_right [expr {$right_x + $pending_width}]
-set tracker_left [expr {$core_left + 0.69 * $core_width}]
+
+# Dense ranges in x: the stream banks with the training unit, the pending
+# banks, and the tracker, from the macros' places and the unit spans that
+# the floorplan found
+proc macro_span {master_name} {
+    set x1 {}
+    set x2 {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        lappend x1 [expr {[$box xMin] / double($::dbu)}]
+        lappend x2 [expr {[$box xMax] / double($::dbu)}]
+    }
+    list [tcl::mathfunc::min {*}$x1] [tcl::mathfunc::max {*}$x2]
+}
+lassign [macro_span fakeregfile_64x64] stream_x1 stream_x2
+lassign [macro_span fakeregfile_128x64] cluster_left cluster_right
+lassign $tracker_span tracker_left tracker_right
+set stream_left [expr {min($stream_x1 - $halo, [lindex $train_span 0])}]
+set stream_east [expr {max($stream_x2 + $halo, [lindex $train_span 1])}]
+set dense_ranges [list [list $stream_left $stream_east] [list $cluster_left $cluster_right] \
+    [list $tracker_left $tracker_right]]
+puts [format "PDN dense M5 over x %s um" [join [lmap range $dense_ranges {format "%.1f-%.1f" {*}$range}] ", "]]
 
 if {$grid_version eq "first"} {
     add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.3
-    foreach range [list [list $cluster_left $cluster_right] [list $tracker_left $core_right]] {
+    foreach range [lrange $dense_ranges 1 end] {
         lassign $range x1 x2
         set offset [expr {ceil(($x1 - $core_left - 1.65) / $m5_pitch) * $m5_pitch + 1.65}]
         set count [expr {int(floor(($x2 - $core_left - $offset) / $m5_pitch)) + 1}]
@@ -47,8 +68,7 @@ if {$grid_version eq "first"} {
     # the core's left edge
     set pairs [expr {int(floor(($core_width - 0.3 - 2.7 - $m5_width) / $m5_pitch)) + 1}]
     set dense {}
-    foreach range [list [list $core_left [expr {$stream_right + $halo}]] [list $cluster_left $cluster_right] \
-            [list $tracker_left $core_right]] {
+    foreach range $dense_ranges {
         lassign $range x1 x2
         set first [expr {max(0, int(floor(($x1 - $core_left - 0.3) / $m5_pitch)))}]
         set last [expr {min($pairs, int(ceil(($x2 - $core_left - 0.3) / $m5_pitch)))}]
@@ -182,12 +202,12 @@ proc over_macro {x1 y1 x2 y2} {
     return 0
 }
 
-# West of the pending cluster the free part of each band period also carries
-# an M7 strap of each net over the whole height, 23 tracks to either side of
-# the connection. M7's sheet resistance is close to M9's, and the stream
-# banks in the north-west lie farthest from the bumps of a rail at some
+# Over the stream banks and the training unit the free part of each band
+# period also carries an M7 strap of each net over the whole height, 23
+# tracks to either side of the connection. M7's sheet resistance is close to
+# M9's, and the stream banks lie farthest from the bumps of a rail at some
 # phases of the bump array, where M9 and M8 carried most of the drop.
-set strap_limit [expr {$grid_version eq "first" ? 0 : round($cluster_left * $dbu)}]
+set strap_limit [expr {$grid_version eq "first" ? 0 : round($stream_east * $dbu)}]
 set strap_offset [expr {round(23 * $m7_pitch * $dbu)}]
 
 set stubs 0

@@ -1,36 +1,13 @@
-# Routing of spf: global route, repair on its wires, fillers, detailed route
+# Detailed route of spf on the guides of the global route
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db [file join $build 3_cts.odb]
+read_db [file join $build 4_groute.odb]
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-
-# Global route
-# M2 carries the cells' pin access and loses a quarter of its tracks for
-# it. The reserved M7 bands are obstructions of the floorplan.
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3-M7 0.2
-global_route -congestion_report_file [file join $build 4_route_congestion.rpt] -congestion_iterations 50 -verbose
-estimate_parasitics -global_routing
-report_corners GRT
-
-# Repair on global-route wires
-repair_design
-repair_timing -setup -setup_margin 10
-# Extraction after routing takes 10 to 15 ps off the fast corner's hold.
-repair_timing -hold -hold_margin 25
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_corners REPAIR
-
-write_db [file join $build 4_groute.odb]
 
 # Fillers of each threshold voltage, so that every implant stays continuous
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
