@@ -619,3 +619,44 @@ layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad.tcl
 		grep -q "$$fault" $(FINAL_CHECK_OUT)/layout_check_bad.log || { echo "no fault: $$fault"; exit 1; }; done
 
 .PHONY: layout-check layout-check-bad
+
+# Port arcs of the hand-off models against release 1.1's
+# Release 1.1's hand-off views (run release-1.1) are not kept in the
+# repository, so runs/liberty_arcs_1_1.csv holds their arcs as the baseline.
+# An arc in one release only fails, and a difference is listed in the notes.
+LIBERTY_NEW_DIR ?= $(HANDOFF_OUT)
+LIBERTY_NEW_NAME ?= 2.0
+LIBERTY_NEW_SOURCE ?=
+LIBERTY_OUT ?= $(HANDOFF_OUT)
+LIBERTY_DOC ?= doc/integration_liberty.rst
+LIBERTY_TOLERANCE_PS ?= 1.0
+LIBERTY_BASE := runs/liberty_arcs_1_1.csv
+LIBERTY_LIBS = $(foreach corner,slow typical fast,$(LIBERTY_NEW_DIR)/$(TOP)_$(corner).lib)
+LIBERTY_ARCS = python3 scripts/liberty_arcs.py
+
+liberty-arcs: scripts/liberty_arcs.py $(LIBERTY_BASE)
+	@$(foreach lib,$(LIBERTY_LIBS),$(call need,$(lib),liberty-arcs);)
+	@mkdir -p $(LIBERTY_OUT)
+	@$(LIBERTY_ARCS) extract $(LIBERTY_LIBS) --out $(LIBERTY_OUT)/liberty_arcs.csv \
+		$(if $(LIBERTY_NEW_SOURCE),--source "$(LIBERTY_NEW_SOURCE)")
+	@$(LIBERTY_ARCS) compare $(LIBERTY_BASE) $(LIBERTY_OUT)/liberty_arcs.csv --out $(LIBERTY_DOC) \
+		--base-name 1.1 --new-name $(LIBERTY_NEW_NAME) --tolerance-ps $(LIBERTY_TOLERANCE_PS)
+
+# The comparison must fail on a copy of the baseline without one arc, with the
+# copy on either side, and name that arc.
+LIBERTY_MISSING = fast l2_req_valid rising_edge (early) from clk rise
+
+liberty-arcs-bad: scripts/liberty_arcs.py tests/cases/liberty_missing_arc.py $(LIBERTY_BASE)
+	@mkdir -p $(LIBERTY_OUT)
+	@python3 tests/cases/liberty_missing_arc.py $(LIBERTY_BASE) $(LIBERTY_OUT)/liberty_arcs_missing.csv
+	@! $(LIBERTY_ARCS) compare $(LIBERTY_BASE) $(LIBERTY_OUT)/liberty_arcs_missing.csv \
+		--out $(LIBERTY_OUT)/liberty_missing.rst > $(LIBERTY_OUT)/liberty_missing.log
+	@! $(LIBERTY_ARCS) compare $(LIBERTY_OUT)/liberty_arcs_missing.csv $(LIBERTY_BASE) \
+		--out $(LIBERTY_OUT)/liberty_added.rst > $(LIBERTY_OUT)/liberty_added.log
+	@cat $(LIBERTY_OUT)/liberty_missing.log $(LIBERTY_OUT)/liberty_added.log
+	@grep -qxF 'LIBERTY missing from 2.0: $(LIBERTY_MISSING)' $(LIBERTY_OUT)/liberty_missing.log
+	@grep -qxF 'LIBERTY missing from 1.1: $(LIBERTY_MISSING)' $(LIBERTY_OUT)/liberty_added.log
+	@for log in liberty_missing liberty_added; do \
+		tail -1 $(LIBERTY_OUT)/$$log.log | grep -q '^LIBERTY FAIL' || exit 1; done
+
+.PHONY: liberty-arcs liberty-arcs-bad
