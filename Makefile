@@ -90,7 +90,7 @@ PLACE_DB := $(FLOW_OUT)/2_place.odb
 CTS_DB := $(FLOW_OUT)/3_cts.odb
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/setup.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/pins_1_0.csv flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl
+		flow/pins.tcl flow/pins_1_0.csv flow/scan_swap.tcl
 	mkdir -p $(FLOW_OUT)
 	@echo "floorplan, log in $(FLOW_OUT)/1_floorplan.log"
 	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/1_floorplan.log flow/floorplan.tcl > /dev/null \
@@ -99,7 +99,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/setup.tcl f
 
 # Placement also fails on unconstrained endpoints, illegal cells or macros and
 # unconnected supply pins, and the log check on constraints that match nothing.
-$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl \
+$(PLACE_DB): $(FLOORPLAN_DB) flow/place.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/spares.tcl flow/pdn.tcl flow/bumps.tcl \
 		flow/netlist_report.tcl
 	@echo "placement, log in $(FLOW_OUT)/2_place.log"
 	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/2_place.log flow/place.tcl > /dev/null \
@@ -183,13 +183,16 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
 
-# Supply feed points for sign-off, from the floorplan's bump map
-sources: $(FLOORPLAN_DB) flow/update_sources.tcl
+# Supply feed points for sign-off, from the bump map of the placed grid
+sources: $(PLACE_DB) flow/update_sources.tcl
 	tclsh flow/update_sources.tcl $(FLOW_OUT)/power_sources.toml signoff/spf.toml
 
 # Checks
+# The early run's reports go beside the layout folder, away from the sign-off run's.
+EARLY_OUT ?= $(dir $(FLOW_OUT))early
+
 early: $(PLACE_DB)
-	signoff run signoff/spf.toml --early $(FLOW_OUT)/2_place.def
+	signoff run signoff/spf.toml --early $(FLOW_OUT)/2_place.def --out $(EARLY_OUT) -j $(THREADS)
 
 floorplan-check: $(PLACE_DB)
 	@$(FLOW_ENV) $(PNR_CMD) -log $(FLOW_OUT)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
@@ -200,13 +203,20 @@ floorplan-check-bad: $(PLACE_DB)
 	@! $(FLOW_ENV) CHECK_CASE=tests/cases/check_floorplan_bad.tcl \
 		$(PNR_CMD) -log $(FLOW_OUT)/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null
 	@grep -E '^(FAULT|CHECK)' $(FLOW_OUT)/check_floorplan_bad.log
-	@grep -q '^CHECK FAIL' $(FLOW_OUT)/check_floorplan_bad.log
+	@grep '^FAULT scan flop .* is on no chain, stitched to no other register' $(FLOW_OUT)/check_floorplan_bad.log \
+		| grep -qv 'FAULT scan flop spare_' || { echo "no fault: a functional flop on no chain"; exit 1; }
+	@for fault in '^FAULT spare spare_0_flop1 of the table is not in the design' \
+		'^FAULT spare_0_flop2 .* is missing from the spare table' '^CHECK FAIL'; do \
+		grep -q "$$fault" $(FLOW_OUT)/check_floorplan_bad.log || { echo "no fault: $$fault"; exit 1; }; done
 
 # The placement checks must fail on a database with a fault of each kind.
 place-check-bad: $(PLACE_DB)
 	@! $(FLOW_ENV) CHECK_CASE=tests/cases/place_bad.tcl \
 		$(PNR_CMD) -log $(FLOW_OUT)/check_placed_bad.log flow/check_placed.tcl > /dev/null
 	@grep -E '^(FAULT|CHECK|MACRO .* (overlaps|faults))' $(FLOW_OUT)/check_placed_bad.log
+	@for fault in '^FAULT unclocked register pin .*/CLK (open)$$' '^FAULT spare spare_0_flop1 of the table is not in the design' \
+		'^FAULT spare_0_flop2 .* is missing from the spare table'; do \
+		grep -q "$$fault" $(FLOW_OUT)/check_placed_bad.log || { echo "no fault: $$fault"; exit 1; }; done
 	@! tclsh flow/check_log.tcl $(FLOW_OUT)/check_placed_bad.log
 
 # Equivalence of the placed netlist with the RTL
@@ -380,9 +390,13 @@ define netlist_sim
 	exit 1
 endef
 
+# The spare flops of the placement's table are on no chain and are left out
+# of the count.
+SPARE_TABLE ?= $(FLOW_OUT)/spares.csv
+
 scan-shift: $(IR_SIM)/cells.v scripts/scan_chains.tcl
 	@mkdir -p $(SIMCHECK_OUT)
-	@tclsh scripts/scan_chains.tcl $(NETLIST) $(SCAN_LOG) $(SIMCHECK_OUT)/$(SCAN_RUN).args
+	@tclsh scripts/scan_chains.tcl $(NETLIST) $(SCAN_LOG) $(SIMCHECK_OUT)/$(SCAN_RUN).args $(SPARE_TABLE)
 	$(call netlist_sim,spf_scan_shift_tb,$(SIMCHECK_OUT)/$(SCAN_RUN).log,SCAN,-f $(SIMCHECK_OUT)/$(SCAN_RUN).args)
 
 scan-shift-bad: $(IR_SIM)/cells.v tests/cases/scan_chain_swap.tcl scripts/netlist_edit.tcl
@@ -390,6 +404,14 @@ scan-shift-bad: $(IR_SIM)/cells.v tests/cases/scan_chain_swap.tcl scripts/netlis
 	tclsh tests/cases/scan_chain_swap.tcl $(NETLIST) $(SIMCHECK_OUT)/scan_chain_swap.v
 	@! $(MAKE) --no-print-directory scan-shift NETLIST=$(SIMCHECK_OUT)/scan_chain_swap.v SCAN_RUN=scan_shift_bad
 	@grep -qE '^SCAN FAIL chain [0-9]+: ' $(SIMCHECK_OUT)/scan_shift_bad.log
+
+# A functional flop bypassed on its chain must leave the count short.
+scan-shift-off-chain-bad: $(IR_SIM)/cells.v tests/cases/scan_flop_bypass.tcl scripts/netlist_edit.tcl
+	@mkdir -p $(SIMCHECK_OUT)
+	tclsh tests/cases/scan_flop_bypass.tcl $(NETLIST) $(SIMCHECK_OUT)/scan_flop_bypass.v
+	@! $(MAKE) --no-print-directory scan-shift NETLIST=$(SIMCHECK_OUT)/scan_flop_bypass.v SCAN_RUN=scan_shift_off_chain_bad
+	@grep -qE '^SCAN FAIL the chains hold [0-9]+ flops, the netlist has [0-9]+ scan flops' \
+		$(SIMCHECK_OUT)/scan_shift_off_chain_bad.log
 
 reset-sim: $(IR_SIM)/cells.v
 	@mkdir -p $(SIMCHECK_OUT)
@@ -401,7 +423,7 @@ reset-sim-bad: $(IR_SIM)/cells.v tests/cases/reset_lost.tcl scripts/netlist_edit
 	@! $(MAKE) --no-print-directory reset-sim NETLIST=$(SIMCHECK_OUT)/reset_lost.v RESET_RUN=reset_sim_bad
 	@grep -qE '^RESET FAIL .*apb_pslverr x after reset' $(SIMCHECK_OUT)/reset_sim_bad.log
 
-.PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
+.PHONY: scan-shift scan-shift-bad scan-shift-off-chain-bad reset-sim reset-sim-bad
 
 # Table rates at the register files' own enables (DR-9)
 # The workload runs on the RTL with a monitor bound into every register file,
@@ -518,7 +540,22 @@ handoff-check-bad: tests/cases/handoff_bad.tcl
 	@grep -E '^(FAULT|CHECK)' $(HANDOFF_OUT)/check_bad.log
 	@grep -q '^CHECK FAIL' $(HANDOFF_OUT)/check_bad.log
 
-.PHONY: gds gds-check-bad handoff handoff-check-bad
+# The abstract must equal release 1.0's pins in the committed table, and the
+# comparison must fail on a copy with one pin moved.
+PIN_TABLE := flow/pins_1_0.csv
+
+handoff-pin-check: scripts/compare_pins.py $(PIN_TABLE)
+	@$(call need,$(HANDOFF_OUT)/$(TOP).lef,handoff-pin-check)
+	python3 scripts/compare_pins.py --top $(TOP) $(PIN_TABLE) $(HANDOFF_OUT)/$(TOP).lef
+
+handoff-pin-check-bad: scripts/compare_pins.py tests/cases/lef_move_pin.py $(PIN_TABLE)
+	@$(call need,$(HANDOFF_OUT)/$(TOP).lef,handoff-pin-check-bad)
+	python3 tests/cases/lef_move_pin.py $(HANDOFF_OUT)/$(TOP).lef $(HANDOFF_OUT)/moved.lef 'st0_data[0]'
+	@! python3 scripts/compare_pins.py --top $(TOP) $(PIN_TABLE) $(HANDOFF_OUT)/moved.lef > $(HANDOFF_OUT)/moved.log
+	@grep -E '^PINCHECK (FAIL|pin)' $(HANDOFF_OUT)/moved.log
+	@grep -q '^PINCHECK pin st0_data\[0\] differs' $(HANDOFF_OUT)/moved.log
+
+.PHONY: gds gds-check-bad handoff handoff-check-bad handoff-pin-check handoff-pin-check-bad
 
 # Pin table of the integration notes, from the pins as placed
 PIN_TABLE_DEF ?= $(FINAL_DEF)

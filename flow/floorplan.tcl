@@ -1,4 +1,4 @@
-# Floorplan of spf: outline, macros, rows and taps, pins, reserved M7 bands, power grid, scan flops
+# Floorplan of spf: outline, macros, rows and taps, pins, reserved M7 bands, scan flops
 source [file join [file dirname [info script]] setup.tcl]
 
 foreach lef $::env(FLOW_LEFS) {
@@ -110,48 +110,52 @@ proc place_bank {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# Stream table: two pairs along the north edge. Within a pair the mirrored
-# bank of way 0 faces the normal bank of way 1 across a 12 um channel that
-# holds the tag compares. The pairs stand back to back.
+# Stream table: the two halves stand one above the other against the north
+# edge, each a mirrored bank of way 0 facing the normal bank of way 1 across
+# a 12 um channel that holds the tag compares. The column stands 24 um in
+# from the west edge, so that the store-lane registers and the first
+# training stages lie between the lane pins and the banks, and the north
+# band east of it is left to the pending table. Moved in from the corner,
+# the banks also lie nearer the bump columns: at 10 um, the drop at the
+# north-west bank was 15.4 mV at the worst registration of the bump array.
 set halo 2.0
 set stream_width [um [[$stream(0) getMaster] getWidth]]
 set stream_height [um [[$stream(0) getMaster] getHeight]]
 set stream_channel 12.0
 set stream_y [expr {$core_top - $stream_height}]
-
-# The pairs start 10 um in from the west edge. The north-west corner is the
-# farthest point from a VDD bump, and the bank placed there had the worst
-# drop of the first IR run. Moved in, it reaches the VDD straps that rise
-# from the bump at (25, 25), and the corner holds standard cells instead.
-# The first floorplan (GRID=first) had them flush with the edge.
-set stream_inset [expr {[info exists ::env(GRID)] && $::env(GRID) eq "first" ? 0.0 : 10.0}]
-set x [expr {$core_left + $stream_inset}]
+set stream_inset 24.0
+set stream_left [expr {$core_left + $stream_inset}]
+set y $stream_y
 foreach half {0 1} {
-    place_bank $stream([expr {2 * $half}]) $x $stream_y MY
-    set x [expr {$x + $stream_width + $stream_channel}]
-    place_bank $stream([expr {2 * $half + 1}]) $x $stream_y R0
-    set x [expr {$x + $stream_width + 2 * $halo}]
+    place_bank $stream([expr {2 * $half}]) $stream_left $y MY
+    place_bank $stream([expr {2 * $half + 1}]) [expr {$stream_left + $stream_width + $stream_channel}] $y R0
+    set y [expr {$y - $stream_height - 2 * $halo}]
 }
-set stream_right [expr {$x - 2 * $halo}]
+set stream_right [expr {$stream_left + 2 * $stream_width + $stream_channel}]
 
-# Pending table: a 2x2 cluster flush with the north edge in the middle of
-# the die. Banks 0 and 1 are mirrored on the left, banks 2 and 3 normal on
-# the right, so that all pins face the 16 um channel with the way compares.
+# Pending table: one row of two pairs along the north edge, east of the
+# stream table. A 2x2 cluster stood 71 um tall in the middle of the die, and
+# every wire between the west and the east half crossed it or squeezed under
+# it. The row is 34 um tall, so the logic passes beneath it. Within a pair the
+# mirrored bank faces the normal one across a 16 um channel that holds the
+# way compares.
 set pending_width [um [[$pending(0) getMaster] getWidth]]
 set pending_height [um [[$pending(0) getMaster] getHeight]]
 set pending_channel 16.0
-set cluster_width [expr {2 * $pending_width + $pending_channel}]
-set cluster_left [expr {max($core_left + 0.5 * $core_width - 0.5 * $cluster_width, $stream_right + 10.0)}]
+set pair_width [expr {2 * $pending_width + $pending_channel}]
+set cluster_left [expr {$stream_right + 14.0}]
 set upper_y [expr {$core_top - $pending_height}]
-set lower_y [expr {$upper_y - $pending_height - 2 * $halo}]
-set right_x [expr {$cluster_left + $pending_width + $pending_channel}]
-place_bank $pending(0) $cluster_left $upper_y MY
-place_bank $pending(1) $cluster_left $lower_y MY
-place_bank $pending(2) $right_x $upper_y R0
-place_bank $pending(3) $right_x $lower_y R0
+set x $cluster_left
+foreach pair {{0 1} {2 3}} {
+    lassign $pair west east
+    place_bank $pending($west) $x $upper_y MY
+    place_bank $pending($east) [expr {$x + $pending_width + $pending_channel}] $upper_y R0
+    set x [expr {$x + $pair_width + 2 * $halo}]
+}
+set cluster_right [expr {$x - 2 * $halo}]
 
-if {$right_x + $pending_width > $core_right || $lower_y < $margin} {
-    error "floorplan: the pending cluster does not fit the core"
+if {$cluster_right > $core_right} {
+    error "floorplan: the pending banks do not fit the core"
 }
 
 # Pin access
@@ -209,49 +213,9 @@ puts "FLOORPLAN reserved M7 bands: [llength $reserved_bands]"
 # Scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Unit places
-# A first global placement, undone at once, shows where each unit lands in
-# this arrangement, and the dense parts of the grid follow the units found
-# there. A span is the x range of the middle 90% of a unit's cells.
-global_placement -density 0.62
-
-proc unit_span {patterns} {
-    set xs {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} continue
-        set box [$inst getBBox]
-        lappend xs [expr {0.5 * ([$box xMin] + [$box xMax]) / $::dbu}]
-    }
-    if {[llength $xs] < 20} {
-        error "floorplan: only [llength $xs] placed cells match $patterns"
-    }
-    set xs [lsort -real $xs]
-    set count [llength $xs]
-    return [list [lindex $xs [expr {int(0.05 * $count)}]] [lindex $xs [expr {int(0.95 * $count)}]]]
-}
-
-set tracker_span [unit_span {u_tracker.* u_issue.*}]
-set train_span [unit_span u_train.*]
-puts [format "FLOORPLAN tracker and issue x %.1f to %.1f um, training x %.1f to %.1f um" {*}$tracker_span {*}$train_span]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus NONE
-        $inst setLocation 0 0
-    }
-}
-
-# Power grid
-source [file join [file dirname [info script]] pdn.tcl]
-source [file join [file dirname [info script]] bumps.tcl]
-
 # Checks
 if {[check_macros]} {
     error "floorplan: illegal macros"
-}
-foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning -dont_require_terminals
 }
 
 write_db [file join $build 1_floorplan.odb]

@@ -1,4 +1,4 @@
-# Placement of spf: global placement, spare cells, scan chains, repair, legalization
+# Placement of spf: global placement, spare cells, power grid, scan chains, repair, legalization
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db [file join $build 1_floorplan.odb]
@@ -12,6 +12,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # First placement, which the spare groups and the scan chains follow
 set density 0.62
 global_placement -density $density
+source [file join [file dirname [info script]] spares.tcl]
 
 # Pending filter
 # The filter's 3,072 flops and the 128-way selects of its lookup ports sit
@@ -32,6 +33,64 @@ puts "PLACE padding on [llength $filter_cells] select cells of the pending filte
 
 # Timing-driven placement at the slow corner
 global_placement -timing_driven -density $density
+
+# Power grid
+# The grid is built on this placement, so that its dense straps follow where
+# the units landed. A span is the x range of the middle 90% of a unit's cells.
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set halo 2.0
+set stream_width [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getWidth] / double($dbu)}]
+
+proc unit_span {patterns} {
+    set xs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} continue
+        set box [$inst getBBox]
+        lappend xs [expr {0.5 * ([$box xMin] + [$box xMax]) / $::dbu}]
+    }
+    if {[llength $xs] < 20} {
+        error "place: only [llength $xs] cells match $patterns"
+    }
+    set xs [lsort -real $xs]
+    set count [llength $xs]
+    return [list [lindex $xs [expr {int(0.05 * $count)}]] [lindex $xs [expr {int(0.95 * $count)}]]]
+}
+set tracker_span [unit_span {u_tracker.* u_issue.*}]
+set train_span [unit_span u_train.*]
+puts [format "PLACE tracker and issue x %.1f to %.1f um, training x %.1f to %.1f um" {*}$tracker_span {*}$train_span]
+
+# The reserved M7 bands, as the floorplan drew them
+set m7_pitch 0.064
+set m7_offset 0.016
+set band_period [expr {96 * $m7_pitch}]
+set reserved_bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend reserved_bands [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set reserved_bands [lsort -real -index 0 $reserved_bands]
+if {![llength $reserved_bands]} {
+    error "place: the floorplan has no reserved M7 bands"
+}
+
+source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] bumps.tcl]
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -54,6 +113,7 @@ puts "PLACE setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f
 # Checks
 source [file join [file dirname [info script]] place_checks.tcl]
 set faults [placement_faults [file join $build 2_place_check_setup.rpt]]
+incr faults [report_spare_distance]
 
 write_db [file join $build 2_place.odb]
 write_def [file join $build 2_place.def]

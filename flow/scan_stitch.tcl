@@ -74,10 +74,39 @@ proc snake {insts descending} {
     return $order
 }
 
+# Spare flops stay off the chains. Each must have its clock on a tie cell,
+# which keeps a live register from hiding among them.
+source [file join [file dirname [info script]] place_checks.tcl]
+set spares [read_spare_table [file join $build spares.csv]]
+set spare_faults [spare_table_faults $spares]
+if {[llength $spare_faults]} {
+    error "scan_stitch: [join $spare_faults {; }]"
+}
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Registers by clock
 set registers [dict create clk {} pclk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $spares [$inst getName]]} {
+        if {![tied_low [$inst findITerm CLK]]} {
+            error "scan_stitch: the clock of spare [$inst getName] is not tied low"
+        }
+        incr spare_flops
+        continue
+    }
     set root [clock_root [$inst findITerm CLK]]
     if {![dict exists $registers $root]} {
         error "scan_stitch: [$inst getName] is clocked from '$root'"
@@ -197,3 +226,60 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+
+# A case that damages the chains, for the check below
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+# Every scan flop but the spares on one chain, walked from scan_in to scan_out
+set on_chain [dict create]
+set walked {}
+for {set number 0} {$number < [llength $stitched]} {incr number} {
+    set net [port_net "scan_in\[$number\]"]
+    set last_net [[scan_out_input "scan_out\[$number\]"] getNet]
+    set length 0
+    while 1 {
+        if {$net eq "NULL"} {
+            error "scan_stitch: chain $number is open after $length registers"
+        }
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {[llength $next] == 0 && [$net getName] eq [$last_net getName]} break
+        if {[llength $next] != 1} {
+            error "scan_stitch: chain $number has [llength $next] scan inputs on net [$net getName] after $length registers"
+        }
+        set inst [lindex $next 0]
+        set name [$inst getName]
+        if {[dict exists $spares $name]} {
+            error "scan_stitch: spare $name lies on chain $number"
+        }
+        if {[dict exists $on_chain $name]} {
+            error "scan_stitch: $name lies on chain $number and chain [dict get $on_chain $name]"
+        }
+        dict set on_chain $name $number
+        incr length
+        set net [[$inst findITerm QN] getNet]
+    }
+    lappend walked $length
+}
+set loose {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]] &&
+        ![dict exists $on_chain [$inst getName]]} {
+        lappend loose [$inst getName]
+    }
+}
+if {[llength $loose]} {
+    error "scan_stitch: [llength $loose] scan flops lie on no chain: [join [lrange $loose 0 9] {, }]"
+}
+foreach length $walked chain $stitched {
+    if {$length != [llength $chain]} {
+        error "scan_stitch: a chain holds $length registers from scan_in to scan_out, not [llength $chain]"
+    }
+}
+puts "SCAN [dict size $on_chain] registers on [llength $stitched] chains, $spare_flops spare flops on none"

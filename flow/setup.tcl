@@ -104,9 +104,27 @@ proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
     write_spef $spef
     read_spef $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-        $unannotated > 0.01 * [llength [[ord::get_db_block] getNets]]} {
+    # An output pin left open, as on every spare gate, has no wire and is
+    # listed too, so only drivers of a net count.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        error "no parasitic annotation report: $annotation"
+    }
+    set block [ord::get_db_block]
+    set unannotated 0
+    set open 0
+    foreach line [split $annotation \n] {
+        if {![regexp {^\s+(\S+)/(\S+)$} $line -> inst_name pin_name]} continue
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            incr open
+        } else {
+            incr unannotated
+        }
+    }
+    puts "EXTRACT $unannotated drivers without parasitics, $open open outputs left out"
+    if {$unannotated > 0.01 * [llength [$block getNets]]} {
         error "the extracted parasitics miss on many nets: $annotation"
     }
 }

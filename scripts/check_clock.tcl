@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set skew_limit 80.0
 set insertion_limit 350.0
 
+# The top level is balanced against release 1.1's insertion at SS (run
+# release-1.1), so the block's own stays within 15 ps of it.
+set balanced_insertion [dict create clk 281.7 pclk 112.7]
+set balance_window 15.0
+
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 load_constraints
@@ -64,6 +69,16 @@ foreach corner {slow fast} {
         puts [format "CLOCK %-4s %-4s latency %6.1f to %6.1f ps, skew %5.1f ps (limit %.0f), insertion %6.1f ps (limit %.0f) %s" \
             $clock $corner $first($clock,$corner) $insertion($clock,$corner) $spread($clock,$corner) $skew_limit \
             $insertion($clock,$corner) $insertion_limit $verdict]
+        if {$corner eq "slow"} {
+            set shift [expr {$insertion($clock,$corner) - [dict get $balanced_insertion $clock]}]
+            set verdict ok
+            if {abs($shift) > $balance_window} {
+                set verdict FAIL
+                incr faults
+            }
+            puts [format "CLOCK %-4s slow insertion %+.1f ps from release 1.1's %.1f ps (window %.0f) %s" \
+                $clock $shift [dict get $balanced_insertion $clock] $balance_window $verdict]
+        }
     }
 }
 

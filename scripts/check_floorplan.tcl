@@ -70,15 +70,14 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     if {[$core yMax] - [$box yMax] > 48} {
-        if {$master eq "fakeregfile_64x64" || $bank in {0 2}} {
+        if {$master eq "fakeregfile_128x64" || $bank in {0 1}} {
             fault "macro $name is not flush with the north edge"
         }
     }
+    set want [expr {$bank % 2 == 0 ? "MY" : "R0"}]
     if {$master eq "fakeregfile_64x64"} {
-        set want [expr {$bank % 2 == 0 ? "MY" : "R0"}]
         set stream($bank) $inst
     } else {
-        set want [expr {$bank < 2 ? "MY" : "R0"}]
         set pending($bank) $inst
     }
     if {$orient ne $want} {
@@ -100,7 +99,7 @@ foreach {left right width} {0 1 12.0 2 3 12.0} {
         }
     }
 }
-foreach {left right width} {0 2 16.0 1 3 16.0} {
+foreach {left right width} {0 1 16.0 2 3 16.0} {
     if {[info exists pending($left)] && [info exists pending($right)]} {
         set gap [channel $pending($left) $pending($right)]
         if {abs($gap - $width) > 0.1} {
@@ -173,7 +172,7 @@ if {abs($clock_x - [um [$die dx]] / 2) > 2.0} {
 }
 
 # Scan chains: eight, from scan_in[i] to scan_out[i], one clock each, no
-# chain ending on a synchronizer, every scan flop in one chain
+# chain ending on a synchronizer, every scan flop but the spares in one chain
 
 # The driver of a net, through buffers and inverters
 proc source_of {net} {
@@ -221,9 +220,20 @@ proc clock_of {inst} {
     return ""
 }
 
+# The spare flops of the placement's spare table stay off the chains.
+source [file join [file dirname [info script]] .. flow place_checks.tcl]
+if {[catch {read_spare_table [file join $::env(FLOW_OUT) spares.csv]} spares]} {
+    fault "spare table: $spares"
+    set spares [dict create]
+}
+foreach message [spare_table_faults $spares] {
+    fault $message
+}
+puts "spare cells in the table: [dict size $spares]"
+
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -260,6 +270,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         set name [$what getName]
+        if {[dict exists $spares $name]} {
+            fault "chain $chain holds the spare $name"
+            break
+        }
         if {[dict get $scan_flops $name]} {
             fault "$name lies on two chains"
             break
@@ -285,20 +299,41 @@ for {set chain 0} {$chain < 8} {incr chain} {
         fault "chain $chain ends on the synchronizer register $last"
     }
 }
-set loose 0
+
+# A loose flop that neither follows nor feeds another register was left out
+# of stitching, and is named. The rest lie on pieces of a broken chain.
+set followed [dict create]
 dict for {name used} $scan_flops {
-    if {!$used} {
-        incr loose
+    set net [[[$block findInst $name] findITerm SI] getNet]
+    if {$net eq "NULL"} continue
+    lassign [source_of $net] kind what
+    if {$kind eq "inst"} {
+        dict set followed [$what getName] 1
+    }
+}
+set loose 0
+set isolated 0
+dict for {name used} $scan_flops {
+    if {$used} continue
+    incr loose
+    set net [[[$block findInst $name] findITerm SI] getNet]
+    lassign [expr {$net eq "NULL" ? {none {}} : [source_of $net]}] kind what
+    set behind [expr {$kind eq "port" || ($kind eq "inst" && [dict exists $scan_flops [$what getName]])}]
+    if {!$behind && ![dict exists $followed $name]} {
+        if {$isolated < 10} {
+            fault "scan flop $name is on no chain, stitched to no other register"
+        }
+        incr isolated
     }
 }
 if {$loose} {
-    fault "$loose scan flops lie on no chain"
+    fault "$loose scan flops lie on no chain, $isolated of them stitched to no other register"
 }
 
 set enable [[$block findBTerm scan_en] getNet]
 set unenabled 0
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![dict exists $scan_flops [$inst getName]]} continue
     lassign [source_of [[$inst findITerm SE] getNet]] kind what
     if {$kind ne "port" || $what ne "scan_en"} {
         incr unenabled

@@ -50,6 +50,8 @@ step floorplan_check_bad make floorplan-check-bad
 # netlist checks on the placed netlist, and the GDS merge's failing cases
 step scan_shift make scan-shift
 step scan_shift_bad make scan-shift-bad
+step scan_shift_off_chain_bad make scan-shift-off-chain-bad
+step place_check_bad make place-check-bad
 step reset_sim make reset-sim
 step reset_sim_bad make reset-sim-bad
 step gds_check_bad make gds-check-bad

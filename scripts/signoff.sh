@@ -40,6 +40,7 @@ step signoff signoff run signoff/spf.toml ${SIGNOFF_ARGS:-}
 # Own checks on the final database and netlist
 step scan_shift make scan-shift NETLIST="$final.v" THREADS=4
 step scan_shift_bad make scan-shift-bad NETLIST="$final.v" THREADS=4
+step scan_shift_off_chain_bad make scan-shift-off-chain-bad NETLIST="$final.v" THREADS=4
 step reset_sim make reset-sim NETLIST="$final.v" THREADS=4
 step reset_sim_bad make reset-sim-bad NETLIST="$final.v" THREADS=4
 step macro_rates make macro-rates THREADS=4
@@ -61,6 +62,8 @@ step ir_final_registrations_bad make ir-final-registrations-bad THREADS=4
 # pin table
 step handoff make handoff THREADS=2
 step handoff_check_bad make handoff-check-bad THREADS=2
+step handoff_pin_check make handoff-pin-check
+step handoff_pin_check_bad make handoff-pin-check-bad
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

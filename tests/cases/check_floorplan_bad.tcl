@@ -43,6 +43,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A register left out of stitching: the next register on its chain takes
+# its scan input, and its own is left open.
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] || $inst eq $victim} continue
+    set si_net [[$inst findITerm SI] getNet]
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$si_net eq "NULL" || $qn_net eq "NULL"} continue
+    set next ""
+    foreach iterm [$qn_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set next $iterm
+        }
+    }
+    if {$next eq ""} continue
+    $next disconnect
+    $next connect $si_net
+    [$inst findITerm SI] disconnect
+    puts "check_floorplan_bad: [$inst getName] left off its chain"
+    break
+}
+
+# A spare flop renamed, so that the spare table names a cell that is gone
+# and lacks the new name
+[$block findInst spare_0_flop1] rename spare_0_flop2
+
 # One reserved M7 band dropped
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
