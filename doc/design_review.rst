@@ -15,14 +15,17 @@ bench run (``+test=NAME``, see ``tb/README.rst``), a Murphi model run of
 make targets, or a run record in ``runs/``. Where that cover is missing or only
 partial, the row says so and names what is still needed.
 
-The plan of release 1.1, which adds ``CTRL.seq_only`` as an ECO on the 1.0
+The plan of release 1.1, which added ``CTRL.seq_only`` as an ECO on the 1.0
 database, was reviewed the same way before the ECO was built, and E-1 to E-5
-are its findings. Their fixes are in the specification (Sequential-only
-training and Release 1.1 ECO), in the patches and the ECO stage, and in the
-sign-off configuration ``signoff/spf_eco.toml``. Where an E row names a bench
-case of the patched testbench or a check of the ``spf-eco`` sign-off run, it
-names the check that covers the row. Its results are recorded with the ECO in
-``runs/eco_1_1.rst``.
+are its findings. E-6 and E-7 turned up while the ECO was built. In release
+1.1 the fixes lay in the RTL and testbench patches, the ECO stage and the
+ECO's own sign-off configuration, and the run ``release-1.1`` covered them
+(``runs/release_1_1.rst``, with the ECO itself in ``runs/eco_1_1.rst``).
+Release 2.0 has merged the patches into ``rtl/`` and ``tb/``
+(``runs/merge_1_1.rst``) and builds the block from the RTL, so the ECO flow,
+its make targets and ``signoff/spf_eco.toml`` are gone. The last column of
+each E row says what covered it in release 1.1 and what covers it in the
+merged design. No sign-off run of the merged design is recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -360,16 +363,20 @@ names the check that covers the row. Its results are recorded with the ECO in
        back to ``write_word``, which met 900 MHz in 1.0 only after repair at
        three stages and hold buffers on extracted wires.
      - high
-     - The ECO makes the smallest edit that equivalence proves, 45
+     - The ECO made the smallest edit that equivalence proves, 45
        hand-written cells at the detectors' decision and in the APB register
        file, with the restart decided and registered at the lookup so that
-       the update path gains one gate. It repairs slew, capacitance, setup and
-       hold on the changed logic with every old cell and net held, then hold
-       again on extracted parasitics, and takes the cells and nets to repair
-       from the actual edit (specification, Release 1.1 ECO).
-     - The ``spf-eco`` sign-off run: the cells_added and nets_rerouted figures
-       of its frozen check, and its slack check, setup and hold in ``func``
-       and ``shift`` at SS, TT and FF.
+       the update path gains one gate. It repaired slew, capacitance, setup
+       and hold on the changed logic with every old cell and net held, then
+       hold again on extracted parasitics, and took the cells and nets to
+       repair from the actual edit (``runs/eco_1_1.rst``). The merged RTL
+       keeps the registered restart (specification, Sequential-only
+       training), and the block is now synthesized and placed whole.
+     - In release 1.1, the ``spf-eco`` sign-off of ``release-1.1``: its
+       cells_added and nets_rerouted figures (52 and 131), and its slack
+       check, setup and hold in ``func`` and ``shift`` at SS, TT and FF. In
+       the merged design, ``make equivalence`` and the equiv and slack checks
+       of the ``spf`` sign-off run.
    * - E-2
      - The two new flops are put on a free-running clock leaf. Their clock
        gates are their load enables, so on a free ``pclk`` leaf
@@ -379,13 +386,18 @@ names the check that covers the row. Its results are recorded with the ECO in
        cycle, without waiting for the synchronized toggle.
      - high
      - ``held_seq_only`` is clocked by the gated clock of ``CTRL``, and the
-       new ``cfg`` bit by the configuration word's gate. The clock-tree
-       exceptions of the ``[frozen]`` table name those two branches.
-     - The equiv check of the ``spf-eco`` sign-off run (the ECO netlist
-       against the synthesized patched RTL, clock gates proved as enables),
-       its rtl check and its crossings check. ``+test=config,seq_only`` of the
-       patched testbench writes ``DETECT`` with bit 1 set and checks that
-       ``CTRL`` reads ``seq_only`` as 0 and that strided streams still train.
+       new ``cfg`` bit by the configuration word's gate. In the ECO the
+       clock-tree exceptions of its ``[frozen]`` table named those two
+       branches. In the merged RTL both registers sit behind those gates, and
+       synthesis keeps the instantiated clock gates.
+     - In release 1.1, the equiv check of the ``spf-eco`` sign-off of
+       ``release-1.1`` (the ECO netlist against the synthesized patched RTL,
+       clock gates proved as enables), its rtl and crossings checks, and
+       ``+test=config,seq_only``, which writes ``DETECT`` with bit 1 set and
+       checks that ``CTRL`` reads ``seq_only`` as 0 and that strided streams
+       still train. In the merged design, the same bench run among the bench
+       runs of ``signoff/spf.toml``, ``make equivalence``, and the equiv and
+       crossings checks of the ``spf`` sign-off run.
    * - E-3
      - Blocking only a new stride still lets a stride-2 walk out. With
        threshold 0 and ``seq_only`` set, a unit stream at line 10 that sees
@@ -397,9 +409,13 @@ names the check that covers the row. Its results are recorded with the ECO in
        line, so the example emits 13 and 14. The exact rule, a store to the
        same line included, is in the specification (Sequential-only
        training).
-     - ``+test=config,seq_only`` of the patched testbench, with threshold 0,
-       ``degree2`` set and deltas of 2, -2, 15, -15, 3, 0 and -3 on live
-       streams, each requested line checked against the rule.
+     - ``+test=config,seq_only``, with threshold 0, ``degree2`` set and
+       deltas of 2, -2, 15, -15, 3, 0 and -3 on live streams, each requested
+       line checked against the rule. In release 1.1 it ran in the bench
+       check of ``spf-eco`` in ``release-1.1``. In the merged design it is
+       one of the bench runs of ``signoff/spf.toml``, whose seventh fault
+       (``tests/cases/fault_seq_only_restart_on_enable.patch``, a restart on
+       ``CTRL.enable`` in place of ``seq_only``) the bench must catch.
    * - E-4
      - The registers of the configuration word carry their bit indices in
        their names. Appending ``seq_only`` at bit 0 moves every field up one
@@ -408,13 +424,17 @@ names the check that covers the row. Its results are recorded with the ECO in
      - high
      - ``seq_only`` is the first member of ``spf_cfg_t``, so it takes
        ``cfg[31]`` and every 1.0 configuration register keeps its name and
-       index. The ECO stage stops if a register name of 1.0 is missing from
-       the new netlist.
-     - ``make eco-names``, with ``make eco-names-bad``, which must fail on a
-       patch that appends the field at bit 0. The gatesim check of the
-       ``spf-eco`` sign-off run runs the bench on the synthesized and the
-       final netlist, with the reset values of ``+test=resets`` and the
-       traffic on the default configuration of ``+test=test_mode``.
+       index. The ECO stage stopped if a register name of 1.0 was missing
+       from the new netlist.
+     - In release 1.1, ``make eco-names`` with its failing case
+       ``make eco-names-bad`` (a patch that appends the field at bit 0), and
+       the gatesim check of ``spf-eco`` in ``release-1.1``, which ran the
+       bench on the synthesized and the final netlist with the reset values
+       of ``+test=resets`` and the traffic on the default configuration of
+       ``+test=test_mode``. The merged design is synthesized whole and no
+       step of its flow matches registers with 1.0's by name, so the failing
+       case does not arise. The gatesim check of the ``spf`` sign-off run
+       runs the bench on its synthesized and final netlists.
    * - E-5
      - The ECO's sign-off configuration fails as first planned. The cells
        that the ECO removes fail the placement item of frozen.
@@ -423,13 +443,18 @@ names the check that covers the row. Its results are recorded with the ECO in
        RTL and run the 1.0 bench, and without the bump feed points IR would
        be fed from every top strap.
      - medium
-     - ``signoff/spf_eco.toml`` has its own design JSON, ``eco/design.json``,
-       with the patched RTL and bench. It restates the modes, macros,
+     - In release 1.1, ``signoff/spf_eco.toml`` had its own design JSON
+       with the patched RTL and bench. It restated the modes, macros,
        inserted scan, allowed inputs, crossings, faults and power sources,
-       and lists the cells that the ECO removes or adds under the
-       ``[frozen]`` table's except, each with its reason.
-     - The ``spf-eco`` sign-off run, checks frozen, rtl, equiv, bench and
-       ir.
+       and listed the cells that the ECO removed or added under the
+       ``[frozen]`` table's except, each with its reason. The merged design
+       has one configuration, ``signoff/spf.toml``, whose design JSON names
+       the merged RTL and bench.
+     - In release 1.1, the ``spf-eco`` sign-off of ``release-1.1``, which
+       ended ``SIGNOFF PASS spf-eco: 31 passed`` with checks frozen, rtl,
+       equiv, bench and ir among them. In the merged design, the ``spf``
+       sign-off run, with its bench runs, the bump feed points of
+       ``signoff/spf.toml`` and the ``seq_only`` fault as its seventh.
    * - E-6
      - Found while the ECO was built. Keeping a repeated line of a one-line
        stream under ``seq_only``, as release 1.0 does, needs the entry's
@@ -443,15 +468,101 @@ names the check that covers the row. Its results are recorded with the ECO in
        trains only once they are merged (specification, Sequential-only
        training).
      - ``runs/eco_1_1_attempts.rst``, and ``+test=config,seq_only`` with a
-       repeated line on a stream of stride -1.
+       repeated line on a stream of stride -1. In release 1.1 that run was
+       part of the bench check of ``spf-eco`` in ``release-1.1``, and in the
+       merged design it is one of the bench runs of ``signoff/spf.toml``.
    * - E-7
      - Found by the patched testbench. The tracker's assertions are not
        disabled while ``scan_en`` is high, where every clock gate is open and
        the table is lost, so ``+test=test_mode`` fails at some seeds (21, 23
        and 24 with 1.0's bench and RTL).
      - low
-     - The RTL patch disables both assertions while ``scan_en`` is high. No
-       logic changes. Release 1.0 keeps the weakness, and its run passes at
-       seed 12.
-     - ``+test=test_mode`` of the patched testbench, which also ran at seeds
-       12, 21, 23, 24, 30 and 31 in the simulator.
+     - Both assertions in ``rtl/spf_tracker.sv`` are disabled while
+       ``scan_en`` is high. No logic changes. Release 1.0 keeps the weakness,
+       and its run passes at seed 12.
+     - In release 1.1, ``+test=test_mode`` of the patched testbench, which
+       also ran at seeds 12, 21, 23, 24, 30 and 31 in the simulator. At the
+       merge ``rtl/`` and ``tb/`` equalled that patched copy file for file
+       (``runs/merge_1_1.rst``). In the merged design ``+test=test_mode``
+       runs at seed 12 among the bench runs of ``signoff/spf.toml``, and the
+       other seeds have not been run again.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 builds the block anew from the merged RTL, in release 1.0's
+outline and with its pins, and adds spare cells for metal-only ECOs. R2-1 to
+R2-5 are the findings on that plan. Their fixes are in the specification
+(Scan and Floorplan) and in the flow. No 2.0 layout has been through these
+checks yet, and ``runs/arrangements.rst`` is still to be written, so the last
+column names the checks whose results the 2.0 run records will hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - A new placement moves the signal pins, and the top level, wired to
+       1.0's abstract, would have to be reworked. The abstract check
+       compared 2.0's abstract with 2.0's own database, so a moved pin passed
+       it.
+     - high
+     - All 419 signal pins are placed from the committed table of 1.0's pins
+       (``flow/pins_1_0.csv``) before the first global placement, and the
+       hand-off abstract is compared with that table.
+     - The abstract comparison ``make handoff-pin-check``, with its failing
+       case ``make handoff-pin-check-bad`` of one moved pin, and the
+       floorplan's pin placement, which stops on a port without a row.
+   * - R2-2
+     - The top level balances its clock tree against the block's insertion
+       delay, which its Liberty views carry. A new clock tree with another
+       insertion delay skews every port of the block against the top
+       level's registers, though each check of the block still passes.
+     - high
+     - The insertion delay at SS stays within 15 ps of 1.1's, 281.7 ps for
+       ``clk`` and 112.7 ps for ``pclk``, and the hand-off Liberty is
+       compared with 1.1's port by port at each corner.
+     - The clock check at SS on the 2.0 database, and ``make liberty-arcs``,
+       which writes ``doc/integration_liberty.rst``.
+   * - R2-3
+     - The spare flops have their clocks tied low and stay off the chains,
+       so stitching, the scan shift check, the floorplan check and the
+       placement's check for unclocked registers each trip on them. A check
+       that waived them by a loose rule would also pass a functional flop
+       left off a chain.
+     - medium
+     - The spare stage writes a table of the spares
+       (``build/flow/spares.csv``), and these four checks skip exactly its
+       instances (specification, Scan).
+     - The failing cases of stitching, the scan shift check, the floorplan
+       check and the placement check, each with a functional flop left off a
+       chain, and the scan shift simulation over all eight chains.
+   * - R2-4
+     - The arrangements of the 2.0 floorplan would be compared without IR,
+       on a grid whose dense M5 ranges and M7 straps were placed for 1.0's
+       floorplan. An arrangement that moves the tracker or the SRAM cluster
+       then lies under a thin part of the grid, and is chosen or dropped on
+       routing alone.
+     - medium
+     - The dense M5 ranges and the M7 straps follow the macro places queried
+       from the database and the unit spans of a first global placement.
+       Each arrangement is judged at global route by the nets crossing the
+       pending banks, overflow by layer and slack, and by placed IR over all
+       35 registrations.
+     - ``runs/arrangements.rst``, and the final registration sweep
+       (``make ir-final-registrations``).
+   * - R2-5
+     - Splitting the pending filter does not fit the outline. One point of
+       utilization in the fixed core is about 180 µm², and a copy of the
+       filter's state is about 1,060 µm², so the split would add about six
+       points and take the floorplan far above the 53% at which it stops.
+     - medium
+     - None. The filter stays whole, and the RTL takes no change beyond the
+       headroom that the 51 to 53% window leaves.
+     - The arrangement record (``runs/arrangements.rst``) and the
+       utilization that the floorplan reports.

@@ -5,27 +5,9 @@ Laatzen-SPF is the store-miss ownership prefetcher in each core's L2, and the
 chip carries 96 copies of it, one per core. Every copy is the same hardened
 block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
-what the chip around the block has to do.
-
-Release 1.1
------------
-
-Release 1.1 adds one register bit, ``CTRL[1]`` (``seq_only``, reset value 0),
-and nothing else that the chip sees. No port is added or moved, the outline,
-the supply pads and the grid are those of 1.0, and the abstract equals 1.0's
-pin for pin (``make handoff-lef-check`` compares size, origin, class and the
-direction, use and shapes of all 421 pins). Software that writes ``CTRL``
-must write bit 1 as 0 to keep the behaviour of 1.0, where that bit was unused.
-
-Inside the block the ECO placed 52 cells in place of fill, six of them
-registers, and rerouted 131 nets on M2 to M7. The new M7 wiring keeps out of
-the reserved bands, and nothing changed on M8 or M9. Scan chains 0, 1 and 7
-are two, three and one register longer (1,293, 1,294 and 85). The timing
-models are written from the ECO's database. The APB inputs ``apb_paddr``,
-``apb_psel``, ``apb_penable`` and ``apb_pwdata[1]`` gain a path into the
-``CTRL`` read-back, and the other ports' paths are those of 1.0. The figures
-below are those of release 1.0 unless a paragraph names 1.1. The IR drop of
-1.1 equals 1.0's to 0.01 mV (``doc/ir_report.rst``).
+what the chip around the block has to do. Release 2.0 keeps the outline and
+pins of release 1.0, and the measured figures here come from the runs that
+each names, on the layout of release 1.0 or an earlier one.
 
 Ports and edges
 ---------------
@@ -197,6 +179,17 @@ configuration defaults, and the core takes them over shortly after
 configuration again after an APB reset. The counters are not touched, and a
 memory test or counter snapshot that is under way runs to its end, with
 ``MBIST_CTRL`` and ``SNAPSHOT`` reading busy until then.
+
+Sequential-only training
+------------------------
+
+``CTRL[1]`` (``seq_only``, reset value 0) lets software confine the block to
+sequential streams, for a workload on which strided prefetching costs more L3
+bandwidth than it saves (specification, Sequential-only training). The bit
+needs no port, and the block keeps working while it changes. Software written
+for release 1.0, where the bit was an unused field, must write it as 0 to keep
+full training. When a write takes effect, and what each reset does to the
+bit, is in the interface document (Registers and Resets).
 
 Test mode
 ---------

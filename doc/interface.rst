@@ -1,8 +1,7 @@
 Laatzen-SPF interface
 =====================
 
-This is what the block shows at its ports and registers in release 1.1, which
-adds the ``CTRL.seq_only`` bit to release 1.0 and changes no port. Every port
+This is what the block shows at its ports and registers. Every port
 transfers on a rising edge of its clock when valid and ready are both high.
 Valid, data and ready outputs come from flops. Once valid is high, the sender
 holds valid and data until the transfer.
@@ -324,8 +323,8 @@ one later is stray.
 To leave test mode the tester lowers ``scan_en``, then ``test_mode``, and then
 asserts ``rst_n`` and ``preset_n``, in either order or together. From the end
 of the later of the two resets the block is as after power-up: the
-configuration holds its defaults (``seq_only`` reads 0 and training is that of
-release 1.0), the tables and the tracker are empty, the counters read zero and
+configuration holds its defaults (``seq_only`` reads 0, so streams of every
+stride train), the tables and the tracker are empty, the counters read zero and
 no memory test is running. The reset rules above hold once ``test_mode`` is
 low, and the first transfer may come in the first cycle in which a ready is
 high.
@@ -415,13 +414,14 @@ Unused fields read 0. A configuration write reaches the core within 8 ``clk``
 cycles after the APB transfer that wrote it, plus 4 ``pclk`` cycles. The
 configuration registers read back what was written.
 
-``CTRL[1]`` (``seq_only``) is new in release 1.1 and reads back the value last
-written to it, or 0 after an APB reset. Its effect on training is in the
-specification, section Sequential-only training. In release 1.0 the bit was an
-unused field, so software written for 1.0 must write it as 0 to keep the 1.0
-behaviour. ``DETECT`` and every other register are unchanged from release 1.0,
-and a write to any of them leaves ``seq_only`` as it is. A ``DETECT`` write of
-0x802 (threshold 2, distance 8) has bit 1 set and still does not touch it.
+``CTRL[1]`` (``seq_only``) reads back the value last written to it, or 0
+after an APB reset. Its effect on training is in the specification, section
+Sequential-only training. Every other register is as in release 1.0, where
+``CTRL[1]`` was an unused field, so software written for 1.0 must write the
+bit as 0 to keep full training. Only a ``CTRL`` write changes ``seq_only``,
+and a write to ``DETECT`` or any other register leaves it as it is. A
+``DETECT`` write of 0x802 (threshold 2, distance 8) has bit 1 set and still
+does not touch it.
 
 .. list-table:: Counters
    :header-rows: 1

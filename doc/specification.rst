@@ -12,11 +12,8 @@ flat in ASAP7 at 900 MHz as one level, ``spf``.
 The port and register contract, with the outcome of every case in which
 requests meet on one line or resource, is in the interface document (Laatzen-SPF
 interface). This document
-describes how release 1.1 of the block works inside, and the sizes and margins
-behind it. Release 1.1 differs from release 1.0 only in the ``CTRL.seq_only``
-bit (Sequential-only training), which is made as an ECO on the 1.0 layout
-(Release 1.1 ECO), so the sizes, figures and layout described below are those
-of release 1.0.
+describes how the block works inside, and the sizes and margins behind it. It
+is the design of release 2.0, which has release 1.1's sequential-only training.
 
 Addresses
 ---------
@@ -164,11 +161,11 @@ value by forwarding. No store ever sees a stale entry.
 Sequential-only training
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds ``CTRL.seq_only`` (bit 1, reset value 0) as a fallback for
-the chip. If strided prefetching costs more L3 bandwidth than it saves on some
-workload, software can confine the block to sequential streams without
-turning it off. While the bit is 0 the block behaves exactly as release 1.0,
-cycle for cycle. While it is 1, only a step of one line trains. A hit whose
+``CTRL.seq_only`` (bit 1, reset value 0) is a fallback for the chip. If
+strided prefetching costs more L3 bandwidth than it saves on some workload,
+software can confine the block to sequential streams without turning it off.
+While the bit is 0 the block trains exactly by the rules above, cycle for
+cycle. While it is 1, only a step of one line trains. A hit whose
 line *x* is not exactly one line from the last line (\|\ *d*\ \| other than
 1, the same line included) is handled as a far access at a stride of one
 line. The last line becomes *x*, confidence becomes 0, the stride keeps its
@@ -192,8 +189,10 @@ Note that a second store to the same line also restarts the stream, so under
 ``seq_only`` a stream gains confidence only while every store steps one line.
 Stores of less than a line then train only once the store queue has merged
 them into one store a line. We accepted this because the decision uses the
-one-line compare alone, which is found a cycle ahead of the update step and
-keeps the stream table's update loop at its 1.0 timing.
+one-line compare alone. That compare is found at the lookup, a cycle ahead of
+the update step, and the decision is registered there (``update_restart`` and
+``update_second_restart``), so the stream table's update loop gains only one
+gate.
 
 The entry itself holds no mode. A stream trained to stride +3 while the bit
 was 0 keeps that stride until its next store, which the rules above then
@@ -558,9 +557,10 @@ bypasses the two reset synchronizers, and the tester holds ``rst_n`` and
 Scan
 ----
 
-Every flop except those of the two reset synchronizers is a scan flop on one of
-eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``clk``
-flops and chain 7 holds ``pclk`` flops. Each chain stays in one clock domain,
+Every flop except those of the two reset synchronizers and the spare cells
+(below) is a scan flop on one of eight chains, ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 hold ``clk`` flops and chain 7 holds ``pclk``
+flops. Each chain stays in one clock domain,
 so no lockup latches are needed. The seven ``clk`` chains are of nearly equal
 length. The chain lengths come from the stitching run, and the longest sets the
 shift time of a pattern (length times 10 ns).
@@ -582,6 +582,33 @@ stage must feed only the second stage and a chain's last flop also drives
 ``scan_en`` reaches several thousand scan flops and every clock gate's test
 enable, so it gets a buffer tree of its own. It is timed in ``shift`` and held
 at 0 in ``func``.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a later fix to the logic can be made
+by a metal-only ECO, which rewires spares and leaves every base layer as it
+is. A flow stage after the first global placement adds them, about 2% of the
+placed cells, in groups spread evenly over the standard-cell area so that no
+logic cell is more than about 15 µm from a group. Each group contains:
+
+* a NAND2, a NOR2, two inverters, an AOI22, an OAI22 and an XOR2,
+* a two-input mux (an AO22 with one of the group's inverters on its select,
+  since the kit has no two-input mux cell),
+* a buffer of drive 4 or more,
+* two scan flops (``SDFHx1``),
+* one tie cell, which holds every input of the group low.
+
+The outputs are left open. The gates are dont_touch, so that repair neither
+sizes nor buffers them. The flops are not, because a dont_touch flop stops the
+clock tree builder. Their clock pins are tied low with their other inputs,
+so they are no sinks of the clock tree.
+
+The spare flops stay off the scan chains. The stage writes a table of every
+spare with its place (``build/flow/spares.csv``), which the next metal-only
+ECO reads. Scan stitching, the scan shift check, the floorplan check of CI and
+the placement's check for unclocked registers skip exactly the instances of
+that table.
 
 Memory BIST timing
 ------------------
@@ -652,9 +679,9 @@ cells an entry.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit e0a927c, the last that changed ``rtl/``, with
-``TRACKER_DEPTH`` at 44. Synthesis gives 48,870 cells (48,774 without buffers
-and ties), and the outline is fixed at a die of 193.212 x 98.010 µm and a core
+The RTL was frozen as of commit e0a927c, with ``TRACKER_DEPTH`` at 44.
+Synthesis of that commit gives 48,870 cells (48,774 without buffers and ties),
+and the outline is fixed at a die of 193.212 x 98.010 µm and a core
 of 191.052 x 95.850 µm at 52.0% utilization at the floorplan. A later change
 to the RTL needs a reason from a report, a review or a failing test, which
 its commit names.
@@ -688,9 +715,17 @@ gives A_core = 8,710 / 0.52 = 16,750 µm² and an outline of about 182 x 92 µm.
      - about 182 x 92 µm
      - 191.052 x 95.850 µm, in a die of 193.212 x 98.010 µm
 
-The floorplan script computes the outline from the synthesized area, and the
-sign-off limits hold the die area to the frozen 18,937 µm² as a goal, so a
-netlist that moved the outline would fail sign-off.
+Release 2.0 keeps the outline and the signal pins of release 1.0, so that
+the top level can take the new block in place of the old one without rework.
+The floorplan therefore states the die (193.212 x 98.010 µm) and the core
+(191.052 x 95.850 µm at 1.08 µm margins) as numbers, and stops when the
+netlist's utilization in that core lies outside 51 to 53%. All 419 signal
+pins are placed before the first global placement from ``flow/pins_1_0.csv``,
+a table that ``scripts/pin_table.py --csv`` generated once from 1.0's final
+DEF and that is committed, and the floorplan stops on a port without a row.
+The spare cells (section Scan) are added after the floorplan, so their area
+counts apart from the 52%. The sign-off limits hold the die area to the frozen
+18,937 µm² as a goal.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -946,62 +981,3 @@ layer from the node voltages so that it can be compared with this table. The
 figures before and after each fix are recorded with those runs. IR is measured
 on the placed design before the outline is frozen, and the grid is designed
 from that run (DR-6).
-
-Release 1.1 ECO
----------------
-
-Release 1.1 is built as a functional ECO on the routed 1.0 database rather than
-by a new run from the RTL, so the placement, clock tree, routing and grid that
-closed 900 MHz and the IR limit are kept. The change is small. On the APB side a
-new register ``held_seq_only`` sits beside ``held_enable`` on the gated clock of
-the ``CTRL`` register, so it loads ``apb_pwdata[1]`` only on a ``CTRL`` write
-and takes 0 in an APB reset. On the core side the configuration word ``cfg``
-gains the field ``seq_only``, which is loaded with the rest of the word under
-the word's own clock gate, behind the synchronized update toggle. In the
-training pipeline each half decides at the lookup whether its store, and the
-second store of a merged pair, restarts its stream (``seq_only`` set and the
-delta other than one line). Four registers carry that decision beside the
-deltas (``update_restart`` and ``update_second_restart``), so the update step,
-which closed 900 MHz with little to spare, only gains one gate. A restart then
-forces the first detector's stride input to one line and makes both
-detectors' deltas read far. The ``CTRL`` read-back completes the change. No
-port and no macro changes.
-
-``seq_only`` is the first member of ``spf_cfg_t``, so it takes the top bit
-(``cfg[31]``) and every 1.0 configuration register keeps its name and bit
-index. Appended at bit 0 instead, it would move every field up one bit, and a
-flow that matches registers by name would read threshold 5 and distance 4 out
-of the 1.0 flops at their defaults (E-4 in the design review).
-
-``rtl/``, ``constraints/`` and the 1.0 flow scripts stay unchanged, so make
-still rebuilds the 1.0 database exactly. The RTL and testbench changes are
-patches in ``eco/``, which ``make eco-sources`` applies to a copy in
-``build/eco/src``, and ``make eco-synth`` synthesizes that copy with the 1.0
-settings. The ECO stage then starts from the 1.0 final database:
-
-* It makes the smallest netlist edit that equivalence proves, 45
-  hand-written cells (six of them registers) at the detectors' decision and in
-  the APB register file.
-  Copying the changed registers' fan-in cones from the new netlist would bring
-  thousands of unsized cells into the stream table's write loop (E-1).
-* It stops if a register name of 1.0 is missing from the new netlist
-  (``make eco-names``). ``make eco-names-bad`` must fail on a patch that
-  appends the field at bit 0.
-* The two configuration flops go on the clock nets of their own clock gates,
-  because the gates are their load enables (E-2), and the four restart
-  registers on the leaves of the delta registers beside them. Each joins the
-  scan chain of the register it sits beside, right after it: ``held_seq_only``
-  chain 7, and the five ``clk`` registers chains 0 and 1.
-* The new cells are placed with every old cell locked. Slew, capacitance,
-  setup and hold are repaired on the changed logic, the changed nets are
-  routed incrementally, and hold is repaired again on extracted parasitics.
-  The rows are then refilled and a new GDS is written.
-
-The ECO is signed off with ``signoff/spf_eco.toml``, named ``spf-eco``, under
-the same limits as 1.0. It has a design JSON of its own (``eco/design.json``),
-which names the patched RTL and testbench. ``signoff/spf.toml`` cannot be
-included, because it would set the files twice, so the configuration restates
-the modes, macros, inserted scan, allowed inputs, crossings, faults and the
-bump feed points for IR. Its ``[frozen]`` table compares the result with the
-1.0 final database and lists every cell that the ECO removes or adds, with the
-reason (E-5). The ECO's run record is ``runs/eco_1_1.rst``.
