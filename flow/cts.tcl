@@ -17,6 +17,34 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 40
 
+# Insertion delay that the top balances against
+# The top level is balanced against release 1.1's trees (clk 281.7 ps and
+# pclk 112.7 ps at SS), and each tree must stay within 15 ps of that. The
+# APB registers lie west of the pclk pin, and pclk's root buffer stood at
+# their centroid 30 um from it, so the port's own drive carried the long
+# wire: the buffer moves beside the pin. clk's tree came out 15 ps early, and
+# one buffer ahead of its root adds that much to every branch.
+proc root_buffer {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1} {
+        error "cts: $port drives [llength $loads] pins, not one root buffer"
+    }
+    return [lindex $loads 0]
+}
+
+set pin_box [[lindex [[[ord::get_db_block] findBTerm pclk] getBPins] 0] getBBox]
+set root [[root_buffer pclk] getInst]
+$root setLocation [$pin_box xMin] [[[ord::get_db_block] getCoreArea] yMin]
+puts "CTS [$root getName] moved beside the pclk pin"
+
+set root [root_buffer clk]
+set location [[$root getInst] getLocation]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [[$root getInst] getName]/[[$root getMTerm] getName]] \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+    -buffer_name clk_delay -net_name clk_delay
+puts "CTS one buffer ahead of [[$root getInst] getName]"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
