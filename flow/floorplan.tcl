@@ -190,7 +190,10 @@ place_pins_from_table [file join [file dirname [info script]] pins_1_0.csv]
 
 # Reserved M7 bands
 # A third of the M7 tracks stays free for the buses that cross the block, as
-# bands of 32 tracks in every 96 over the whole height.
+# bands of 32 tracks in every 96 over the whole height. The periods count from
+# the core's west edge, and a band that starts in the core runs its full width
+# into the margin: the last one, cut at the core's edge, left the router M7
+# tracks beside the east pins that belong to the band.
 set m7 [$tech findLayer M7]
 set m7_pitch 0.064
 set m7_offset 0.016
@@ -199,9 +202,10 @@ set period_tracks 96
 set band_period [expr {$period_tracks * $m7_pitch}]
 set first_track [expr {int(ceil(($core_left - $m7_offset) / $m7_pitch))}]
 set last_track [expr {int(floor(($core_right - $m7_offset) / $m7_pitch))}]
+set die_track [expr {int(floor(($die_width - $m7_offset - 0.5 * $m7_pitch) / $m7_pitch))}]
 set reserved_bands {}
 for {set track $first_track} {$track <= $last_track} {incr track $period_tracks} {
-    set end [expr {min($track + $band_tracks - 1, $last_track)}]
+    set end [expr {min($track + $band_tracks - 1, $die_track)}]
     set x1 [expr {$m7_offset + $track * $m7_pitch - 0.5 * $m7_pitch}]
     set x2 [expr {$m7_offset + $end * $m7_pitch + 0.5 * $m7_pitch}]
     odb::dbObstruction_create $block $m7 [expr {round($x1 * $dbu)}] 0 \

@@ -101,7 +101,7 @@ candidate queue) and that block have to cross.
      - 0
      - 2 on 2 edges
      - +31.7 / +25.0
-     - see below
+     - 12.20
 
 ``arr-a0`` to ``arr-e`` took the grid's dense M5 ranges from a first global
 placement in the floorplan stage, which was then undone. ``arr-e2`` is the
@@ -147,8 +147,9 @@ dense M5 straps of the tracker therefore lay over the filter and took the M5
 tracks that its select wires needed. ``arr-e2`` builds the grid in the
 placement stage, on the timing-driven placement, so that the dense ranges
 follow the units as placed (x 7.8 to 61.2, 67.8 to 137.3 and 79.3 to
-146.4 um). The first global route then had no overflow on any layer, and
-repair left 2 tracks over on 2 edges.
+146.4 um). The first global route then had no overflow on any layer, repair
+left 2 tracks over on 2 edges, and the placed drop stayed at 12.20 mV (1.94%)
+at the worst registration (VDD at R0, x 37.5 um, y 12.5 um).
 
 .. code-block:: text
 
@@ -157,6 +158,27 @@ repair left 2 tracks over on 2 edges.
    ARRANGE REPAIR fast setup WNS 255.2 ps, TNS 0.0 ps, hold WNS 25.0 ps, TNS 0.0 ps
    ARRANGE first route overflow 0 (M1 0, M2 0, M3 0, M4 0, M5 0, M6 0, M7 0)
    ARRANGE route after repair overflow 2 on 2 congested edges
+
+The arrangement was then kept, and two later changes moved the placement a
+little. The clock stage brings both trees to within 15 ps of release 1.1's
+insertion (pclk's root buffer beside its pin, one buffer ahead of clk's root),
+and the last reserved M7 band now runs its full 32 tracks into the die's
+margin, where the router had used M7 beside the east pins: the hand-off check
+found the abstract's obstructions there reaching into the band. The layout of
+the release (``flow-2.0``) has:
+
+.. code-block:: text
+
+   ARRANGE nets crossing the pending banks: 457 (u_pending_bank1.u_macro 140, u_pending_bank2.u_macro 152, u_pending_bank0.u_macro 116, u_pending_bank3.u_macro 219)
+   ARRANGE first route overflow 3 (M1 0, M2 0, M3 3, M4 0, M5 0, M6 0, M7 0)
+   ARRANGE route after repair overflow 2 on 3 congested edges
+
+Each of the three gcell edges is one track over, on M3, at the west edge of the
+filter (x 124 to 126 um, y 37 to 66 um), and every net through them but two
+repair buffers is the filter's own select wiring. This is the figure we give
+for release 2.0: the aim of no overflow at all was met by ``arr-e2`` and missed
+by three tracks once the clock and band changes moved the filter, after the
+five arrangements above. The detailed router finished with no violation.
 
 No change was made to the filter's RTL. A copy of its state (about
 1,060 um2) does not fit the outline's headroom of about one point of

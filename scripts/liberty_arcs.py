@@ -36,12 +36,12 @@ IGNORED = {
                 "input_threshold_pct_fall", "output_threshold_pct_rise", "output_threshold_pct_fall",
                 "slew_lower_threshold_pct_rise", "slew_lower_threshold_pct_fall", "slew_upper_threshold_pct_rise",
                 "slew_upper_threshold_pct_fall", "slew_derate_from_library", "nom_process", "nom_temperature",
-                "nom_voltage"},
+                "nom_voltage", "define"},
     "type": {"base_type", "data_type"},
     "cell": {"area", "is_macro_cell", "timing_model_type"},
     "bus": {"bus_type"},
     "pin": {"rise_capacitance", "fall_capacitance", "rise_capacitance_range", "fall_capacitance_range",
-            "max_transition", "max_capacitance", "clock"},
+            "max_transition", "max_capacitance", "clock", "same_signal"},
     "timing": {"timing_sense"},
 }
 TRANSITION_TABLES = {"rise_transition", "fall_transition"}
