@@ -510,6 +510,16 @@ macro clock pin without the OCV derates, which the timing checks carry. The
 insertion delay is the latest arrival, and the skew is the latest minus the
 earliest arrival of one clock.
 
+The top level is balanced against the insertion delays of release 1.1 at SS,
+281.7 ps for ``clk`` and 112.7 ps for ``pclk``, and a shift of 40 ps would cost
+it about 27 ps of hold at the boundaries. Each tree must therefore stay within
+15 ps of those figures, and the clock check fails otherwise. The tree builder
+alone gave 266.5 and 132.0 ps here. Its ``pclk`` root buffer stood at the
+centroid of the APB registers, 30 µm west of the pin, so the port's own drive
+carried the long wire, and the flow moves it beside the pin. For ``clk`` the
+flow puts one BUFx4 ahead of the root buffer, which adds about the 15 ps that
+were missing to every branch alike.
+
 The tree is estimated and routed on M5 and M6 (about 19 and 12 Ω/µm at
 minimum width), so the estimate during placement matches the routed wire. Its
 buffers are LVT ``BUFx12_ASAP7_75t_L``, to keep the insertion delay within
@@ -727,34 +737,51 @@ The spare cells (section Scan) are added after the floorplan, so their area
 counts apart from the 52%. The sign-off limits hold the die area to the frozen
 18,937 µm² as a goal.
 
-.. list-table:: Regions
+The macros are arranged along the data flow. Stores enter on the west and
+train against the stream table, prefetches leave through the tracker and the
+issue unit to the L2 port on the east, and snoops come up from the south. The
+pending table is looked up from all three, so it stands in the north band
+where the logic can pass beneath it.
+
+.. list-table:: Regions (the middle 90% of each unit's cells in the release layout)
    :header-rows: 1
 
    * - Region
      - Contents
-   * - West, x 0 to 60 µm
-     - the lane registers along the west edge, the two stream-table pairs
-       flush with the north edge, training and the detector below them
-   * - Centre, x 60 to 125 µm
-     - the pending-table cluster flush with the north edge, the pending
-       filter beside it, the snoop resolver below it near the snoop pins
-   * - East, x 125 µm to the edge
-     - the tracker, the candidate queue, issue and throttle, with the request
-       and fill registers along the east edge
-   * - South-west
-     - the APB slave, configuration, counters, the MBIST controller and the
-       synchronizers, near the APB pins
+   * - West, x 0 to 68 µm
+     - the stream table as a column of two pairs, 24 µm in from the west edge
+       and flush with the north edge; the lane registers and the training
+       pipeline around it (x 8 to 61 µm); below it the candidate queue, and
+       against the west edge the counters and the APB side near the APB pins
+   * - North band, x 68 to 138 µm
+     - the pending table as one row of two pairs, flush with the north edge
+   * - Centre and south, x 73 to 125 µm
+     - the snoop resolver above the snoop pins, and the tracker with its
+       snoop compare beside it (x 80 to 125 µm, below the pending row)
+   * - East, x 124 µm to the edge
+     - the pending filter over the full height, next to the L2 fill pins
+       whose grants it decides, with the request and fill registers along the
+       east edge
 
-Each stream-table pair is a mirrored (MY) bank facing a normal (R0) bank across
-a 12 µm channel, 8.36 + 12 + 8.36 = 28.7 µm wide and 28 µm tall. The pairs start
-10 µm in from the west edge, which the first IR run called for (the corner
-bank lay 61 µm from the nearest VDD pad), and stand back to back 4 µm apart. In the pending-table cluster, banks 0
-and 1 are mirrored on the left and banks 2 and 3 normal on the right, across a
-16 µm channel. The cluster is 8.36 + 16 + 8.36 = 32.7 µm wide and
-2 x 33.6 = 67.2 µm tall. The channels hold the compare logic and the hold
-buffers that the macro inputs need. Every macro is crossed by a VDD and VSS pair of M5 straps in each quarter
-of its width, and gets extra M7 connections over it, because a 64x64 bank
-draws about 6.3 mA through its own M4 stripes.
+Each stream-table pair is a mirrored (MY) bank of way 0 facing a normal (R0)
+bank of way 1 across a 12 µm channel, 8.36 + 12 + 8.36 = 28.7 µm wide and
+28 µm tall, and half 1 stands under half 0 with 4 µm between them, so the
+column is 60 µm tall. It stands 24 µm in from the west edge, which leaves the
+lane registers and the first training stages between the lane pins and the
+banks, and keeps the banks near the bump columns: with the column 10 µm in,
+the placed drop at the north-west bank reached 15.4 mV at the worst
+registration of the bump array, against the limit of 15.1 mV
+(``runs/arrangements.rst``). The pending table is one row of two pairs,
+banks 0 and 1 and then banks 2 and 3, each a mirrored bank facing a normal one
+across a 16 µm channel, 14 µm east of the stream column and flush with the
+north edge. The row is 2 x 32.7 + 4 = 69.4 µm wide and 33.6 µm tall. A 2x2
+cluster, as in release 1.0, stood 71 µm tall in the middle of the die, so
+every wire between the west half and the filter crossed a bank or squeezed
+under it, and the global route overflowed there. The channels hold the compare
+logic and the hold buffers that the macro inputs need. Every macro is crossed
+by a VDD and VSS pair of M5 straps in each quarter of its width, and gets
+extra M7 connections over it, because a 64x64 bank draws about 6.3 mA through
+its own M4 stripes.
 
 Macros keep orientation R0 or MY. Their signal pins are all on M4 along one
 short edge (the left under R0, the right under MY), so each bank's pins face
@@ -800,7 +827,8 @@ One third of the M7 tracks stays free for the top level's core-to-L2 buses
 crossing the block. M7 runs north to south in ASAP7, so the reservation is a
 set of vertical routing blockages over the whole block: 32 tracks in every 96,
 which is 2.05 µm in every 6.14 µm at the 64 nm pitch, aligned to the track
-grid. Our own M7 signals and the grid's M7 connections use only the other 64
+grid. The periods count from the core's west edge, and the last band runs on
+into the die's margin east of the core. Our own M7 signals and the grid's M7 connections use only the other 64
 tracks of each period. We keep the bands narrow so that the grid can reach
 down from M8 to M6 once in every 6.14 µm (R-5 in the design review).
 
@@ -885,19 +913,27 @@ straps of each net cross every macro, one in each quarter of its width, since
 the macro's current leaves through thin M4 stripes (R-6), and each band period
 over a macro has two more M7 connections.
 
-The M5 straps come as a VDD and VSS pair every 5.4 µm. Over the stream table,
-the pending cluster and the tracker they come twice as often and alternate
-every 1.35 µm, so no rail runs more than about 1.35 µm to a strap of its own
-net. An earlier grid added a second set of pairs 1.35 µm to the right of the
+The M5 straps come as a VDD and VSS pair every 5.4 µm. Over the stream table
+with the training pipeline, the pending table and the tracker with the issue
+unit they come twice as often and alternate every 1.35 µm, so no rail runs
+more than about 1.35 µm to a strap of its own net. These dense ranges are not
+fixed in the floorplan. The grid is built in the placement stage, after the
+timing-driven global placement, and each range is the x span of the macros or
+of the middle 90% of the unit's cells as placed (x 7.8 to 61.2, 67.8 to 137.3
+and 79.3 to 146.4 µm in the release layout). A grid built at the floorplan
+from a first, untimed placement put the tracker's range over the filter, 60 µm
+east of where timing-driven placement took the tracker, and took the M5
+tracks that the filter's select wires needed (``runs/arrangements.rst``). An earlier grid added a second set of pairs 1.35 µm to the right of the
 first, which put two straps of one net side by side and left 4 µm between
 them; under the leaf clock buffers at the edges of the stream-table channels
 M2 and M1 then carried up to 4.1 mV (``runs/ir_closure.rst``).
 
-West of the pending cluster each band period's free part also carries an M7
-strap of each net, 0.544 µm wide, over the whole height, joined to every M8
-and M6 strap of its net that it crosses. M7's sheet resistance (0.40 Ω a
-square) is close to M9's (0.36), and at some phases of the bump array the
-north-west stream banks lie 66 µm from the nearest bump of a rail. The straps
+Over the stream table and the training pipeline, up to the east end of the
+wider of the two, each band period's free part also carries an M7 strap of
+each net, 0.544 µm wide, over the whole height, joined to every M8 and M6 strap
+of its net that it crosses. M7's sheet resistance (0.40 Ω a square) is close
+to M9's (0.36), and at some phases of the bump array the north-west stream
+banks lie far from the nearest bump of a rail. The straps
 take about a third of the free M7 tracks there, where few signals use M7.
 
 The limit is 3% per rail at 1.25 times the power-virus power. Static drop is

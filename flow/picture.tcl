@@ -1,4 +1,4 @@
-# Layout picture from a DEF: cells, macros, pins and the clock nets, without signal and supply wires
+# Layout picture from a DEF: cells, macros, pins, the clock nets and the spare groups, without signal and supply wires
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
@@ -15,6 +15,7 @@ proc draw {} {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    select -type Inst -name spare_* -highlight 3
     save_image -width 900 $::env(IMAGE)
 }
 gui::show draw false
