@@ -493,9 +493,8 @@ Release 2.0 plan
 Release 2.0 builds the block anew from the merged RTL, in release 1.0's
 outline and with its pins, and adds spare cells for metal-only ECOs. R2-1 to
 R2-5 are the findings on that plan. Their fixes are in the specification
-(Scan and Floorplan) and in the flow. No 2.0 layout has been through these
-checks yet, and ``runs/arrangements.rst`` is still to be written, so the last
-column names the checks whose results the 2.0 run records will hold.
+(Scan, Floorplan, Clocks and clock tree, Power grid and IR drop) and in the
+flow, and the last column names the checks and runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +549,9 @@ column names the checks whose results the 2.0 run records will hold.
        routing alone.
      - medium
      - The dense M5 ranges and the M7 straps follow the macro places queried
-       from the database and the unit spans of a first global placement.
-       Each arrangement is judged at global route by the nets crossing the
+       from the database and the unit spans of the timing-driven global
+       placement, on which the placement stage builds the grid. Each
+       arrangement is judged at global route by the nets crossing the
        pending banks, overflow by layer and slack, and by placed IR over all
        35 registrations.
      - ``runs/arrangements.rst``, and the final registration sweep

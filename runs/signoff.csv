@@ -9,20 +9,20 @@ spf,bench_stream_bank_writes_per_cycle,1
 spf,bench_tracker_entries,44
 spf,bench_window_end_ns,4940
 spf,bench_window_start_ns,495.6
-spf,cell_area_um2,8488.83
+spf,cell_area_um2,8588.28
 spf,core_area_um2,18312.3
 spf,die_area_um2,18936.7
-spf,excepted_endpoints,328
+spf,excepted_endpoints,332
 spf,exceptions,16
-spf,hold_slack_ns,0.015653
+spf,hold_slack_ns,0.020988
 spf,issue_rate_vs_depth_pct,95.2727
 spf,max_delays_ns,11.1111
 spf,period_ns,1.1111
-spf,power_mw,43.9497
-spf,setup_slack_ns,0.05783
-spf,synth_cells,48870
-spf,timed_endpoints,38888
-spf,wire_length_um,453257
+spf,power_mw,44.0338
+spf,setup_slack_ns,0.04516
+spf,synth_cells,49496
+spf,timed_endpoints,38912
+spf,wire_length_um,433236
 spf-eco,bench_cycles,5458
 spf-eco,bench_issue_per_kcycle,655
 spf-eco,bench_pending_bank_reads_per_cycle,1
