@@ -666,6 +666,7 @@ LIBERTY_NEW_NAME ?= 2.0
 LIBERTY_NEW_SOURCE ?=
 LIBERTY_OUT ?= $(HANDOFF_OUT)
 LIBERTY_DOC ?= doc/integration_liberty.rst
+LIBERTY_CHANGES ?= $(LIBERTY_OUT)/liberty_changes.csv
 LIBERTY_TOLERANCE_PS ?= 1.0
 LIBERTY_BASE := runs/liberty_arcs_1_1.csv
 LIBERTY_LIBS = $(foreach corner,slow typical fast,$(LIBERTY_NEW_DIR)/$(TOP)_$(corner).lib)
@@ -677,7 +678,8 @@ liberty-arcs: scripts/liberty_arcs.py $(LIBERTY_BASE)
 	@$(LIBERTY_ARCS) extract $(LIBERTY_LIBS) --out $(LIBERTY_OUT)/liberty_arcs.csv \
 		$(if $(LIBERTY_NEW_SOURCE),--source "$(LIBERTY_NEW_SOURCE)")
 	@$(LIBERTY_ARCS) compare $(LIBERTY_BASE) $(LIBERTY_OUT)/liberty_arcs.csv --out $(LIBERTY_DOC) \
-		--base-name 1.1 --new-name $(LIBERTY_NEW_NAME) --tolerance-ps $(LIBERTY_TOLERANCE_PS)
+		--base-name 1.1 --new-name $(LIBERTY_NEW_NAME) --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+		--changes-csv $(LIBERTY_CHANGES)
 
 # The comparison must fail on a copy of the baseline without one arc, with the
 # copy on either side, and name that arc.

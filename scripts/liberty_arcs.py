@@ -702,7 +702,10 @@ def compare(args):
                              f"{figures[1]:.3f}" if figures[1] is not None else "",
                              "" if None in figures else f"{figures[1] - figures[0]:+.3f}"])
     lines += list_table("Largest pin capacitance (fF)", ["Corner", "Ports", base_name, new_name, "Difference"], rows)
-    if capacitance_changes:
+    if capacitance_changes and args.changes_csv:
+        lines += wrap(f"The capacitance of {plural(len(capacitance_changes), 'pin')} changed by more than "
+                      f"{capacitance_tolerance:g} fF. They are listed in ``{args.changes_csv}``.")
+    elif capacitance_changes:
         lines += wrap(f"The capacitance of {plural(len(capacitance_changes), 'pin')} changed by more than "
                       f"{capacitance_tolerance:g} fF:")
         lines += list_table("Changed pin capacitance (fF)", ["Corner", "Pin", base_name, new_name], [
@@ -712,7 +715,11 @@ def compare(args):
 
     # Single arcs
     lines += ["Arcs that changed", "-----------------", ""]
-    if differing:
+    if differing and args.changes_csv:
+        lines += wrap(f"{plural(len(differing), 'arc')} {'differs' if len(differing) == 1 else 'differ'} by more "
+                      f"than {tolerance:g} ps in either figure. Each is listed with both releases' figures in "
+                      f"``{args.changes_csv}``.")
+    elif differing:
         lines += wrap(f"{plural(len(differing), 'arc')} {'differs' if len(differing) == 1 else 'differ'} by more "
                       f"than {tolerance:g} ps in either figure:")
         rows = [[key[0], f"``{key[1]}``", arc_name(key), ps_text(base[key][0]), ps_text(new[key][0]),
@@ -740,6 +747,19 @@ def compare(args):
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines).rstrip("\n") + "\n")
     print(f"LIBERTY wrote {args.out}")
+
+    # Every changed arc and capacitance, one row each, beside the page
+    if args.changes_csv:
+        with open(args.changes_csv, "w") as stream:
+            stream.write(f"# Written by scripts/liberty_arcs.py compare: arcs of release {new_name} that differ from "
+                         f"release {base_name}'s by more than {tolerance:g} ps, and capacitances by more than "
+                         f"{capacitance_tolerance:g} fF\n")
+            stream.write(f"corner,pin,arc,{base_name} first,{new_name} first,{base_name} limit,{new_name} limit\n")
+            for key in capacitance_changes + differing:
+                name = "capacitance" if key[3] == "capacitance" else arc_name(key, False)
+                stream.write(",".join([key[0], key[1], name] + [f"{base[key][0]:.4f}", f"{new[key][0]:.4f}",
+                                                                  f"{base[key][1]:.4f}", f"{new[key][1]:.4f}"]) + "\n")
+        print(f"LIBERTY wrote {args.changes_csv}")
 
     for key in missing[:20]:
         print(f"LIBERTY missing from {new_name}: {key[0]} {key[1]} {arc_name(key, False)}")
@@ -802,6 +822,7 @@ def main():
     compare_parser.add_argument("--new-name", default="2.0")
     compare_parser.add_argument("--tolerance-ps", type=float, default=1.0)
     compare_parser.add_argument("--tolerance-ff", type=float, default=0.01)
+    compare_parser.add_argument("--changes-csv", help="list every changed arc and capacitance in this CSV instead of the page")
     args = parser.parse_args()
     try:
         if args.command == "extract":

@@ -28,7 +28,7 @@ step() {
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log" | sed 's/^/    /'
   fi
-  grep -E '^(CHECK|CLOCK|LAYOUT|SCAN|RESET|IR|FINAL|GDS|SIGNOFF|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
+  grep -E '^(CHECK|CLOCK|LAYOUT|SCAN|RESET|IR|FINAL|GDS|SIGNOFF|LIBERTY|PINCHECK|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
 }
 
 final="build/flow/final"
@@ -64,6 +64,8 @@ step handoff make handoff THREADS=2
 step handoff_check_bad make handoff-check-bad THREADS=2
 step handoff_pin_check make handoff-pin-check
 step handoff_pin_check_bad make handoff-pin-check-bad
+step liberty_arcs make liberty-arcs LIBERTY_DOC=build/handoff/integration_liberty.rst
+step liberty_arcs_bad make liberty-arcs-bad
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
