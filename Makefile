@@ -499,7 +499,8 @@ gds-check-bad: flow/gds_merge.py tests/cases/gds_lef_vias.def
 # corner's libraries loaded. With several loaded, the fast model would take the
 # slow clock-to-output, which hides hold misses at the top. The register files
 # have a typical view alone, which every corner takes. Set HANDOFF_TREE=0 for a
-# database without a clock tree.
+# database without a clock tree. The spare table of the placement stage goes
+# with the views, for the next metal-only ECO.
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_DB ?= $(FLOW_OUT)/final.odb
@@ -515,8 +516,10 @@ handoff_step = $(HANDOFF_ENV) $(2) $(PNR_CMD) -log $(HANDOFF_OUT)/$(1).log flow/
 handoff: $(MACRO_LIBS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) flow/handoff.tcl flow/gds_merge.py
 	@$(call need,$(HANDOFF_DB),handoff)
 	@$(call need,$(HANDOFF_DEF),handoff)
+	@$(call need,$(dir $(HANDOFF_DB))spares.csv,handoff)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
+	cp $(dir $(HANDOFF_DB))spares.csv $(HANDOFF_OUT)/$(TOP)_spares.csv
 	@$(GDS_MERGE) --top $(TOP) --lef $(LEFS) --gds $(CELL_GDS) --def $(HANDOFF_DEF) --out $(HANDOFF_OUT)/$(TOP).gds \
 		> $(HANDOFF_OUT)/gds.log 2>&1 || { tail -5 $(HANDOFF_OUT)/gds.log; exit 1; }
 	@$(call handoff_step,layout,HANDOFF_STEP=layout)

@@ -433,7 +433,6 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 60,031
      - 10,555
-
    * - ``release-1.1``
      - 2819ccf
      - ``make signoff SIGNOFF_ARGS=--release``, clean clone, 1.0 and the ECO
@@ -444,6 +443,98 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 60,031
      - 10,555
+   * - ``arr-a0``
+     - 6493fce
+     - global route, 1.0's arrangement on the merged RTL
+     - +20.8
+     - 0
+     - +25.0 (FF)
+     - 9 first, 16 after repair
+     -
+     -
+     -
+   * - ``arr-b``
+     - 44c60e5 with the pending row
+     - global route
+     - +27.4
+     - 0
+     - +25.0 (FF)
+     - 65, 22
+     -
+     -
+     -
+   * - ``arr-c``
+     - 44c60e5 with the pending row south
+     - global route
+     - +39.6
+     - 0
+     - +25.0 (FF)
+     - 112, 69
+     -
+     -
+     -
+   * - ``arr-d``
+     - 44c60e5 with the stream column at 10 um
+     - global route
+     - +12.8
+     - 0
+     - +25.0 (FF)
+     - 18, 10
+     -
+     -
+     -
+   * - ``arr-d2``
+     - arr-d with wider padding
+     - global route
+     - +30.5
+     - 0
+     - +25.0 (FF)
+     - 20, 14
+     -
+     -
+     -
+   * - ``arr-e``
+     - 44c60e5 with the stream column at 24 um
+     - global route
+     - +28.1
+     - 0
+     - +25.0 (FF)
+     - 34, 13
+     -
+     -
+     -
+   * - ``arr-e2``
+     - ba8cae9
+     - final (flow estimate)
+     - +45.1
+     - 0
+     - +17.0 (FF)
+     - 0, 2
+     - 0
+     - 57,593 at placement
+     -
+   * - ``flow-2.0``
+     - 0e23314
+     - final (flow estimate)
+     - +34.6
+     - 0
+     - +17.4 (FF)
+     - 3, 2
+     - 0
+     -
+     -
+   * - ``record-2.0``
+     - 6cb13ba
+     - whole sign-off with --record
+     - +45.2
+     - 0
+     - +21.0 (FF)
+     - 3, 2
+     - 0 beyond stock
+     - 60,421
+     - 10,648
+
+
 The ``eco-*`` rows are the runs of the release 1.1 ECO stage on the 1.0
 final database (``eco_1_1_attempts.rst``), judged at the slow corner on
 estimated wires until ``eco-final``. ``record-7f1e726-eco`` is the ECO's
@@ -486,4 +577,7 @@ Records
   and the first faults of its sign-off configuration.
 * ``eco_1_1.rst``: the ECO of release 1.1, before and after.
 * ``release_1_1.rst``: the release run of 1.1, with 1.0 rebuilt beside it.
-* ``signoff.csv``: the figures of ``record-17a9a49``, written by ``--record``.
+* ``merge_1_1.rst``: release 1.1's patches merged into ``rtl/`` and ``tb/``.
+* ``arrangements.rst``: the floorplan arrangements of release 2.0 at global
+  route, with placed IR over all registrations, and the one kept.
+* ``signoff.csv``: the figures of ``record-2.0`` for ``spf`` and of ``record-7f1e726-eco`` for 1.1's ``spf-eco``, written by ``--record``.
