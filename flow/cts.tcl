@@ -22,8 +22,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_
 # pclk 112.7 ps at SS), and each tree must stay within 15 ps of that. The
 # APB registers lie west of the pclk pin, and pclk's root buffer stood at
 # their centroid 30 um from it, so the port's own drive carried the long
-# wire: the buffer moves beside the pin. clk's tree came out 15 ps early, and
-# one buffer ahead of its root adds that much to every branch.
+# wire: the buffer moves beside the pin. The clk tree's insertion moved by
+# up to 30 ps from one placement to the next, so it is measured here, where
+# the estimate came within 2 ps of the routed figure, and a tree more than
+# 8 ps early gets one buffer ahead of its root, about 24 ps.
 proc root_buffer {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
@@ -33,20 +35,39 @@ proc root_buffer {port} {
     return [lindex $loads 0]
 }
 
+# Latest arrival of a clock's rising edge at its sinks at SS, without derates
+proc insertion {clock} {
+    unset_timing_derate
+    with_output_to_variable text {report_clock_latency -digits 1 -corner slow -clock $clock}
+    set edge ""
+    foreach line [split $text \n] {
+        if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
+            set edge $from
+        } elseif {$edge eq "rise" && [regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> early late]} {
+            return $late
+        }
+    }
+    error "cts: no latency of $clock"
+}
+
 set pin_box [[lindex [[[ord::get_db_block] findBTerm pclk] getBPins] 0] getBBox]
 set root [[root_buffer pclk] getInst]
 $root setLocation [$pin_box xMin] [[[ord::get_db_block] getCoreArea] yMin]
 puts "CTS [$root getName] moved beside the pclk pin"
 
-set root [root_buffer clk]
-set location [[$root getInst] getLocation]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [[$root getInst] getName]/[[$root getMTerm] getName]] \
-    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-    -buffer_name clk_delay -net_name clk_delay
-puts "CTS one buffer ahead of [[$root getInst] getName]"
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set clk_insertion [insertion clk]
+puts [format "CTS clk insertion %.1f ps at SS, release 1.1's 281.7 ps" $clk_insertion]
+if {$clk_insertion < 281.7 - 8.0} {
+    set root [root_buffer clk]
+    set location [[$root getInst] getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [[$root getInst] getName]/[[$root getMTerm] getName]] \
+        -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+        -buffer_name clk_delay -net_name clk_delay
+    estimate_parasitics -placement
+    puts [format "CTS one buffer ahead of [[$root getInst] getName]: clk insertion %.1f ps" [insertion clk]]
+}
 
 # Port budgets follow the tree: the constraints are read again with the
 # tree built, so that every port delay counts from the mean arrival at the

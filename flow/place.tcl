@@ -100,6 +100,47 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Scan inputs
+# Stitching joins each scan input straight to the first flop of its chain, so
+# unlike every other input it has no buffer, and the timing model, which
+# leaves out the input drivers, read up to 10 ps of hold short there. Each
+# gets a buffer of its own.
+foreach chain {0 1 2 3 4 5 6 7} {
+    insert_buffer -net "scan_in\[$chain\]" -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name scan_in_buffer_$chain -net_name scan_in_buffer_$chain
+}
+
+# Port buffers beside their pins
+# The pins are fixed before placement, and the placer put each port's buffer
+# beside the register that it feeds: on l2_fill_data up to 70 um from the pin,
+# which made the pin's load seven times 1.0's. Every port buffer moves to its
+# pin, and legalization makes room for it.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk pclk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffers [lmap iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {$iterm getInst} else continue
+    }]
+    # Unread inputs have no buffer.
+    if {![llength $buffers]} continue
+    if {[llength $buffers] > 1} {
+        error "place: port [$bterm getName] has [llength $buffers] buffers on its net"
+    }
+    set buffer [lindex $buffers 0]
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    incr moved
+}
+detailed_placement
+puts "PLACE $moved port buffers moved beside their pins"
 estimate_parasitics -placement
 
 # Reports
