@@ -513,12 +513,15 @@ earliest arrival of one clock.
 The top level is balanced against the insertion delays of release 1.1 at SS,
 281.7 ps for ``clk`` and 112.7 ps for ``pclk``, and a shift of 40 ps would cost
 it about 27 ps of hold at the boundaries. Each tree must therefore stay within
-15 ps of those figures, and the clock check fails otherwise. The tree builder
-alone gave 266.5 and 132.0 ps here. Its ``pclk`` root buffer stood at the
-centroid of the APB registers, 30 µm west of the pin, so the port's own drive
-carried the long wire, and the flow moves it beside the pin. For ``clk`` the
-flow puts one BUFx4 ahead of the root buffer, which adds about the 15 ps that
-were missing to every branch alike.
+15 ps of those figures, and the clock check fails otherwise. The tree
+builder's ``pclk`` root buffer stood at the centroid of the APB registers,
+30 µm west of the pin, so the port's own drive carried the long wire and the
+tree came to 132.0 ps; the flow moves that buffer beside the pin. The ``clk``
+tree's insertion moved by up to 30 ps from one placement to the next (266.5
+and 290.2 ps in two of them), so the flow measures it right after the tree is
+built, where the estimate came within 2 ps of the routed figure, and puts one
+BUFx4 ahead of the root buffer, about 24 ps for every branch alike, only when
+the tree is more than 8 ps early.
 
 The tree is estimated and routed on M5 and M6 (about 19 and 12 Ω/µm at
 minimum width), so the estimate during placement matches the routed wire. Its

@@ -159,26 +159,29 @@ at the worst registration (VDD at R0, x 37.5 um, y 12.5 um).
    ARRANGE first route overflow 0 (M1 0, M2 0, M3 0, M4 0, M5 0, M6 0, M7 0)
    ARRANGE route after repair overflow 2 on 2 congested edges
 
-The arrangement was then kept, and two later changes moved the placement a
-little. The clock stage brings both trees to within 15 ps of release 1.1's
-insertion (pclk's root buffer beside its pin, one buffer ahead of clk's root),
-and the last reserved M7 band now runs its full 32 tracks into the die's
-margin, where the router had used M7 beside the east pins: the hand-off check
-found the abstract's obstructions there reaching into the band. The layout of
-the release (``flow-2.0``) has:
+The arrangement was then kept, and three later changes moved the placement
+a little. The clock stage brings both trees to within 15 ps of release 1.1's
+insertion (pclk's root buffer beside its pin, and a buffer ahead of clk's root
+when the tree comes out early). The last reserved M7 band now runs its full
+32 tracks into the die's margin, where the router had used M7 beside the east
+pins: the hand-off check found the abstract's obstructions there reaching into
+the band. And every port buffer is moved beside its pin after placement, with
+a buffer added on each scan input, because with the pins fixed first the
+placer had put the ``l2_fill_data`` buffers up to 70 um from their pins, which
+made their load 16.8 fF against 1.1's 2.4 fF. The layout of the release has:
 
 .. code-block:: text
 
-   ARRANGE nets crossing the pending banks: 457 (u_pending_bank1.u_macro 140, u_pending_bank2.u_macro 152, u_pending_bank0.u_macro 116, u_pending_bank3.u_macro 219)
-   ARRANGE first route overflow 3 (M1 0, M2 0, M3 3, M4 0, M5 0, M6 0, M7 0)
-   ARRANGE route after repair overflow 2 on 3 congested edges
+   ARRANGE nets crossing the pending banks: 441 (u_pending_bank1.u_macro 142, u_pending_bank2.u_macro 156, u_pending_bank0.u_macro 112, u_pending_bank3.u_macro 213)
+   ARRANGE first route overflow 3 (M1 0, M2 0, M3 2, M4 0, M5 0, M6 0, M7 1)
+   ARRANGE route after repair overflow 1 on 1 congested edges
 
-Each of the three gcell edges is one track over, on M3, at the west edge of the
-filter (x 124 to 126 um, y 37 to 66 um), and every net through them but two
-repair buffers is the filter's own select wiring. This is the figure we give
-for release 2.0: the aim of no overflow at all was met by ``arr-e2`` and missed
-by three tracks once the clock and band changes moved the filter, after the
-five arrangements above. The detailed router finished with no violation.
+Each gcell edge is one track over, at the west edge of the filter, and the
+nets through them are the filter's own select wiring and repair buffers. This
+is the figure we give for release 2.0: the aim of no overflow at all was met
+by ``arr-e2`` and missed by three tracks once the later changes moved the
+filter, after the five arrangements above. The detailed router finished with
+no violation.
 
 No change was made to the filter's RTL. A copy of its state (about
 1,060 um2) does not fit the outline's headroom of about one point of
