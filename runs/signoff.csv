@@ -9,20 +9,20 @@ spf,bench_stream_bank_writes_per_cycle,1
 spf,bench_tracker_entries,44
 spf,bench_window_end_ns,4940
 spf,bench_window_start_ns,495.6
-spf,cell_area_um2,8588.28
+spf,cell_area_um2,8600.13
 spf,core_area_um2,18312.3
 spf,die_area_um2,18936.7
 spf,excepted_endpoints,332
 spf,exceptions,16
-spf,hold_slack_ns,0.020988
+spf,hold_slack_ns,0.019463
 spf,issue_rate_vs_depth_pct,95.2727
 spf,max_delays_ns,11.1111
 spf,period_ns,1.1111
-spf,power_mw,44.0338
-spf,setup_slack_ns,0.04516
+spf,power_mw,44.0398
+spf,setup_slack_ns,0.052128
 spf,synth_cells,49496
 spf,timed_endpoints,38912
-spf,wire_length_um,433236
+spf,wire_length_um,433917
 spf-eco,bench_cycles,5458
 spf-eco,bench_issue_per_kcycle,655
 spf-eco,bench_pending_bank_reads_per_cycle,1
