@@ -38,331 +38,331 @@ SS corner (slow)
    * - Store lane 0
      - setup
      - 301.5
-     - 187.0
-     - -114.6
+     - 147.7
+     - -153.8
      - 351.1
-     - 218.8
-     - -132.3
+     - 193.9
+     - -157.2
    * - Store lane 0
      - hold
      - 120.1
-     - 169.7
-     - +49.6
+     - 160.8
+     - +40.7
      - 166.4
-     - 218.6
-     - +52.2
+     - 207.3
+     - +40.9
    * - Store lane 0
      - clock-to-output, late
      - 531.3
-     - 514.1
-     - -17.2
+     - 448.6
+     - -82.7
      - 734.0
-     - 746.3
-     - +12.3
+     - 579.9
+     - -154.1
    * - Store lane 0
      - clock-to-output, early
      - 409.8
-     - 396.5
-     - -13.3
+     - 390.7
+     - -19.1
      - 571.4
-     - 580.8
-     - +9.4
+     - 498.6
+     - -72.8
    * - Store lane 1
      - setup
      - 212.8
-     - 187.1
-     - -25.8
+     - 161.9
+     - -50.9
      - 251.1
-     - 232.5
-     - -18.6
+     - 194.7
+     - -56.4
    * - Store lane 1
      - hold
      - 135.7
-     - 166.9
-     - +31.3
+     - 152.6
+     - +17.0
      - 182.0
-     - 215.8
-     - +33.8
+     - 199.2
+     - +17.2
    * - Store lane 1
      - clock-to-output, late
      - 535.5
-     - 464.6
-     - -70.9
+     - 456.2
+     - -79.3
      - 771.4
-     - 699.0
-     - -72.5
+     - 654.5
+     - -117.0
    * - Store lane 1
      - clock-to-output, early
      - 409.4
-     - 415.0
-     - +5.7
+     - 409.7
+     - +0.3
      - 594.0
-     - 600.4
-     - +6.4
+     - 568.9
+     - -25.1
    * - L2 request
      - setup
      - 136.0
-     - 140.7
-     - +4.7
+     - 158.1
+     - +22.1
      - 179.2
-     - 184.8
-     - +5.6
+     - 204.3
+     - +25.1
    * - L2 request
      - hold
      - 100.5
-     - 116.5
-     - +15.9
+     - 86.6
+     - -13.9
      - 146.8
-     - 165.3
-     - +18.5
+     - 132.9
+     - -13.8
    * - L2 request
      - clock-to-output, late
      - 495.4
-     - 494.5
-     - -1.0
+     - 555.8
+     - +60.3
      - 782.4
-     - 759.3
-     - -23.1
+     - 856.0
+     - +73.5
    * - L2 request
      - clock-to-output, early
      - 318.9
-     - 347.2
-     - +28.3
+     - 345.3
+     - +26.5
      - 520.1
-     - 534.3
-     - +14.3
+     - 574.7
+     - +54.6
    * - L2 fill
      - setup
      - 153.1
-     - 20.6
-     - -132.4
+     - 166.3
+     - +13.3
      - 218.3
-     - 61.8
-     - -156.6
+     - 215.0
+     - -3.3
    * - L2 fill
      - hold
      - 131.4
-     - 172.7
-     - +41.3
+     - 156.5
+     - +25.1
      - 177.6
-     - 221.6
-     - +44.0
+     - 203.0
+     - +25.4
    * - L2 fill
      - clock-to-output, late
      - 496.0
-     - 469.3
-     - -26.8
+     - 484.3
+     - -11.7
      - 636.8
-     - 662.4
-     - +25.7
+     - 623.5
+     - -13.3
    * - L2 fill
      - clock-to-output, early
      - 340.6
-     - 391.9
-     - +51.4
+     - 396.1
+     - +55.5
      - 450.6
-     - 545.7
-     - +95.1
+     - 505.9
+     - +55.3
    * - Snoop in
      - setup
      - 100.2
-     - 95.8
-     - -4.3
+     - 85.4
+     - -14.8
      - 163.7
-     - 142.1
-     - -21.7
+     - 130.5
+     - -33.2
    * - Snoop in
      - hold
      - 132.3
-     - 156.7
-     - +24.4
+     - 148.2
+     - +15.9
      - 178.7
-     - 205.6
-     - +27.0
+     - 194.7
+     - +16.0
    * - Snoop in
      - clock-to-output, late
      - 406.7
-     - 449.4
-     - +42.7
+     - 424.6
+     - +17.9
      - 555.1
-     - 680.6
-     - +125.5
+     - 563.3
+     - +8.2
    * - Snoop in
      - clock-to-output, early
      - 357.8
-     - 364.1
-     - +6.2
+     - 365.3
+     - +7.5
      - 473.9
-     - 548.6
-     - +74.8
+     - 474.4
+     - +0.5
    * - Snoop answer
      - setup
      - 74.3
-     - 60.7
-     - -13.6
+     - 74.5
+     - +0.2
      - 153.5
-     - 122.6
-     - -30.9
+     - 137.5
+     - -16.0
    * - Snoop answer
      - hold
      - 129.7
-     - 144.9
-     - +15.2
+     - 121.2
+     - -8.5
      - 175.8
-     - 193.7
-     - +17.9
+     - 167.8
+     - -8.1
    * - Snoop answer
      - clock-to-output, late
      - 407.1
-     - 413.7
-     - +6.6
+     - 429.4
+     - +22.3
      - 678.5
-     - 715.0
-     - +36.6
+     - 728.9
+     - +50.4
    * - Snoop answer
      - clock-to-output, early
      - 339.0
-     - 361.9
-     - +22.9
+     - 366.9
+     - +27.9
      - 486.8
-     - 523.2
-     - +36.4
+     - 475.7
+     - -11.0
    * - APB
      - setup
      - 1163.9
-     - 1276.4
-     - +112.5
+     - 1297.0
+     - +133.0
      - 1227.9
-     - 1340.8
-     - +112.9
+     - 1361.3
+     - +133.5
    * - APB
      - hold
      - 13.9
-     - 27.8
-     - +13.8
+     - 26.1
+     - +12.2
      - 61.4
-     - 75.8
-     - +14.4
+     - 74.1
+     - +12.7
    * - APB
      - clock-to-output, late
      - 316.4
-     - 343.1
-     - +26.7
+     - 384.1
+     - +67.7
      - 617.1
-     - 647.1
-     - +30.0
+     - 685.0
+     - +67.9
    * - APB
      - clock-to-output, early
      - 203.2
-     - 239.6
-     - +36.4
+     - 251.3
+     - +48.1
      - 433.3
-     - 465.5
-     - +32.2
+     - 480.9
+     - +47.7
    * - Test
      - setup
      - 27.0
-     - 15.7
-     - -11.3
+     - 49.1
+     - +22.1
      - 107.4
-     - 95.4
-     - -12.0
+     - 112.8
+     - +5.5
    * - Test
      - hold
      - 166.6
-     - 172.6
-     - +6.0
+     - 134.2
+     - -32.4
      - 212.7
-     - 221.5
-     - +8.8
+     - 180.8
+     - -31.9
    * - Test
      - clock-to-output, late
      - 485.2
-     - 564.5
-     - +79.4
+     - 540.1
+     - +54.9
      - 785.8
-     - 865.6
-     - +79.8
+     - 841.0
+     - +55.1
    * - Test
      - clock-to-output, early
      - 186.2
-     - 227.1
-     - +40.9
+     - 247.6
+     - +61.4
      - 376.1
-     - 418.5
-     - +42.4
+     - 434.9
+     - +58.7
    * - Resets
      - setup
      - 23.2
-     - 8.7
-     - -14.5
+     - 12.7
+     - -10.5
      - 87.4
-     - 72.7
-     - -14.7
+     - 76.8
+     - -10.6
    * - ``clk``
      - minimum period
      - 1068.7
-     - 1076.5
-     - +7.8
+     - 1067.8
+     - -0.9
      - 1068.7
-     - 1076.5
-     - +7.8
+     - 1067.8
+     - -0.9
    * - ``clk``
      - minimum pulse width
      - 134.4
-     - 153.6
-     - +19.2
+     - 161.8
+     - +27.4
      - 153.7
-     - 172.1
-     - +18.4
+     - 180.7
+     - +27.0
    * - ``clk``
      - insertion delay, late
      - 236.5
-     - 259.2
-     - +22.6
+     - 252.5
+     - +16.0
      - 293.6
-     - 318.9
-     - +25.3
+     - 310.4
+     - +16.8
    * - ``clk``
      - insertion delay, early
      - 178.7
-     - 193.0
-     - +14.3
+     - 189.4
+     - +10.7
      - 222.7
-     - 239.5
-     - +16.8
+     - 233.5
+     - +10.8
    * - ``pclk``
      - minimum period
      - 1111.1
-     - 1236.1
-     - +125.0
+     - 1245.7
+     - +134.6
      - 1111.1
-     - 1236.1
-     - +125.0
+     - 1245.7
+     - +134.6
    * - ``pclk``
      - minimum pulse width
      - 78.7
-     - 75.1
-     - -3.5
+     - 83.4
+     - +4.7
      - 98.0
-     - 90.7
-     - -7.3
+     - 102.4
+     - +4.5
    * - ``pclk``
      - insertion delay, late
      - 80.1
-     - 92.7
-     - +12.6
+     - 91.8
+     - +11.7
      - 139.1
-     - 152.8
-     - +13.7
+     - 151.1
+     - +12.1
    * - ``pclk``
      - insertion delay, early
      - 61.4
-     - 76.5
-     - +15.2
+     - 75.5
+     - +14.1
      - 107.4
-     - 122.9
-     - +15.5
+     - 121.2
+     - +13.8
 
 TT corner (typical)
 -------------------
@@ -382,331 +382,331 @@ TT corner (typical)
    * - Store lane 0
      - setup
      - 187.9
-     - 127.5
-     - -60.4
+     - 100.5
+     - -87.4
      - 231.9
-     - 161.2
-     - -70.8
+     - 141.5
+     - -90.5
    * - Store lane 0
      - hold
      - 97.2
-     - 128.3
-     - +31.1
+     - 116.7
+     - +19.5
      - 130.2
-     - 163.7
-     - +33.4
+     - 150.1
+     - +19.9
    * - Store lane 0
      - clock-to-output, late
      - 385.6
-     - 376.2
-     - -9.4
+     - 327.3
+     - -58.3
      - 520.7
-     - 523.2
-     - +2.5
+     - 415.4
+     - -105.3
    * - Store lane 0
      - clock-to-output, early
      - 294.1
-     - 282.8
-     - -11.3
+     - 276.6
+     - -17.6
      - 414.7
-     - 414.5
-     - -0.2
+     - 356.6
+     - -58.1
    * - Store lane 1
      - setup
      - 132.3
-     - 123.3
-     - -9.0
+     - 106.6
+     - -25.7
      - 166.0
-     - 163.5
-     - -2.5
+     - 142.2
+     - -23.8
    * - Store lane 1
      - hold
      - 106.4
-     - 126.1
-     - +19.7
+     - 114.1
+     - +7.7
      - 139.4
-     - 161.5
-     - +22.1
+     - 147.5
+     - +8.1
    * - Store lane 1
      - clock-to-output, late
      - 388.0
-     - 338.4
-     - -49.5
+     - 331.9
+     - -56.1
      - 538.8
-     - 489.0
-     - -49.8
+     - 464.9
+     - -73.8
    * - Store lane 1
      - clock-to-output, early
      - 290.6
-     - 295.2
-     - +4.6
+     - 288.8
+     - -1.8
      - 422.7
-     - 428.0
-     - +5.3
+     - 406.8
+     - -15.9
    * - L2 request
      - setup
      - 84.8
-     - 91.0
-     - +6.2
+     - 109.4
+     - +24.6
      - 123.2
-     - 130.3
-     - +7.0
+     - 151.0
+     - +27.7
    * - L2 request
      - hold
      - 78.4
-     - 90.4
-     - +12.0
+     - 67.9
+     - -10.4
      - 111.5
-     - 125.8
-     - +14.2
+     - 101.3
+     - -10.3
    * - L2 request
      - clock-to-output, late
      - 362.1
-     - 346.4
-     - -15.8
+     - 377.5
+     - +15.4
      - 521.1
-     - 508.1
-     - -13.1
+     - 565.0
+     - +43.9
    * - L2 request
      - clock-to-output, early
      - 228.3
-     - 248.8
-     - +20.4
+     - 247.1
+     - +18.7
      - 384.0
-     - 391.6
-     - +7.5
+     - 401.8
+     - +17.8
    * - L2 fill
      - setup
      - 86.1
-     - 15.5
-     - -70.5
+     - 109.0
+     - +23.0
      - 143.0
-     - 51.7
-     - -91.3
+     - 152.2
+     - +9.2
    * - L2 fill
      - hold
      - 105.0
-     - 127.1
-     - +22.1
+     - 114.2
+     - +9.2
      - 138.2
-     - 162.5
-     - +24.3
+     - 147.6
+     - +9.4
    * - L2 fill
      - clock-to-output, late
      - 362.7
-     - 342.4
-     - -20.3
+     - 352.3
+     - -10.4
      - 455.9
-     - 477.4
-     - +21.5
+     - 444.8
+     - -11.1
    * - L2 fill
      - clock-to-output, early
      - 246.2
-     - 280.7
-     - +34.5
+     - 282.6
+     - +36.5
      - 328.8
-     - 402.8
-     - +74.0
+     - 365.3
+     - +36.5
    * - Snoop in
      - setup
      - 61.6
-     - 55.4
-     - -6.2
+     - 55.3
+     - -6.3
      - 117.0
-     - 96.8
-     - -20.2
+     - 95.8
+     - -21.2
    * - Snoop in
      - hold
      - 104.6
-     - 118.5
-     - +14.0
+     - 112.2
+     - +7.6
      - 137.6
-     - 153.9
-     - +16.4
+     - 145.7
+     - +8.2
    * - Snoop in
      - clock-to-output, late
      - 291.9
-     - 311.7
-     - +19.8
+     - 296.9
+     - +5.0
      - 394.7
-     - 465.2
-     - +70.5
+     - 392.1
+     - -2.6
    * - Snoop in
      - clock-to-output, early
      - 255.0
-     - 264.2
-     - +9.3
+     - 265.1
+     - +10.2
      - 344.3
-     - 396.1
-     - +51.8
+     - 346.3
+     - +2.0
    * - Snoop answer
      - setup
      - 35.8
-     - 36.3
-     - +0.5
+     - 45.4
+     - +9.6
      - 104.7
-     - 80.9
-     - -23.8
+     - 91.5
+     - -13.1
    * - Snoop answer
      - hold
      - 98.5
-     - 111.9
-     - +13.4
+     - 93.5
+     - -5.0
      - 132.0
-     - 147.3
-     - +15.3
+     - 126.9
+     - -5.1
    * - Snoop answer
      - clock-to-output, late
      - 292.3
-     - 289.5
-     - -2.8
+     - 299.0
+     - +6.8
      - 454.1
-     - 479.0
-     - +24.9
+     - 482.8
+     - +28.7
    * - Snoop answer
      - clock-to-output, early
      - 242.0
-     - 258.1
-     - +16.1
+     - 262.9
+     - +20.8
      - 353.1
-     - 383.1
-     - +30.0
+     - 347.2
+     - -5.9
    * - APB
      - setup
      - 762.5
-     - 833.5
-     - +71.0
+     - 846.0
+     - +83.5
      - 818.6
-     - 890.1
-     - +71.5
+     - 902.6
+     - +84.0
    * - APB
      - hold
      - 16.8
-     - 26.7
-     - +9.9
+     - 26.2
+     - +9.3
      - 50.9
-     - 61.7
-     - +10.8
+     - 61.5
+     - +10.5
    * - APB
      - clock-to-output, late
      - 214.8
-     - 230.4
-     - +15.6
+     - 257.4
+     - +42.5
      - 402.2
-     - 422.0
-     - +19.8
+     - 444.7
+     - +42.5
    * - APB
      - clock-to-output, early
      - 140.7
-     - 167.8
-     - +27.1
+     - 175.2
+     - +34.5
      - 296.7
-     - 321.6
-     - +24.9
+     - 330.3
+     - +33.6
    * - Test
      - setup
      - 15.0
-     - 6.4
-     - -8.6
+     - 26.7
+     - +11.6
      - 82.9
-     - 74.3
-     - -8.6
+     - 80.0
+     - -2.8
    * - Test
      - hold
      - 122.5
-     - 128.4
-     - +6.0
+     - 105.8
+     - -16.6
      - 155.9
-     - 163.8
-     - +7.9
+     - 139.2
+     - -16.7
    * - Test
      - clock-to-output, late
      - 334.1
-     - 390.6
-     - +56.6
+     - 376.9
+     - +42.8
      - 523.4
-     - 580.2
-     - +56.8
+     - 564.2
+     - +40.8
    * - Test
      - clock-to-output, early
      - 130.5
-     - 156.5
-     - +26.0
+     - 170.6
+     - +40.1
      - 265.0
-     - 293.0
-     - +28.0
+     - 304.3
+     - +39.3
    * - Resets
      - setup
      - 12.4
-     - 3.4
-     - -8.9
+     - 5.8
+     - -6.5
      - 58.8
-     - 49.8
-     - -9.0
+     - 52.2
+     - -6.6
    * - ``clk``
      - minimum period
      - 816.3
-     - 815.5
-     - -0.8
+     - 814.5
+     - -1.8
      - 816.3
-     - 815.5
-     - -0.8
+     - 814.5
+     - -1.8
    * - ``clk``
      - minimum pulse width
      - 90.4
-     - 99.0
-     - +8.6
+     - 106.8
+     - +16.4
      - 114.1
-     - 122.0
-     - +7.9
+     - 130.1
+     - +16.0
    * - ``clk``
      - insertion delay, late
      - 176.6
-     - 189.3
-     - +12.7
+     - 184.3
+     - +7.8
      - 227.6
-     - 241.6
-     - +14.0
+     - 235.4
+     - +7.7
    * - ``clk``
      - insertion delay, early
      - 133.2
-     - 143.6
-     - +10.3
+     - 141.7
+     - +8.5
      - 165.2
-     - 177.3
-     - +12.1
+     - 173.6
+     - +8.5
    * - ``pclk``
      - minimum period
      - 748.0
-     - 828.5
-     - +80.5
+     - 834.3
+     - +86.3
      - 748.0
-     - 828.5
-     - +80.5
+     - 834.3
+     - +86.3
    * - ``pclk``
      - minimum pulse width
      - 50.5
-     - 52.9
-     - +2.4
+     - 54.8
+     - +4.3
      - 74.5
-     - 69.6
-     - -4.9
+     - 79.0
+     - +4.5
    * - ``pclk``
      - insertion delay, late
      - 57.9
-     - 67.2
+     - 67.1
      - +9.2
      - 110.0
-     - 120.8
-     - +10.8
+     - 120.3
+     - +10.3
    * - ``pclk``
      - insertion delay, early
      - 46.1
-     - 56.5
-     - +10.4
+     - 56.1
+     - +9.9
      - 79.3
-     - 90.3
-     - +11.0
+     - 89.6
+     - +10.3
 
 FF corner (fast)
 ----------------
@@ -726,331 +726,331 @@ FF corner (fast)
    * - Store lane 0
      - setup
      - 130.2
-     - 97.8
-     - -32.4
+     - 81.5
+     - -48.8
      - 166.5
-     - 129.2
-     - -37.3
+     - 117.7
+     - -48.8
    * - Store lane 0
      - hold
      - 85.1
-     - 105.1
-     - +20.0
+     - 95.8
+     - +10.7
      - 108.6
-     - 130.7
-     - +22.1
+     - 119.5
+     - +10.8
    * - Store lane 0
      - clock-to-output, late
      - 302.6
-     - 297.9
-     - -4.7
+     - 258.3
+     - -44.3
      - 400.2
-     - 398.8
-     - -1.4
+     - 322.1
+     - -78.1
    * - Store lane 0
      - clock-to-output, early
      - 226.6
-     - 217.5
-     - -9.2
+     - 211.4
+     - -15.2
      - 320.9
-     - 317.0
-     - -3.9
+     - 273.9
+     - -47.0
    * - Store lane 1
      - setup
      - 90.3
-     - 91.0
-     - +0.7
+     - 81.5
+     - -8.8
      - 120.3
-     - 126.0
-     - +5.7
+     - 119.0
+     - -1.3
    * - Store lane 1
      - hold
      - 90.2
-     - 104.0
-     - +13.9
+     - 94.2
+     - +4.0
      - 113.7
-     - 129.7
-     - +16.0
+     - 117.9
+     - +4.2
    * - Store lane 1
      - clock-to-output, late
      - 304.0
-     - 266.6
-     - -37.5
+     - 261.1
+     - -43.0
      - 408.7
-     - 371.5
-     - -37.2
+     - 357.2
+     - -51.5
    * - Store lane 1
      - clock-to-output, early
      - 222.1
-     - 226.1
-     - +4.0
+     - 219.7
+     - -2.4
      - 322.0
-     - 326.8
-     - +4.7
+     - 311.3
+     - -10.7
    * - L2 request
      - setup
      - 60.3
-     - 68.4
-     - +8.0
+     - 86.0
+     - +25.6
      - 93.8
-     - 102.7
-     - +8.9
+     - 122.5
+     - +28.7
    * - L2 request
      - hold
      - 67.5
-     - 77.1
-     - +9.6
+     - 58.8
+     - -8.7
      - 91.3
-     - 102.7
-     - +11.5
+     - 82.6
+     - -8.7
    * - L2 request
      - clock-to-output, late
      - 287.2
-     - 262.1
-     - -25.1
+     - 277.0
+     - -10.2
      - 397.6
-     - 369.5
-     - -28.1
+     - 404.0
+     - +6.5
    * - L2 request
      - clock-to-output, early
      - 176.2
-     - 192.6
-     - +16.3
+     - 190.5
+     - +14.3
      - 288.8
-     - 305.2
-     - +16.4
+     - 302.3
+     - +13.4
    * - L2 fill
      - setup
      - 54.9
-     - 14.9
-     - -40.0
+     - 79.3
+     - +24.4
      - 99.3
-     - 46.2
-     - -53.1
+     - 117.2
+     - +17.9
    * - L2 fill
      - hold
      - 90.8
-     - 102.2
-     - +11.4
+     - 91.7
+     - +0.9
      - 114.6
-     - 127.8
-     - +13.3
+     - 115.3
+     - +0.7
    * - L2 fill
      - clock-to-output, late
      - 287.7
-     - 270.1
-     - -17.6
+     - 277.5
+     - -10.2
      - 354.6
-     - 376.9
-     - +22.3
+     - 343.4
+     - -11.2
    * - L2 fill
      - clock-to-output, early
      - 191.5
-     - 216.7
-     - +25.2
+     - 216.1
+     - +24.7
      - 257.1
-     - 321.4
-     - +64.3
+     - 282.6
+     - +25.4
    * - Snoop in
      - setup
      - 42.0
-     - 41.1
-     - -1.0
+     - 42.2
+     - +0.2
      - 85.4
-     - 77.1
-     - -8.3
+     - 77.4
+     - -8.0
    * - Snoop in
      - hold
      - 87.4
-     - 98.2
-     - +10.8
+     - 92.6
+     - +5.2
      - 111.3
-     - 123.9
-     - +12.6
+     - 116.2
+     - +5.0
    * - Snoop in
      - clock-to-output, late
      - 228.7
-     - 233.5
-     - +4.8
+     - 224.7
+     - -4.0
      - 305.5
-     - 343.5
-     - +38.0
+     - 295.1
+     - -10.4
    * - Snoop in
      - clock-to-output, early
      - 198.0
-     - 207.8
-     - +9.8
+     - 208.1
+     - +10.1
      - 270.9
-     - 307.3
-     - +36.5
+     - 271.5
+     - +0.7
    * - Snoop answer
      - setup
      - 20.2
-     - 25.4
-     - +5.2
+     - 32.8
+     - +12.6
      - 74.4
-     - 57.4
-     - -17.0
+     - 66.3
+     - -8.1
    * - Snoop answer
      - hold
      - 83.2
-     - 94.8
-     - +11.6
+     - 79.3
+     - -3.8
      - 107.0
-     - 120.4
-     - +13.4
+     - 103.0
+     - -4.0
    * - Snoop answer
      - clock-to-output, late
      - 228.9
-     - 220.1
-     - -8.8
+     - 225.7
+     - -3.2
      - 330.6
-     - 348.8
-     - +18.2
+     - 347.0
+     - +16.4
    * - Snoop answer
      - clock-to-output, early
      - 186.7
-     - 199.1
-     - +12.5
+     - 199.8
+     - +13.1
      - 275.6
-     - 300.8
-     - +25.2
+     - 272.2
+     - -3.4
    * - APB
      - setup
      - 544.7
-     - 587.1
-     - +42.4
+     - 595.8
+     - +51.0
      - 588.7
-     - 631.2
-     - +42.6
+     - 639.8
+     - +51.2
    * - APB
      - hold
      - 16.0
-     - 25.0
-     - +9.0
+     - 25.3
+     - +9.3
      - 40.8
-     - 50.4
-     - +9.6
+     - 50.9
+     - +10.1
    * - APB
      - clock-to-output, late
      - 159.2
-     - 167.2
-     - +8.1
+     - 185.7
+     - +26.5
      - 284.7
-     - 299.3
-     - +14.6
+     - 312.1
+     - +27.3
    * - APB
      - clock-to-output, early
      - 104.7
-     - 126.2
-     - +21.4
+     - 130.7
+     - +26.0
      - 217.7
-     - 237.9
-     - +20.2
+     - 242.8
+     - +25.1
    * - Test
      - setup
      - 7.7
-     - 2.5
-     - -5.2
+     - 12.7
+     - +5.0
      - 61.6
-     - 53.8
-     - -7.8
+     - 57.4
+     - -4.2
    * - Test
      - hold
      - 98.0
-     - 105.6
-     - +7.5
+     - 90.4
+     - -7.7
      - 121.9
-     - 131.2
-     - +9.3
+     - 114.0
+     - -7.9
    * - Test
      - clock-to-output, late
      - 250.1
-     - 290.1
-     - +40.0
+     - 282.3
+     - +32.2
      - 378.1
-     - 419.5
-     - +41.4
+     - 408.6
+     - +30.5
    * - Test
      - clock-to-output, early
      - 98.4
-     - 116.4
-     - +18.1
+     - 127.1
+     - +28.7
      - 199.8
-     - 219.9
-     - +20.1
+     - 228.2
+     - +28.4
    * - Resets
      - setup
      - 7.1
-     - -1.3
-     - -8.3
+     - -0.1
+     - -7.1
      - 37.5
-     - 29.1
-     - -8.4
+     - 30.4
+     - -7.1
    * - ``clk``
      - minimum period
      - 706.4
-     - 693.2
-     - -13.2
+     - 694.3
+     - -12.1
      - 706.4
-     - 693.2
-     - -13.2
+     - 694.3
+     - -12.1
    * - ``clk``
      - minimum pulse width
      - 69.9
-     - 71.0
-     - +1.1
+     - 75.5
+     - +5.6
      - 93.8
-     - 95.2
-     - +1.4
+     - 99.5
+     - +5.7
    * - ``clk``
      - insertion delay, late
      - 144.9
-     - 151.5
-     - +6.7
+     - 146.0
+     - +1.1
      - 188.5
-     - 196.6
-     - +8.1
+     - 189.5
+     - +1.0
    * - ``clk``
      - insertion delay, early
      - 106.4
-     - 115.3
-     - +9.0
+     - 113.0
+     - +6.7
      - 129.1
-     - 139.8
-     - +10.7
+     - 135.8
+     - +6.7
    * - ``pclk``
      - minimum period
      - 549.9
-     - 598.3
-     - +48.4
+     - 602.6
+     - +52.7
      - 549.9
-     - 598.3
-     - +48.4
+     - 602.6
+     - +52.7
    * - ``pclk``
      - minimum pulse width
      - 39.3
-     - 40.5
-     - +1.2
+     - 41.8
+     - +2.5
      - 63.9
-     - 57.1
-     - -6.7
+     - 66.5
+     - +2.6
    * - ``pclk``
      - insertion delay, late
      - 46.0
      - 54.0
-     - +7.9
+     - +8.0
      - 90.7
-     - 99.5
+     - 99.4
      - +8.8
    * - ``pclk``
      - insertion delay, early
      - 37.3
-     - 45.1
-     - +7.9
+     - 45.5
+     - +8.2
      - 61.3
-     - 69.7
-     - +8.4
+     - 69.8
+     - +8.5
 
 Pin capacitance
 ---------------
@@ -1066,161 +1066,161 @@ Pin capacitance
    * - slow
      - Store lane 0
      - 11.017
-     - 10.780
-     - -0.237
+     - 1.440
+     - -9.576
    * - slow
      - Store lane 1
      - 10.662
-     - 9.093
-     - -1.569
+     - 0.936
+     - -9.726
    * - slow
      - L2 request
      - 20.200
-     - 19.822
-     - -0.378
+     - 1.364
+     - -18.836
    * - slow
      - L2 fill
      - 4.706
-     - 21.757
-     - +17.051
+     - 1.954
+     - -2.751
    * - slow
      - Snoop in
      - 10.511
-     - 6.339
-     - -4.172
+     - 0.878
+     - -9.633
    * - slow
      - Snoop answer
      - 2.561
-     - 4.310
-     - +1.749
+     - 0.673
+     - -1.888
    * - slow
      - APB
      - 1.769
-     - 5.114
-     - +3.345
+     - 0.907
+     - -0.863
    * - slow
      - Test
      - 13.689
-     - 13.281
-     - -0.408
+     - 0.834
+     - -12.855
    * - slow
      - Resets
      - 1.416
-     - 1.085
-     - -0.331
+     - 1.133
+     - -0.283
    * - slow
      - Clocks
      - 8.309
-     - 3.451
-     - -4.858
+     - 8.221
+     - -0.089
    * - typical
      - Store lane 0
      - 11.044
-     - 10.813
-     - -0.231
+     - 1.537
+     - -9.508
    * - typical
      - Store lane 1
      - 10.690
-     - 9.126
-     - -1.564
+     - 0.964
+     - -9.726
    * - typical
      - L2 request
      - 20.200
-     - 19.822
-     - -0.378
+     - 1.364
+     - -18.836
    * - typical
      - L2 fill
      - 4.734
-     - 21.784
-     - +17.051
+     - 2.038
+     - -2.696
    * - typical
      - Snoop in
      - 10.539
-     - 6.367
-     - -4.172
+     - 0.906
+     - -9.633
    * - typical
      - Snoop answer
      - 2.588
-     - 4.310
-     - +1.721
+     - 0.701
+     - -1.888
    * - typical
      - APB
      - 1.769
-     - 5.114
-     - +3.345
+     - 0.935
+     - -0.835
    * - typical
      - Test
      - 13.717
-     - 13.308
-     - -0.409
+     - 0.862
+     - -12.855
    * - typical
      - Resets
      - 1.512
-     - 1.112
-     - -0.400
+     - 1.161
+     - -0.351
    * - typical
      - Clocks
      - 8.400
-     - 3.481
-     - -4.919
+     - 8.311
+     - -0.089
    * - fast
      - Store lane 0
      - 11.088
-     - 10.863
-     - -0.225
+     - 1.686
+     - -9.402
    * - fast
      - Store lane 1
      - 10.733
-     - 9.175
-     - -1.557
+     - 1.007
+     - -9.726
    * - fast
      - L2 request
      - 20.200
-     - 19.822
-     - -0.378
+     - 1.364
+     - -18.836
    * - fast
      - L2 fill
      - 4.776
-     - 21.827
-     - +17.051
+     - 2.166
+     - -2.610
    * - fast
      - Snoop in
      - 10.581
-     - 6.410
-     - -4.172
+     - 0.949
+     - -9.633
    * - fast
      - Snoop answer
      - 2.632
-     - 4.310
-     - +1.678
+     - 0.744
+     - -1.888
    * - fast
      - APB
      - 1.789
-     - 5.116
-     - +3.327
+     - 0.977
+     - -0.812
    * - fast
      - Test
      - 13.760
-     - 13.352
-     - -0.408
+     - 0.905
+     - -12.855
    * - fast
      - Resets
      - 1.661
-     - 1.155
-     - -0.506
+     - 1.204
+     - -0.458
    * - fast
      - Clocks
      - 8.539
-     - 3.529
-     - -5.011
+     - 8.451
+     - -0.089
 
-The capacitance of 1086 pins changed by more than 0.01 fF. They are listed in
+The capacitance of 1054 pins changed by more than 0.01 fF. They are listed in
 ``build/handoff/liberty_changes.csv``.
 
 Arcs that changed
 -----------------
 
-4317 arcs differ by more than 1 ps in either figure. Each is listed with both releases' figures in
+4275 arcs differ by more than 1 ps in either figure. Each is listed with both releases' figures in
 ``build/handoff/liberty_changes.csv``.
 
 Missing arcs
