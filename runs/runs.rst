@@ -514,25 +514,25 @@ placed standard-cell and macro area in µm².
      - 57,593 at placement
      -
    * - ``flow-2.0``
-     - 0e23314
+     - 4ad7722
      - final (flow estimate)
-     - +34.6
+     - +43.3
      - 0
-     - +17.4 (FF)
-     - 3, 2
+     - +20.2 (FF)
+     - 3, 1
      - 0
      -
      -
    * - ``record-2.0``
-     - 6cb13ba
+     - 4ad7722
      - whole sign-off with --record
-     - +45.2
+     - +52.1
      - 0
-     - +21.0 (FF)
-     - 3, 2
+     - +19.5 (FF)
+     - 3, 1
      - 0 beyond stock
-     - 60,421
-     - 10,648
+     - 60,372
+     - 10,660
 
 
 The ``eco-*`` rows are the runs of the release 1.1 ECO stage on the 1.0
