@@ -6,8 +6,9 @@ chip carries 96 copies of it, one per core. Every copy is the same hardened
 block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
 what the chip around the block has to do. Release 2.0 keeps the outline and
-pins of release 1.0, and the measured figures here come from the runs that
-each names, on the layout of release 1.0 or an earlier one.
+pins of release 1.0 on a new layout. The measured figures here are those of
+2.0's sign-off run ``record-2.0`` and of the hand-off views written from the
+same database, unless a run is named.
 
 Ports and edges
 ---------------
@@ -79,7 +80,8 @@ its budget meets the model. The models leave out the block's clock uncertainty
 (33 ps for setup, 8 ps for hold), because the top level applies its own. We
 checked this on ``st0_data[31]``, ``st1_data[4]`` and ``snp_req_data[20]`` in
 the SS model: at ideal slews each constraint differs from the limit in the
-model's own session by exactly 33 or 8 ps.
+model's own session by exactly 33 or 8 ps. That check was made on release
+1.0's model.
 
 Input hold
 ~~~~~~~~~~
@@ -95,36 +97,164 @@ from the mean clock arrival like the budgets. The top level's driver and wire
 count towards it. The figures are the ``HANDOFF <corner> input hold`` lines of
 ``build/handoff/model_slow.log``, ``model_typical.log`` and ``model_fast.log``.
 
-The table comes from the hand-off step of ``make signoff`` on a clean clone of
-commit 17a9a49, the layout of Release 1.0.
+The table comes from ``make handoff`` on the layout of ``record-2.0``. The
+log also gives each requirement counted from the edge at the block's clock
+pin, as the model counts it (``pclk`` for ``apb_*`` and ``scan_in[7]``,
+``clk`` for the rest).
 
-.. csv-table:: Hold slack at the inputs without drivers (ps)
-   :header: "Inputs", "SS", "TT", "FF", "Least arrival after the mean clock arrival"
+.. csv-table:: Input hold in the models' sessions, without drivers (ps)
+   :header: "Inputs", "Slack SS", "Slack TT", "Slack FF", "After the edge SS", "After the edge TT", "After the edge FF"
 
-   ``st0_*``, 57.8, 32.9, 17.5, 0
-   ``st1_*``, 42.2, 23.7, 12.4, 0
-   ``l2_fill_*``, 46.5, 25.1, 11.8, 0
-   ``l2_req_ready``, 77.3, 51.7, 35.1, 0
-   ``snp_req_*``, 45.5, 25.5, 15.2, 0
-   ``snp_rsp_ready``, 48.2, 31.5, 19.4, 0
-   ``apb_*``, 39.3, 20.6, 13.0, 0
-   ``scan_in[6:0]``, 11.3, 7.6, 4.6, 0
-   ``scan_in[7]``, 35.7, 18.5, 9.3, 0
+   ``st0_*``, 28.3, 22.6, 13.3, 168.8, 124.7, 103.8
+   ``st1_*``, 36.5, 25.2, 14.8, 160.6, 122.1, 102.2
+   ``l2_fill_*``, 32.6, 25.1, 17.4, 164.5, 122.2, 99.7
+   ``l2_req_ready``, 102.5, 71.4, 50.2, 94.6, 75.9, 66.8
+   ``snp_req_*``, 40.9, 27.1, 16.5, 156.2, 120.2, 100.6
+   ``snp_rsp_ready``, 67.9, 45.8, 29.7, 129.2, 101.5, 87.3
+   ``apb_*``, 41.1, 22.1, 12.4, 34.1, 34.2, 33.3
+   ``scan_in[6:0]``, 54.9, 33.5, 18.7, 142.2, 113.8, 98.4
+   ``scan_in[7]``, 55.6, 33.4, 19.7, 19.7, 22.8, 26.1
 
 Every input meets hold in the models' own sessions at every corner, so the
-models and the block's sign-off agree, and the top level needs no more than a
-minimum outside delay of 0 at any interface. ``rst_n`` and ``preset_n`` have
-no hold check, and ``func`` holds ``test_mode`` and ``scan_en`` at 0, so these
-four are not timed for hold.
+models and the block's sign-off agree. The least arrival after the mean clock
+arrival is 0 at every interface and corner, and the top level needs no more
+than a minimum outside delay of 0. The smallest margins are at FF, 12.4 ps at
+``apb_*`` and 13.3 ps at ``st0_*``. Each scan input enters through a buffer of
+its own, and ``scan_in[6:0]`` has 18.7 ps at FF. ``rst_n`` and ``preset_n``
+have no hold check, and ``func`` holds ``test_mode`` and ``scan_en`` at 0, so
+these four are not timed for hold.
 
-The log also gives each requirement counted from the edge at the block's clock
-pin, as the model counts it. For ``st1_*`` at FF that is 98.2 ps after the
-edge at the block's ``clk`` pin, which the FF model's hold constraints carry
-without the 8 ps of uncertainty.
+The models carry the requirements after the edge without the 8 ps of
+uncertainty. In each of 2.0's models the worst hold constraint of every
+interface above, at the smallest slews, lies 8.0 ps (to within 0.1 ps) below
+the log's figure.
 
-The layout of ``signoff-4`` left ``scan_in[6:0]`` 6.8 to 11.5 ps short and
-``st1_*`` 0.2 ps short in these sessions. The Release 1.0 layout meets them
-with 4.6 ps and 12.4 ps to spare at FF.
+Differences from release 1.1 that the top level must absorb
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the ports, pins and budgets of 1.1 on a new layout, so the
+arcs of its models have moved. ``make liberty-arcs`` sets the port arcs of
+2.0's hand-off models against those of 1.1 (run ``release-1.1``), and the
+generated comparison is at the end of these notes. Every one of 1.1's 4,338
+arcs and 1,257 pin capacitances is in 2.0's models. 4,275 arcs moved by more
+than 1 ps, and 1,054 pin capacitances by more than 0.01 fF. The table takes
+the worst arc of each interface at the smallest slews and loads, at the corner
+where it counts.
+
+.. list-table:: Worst arcs of each interface, 2.0 less 1.1 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+     - Clock to output at SS, late
+     - Clock to output at FF, early
+   * - ``st0_*``
+     - -153.8
+     - +10.7
+     - -82.7
+     - -15.2
+   * - ``st1_*``
+     - -50.9
+     - +4.0
+     - -79.3
+     - -2.4
+   * - ``l2_req_*``
+     - +22.1
+     - -8.7
+     - +60.3
+     - +14.3
+   * - ``l2_fill_*``
+     - +13.3
+     - +0.9
+     - -11.7
+     - +24.7
+   * - ``snp_req_*``
+     - -14.8
+     - +5.2
+     - +17.9
+     - +10.1
+   * - ``snp_rsp_*``
+     - +0.2
+     - -3.8
+     - +22.3
+     - +13.1
+   * - ``apb_*``
+     - +133.0
+     - +9.3
+     - +67.7
+     - +26.0
+   * - ``scan_*`` and ``test_mode``
+     - +22.1
+     - -7.7
+     - +54.9
+     - +28.7
+   * - ``rst_n`` and ``preset_n``
+     - -10.5
+     -
+     -
+     -
+
+A negative setup or late delay is a gain for the top level, and so is a
+positive early delay. The budgets count from the mean clock arrival and have
+not changed since 1.1, and 2.0 was signed off against them, so a top level
+whose outside paths keep to the budgets meets 2.0's models as it met 1.1's.
+What it has to absorb is this:
+
+* Larger setup constraints at SS on ``apb_*`` (+133.0 ps), ``l2_req_ready``
+  and ``scan_in[7]`` (+22.1 ps) and ``l2_fill_valid`` (+13.3 ps). The worst
+  setup constraint of ``scan_in[6:0]`` grew by 40.3 ps, to 9.8 ps, and stays
+  below ``scan_in[7]``'s. All lie within the block's own part of each budget.
+* Later outputs at SS on ``apb_*`` (+67.7 ps), ``l2_req_*`` (+60.3 ps),
+  ``scan_out`` (+54.9 ps), ``snp_rsp_*`` (+22.3 ps) and ``snp_req_ready``
+  (+17.9 ps), again within the block's part of each budget.
+* Earlier outputs at FF on ``st0_ready`` (15.2 ps) and ``st1_ready`` (2.4 ps).
+  Every other interface's earliest output leaves later than in 1.1. Sign-off
+  held both to the minimum outside delay of 0.
+* Hold requirements that moved against the edge at the clock pin, and a later
+  clock insertion, both described below.
+
+At the largest load in the tables some outputs moved further, the late delay
+of ``l2_req_data`` by +73.5 ps and of ``snp_rsp_data`` by +50.4 ps at SS, so a
+top level that loads an output well beyond sign-off's 10 fF sees more of
+these changes.
+
+Counted from the edge at the block's clock pin, the hold requirement at FF
+rises on five interfaces and falls on four. ``st0_*`` needs 10.7 ps more (from
+93.1 to 103.8 ps after the edge, the log's figures), ``apb_*`` 9.3 ps,
+``snp_req_*`` 5.2 ps, ``st1_*`` 4.0 ps and ``l2_fill_*`` 0.9 ps.
+``l2_req_ready`` needs 8.7 ps less, ``scan_in[6:0]`` 7.7 ps, ``snp_rsp_ready``
+3.8 ps and ``scan_in[7]`` 1.7 ps. The earliest clock arrival in the models
+grew by 6.7 ps for ``clk`` and 8.2 ps for ``pclk`` at FF, more than the rise
+on every interface but ``st0_*`` and ``apb_*``. At SS the changes are larger,
+from -32.4 ps (``scan_in[6:0]``) to +40.7 ps (``st0_*``), against +10.7 ps of
+``clk``'s earliest arrival. Counted from the mean clock arrival, as the
+budgets are, the least arrival stays 0 at every input (table above).
+
+The clock pins moved as well. In the models, at the smallest slew, ``clk``
+reaches its registers with the rising edge 189.4 to 237.4 ps after the pin at
+SS, 10.7 and 7.1 ps later than in 1.1, and ``pclk`` 75.5 to 86.7 ps after,
+14.1 and 11.8 ps later. The generated tables give the worse of both edges, so
+they show +16.0 ps for ``clk``'s late insertion delay, from its falling edge.
+The clock check, which reads the sign-off constraints with a
+``BUFx4_ASAP7_75t_R`` on every input, measures the insertion delay 7.1 ps
+(``clk``) and 9.8 ps (``pclk``) above 1.1's (Clocks and resets below). For
+``clk`` the two measures agree. For ``pclk`` they differ by 2.0 ps, in the
+driver's part and the slew at the pin, which were not split further. ``clk``
+enters its root buffer directly, with no delay buffer ahead of it, and loads
+the top level's clock driver with 8.2 fF (8.3 fF in 1.1). ``pclk``'s root
+buffer stands beside its pin, and its load fell from 2.2 to 1.3 fF. The
+minimum period of ``clk`` at SS is 1067.8 ps against the period of 1111 ps,
+0.9 ps less than in 1.1.
+
+No interface's largest pin capacitance grew, and every pin but ``clk`` has
+at most 1.95 fF at SS, where 1.1 had up to 20.2 fF (``l2_req_data[14]``).
+Every port buffer now stands beside its pin, so a pin sees little wire. Of
+single pins, 50 grew by more than 0.01 fF at SS, all by less than 1 fF, most
+of them ``l2_req_data`` and ``apb_*`` pins. The 48 pins of ``l2_fill_data``
+load the L2 miss queue's drivers with 0.89 fF on average and at most 1.95 fF
+(``l2_fill_data[23]``) at SS, and at most 2.17 fF at FF, where 1.1's had
+2.40 and 4.71 fF at SS.
 
 Clocks and resets
 -----------------
@@ -146,7 +276,31 @@ Clocks and resets
      - from the tester
 
 The block's insertion delay is in its Liberty view, and the top level's tree
-balances against it.
+balances against it. The top level was balanced against release 1.1's
+insertion delays at SS, and the clock check holds 2.0's within 15 ps of them.
+
+.. list-table:: Insertion delay at SS from the clock check, runs ``release-1.1`` and ``record-2.0``
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - Release 2.0
+     - Change
+     - Skew in 2.0
+   * - ``clk``
+     - 281.7 ps
+     - 288.8 ps
+     - +7.1 ps
+     - 48.7 ps
+   * - ``pclk``
+     - 112.7 ps
+     - 122.5 ps
+     - +9.8 ps
+     - 11.9 ps
+
+At FF the insertion delays are 162.4 ps (``clk``) and 67.3 ps (``pclk``). The
+models count from the pin. They show the same shift for ``clk``'s rising edge
+at SS and 11.8 ps for ``pclk``'s (Differences from release 1.1 above).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer inside the block. The top level can assert either one alone at any
@@ -316,37 +470,62 @@ lies over two or three straps of its own net wherever it falls, and the top
 level connects each pad only to the straps of its own net.
 
 A copy may therefore sit at another phase of the bump array, or mirrored.
-``make ir-final-registrations`` solved both rails for the phases 0 to 87.5 µm
-in x and 0 to 37.5 µm in y in steps of 12.5 µm, which cover every placement
-on that grid, and for the copies mirrored about either axis or both, with a
-pad that overhangs the die feeding only the straps under its part over the
-die. The worst of these 35 registrations reads 13.60 mV (2.16%) in the
-project's solver, VSS with the bump rows at y = 12.5 and 62.5 µm, and 14.5 mV
-(2.30%) in sign-off's ``ir`` on the same feed points, against the limit of
-15.1 mV (2.4%) at the workload's power (``runs/ir_closure.rst``). Phases
-between the 12.5 µm grid points were not run. The signed-off phase reads
-10.8 mV on VDD and 8.95 mV on VSS in sign-off.
+On 2.0's database ``make ir-final-registrations`` solved both rails for the
+phases 0 to 87.5 µm in x and 0 to 37.5 µm in y in steps of 12.5 µm, which
+cover every placement on that grid, and for the copies mirrored about either
+axis or both, with a pad that overhangs the die feeding only the straps under
+its part over the die. The worst of these 35 registrations reads 12.58 mV
+(2.00%) in the project's solver, VSS with the bump rows at y = 12.5 and
+62.5 µm, against the limit of 15.1 mV (2.4%) at the workload's power.
+Sign-off's ``ir`` was not run at that registration for 2.0. For 1.0 it read
+0.9 mV above the project's solver at its worst registration. Phases between
+the 12.5 µm grid points were not run. The signed-off phase reads 9.13 mV on
+VDD and 8.74 mV on VSS in sign-off.
 
 The block's static IR drop is signed off on its own, from its M9 pads down to
 the cells, with ideal supplies at the pads, against 2.4% per rail at its
 power-virus power (3% at 1.25 times that power). Its drop at the signed-off
-phase uses 1.7% of the supply on VDD and 1.4% on VSS, and up to 2.3% at the
-worst registration. The drop from the bumps through the package and the top
-level's metal to the block's pads adds to it, so the chip's budget for that
-path is what the chip's limit leaves above the block's share: at most 0.1%
-(0.6 mV) at the worst registration, or 0.7% (4.3 mV) on VDD at the signed-off
-phase, at the block's power-virus power.
+phase uses 1.45% of the supply on VDD and 1.39% on VSS, and 2.00% at the
+worst registration in the project's solver. The drop from the bumps through
+the package and the top level's metal to the block's pads adds to it, so the
+chip's budget for that path is what the chip's limit leaves above the block's
+share, at the block's power-virus power. That is 0.95% (6.0 mV) at the
+signed-off phase, set by VDD, and at most 0.4% (2.5 mV) at the worst
+registration, less the amount by which sign-off would read above the
+project's solver there.
+The IR report gives the figures by rail and place.
 
 One third of the M7 tracks over the block stays free for the top level's
 core-to-L2 buses. M7 runs north to south on a 64 nm pitch, with its vertical
 tracks at x = 0.016 + 0.064 *n* µm, and the reserved bands are 32 tracks in
 every 96 over the whole height of the die. The first band takes tracks 17 to
 48, from x = 1.072 to 3.120 µm, and band *k* starts 6.144 *k* µm further east,
-for *k* = 0 to 31. The first 31 bands are 2.048 µm wide, and the last is cut at
-the core's east edge to 9 tracks, from x = 191.536 to 192.112 µm. The block
-draws nothing in these bands, and its LEF leaves them free. A bus can use them
-only to cross the block from north to south. M8 and M9 over the block carry its
-supply grid and take no top level signals.
+for *k* = 0 to 31. The first 31 bands are 2.048 µm wide. The last one runs on
+past the core's east edge into the die's margin, 26 tracks from x = 191.536 to
+193.200 µm, 9 of them over the core. The block draws nothing in these bands,
+and its LEF leaves them free. A bus can use them only to cross the block from
+north to south. M8 and M9 over the block carry its supply grid and take no top
+level signals.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 1,176 spare cells in 98 groups for a later metal-only ECO by
+the chip team, 175.7 µm² in all and 2.04% of the 57,601 cells at the end of
+placement. Each group holds a NAND2, a NOR2, two inverters, an AOI22, an
+OAI22, an XOR2, an AO22 that serves as a two-input mux, a
+``BUFx4_ASAP7_75t_R``, two scan flops and a tie cell. Every input of a group
+is tied low through its tie cell and every output is open. The flops are on
+no scan chain and no clock tree (specification, Spare cells).
+
+The placement stage writes the table of every spare, with its name, cell,
+kind, group, place and orientation, into ``build/flow/spares.csv``, and ``make
+handoff`` puts a copy with the views as ``spf_spares.csv``. The table's
+places hold in the final layout too, since each of the 1,176 spares stands at
+its table place and orientation in the DEF of ``record-2.0``. At the end of
+placement the logic cell farthest from the groups lies 9.86 µm from the
+centre of its nearest group (``u_candidate_queue._6380_``), and the stage
+fails above 15 µm (line ``SPARES distance`` of ``build/flow/2_place.log``).
 
 Estimates
 ---------
@@ -361,10 +540,10 @@ figure that rests on them is an estimate.
      - What rests on the typical view
    * - Power
      - The macros count at the specification's 4 mW (64x64) and 5 mW (128x64)
-       each, not from their view. The IR run of ``signoff-4`` worked at
-       43.9 mW.
+       each, not from their view. Sign-off's ``power`` in ``record-2.0`` gives
+       44.04 mW at the workload.
    * - Static IR drop
-     - VDD 1.85% and VSS 1.63% in ``signoff-4``, at that power. ``make
+     - VDD 1.45% and VSS 1.39% in ``record-2.0``, at that power. ``make
        drop-maps`` draws each rail's drop over the die from a sign-off run.
    * - Macro timing
      - Every path into and out of a register file is timed with the typical
@@ -430,6 +609,10 @@ fails if its file is missing or empty.
      - The constraints that the block was signed off with, as the timer read
        them, with the port delays counted from the register named as each
        port's reference pin.
+   * - Spare cells
+     - ``spf_spares.csv``
+     -
+     - The placement stage's table of every spare cell (Spare cells above).
 
 The checks that ``make handoff`` makes are these:
 
@@ -448,8 +631,9 @@ The checks that ``make handoff`` makes are these:
 
 ``make handoff-check-bad`` runs the check step on a database with an added
 port, ``rst_n`` turned into an output, a die one row taller and a reserved band
-over an M7 strap, and the step must fail. In the run of the table above it
-reported all four, in the abstract and in each model.
+over an M7 strap, and the step must fail. On release 1.0's views (commit
+17a9a49) it reported all four, in the abstract and in each model. It has not
+been run on 2.0's views.
 
 What is not checked: the pin shapes, layers and positions of the abstract
 against the DEF, that its obstructions cover the block's shapes, and its
@@ -458,3 +642,5 @@ timing, apart from the hold constraints noted above, and ``shift`` has no
 model. The netlists get no equivalence run, the SPEF no annotation count, and
 the GDS no DRC or LVS within ``make handoff``. The written SDC is not compared
 with the committed one.
+
+.. include:: integration_liberty.rst
