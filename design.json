@@ -66,13 +66,13 @@
       "+test=random +seed=2",
       "+test=random +seed=3 +pclk_ns=10.08",
       "+test=random +seed=4",
-      "+test=ordering,lane_order +seed=5",
-      "+test=retrain +seed=7",
-      "+test=snoop_pressure +seed=8",
-      "+test=resets +seed=9",
-      "+test=config,seq_only +seed=10",
-      "+test=mbist +seed=11",
-      "+test=test_mode +seed=12"
+      "+test=retrain,snoop_pressure,ordering,lane_order +seed=7",
+      "+test=resets,mbist +seed=9",
+      "+test=config,seq_only,seq_only_live +seed=10",
+      "+test=test_mode +seed=12",
+      "+test=test_mode +seed=21",
+      "+test=test_mode +seed=23",
+      "+test=test_mode +seed=24"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,10 +88,102 @@ package spf_ref_model_pkg;
     return names[index];
   endfunction
 
+  // One content of the stream table that the stores so far allow, with the candidates that it
+  // emitted and its own range of the emission counters
+  class spf_streams;
+    bit          switched;
+    int          switch_store;
+    bit          valid [256];
+    logic [26:0] tag   [256];
+    int          last  [256];
+    int          stride[256];
+    int          conf  [256];
+    int          front [256];
+    bit          done  [256];
+    bit          age   [256];
+    candidate_t  candidates[$];
+    longint      emitted;
+    longint      full_lo;
+    longint      full_hi;
+    longint      duplicate_lo;
+    longint      duplicate_hi;
+    longint      over_held;
+
+    function new();
+      switched = 1'b1;
+      switch_store = -1;
+      for (int i = 0; i < 256; i++) begin
+        valid[i] = 1'b0;
+        age[i] = 1'b0;
+      end
+      emitted = 0;
+      full_lo = 0;
+      full_hi = 0;
+      duplicate_lo = 0;
+      duplicate_hi = 0;
+      over_held = 0;
+    endfunction
+
+    function spf_streams copy();
+      spf_streams t = new();
+      t.switched = switched;
+      t.switch_store = switch_store;
+      t.valid = valid;
+      t.tag = tag;
+      t.last = last;
+      t.stride = stride;
+      t.conf = conf;
+      t.front = front;
+      t.done = done;
+      t.age = age;
+      t.candidates = candidates;
+      t.emitted = emitted;
+      t.full_lo = full_lo;
+      t.full_hi = full_hi;
+      t.duplicate_lo = duplicate_lo;
+      t.duplicate_hi = duplicate_hi;
+      t.over_held = over_held;
+      return t;
+    endfunction
+
+    // Equal in all that decides later training, requests and counters
+    function bit same(spf_streams other);
+      if (switched != other.switched || emitted != other.emitted || full_lo != other.full_lo ||
+          full_hi != other.full_hi || duplicate_lo != other.duplicate_lo ||
+          duplicate_hi != other.duplicate_hi || candidates.size() != other.candidates.size())
+        return 1'b0;
+      foreach (candidates[i])
+        if (candidates[i].line != other.candidates[i].line || candidates[i].stream != other.candidates[i].stream ||
+            candidates[i].source_cycle != other.candidates[i].source_cycle)
+          return 1'b0;
+      for (int i = 0; i < 256; i++) begin
+        if (valid[i] != other.valid[i])
+          return 1'b0;
+        if (valid[i] && (tag[i] != other.tag[i] || last[i] != other.last[i] || stride[i] != other.stride[i] ||
+                         conf[i] != other.conf[i] || front[i] != other.front[i] || done[i] != other.done[i] ||
+                         age[i] != other.age[i]))
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit fits(longint value[20]);
+      return value[C_EMITTED] == emitted && value[C_DROP_FULL] >= full_lo && value[C_DROP_FULL] <= full_hi &&
+             value[C_DROP_DUPLICATE] >= duplicate_lo && value[C_DROP_DUPLICATE] <= duplicate_hi;
+    endfunction
+  endclass
+
   class spf_ref_model;
 
+    // Configuration as the core holds it once every change has crossed, and the one before a
+    // change that is still crossing
     spf_cfg_t cfg;
     bit       seq_only;
+    spf_cfg_t cfg_before;
+    bit       seq_only_before;
+    bit       crossing;
+    int       crossing_stores;
+    longint   crossing_cycles[$];
     bit       strict_sequence;
     longint   sweep_cycles;
     longint   now;
@@ -99,18 +191,12 @@ package spf_ref_model_pkg;
     string    first_error;
     longint   first_error_cycle;
 
-    // stream table
-    bit          stream_valid [256];
-    logic [26:0] stream_tag   [256];
-    int          stream_last  [256];
-    int          stream_stride[256];
-    int          stream_conf  [256];
-    int          stream_front [256];
-    bit          stream_done  [256];
-    bit          stream_age   [256];
-
-    // candidates not yet matched by a request, oldest first
-    candidate_t  candidates[$];
+    // Stream tables that the stores allow, each with its candidates not yet matched by a request,
+    // oldest first. There is more than one only after a store that a configuration change may or
+    // may not have reached.
+    spf_streams  streams[$];
+    longint      train_cycle;
+    longint      train_page;
 
     // lines that the model knows of
     inflight_t    inflight[int];
@@ -132,11 +218,11 @@ package spf_ref_model_pkg;
     longint candidates_discarded;
     longint cleared_lo;
     longint cleared_hi;
-    longint emitted_over_held;
 
     function new();
       cfg = CFG_DEFAULT;
       seq_only = 1'b0;
+      crossing = 1'b0;
       sweep_cycles = 512;
       errors = 0;
       first_error = "";
@@ -154,11 +240,11 @@ package spf_ref_model_pkg;
     endfunction
 
     function void reset_all();
-      for (int i = 0; i < 256; i++) begin
-        stream_valid[i] = 1'b0;
-        stream_age[i] = 1'b0;
-      end
-      candidates.delete();
+      spf_streams fresh = new();
+      fresh.switched = !crossing;
+      streams.delete();
+      streams.push_back(fresh);
+      train_cycle = -1;
       inflight.delete();
       tag_of_line.delete();
       tag_of_request.delete();
@@ -176,7 +262,6 @@ package spf_ref_model_pkg;
       candidates_discarded = 0;
       cleared_lo = 0;
       cleared_hi = 0;
-      emitted_over_held = 0;
     endfunction
 
     // A core reset cancels everything in flight and clears the counters
@@ -218,9 +303,10 @@ package spf_ref_model_pkg;
     endfunction
 
     function bit candidate_possible(longint line, longint cycle);
-      foreach (candidates[i])
-        if (candidates[i].line == line && candidates[i].source_cycle < cycle)
-          return 1'b1;
+      foreach (streams[h])
+        foreach (streams[h].candidates[i])
+          if (streams[h].candidates[i].line == line && streams[h].candidates[i].source_cycle < cycle)
+            return 1'b1;
       return 1'b0;
     endfunction
 
@@ -232,10 +318,102 @@ package spf_ref_model_pkg;
       if (freed_at.exists(key))
         if (now - freed_at[key] < 32)
           return 1'b1;
-      foreach (candidates[i])
-        if (key_of(candidates[i].line) == key)
-          return 1'b1;
+      foreach (streams[h])
+        foreach (streams[h].candidates[i])
+          if (key_of(streams[h].candidates[i].line) == key)
+            return 1'b1;
       return 1'b0;
+    endfunction
+
+    // Candidates that no request has matched yet, in the stream table that has fewest
+    function int unrequested();
+      int fewest = streams[0].candidates.size();
+      foreach (streams[h])
+        if (streams[h].candidates.size() < fewest)
+          fewest = streams[h].candidates.size();
+      return fewest;
+    endfunction
+
+    // configuration changes
+
+    // The core may take the new values at any store from now on, and once a store has trained
+    // under them every later one does. The model follows one change at a time, so a second change
+    // while stores meet the first is reported rather than judged.
+    function void change_config(spf_cfg_t c, bit value);
+      if (crossing) begin
+        if (crossing_stores > 0)
+          error("a configuration change came while another was crossing with stores accepted, which the model can't follow");
+        settle();
+      end
+      cfg_before = cfg;
+      seq_only_before = seq_only;
+      cfg = c;
+      seq_only = value;
+      crossing = 1'b1;
+      crossing_stores = 0;
+      crossing_cycles.delete();
+      foreach (streams[h]) begin
+        streams[h].switched = 1'b0;
+        streams[h].switch_store = -1;
+      end
+    endfunction
+
+    // Every later store trains under the new values. A table that met only the old ones in the
+    // crossing switches after its last store.
+    function void settle();
+      if (!crossing)
+        return;
+      crossing = 1'b0;
+      foreach (streams[h])
+        if (!streams[h].switched) begin
+          streams[h].switched = 1'b1;
+          streams[h].switch_store = crossing_stores;
+        end
+      merge_streams(1);
+    endfunction
+
+    // Drops every stream table from the given one on that equals an earlier one
+    function void merge_streams(int from);
+      for (int h = streams.size() - 1; h >= from && h > 0; h--)
+        for (int k = 0; k < h; k++)
+          if (streams[h].same(streams[k])) begin
+            streams.delete(h);
+            break;
+          end
+    endfunction
+
+    // Stream tables whose emission counters match the block's. Returns 0 when none does.
+    function bit keep_fitting(longint value[20]);
+      int fitting = 0;
+      foreach (streams[h])
+        if (streams[h].fits(value))
+          fitting++;
+      if (fitting == 0)
+        return 1'b0;
+      for (int h = streams.size() - 1; h >= 0; h--)
+        if (!streams[h].fits(value))
+          streams.delete(h);
+      return 1'b1;
+    endfunction
+
+    function void show_emission(spf_streams t);
+      lo[C_EMITTED] = t.emitted;
+      hi[C_EMITTED] = t.emitted;
+      lo[C_DROP_FULL] = t.full_lo;
+      hi[C_DROP_FULL] = t.full_hi;
+      lo[C_DROP_DUPLICATE] = t.duplicate_lo;
+      hi[C_DROP_DUPLICATE] = t.duplicate_hi;
+    endfunction
+
+    // The emission counters mid-test, which also tell which stream tables were right
+    function void check_emission(longint value[20], string what);
+      if (!keep_fitting(value)) begin
+        show_emission(streams[0]);
+        error($sformatf("%s: %0d candidates emitted, %0d dropped full and %0d dropped as duplicates; no stream table that the stores allow gives that (%0d tables, the first %0d, %0d to %0d and %0d to %0d)",
+                        what, value[C_EMITTED], value[C_DROP_FULL], value[C_DROP_DUPLICATE], streams.size(),
+                        streams[0].emitted, streams[0].full_lo, streams[0].full_hi, streams[0].duplicate_lo,
+                        streams[0].duplicate_hi));
+      end
     endfunction
 
     // training
@@ -244,47 +422,49 @@ package spf_ref_model_pkg;
       return position < 0 || position > 63;
     endfunction
 
-    function void move_frontier(int index, int position);
-      stream_front[index] = position & 63;
-      stream_done[index] = outside(position);
+    function void move_frontier(spf_streams t, int index, int position);
+      t.front[index] = position & 63;
+      t.done[index] = outside(position);
     endfunction
 
-    function bit frontier_ahead(int index, int x);
-      if (stream_done[index])
+    function bit frontier_ahead(spf_streams t, int index, int x);
+      if (t.done[index])
         return 1'b1;
-      if (stream_stride[index] < 0)
-        return stream_front[index] < x;
-      return stream_front[index] > x;
+      if (t.stride[index] < 0)
+        return t.front[index] < x;
+      return t.front[index] > x;
     endfunction
 
     // A candidate equal to an earlier one of its pair reaches the queue in the same cycle and is
-    // a duplicate. One equal to a candidate not yet passed by a request may still find it queued.
-    // The queue can only be full when the unmatched candidates, this cycle's included, fill it.
-    function void emit(longint line, int stream, longint cycle);
+    // a duplicate, so no request can match it. One equal to a candidate not yet passed by a
+    // request may still find it queued. The queue can only be full when the unmatched candidates,
+    // this cycle's included, fill it.
+    function void emit(spf_streams t, longint line, int stream, longint cycle);
       candidate_t c;
       bit same_cycle = 1'b0;
       bit queued = 1'b0;
-      foreach (candidates[i])
-        if (candidates[i].line == line) begin
+      t.emitted++;
+      if (held_certain(line))
+        t.over_held++;
+      foreach (t.candidates[i])
+        if (t.candidates[i].line == line) begin
           queued = 1'b1;
-          if (candidates[i].source_cycle == cycle)
+          if (t.candidates[i].source_cycle == cycle)
             same_cycle = 1'b1;
         end
       if (same_cycle) begin
-        count(C_DROP_DUPLICATE, 1, 1);
-      end else begin
-        if (queued)
-          count(C_DROP_DUPLICATE, 0, 1);
-        if (candidates.size() >= 8)
-          count(C_DROP_FULL, 0, 1);
+        t.duplicate_lo++;
+        t.duplicate_hi++;
+        return;
       end
+      if (queued)
+        t.duplicate_hi++;
+      if (t.candidates.size() >= 8)
+        t.full_hi++;
       c.line = line;
       c.stream = stream;
       c.source_cycle = cycle;
-      candidates.push_back(c);
-      count(C_EMITTED, 1, 1);
-      if (held_certain(line))
-        emitted_over_held++;
+      t.candidates.push_back(c);
     endfunction
 
     function bit held_certain(longint line);
@@ -297,7 +477,36 @@ package spf_ref_model_pkg;
       return 1'b0;
     endfunction
 
-    function void train(longint line, longint cycle);
+    // Inside a crossing each store may be the first under the new values, except the second store
+    // of a merged pair, which trains under the values of the first
+    function void train_all(longint line, longint cycle);
+      bit second = cycle == train_cycle && (line >> 6) == train_page;
+      int earlier = streams.size();
+      train_cycle = cycle;
+      train_page = line >> 6;
+      if (crossing && !second) begin
+        for (int h = 0; h < earlier; h++)
+          if (!streams[h].switched) begin
+            spf_streams t = streams[h].copy();
+            t.switched = 1'b1;
+            t.switch_store = crossing_stores;
+            streams.push_back(t);
+          end
+        crossing_stores++;
+        crossing_cycles.push_back(cycle);
+      end
+      foreach (streams[h])
+        if (streams[h].switched)
+          train(streams[h], line, cycle, cfg, seq_only);
+        else
+          train(streams[h], line, cycle, cfg_before, seq_only_before);
+      if (streams.size() > earlier)
+        merge_streams(earlier);
+      if (streams.size() > 2000)
+        error($sformatf("%0d stream tables to follow, more than the model takes", streams.size()));
+    endfunction
+
+    function void train(spf_streams t, longint line, longint cycle, spf_cfg_t c, bit restart_far);
       int half = int'((line >> 6) & 1);
       int set = int'((line >> 7) & 63);
       logic [26:0] tag = 27'(line >> 13);
@@ -312,68 +521,68 @@ package spf_ref_model_pkg;
       longint page = line >> 6;
 
       for (int w = 0; w < 2; w++)
-        if (stream_valid[base + w] && stream_tag[base + w] == tag)
+        if (t.valid[base + w] && t.tag[base + w] == tag)
           way = w;
 
       if (way < 0) begin
-        if (!stream_valid[base])
+        if (!t.valid[base])
           way = 0;
-        else if (!stream_valid[base + 1])
+        else if (!t.valid[base + 1])
           way = 1;
-        else if (stream_age[base])
+        else if (t.age[base])
           way = 0;
-        else if (stream_age[base + 1])
+        else if (t.age[base + 1])
           way = 1;
         else
           way = 0;
         index = base + way;
-        stream_valid[index] = 1'b1;
-        stream_tag[index] = tag;
-        stream_last[index] = x;
-        stream_stride[index] = 1;
-        stream_conf[index] = 0;
-        move_frontier(index, x + 1);
+        t.valid[index] = 1'b1;
+        t.tag[index] = tag;
+        t.last[index] = x;
+        t.stride[index] = 1;
+        t.conf[index] = 0;
+        move_frontier(t, index, x + 1);
       end else begin
         index = base + way;
-        stride = stream_stride[index];
-        delta = x - stream_last[index];
-        if (seq_only && delta != 1 && delta != -1) begin
+        stride = t.stride[index];
+        delta = x - t.last[index];
+        if (restart_far && delta != 1 && delta != -1) begin
           // far access at x with a one-line stride in the stream's direction
-          stream_stride[index] = stride < 0 ? -1 : 1;
-          stream_conf[index] = 0;
-          move_frontier(index, x + stream_stride[index]);
-          stream_last[index] = x;
-        end else if (x != stream_last[index]) begin
+          t.stride[index] = stride < 0 ? -1 : 1;
+          t.conf[index] = 0;
+          move_frontier(t, index, x + t.stride[index]);
+          t.last[index] = x;
+        end else if (x != t.last[index]) begin
           if (delta == stride) begin
-            if (stream_conf[index] < 7)
-              stream_conf[index]++;
-            if (!frontier_ahead(index, x))
-              move_frontier(index, x + stride);
+            if (t.conf[index] < 7)
+              t.conf[index]++;
+            if (!frontier_ahead(t, index, x))
+              move_frontier(t, index, x + stride);
           end else begin
-            stream_conf[index] = 0;
+            t.conf[index] = 0;
             if (delta <= 15 && delta >= -15)
-              stream_stride[index] = delta;
-            move_frontier(index, x + stream_stride[index]);
+              t.stride[index] = delta;
+            move_frontier(t, index, x + t.stride[index]);
           end
-          stream_last[index] = x;
+          t.last[index] = x;
         end
       end
-      stream_age[index] = 1'b0;
-      stream_age[base + 1 - way] = 1'b1;
+      t.age[index] = 1'b0;
+      t.age[base + 1 - way] = 1'b1;
 
       // candidates
       stream = half * 128 + set * 2 + way;
-      if (!cfg.enable || stream_conf[index] < int'(cfg.threshold))
+      if (!c.enable || t.conf[index] < int'(c.threshold))
         return;
-      stride = stream_stride[index];
-      for (int k = 0; k < (cfg.degree2 ? 2 : 1); k++) begin
-        if (stream_done[index])
+      stride = t.stride[index];
+      for (int k = 0; k < (c.degree2 ? 2 : 1); k++) begin
+        if (t.done[index])
           break;
-        steps = (stream_front[index] - x) / stride;
-        if (steps > int'(cfg.distance))
+        steps = (t.front[index] - x) / stride;
+        if (steps > int'(c.distance))
           break;
-        emit((page << 6) | longint'(stream_front[index]), stream, cycle);
-        move_frontier(index, stream_front[index] + stride);
+        emit(t, (page << 6) | longint'(t.front[index]), stream, cycle);
+        move_frontier(t, index, t.front[index] + stride);
       end
     endfunction
 
@@ -404,7 +613,7 @@ package spf_ref_model_pkg;
 
       if (!data[ST_NON_TEMPORAL]) begin
         count(C_TRAINED, 1, 1);
-        train(line, cycle);
+        train_all(line, cycle);
       end
     endfunction
 
@@ -445,24 +654,50 @@ package spf_ref_model_pkg;
       if (same_set >= 4)
         error($sformatf("request for line %h while its pending set has no free way", line));
 
-      // ordered subsequence of the candidates
-      foreach (candidates[i])
-        if (candidates[i].line == line && candidates[i].stream == stream) begin
-          found = i;
-          break;
+      // An ordered subsequence of the candidates of some stream table. Those that the request
+      // rules out are dropped.
+      begin
+        int at[$];
+        int kept = 0;
+        foreach (streams[h]) begin
+          at.push_back(-1);
+          foreach (streams[h].candidates[i])
+            if (streams[h].candidates[i].line == line && streams[h].candidates[i].stream == stream) begin
+              at[h] = i;
+              break;
+            end
+          if (at[h] >= 0 && !(strict_sequence && at[h] != 0))
+            kept++;
         end
-      if (found < 0) begin
-        error($sformatf("request for line %h stream %0d is not a later candidate (%0d waiting%s)", line, stream,
-                        candidates.size(),
-                        candidates.size() > 0 ? $sformatf(", next %h stream %0d", candidates[0].line, candidates[0].stream) : ""));
+        found = at[0];
+        if (kept == 0) begin
+          candidate_t first[$] = streams[0].candidates;
+          if (found < 0)
+            error($sformatf("request for line %h stream %0d is not a later candidate (%0d waiting%s%s)", line, stream,
+                            first.size(),
+                            first.size() > 0 ? $sformatf(", next %h stream %0d", first[0].line, first[0].stream) : "",
+                            streams.size() > 1 ? $sformatf(", in any of %0d stream tables", streams.size()) : ""));
+          else
+            error($sformatf("request for line %h skipped %0d candidates, first %h stream %0d", line, found,
+                            first[0].line, first[0].stream));
+        end else begin
+          for (int h = streams.size() - 1; h >= 0; h--)
+            if (at[h] < 0 || (strict_sequence && at[h] != 0)) begin
+              streams.delete(h);
+              at.delete(h);
+            end
+        end
+        // the earliest store that may have emitted it
         source = cycle - 1;
-      end else begin
-        if (strict_sequence && found != 0)
-          error($sformatf("request for line %h skipped %0d candidates, first %h stream %0d", line, found,
-                          candidates[0].line, candidates[0].stream));
-        source = candidates[found].source_cycle;
-        for (int i = 0; i <= found; i++)
-          void'(candidates.pop_front());
+        found = 0;
+        foreach (streams[h])
+          if (at[h] >= 0) begin
+            if (found == 0 || streams[h].candidates[at[h]].source_cycle < source)
+              source = streams[h].candidates[at[h]].source_cycle;
+            found++;
+            for (int i = 0; i <= at[h]; i++)
+              void'(streams[h].candidates.pop_front());
+          end
       end
 
       // a line that may still have been pending must have been free inside
@@ -689,10 +924,17 @@ package spf_ref_model_pkg;
         error($sformatf("memory BIST ran with %0d snoops unanswered", answers.size()));
       if (expected_requests.size() != 0)
         error("memory BIST ran while a snoop answered in flight still waits for its request");
-      for (int i = 0; i < 256; i++)
-        stream_valid[i] = 1'b0;
-      candidates_discarded += candidates.size() < 16 ? candidates.size() : 16;
-      candidates.delete();
+      begin
+        int most = 0;
+        foreach (streams[h]) begin
+          if (streams[h].candidates.size() > most)
+            most = streams[h].candidates.size();
+          for (int i = 0; i < 256; i++)
+            streams[h].valid[i] = 1'b0;
+          streams[h].candidates.delete();
+        end
+        candidates_discarded += most < 16 ? most : 16;
+      end
       foreach (pending[line]) begin
         if (pending[line].state == FLAG_YES)
           cleared_lo++;
@@ -727,6 +969,10 @@ package spf_ref_model_pkg;
       longint left;
       longint pending_yes = 0;
       longint pending_all = 0;
+
+      // emission counters of the first stream table that matches them, if any does
+      void'(keep_fitting(value));
+      show_emission(streams[0]);
       for (int i = 0; i < 20; i++)
         if (i != C_DROP_MATCH && i != C_DROP_NO_WAY &&
             i != C_NOT_PENDING && i != C_THROTTLE)
@@ -786,9 +1032,10 @@ package spf_ref_model_pkg;
     endfunction
 
     function longint pick_candidate(int choice);
-      if (candidates.size() == 0)
+      candidate_t waiting[$] = streams[0].candidates;
+      if (waiting.size() == 0)
         return -1;
-      return candidates[choice % candidates.size()].line;
+      return waiting[choice % waiting.size()].line;
     endfunction
 
     function bit is_pending(longint line);

@@ -238,6 +238,15 @@ module spf_tb;
   spf_cfg_t cfg_written = CFG_DEFAULT;
   bit       throttle_free = 1'b1;
 
+  // configuration crossing to the core, and the configuration writes since the last APB reset
+  bit     config_crossing = 1'b0;
+  real    crossing_end = 0.0;
+  int     crossing_stores = 0;
+  int     config_writes = 0;
+  real    cycle_ns = 1.1111;
+  real    pclk_fall_time = 0.0;
+  real    pclk_edge_time = -1.0;
+
   // CTRL.seq_only as written, and the lanes held while a new value crosses
   bit     seq_only_written = 1'b0;
   bit     lanes_closed = 1'b0;
@@ -316,13 +325,65 @@ module spf_tb;
       end
       begin
         #(pclk_ns * 0.37);
+        pclk_fall_time = $realtime;
         forever begin
           #(pclk_ns / 2.0);
           pclk = ~pclk;
+          if (pclk)
+            pclk_edge();
+          else
+            pclk_fall_time = $realtime;
         end
       end
     join_none
   end
+
+  // configuration crossings
+
+  // A CTRL write starts a crossing at the pclk edge that completes it, and an APB reset at its
+  // start. Stores from then on may train under the old or the new values, and stores from the
+  // crossing's end under the new ones only.
+  function automatic void start_crossing(spf_cfg_t c, bit value, real end_time);
+    model.change_config(c, value);
+    config_crossing = 1'b1;
+    crossing_end = end_time;
+  endfunction
+
+  function automatic void end_crossing();
+    crossing_stores = model.crossing_stores;
+    model.settle();
+    config_crossing = 1'b0;
+  endfunction
+
+  // Runs once for every rising pclk edge, from the clock process or from a clk edge at the same
+  // instant that comes first, so that the stores of that clk edge already see the crossing
+  function automatic void pclk_edge();
+    spf_cfg_t c;
+    if ($realtime - pclk_edge_time < 0.002)
+      return;
+    pclk_edge_time = $realtime;
+    if (!started || preset_n !== 1'b1 || !(apb_psel && apb_penable && apb_pwrite) || apb_pready !== 1'b1)
+      return;
+    if (apb_paddr == A_CTRL || apb_paddr == A_DETECT || apb_paddr == A_THROTTLE || apb_paddr == A_AGE)
+      config_writes++;
+    if (apb_paddr != A_CTRL)
+      return;
+    c = model.cfg;
+    c.enable = apb_pwdata[0];
+    if (c.enable != model.cfg.enable || apb_pwdata[1] != model.seq_only)
+      start_crossing(c, apb_pwdata[1], $realtime + 4.0 * pclk_ns + 8.0 * cycle_ns);
+  endfunction
+
+  always @(negedge preset_n)
+    if (started) begin
+      config_writes = 0;
+      if (model.cfg != CFG_DEFAULT || model.seq_only)
+        start_crossing(CFG_DEFAULT, 1'b0, 1.0e30);
+    end
+
+  always @(posedge preset_n)
+    if (started && config_crossing && crossing_end > 1.0e29)
+      crossing_end = $realtime + 7.0 * pclk_ns + 8.0 * cycle_ns;
 
   // directed stimulus
 
@@ -733,6 +794,8 @@ module spf_tb;
     bit settled;
 
     cyc = cyc + 1;
+    if (last_edge_time > 0.0)
+      cycle_ns = $realtime - last_edge_time;
     last_edge_time = $realtime;
     if (!rst_n)
       last_reset_edge = cyc;
@@ -790,6 +853,13 @@ module spf_tb;
       mbist_transfers(take_st0 || take_st1, take_snp, take_req);
     if (take_st0 || take_st1 || take_snp)
       last_input_accept = cyc;
+
+    // a completing pclk edge at this instant that the clock process has not reached, and the end
+    // of a crossing, both ahead of this edge's stores
+    if (started && pclk === 1'b0 && $realtime - pclk_fall_time > pclk_ns / 2.0 - 0.0004)
+      pclk_edge();
+    if (config_crossing && $realtime > crossing_end - 0.0004)
+      end_crossing();
 
     // reference model, in acceptance order
     if (model.cfg.max_age != 0)
@@ -1640,8 +1710,8 @@ module spf_tb;
     end
     wait_stores_idle(30);
     wait_request_quiet(40, 2000);
-    if (model.candidates.size() != 0)
-      fail($sformatf("%0d candidates of the interleaved streams were never requested", model.candidates.size()));
+    if (model.unrequested() != 0)
+      fail($sformatf("%0d candidates of the interleaved streams were never requested", model.unrequested()));
     release_pending();
 
     // two stores of a pair to one page merge, lane 0 first
@@ -1670,8 +1740,8 @@ module spf_tb;
     end
     wait_stores_idle(30);
     wait_request_quiet(40, 2000);
-    if (model.candidates.size() != 0)
-      fail($sformatf("%0d candidates of the paired streams were never requested", model.candidates.size()));
+    if (model.unrequested() != 0)
+      fail($sformatf("%0d candidates of the paired streams were never requested", model.unrequested()));
     model.strict_sequence = 1'b0;
     release_pending();
 
@@ -1901,9 +1971,9 @@ module spf_tb;
     wait_stores_idle(10);
     wait_cycles(40);
     read_counters(value);
-    if (value[C_DROP_MATCH] - prior[C_DROP_MATCH] != 11 || model.emitted_over_held != 11)
+    if (value[C_DROP_MATCH] - prior[C_DROP_MATCH] != 11 || model.streams[0].over_held != 11)
       fail($sformatf("retrained and aliased candidates over pending lines: %0d dropped at issue, model %0d, expected 11",
-                     value[C_DROP_MATCH] - prior[C_DROP_MATCH], model.emitted_over_held));
+                     value[C_DROP_MATCH] - prior[C_DROP_MATCH], model.streams[0].over_held));
     if (l2_open.size() != 0)
       fail($sformatf("%0d requests left for lines already pending", l2_open.size()));
 
@@ -2523,8 +2593,8 @@ module spf_tb;
       end
       wait_stores_idle(30);
       wait_request_quiet(30, 1000);
-      if (model.candidates.size() != 0)
-        fail($sformatf("configuration phase %0d: %0d candidates never requested", phase, model.candidates.size()));
+      if (model.unrequested() != 0)
+        fail($sformatf("configuration phase %0d: %0d candidates never requested", phase, model.unrequested()));
       release_pending();
     end
     model.strict_sequence = 1'b0;
@@ -2716,8 +2786,8 @@ module spf_tb;
       void'(store_at(i % 2, line_of(page[clear_stream[i]], clear_x[i]), cyc + 2 + 6 * i));
     wait_stores_idle(10);
     wait_request_quiet(30, 1000);
-    if (model.candidates.size() != 0)
-      fail($sformatf("seq_only steps: %0d candidates never requested", model.candidates.size()));
+    if (model.unrequested() != 0)
+      fail($sformatf("seq_only steps: %0d candidates never requested", model.unrequested()));
     expected = '{13, 14, 15, 16, 17, 19};
     expect_page_requests(page[0], mark, expected, "stream at line 10, stride +1, then 12 and 13 under seq_only and 15 without");
     expected = '{9, 10};
@@ -2846,6 +2916,246 @@ module spf_tb;
     store_traffic = 1'b1;
     snoop_traffic = 1'b1;
     wait_cycles(400);
+  endtask
+
+  // Streams for stores that meet a configuration crossing. Lane 0 takes a stream of stride +2 in
+  // half 0 and one in half 1 that steps a line and then stores to that line again, lane 1 a
+  // stream of stride -2 in half 1 and one of stride +1 in half 0, each lane its two in turn.
+  // With threshold 2 only the last of them emits candidates under seq_only, so the stores of the
+  // other three show which value they met.
+  longint live_page[4];
+  int     live_x[4];
+  bit     live_again[4];
+  int     live_step[4] = '{2, 1, -2, 1};
+  int     live_half[4] = '{0, 1, 1, 0};
+  bit     live_repeats[4] = '{1'b0, 1'b1, 1'b0, 1'b0};
+
+  function automatic void live_streams();
+    for (int s = 0; s < 4; s++) begin
+      live_page[s] = fresh_page(live_half[s]);
+      live_x[s] = live_step[s] > 0 ? 0 : 63;
+      live_again[s] = 1'b0;
+    end
+  endfunction
+
+  function automatic longint live_line(int s);
+    longint line = line_of(live_page[s], live_x[s]);
+    if (live_repeats[s] && !live_again[s]) begin
+      live_again[s] = 1'b1;
+    end else begin
+      live_again[s] = 1'b0;
+      live_x[s] += live_step[s];
+    end
+    if (live_x[s] < 0 || live_x[s] > 63) begin
+      live_page[s] = fresh_page(live_half[s]);
+      live_x[s] = live_step[s] > 0 ? 0 : 63;
+    end
+    return line;
+  endfunction
+
+  // A pair of stores every third cycle, in different halves, or a merged pair every cycle, two
+  // lines apart on one page of stream 0 or 2 in turn
+  function automatic void live_stores(longint from, int pairs, bit merged);
+    for (int i = 0; i < pairs; i++)
+      if (merged) begin
+        void'(store_at(0, live_line(2 * (i % 2)), from + i));
+        void'(store_at(1, live_line(2 * (i % 2)), from + i));
+      end else begin
+        void'(store_at(0, live_line(i % 2), from + 3 * i));
+        void'(store_at(1, live_line(2 + i % 2), from + 3 * i));
+      end
+  endfunction
+
+  // Lets the stores, requests and grants of a case finish, and checks the emission counters,
+  // which also tell the model which stores met the new values
+  task automatic live_settle(string what);
+    longint value[20];
+    int guard = 0;
+    wait_stores_idle(10);
+    wait_request_quiet(40, 2000);
+    while ((model.inflight.size() != 0 || grant_queue.size() != 0) && guard < 5000) begin
+      tick();
+      guard++;
+    end
+    wait_cycles(20);
+    read_counters(value);
+    model.check_emission(value, what);
+  endtask
+
+  // Which stores of the crossing met the new values, as far as the requests and counters tell
+  function automatic void report_crossing(string what, string since, longint at);
+    int first = crossing_stores;
+    int last = 0;
+    if (crossing_stores == 0) begin
+      fail($sformatf("%s: no store was trained while the new values crossed", what));
+      return;
+    end
+    foreach (model.streams[h]) begin
+      if (model.streams[h].switch_store < first)
+        first = model.streams[h].switch_store;
+      if (model.streams[h].switch_store > last)
+        last = model.streams[h].switch_store;
+    end
+    $display("%s: %0d stores trained in the crossing, accepted %0d to %0d cycles after %s; %s (%0d stream tables fit)",
+             what, crossing_stores, model.crossing_cycles[0] - at,
+             model.crossing_cycles[model.crossing_cycles.size() - 1] - at, since,
+             first == crossing_stores ? "none of them met the new values" :
+             first == last ? $sformatf("the first to meet the new values was store %0d, accepted %0d cycles after %s",
+                                       first + 1, model.crossing_cycles[first] - at, since) :
+             $sformatf("the first to meet the new values was store %0d to %0d", first + 1, last + 1),
+             model.streams.size());
+  endfunction
+
+  // CTRL.seq_only written while pairs of stores go on. With a merged pair in every cycle, one of
+  // them meets the cycle in which the core takes the new value, and both its stores must train
+  // under the same one. A DETECT write of the same value, with bit 1 set, comes well ahead and
+  // must leave the bit alone. It reloads the core's configuration, so it stays clear of the CTRL
+  // write's crossing, where it would hide a late load.
+  task automatic live_ctrl_write(bit value, bit merged, string what);
+    int step = merged ? 1 : 3;
+    longint from;
+    longint written;
+    release_pending();
+    live_streams();
+    from = cyc + 4;
+    live_stores(from, merged ? 240 : 84, merged);
+    wait_until(from + step * 4);
+    apb_write(A_DETECT, detect_word(cfg_written));
+    wait_until(from + 108);
+    seq_only_written = value;
+    apb_write(A_CTRL, ctrl_word(cfg_written));
+    written = cyc;
+    while (config_crossing)
+      tick();
+    live_settle(what);
+    report_crossing(what, "the CTRL write", written);
+    apb_expect(A_CTRL, ctrl_word(cfg_written), what);
+  endtask
+
+  // An APB reset of four pclk cycles with seq_only set and pairs of stores going on
+  task automatic live_apb_reset(bit odd, string what);
+    spf_cfg_t c = CFG_DEFAULT;
+    longint from;
+    longint risen;
+    c.degree2 = 1'b1;
+    apply_config(c);
+    if (!seq_only_written)
+      write_seq_only(1'b1);
+    if (config_writes % 2 != int'(odd))
+      apb_write(A_DETECT, detect_word(cfg_written));
+    release_pending();
+    live_streams();
+    from = cyc + 4;
+    stores_during_preset = 0;
+    live_stores(from, 90, 1'b0);
+    wait_until(from + 3 * 24);
+    apb_reset(4);
+    risen = cyc;
+    while (config_crossing)
+      tick();
+    if (stores_during_preset == 0)
+      fail($sformatf("%s: no store was accepted while preset_n was low", what));
+    live_settle(what);
+    report_crossing(what, "preset_n rose", risen);
+    expect_config(CFG_DEFAULT, what);
+  endtask
+
+  // Merged pairs under seq_only, one store of each a line from the last line and the other not,
+  // in both orders and both directions. Each stream is set up by single stores, whose requests
+  // are granted and released before the pair.
+  task automatic seq_only_pairs();
+    spf_cfg_t c = CFG_DEFAULT;
+    longint page;
+    int pair[2];
+    int mark;
+    int expected[$];
+    string what;
+    c.threshold = 0;
+    c.degree2 = 1'b1;
+    apply_config(c);
+    if (!seq_only_written)
+      write_seq_only(1'b1);
+    release_pending();
+    model.strict_sequence = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      page = fresh_page(k % 2);
+      mark = l2_log.size();
+      void'(store_at(0, line_of(page, k < 2 ? 10 : 40), cyc + 2));
+      if (k >= 2)
+        void'(store_at(0, line_of(page, 39), cyc + 6));
+      wait_stores_idle(10);
+      wait_request_quiet(30, 1000);
+      while (model.inflight.size() != 0 || grant_queue.size() != 0)
+        tick();
+      release_pending();
+      case (k)
+        0: begin
+          what = "stream at line 10, stride +1, then 11 and 13 as a merged pair under seq_only";
+          pair[0] = store_at(0, line_of(page, 11), cyc + 2);
+          pair[1] = store_at(1, line_of(page, 13), cyc + 2);
+          expected = '{11, 12, 13, 14, 15};
+        end
+        1: begin
+          what = "stream at line 10, stride +1, then 12 and 13 as a merged pair under seq_only";
+          pair[0] = store_at(0, line_of(page, 12), cyc + 2);
+          pair[1] = store_at(1, line_of(page, 13), cyc + 2);
+          expected = '{11, 12, 13, 14, 15, 16};
+        end
+        2: begin
+          what = "stream at line 39, stride -1, then 38 and 38 as a merged pair under seq_only";
+          pair[0] = store_at(0, line_of(page, 38), cyc + 2);
+          pair[1] = store_at(1, line_of(page, 38), cyc + 2);
+          expected = '{41, 42, 38, 37, 36, 35, 37};
+        end
+        default: begin
+          what = "stream at line 39, stride -1, then 39 and 38 as a merged pair under seq_only";
+          pair[0] = store_at(0, line_of(page, 39), cyc + 2);
+          pair[1] = store_at(1, line_of(page, 38), cyc + 2);
+          expected = '{41, 42, 38, 37, 38, 37, 36, 35};
+        end
+      endcase
+      wait_stores_idle(10);
+      wait_request_quiet(30, 1000);
+      if (store_accepted[pair[0]] != store_accepted[pair[1]])
+        fail($sformatf("%s: the pair was split, lane 0 at %0d and lane 1 at %0d", what, store_accepted[pair[0]],
+                       store_accepted[pair[1]]));
+      expect_page_requests(page, mark, expected, what);
+    end
+    if (model.unrequested() != 0)
+      fail($sformatf("merged pairs under seq_only: %0d candidates never requested", model.unrequested()));
+    model.strict_sequence = 1'b0;
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+  endtask
+
+  // seq_only with stores going on: merged pairs under the bit, the bit set and cleared by CTRL
+  // writes, and cleared by APB resets after an odd and an even number of configuration writes
+  task automatic test_seq_only_live();
+    spf_cfg_t c = CFG_DEFAULT;
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    wait_stores_idle(4);
+    wait_snoops_idle();
+    l2_mode = L2_AUTO;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    l2_status_pct = '{100, 0, 0, 0};
+    l2_reorder = 1'b0;
+    l2_replay_pct = 0;
+    l2_stray_pct = 0;
+    store_gap_pct = 0;
+    req_ready_pct = 100;
+    rsp_ready_pct = 100;
+    seq_only_pairs();
+
+    c.degree2 = 1'b1;
+    apply_config(c);
+    live_ctrl_write(1'b0, 1'b0, "seq_only cleared with stores going on");
+    live_ctrl_write(1'b1, 1'b0, "seq_only set with stores going on");
+    live_ctrl_write(1'b0, 1'b1, "seq_only cleared with merged pairs every cycle");
+    live_apb_reset(1'b1, "APB reset with seq_only set and stores going on, odd configuration writes");
+    live_apb_reset(1'b0, "APB reset with seq_only set and stores going on, even configuration writes");
+    finish_test();
   endtask
 
   // Runs one memory test with traffic offered throughout, and checks its result
@@ -3177,6 +3487,10 @@ module spf_tb;
       #(pclk_ns * 2.4);
       rst_n = 1'b1;
     end
+
+    // The block leaves test mode as after power-up, with the defaults in place at once
+    if (config_crossing)
+      end_crossing();
     cfg_written = CFG_DEFAULT;
     seq_only_written = 1'b0;
     model.cfg = CFG_DEFAULT;
@@ -3358,6 +3672,7 @@ module spf_tb;
       end
       "config": test_config();
       "seq_only": test_seq_only();
+      "seq_only_live": test_seq_only_live();
       "mbist": test_mbist();
       "workload": test_workload();
       "test_mode": test_test_mode();
