@@ -293,8 +293,10 @@ configuration defaults, which clears ``seq_only``. The core loads the defaults,
 ``seq_only`` = 0 included, at the latest 7 ``pclk`` plus 8 ``clk`` cycles after
 ``preset_n`` rises, and trains under the old values until then. It may load
 them while ``preset_n`` is still low, since the reset forces the update toggle
-to 0, which the core sees as a change whenever an odd number of configuration
-writes came before. Traffic goes on meanwhile. The counters are not
+to 0. The toggle flips at the end of every APB reset and at every
+configuration write, so the core sees that as a change whenever an even
+number of configuration writes came after the last APB reset ended. After an
+odd number it loads the defaults only once the reset has ended. Traffic goes on meanwhile. The counters are not
 touched. A memory test or a counter snapshot that is under way runs to its end,
 and ``MBIST_CTRL`` and ``SNAPSHOT`` read busy until it has ended.
 
