@@ -143,6 +143,22 @@ fails = "bench"
 patch = "tests/cases/fault_seq_only_restart_on_enable.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/fault_config_load_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_apb_reset_no_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_seq_only_pair_delta.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_seq_only_pair_split.patch"
+fails = "bench"
+
 # Supply feed points under the bumps, written by flow/update_sources.tcl
 [power]
 # Feed points of 8 bumps on a die of 193.212 x 98.010 um, written by flow/bumps.tcl
