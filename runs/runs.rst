@@ -533,6 +533,27 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 60,372
      - 10,660
+   * - ``release-2.0-a``
+     - 738bd1e
+     - ``make signoff SIGNOFF_ARGS=--release``, clean clone; one own
+       check's failing case stale
+     - +52.1
+     - 0
+     - +19.5 (FF)
+     - 3, 1
+     - 0 beyond stock
+     - 60,372
+     - 10,660
+   * - ``release-2.0``
+     - 472c6a4
+     - ``make signoff SIGNOFF_ARGS=--release``, clean clone
+     - +52.1
+     - 0
+     - +19.5 (FF)
+     - 3, 1
+     - 0 beyond stock
+     - 60,372
+     - 10,660
 
 
 The ``eco-*`` rows are the runs of the release 1.1 ECO stage on the 1.0
@@ -580,4 +601,5 @@ Records
 * ``merge_1_1.rst``: release 1.1's patches merged into ``rtl/`` and ``tb/``.
 * ``arrangements.rst``: the floorplan arrangements of release 2.0 at global
   route, with placed IR over all registrations, and the one kept.
+* ``release_2_0.rst``: the release runs of 2.0.
 * ``signoff.csv``: the figures of ``record-2.0`` for ``spf`` and of ``record-7f1e726-eco`` for 1.1's ``spf-eco``, written by ``--record``.
