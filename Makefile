@@ -702,3 +702,41 @@ liberty-arcs-bad: scripts/liberty_arcs.py tests/cases/liberty_missing_arc.py $(L
 		tail -1 $(LIBERTY_OUT)/$$log.log | grep -q '^LIBERTY FAIL' || exit 1; done
 
 .PHONY: liberty-arcs liberty-arcs-bad
+
+# Release 2.1: the repeated-line fix as a metal-only ECO on the 2.0 database
+# The patches in eco/ apply to a copy of the RTL and the testbench, which is
+# synthesized with 2.0's settings as the reference for equivalence. The ECO
+# stage starts from 2.0's final database and writes its own under
+# build/eco/flow.
+ECO_OUT := $(BUILD)/eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_OUT := $(ECO_OUT)/synth
+ECO_NETLIST := $(ECO_SYNTH_OUT)/$(TOP).v
+ECO_FLOW_OUT := $(ECO_OUT)/flow
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO_SRC)/applied.txt: $(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@for patch in $(ECO_PATCHES); do sha1sum $$patch; done > $@
+
+eco-sources: $(ECO_SRC)/applied.txt
+
+$(ECO_NETLIST): $(ECO_SRC)/applied.txt $(MACRO_LIBS) constraints/spf_func.sdc tools/synth.tcl flow/netlist_report.tcl
+	rm -rf $(ECO_SYNTH_OUT)
+	mkdir -p $(ECO_SYNTH_OUT)
+	@echo "synthesis of the patched $(TOP), log in $(ECO_SYNTH_OUT)/synth.log"
+	@SYNTH_OUT=$(ECO_SYNTH_OUT) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" \
+		SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=constraints/spf_func.sdc \
+		$(SYNTH_CMD) > $(ECO_SYNTH_OUT)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_OUT)/synth.log; false)
+	@! grep -E '$(SYNTH_SDC_WARNING)' $(ECO_SYNTH_OUT)/synth.log
+	tclsh flow/netlist_report.tcl $@ $(ECO_SYNTH_OUT)/units.txt $(LEFS)
+	@tail -3 $(ECO_SYNTH_OUT)/units.txt
+
+eco-synth: $(ECO_NETLIST)
+
+.PHONY: eco-sources eco-synth
