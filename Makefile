@@ -740,3 +740,89 @@ $(ECO_NETLIST): $(ECO_SRC)/applied.txt $(MACRO_LIBS) constraints/spf_func.sdc to
 eco-synth: $(ECO_NETLIST)
 
 .PHONY: eco-sources eco-synth
+
+# ECO layout: the netlist edit on 2.0's final database, the routing of the
+# fix's nets with every other net held, the splice into the edited DEF, and
+# the final database, timing and GDS. The fix routes on M2 to M4, which the
+# spares' hops of up to about 30 um need; every layer above keeps its wires.
+ECO_LAYERS := M2-M4
+ECO_FLOW_ENV = FLOW_OUT=$(ECO_FLOW_OUT) SYNTH_OUT=$(SYNTH_OUT) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" FLOW_LEFS="$(LEFS)" FLOW_SDC=constraints/spf_flow.sdc \
+	ECO_FLOW_OUT=$(ECO_FLOW_OUT) ECO_LAYERS=$(ECO_LAYERS)
+ECO_EDIT_DB := $(ECO_FLOW_OUT)/1_edit.odb
+ECO_SCRATCH_DEF := $(ECO_FLOW_OUT)/2_scratch.def
+ECO_SPLICED_DEF := $(ECO_FLOW_OUT)/3_spliced.def
+ECO_FINAL_DEF := $(ECO_FLOW_OUT)/final.def
+ECO_FINAL_GDS := $(ECO_FLOW_OUT)/final.gds
+
+$(ECO_EDIT_DB): $(FLOW_OUT)/final.odb $(FLOW_OUT)/spares.csv eco/edit.tcl flow/setup.tcl
+	mkdir -p $(ECO_FLOW_OUT)
+	@echo "ECO netlist edit, log in $(ECO_FLOW_OUT)/1_edit.log"
+	@$(ECO_FLOW_ENV) ECO_START_DB=$(FLOW_OUT)/final.odb SPARE_TABLE=$(FLOW_OUT)/spares.csv \
+		$(PNR_CMD) -log $(ECO_FLOW_OUT)/1_edit.log eco/edit.tcl > /dev/null \
+		|| (grep -E '^ECO FAIL' $(ECO_FLOW_OUT)/1_edit.log; tail -20 $(ECO_FLOW_OUT)/1_edit.log; false)
+	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/1_edit.log
+	@grep -E '^ECO [0-9]+ spares' $(ECO_FLOW_OUT)/1_edit.log
+
+$(ECO_SCRATCH_DEF): $(ECO_EDIT_DB) eco/route.tcl
+	@echo "ECO routing of the fix's nets, log in $(ECO_FLOW_OUT)/2_route.log"
+	@$(ECO_FLOW_ENV) $(PNR_CMD) -log $(ECO_FLOW_OUT)/2_route.log eco/route.tcl > /dev/null \
+		|| (grep -E '^ECO FAIL' $(ECO_FLOW_OUT)/2_route.log; tail -20 $(ECO_FLOW_OUT)/2_route.log; false)
+	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/2_route.log
+	@grep -E '^ECO_ROUTE' $(ECO_FLOW_OUT)/2_route.log
+
+$(ECO_SPLICED_DEF): $(ECO_SCRATCH_DEF) eco/splice.py
+	python3 eco/splice.py --edited $(ECO_FLOW_OUT)/1_edit.def --scratch $< --nets $(ECO_FLOW_OUT)/fix_nets.txt --out $@
+
+$(ECO_FINAL_DEF): $(ECO_SPLICED_DEF) eco/finish.tcl
+	@echo "ECO final database, log in $(ECO_FLOW_OUT)/final.log"
+	@$(ECO_FLOW_ENV) $(PNR_CMD) -log $(ECO_FLOW_OUT)/final.log eco/finish.tcl > /dev/null \
+		|| (grep -E '^ECO FAIL' $(ECO_FLOW_OUT)/final.log; tail -20 $(ECO_FLOW_OUT)/final.log; false)
+	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/final.log
+	@grep -E '^(FINAL (slow|fast)|ECO path)' $(ECO_FLOW_OUT)/final.log
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/gds_merge.py
+	$(MAKE) --no-print-directory gds GDS_DEF=$(ECO_FINAL_DEF) GDS_OUT=$(ECO_FINAL_GDS)
+
+eco-final: $(ECO_FINAL_GDS)
+
+# Mask layers whose shapes differ from 2.0's GDS, with the frozen layers of
+# spf-eco held
+ECO_HELD_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/spf_eco.toml", "rb"))["frozen"].get("layers", [])))')
+
+eco-layers: $(ECO_FINAL_GDS) eco/compare_layers.py
+	@$(KLAYOUT_PYTHON) eco/compare_layers.py --tech $(KIT_DIR)/KLayout/asap7.lyt --top $(TOP) \
+		--held $(ECO_HELD_LAYERS) $(FLOW_OUT)/final.gds $(ECO_FINAL_GDS) > $(ECO_FLOW_OUT)/layers.txt; \
+		status=$$?; grep -E 'differs|^LAYER FAIL|^LAYERS' $(ECO_FLOW_OUT)/layers.txt; exit $$status
+
+# Equivalence of the ECO's final netlist with the patched RTL, as for 2.0
+ECO_EQUIV_OUT := $(ECO_OUT)/equivalence
+
+eco-equivalence: $(ECO_FINAL_DEF) $(ECO_NETLIST) tools/equivalence.yaml.in flow/drop_port.tcl
+	rm -rf $(ECO_EQUIV_OUT)
+	mkdir -p $(ECO_EQUIV_OUT)/ref
+	$(EQUIV_REF_CMD) --top $(TOP) -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
+		$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $(ECO_EQUIV_OUT)/ref/ref.v $(ECO_RTL) \
+		> $(ECO_EQUIV_OUT)/ref.log 2>&1 || (cat $(ECO_EQUIV_OUT)/ref.log; false)
+	tclsh flow/drop_port.tcl $(ECO_FLOW_OUT)/final.v $(ECO_EQUIV_OUT)/net/$(TOP).v scan_out
+	cp -r $(ECO_SYNTH_OUT)/stages $(ECO_EQUIV_OUT)/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $(abspath $(MACRO_LIBS))))|' \
+		-e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml.in > $(ECO_EQUIV_OUT)/job.yaml
+	cd $$(realpath $(ECO_EQUIV_OUT)) && $(EQUIV_CMD) job.yaml
+
+.PHONY: eco-final eco-layers eco-equivalence
+
+# Setup at SS into the registers that the fix touches, on 2.0's database and
+# its sign-off parasitics, read before the edit
+ECO_START_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+
+eco-timing-before: eco/timing_before.tcl
+	@$(call need,$(FLOW_OUT)/final.odb,eco-timing-before)
+	@$(call need,$(ECO_START_SPEF),eco-timing-before)
+	@mkdir -p $(ECO_FLOW_OUT)
+	@$(FLOW_ENV) ECO_START_DB=$(FLOW_OUT)/final.odb ECO_START_SPEF=$(ECO_START_SPEF) SPARE_TABLE=$(FLOW_OUT)/spares.csv \
+		$(PNR_CMD) -log $(ECO_FLOW_OUT)/timing_before.log eco/timing_before.tcl > /dev/null \
+		|| (tail -5 $(ECO_FLOW_OUT)/timing_before.log; false)
+	@grep '^TIMING' $(ECO_FLOW_OUT)/timing_before.log
+
+.PHONY: eco-timing-before
