@@ -580,18 +580,20 @@ timing-summary: scripts/timing_summary.py
 
 .PHONY: timing-summary
 
-# Clock skew and insertion delay at both corners
+# Clock skew and insertion delay at both corners, and against the check log
+# that CLOCK_REFERENCE names where it is set
 CHECK_DB ?= $(FLOW_OUT)/final.odb
 CLOCK_CHECK_OUT ?= $(FLOW_OUT)
+CLOCK_REFERENCE_ENV = $(if $(CLOCK_REFERENCE),CLOCK_REFERENCE=$(CLOCK_REFERENCE) CLOCK_REFERENCE_WINDOW=$(CLOCK_REFERENCE_WINDOW))
 
 clock-check: scripts/check_clock.tcl
-	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) \
+	@$(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) $(CLOCK_REFERENCE_ENV) \
 		$(PNR_CMD) -log $(CLOCK_CHECK_OUT)/check_clock.log scripts/check_clock.tcl > /dev/null; \
 		status=$$?; grep -E '^(CLOCK|FAULT|CHECK)' $(CLOCK_CHECK_OUT)/check_clock.log; exit $$status
 
 # The check must fail on a tree with one register clocked from the port.
 clock-check-bad: scripts/check_clock.tcl tests/cases/clock_bad.tcl
-	@! $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) \
+	@! $(FLOW_ENV) FLOW_FAST_LIBS="$(FAST_LIBS) $(FAST_MACRO_LIBS)" CHECK_DB=$(CHECK_DB) $(CLOCK_REFERENCE_ENV) \
 		CHECK_CASE=tests/cases/clock_bad.tcl \
 		$(PNR_CMD) -log $(CLOCK_CHECK_OUT)/check_clock_bad.log scripts/check_clock.tcl > /dev/null
 	@grep -E '^(CLOCK|FAULT|CHECK)' $(CLOCK_CHECK_OUT)/check_clock_bad.log
@@ -826,3 +828,80 @@ eco-timing-before: eco/timing_before.tcl
 	@grep '^TIMING' $(ECO_FLOW_OUT)/timing_before.log
 
 .PHONY: eco-timing-before
+
+# The ECO's clock latencies against 2.0's, within 1 ps, from the check log of
+# 2.0's final database
+ECO_CLOCK_ENV = CHECK_DB=$(ECO_FLOW_OUT)/final.odb CLOCK_CHECK_OUT=$(ECO_FLOW_OUT) \
+	CLOCK_REFERENCE=$(FLOW_OUT)/check_clock.log CLOCK_REFERENCE_WINDOW=1.0
+
+eco-clock-check:
+	@$(call need,$(FLOW_OUT)/check_clock.log,eco-clock-check)
+	@$(MAKE) --no-print-directory clock-check $(ECO_CLOCK_ENV)
+
+eco-clock-check-bad:
+	@$(call need,$(FLOW_OUT)/check_clock.log,eco-clock-check-bad)
+	@$(MAKE) --no-print-directory clock-check-bad $(ECO_CLOCK_ENV)
+
+.PHONY: eco-clock-check eco-clock-check-bad
+
+# Own checks on the ECO's final database and netlist. The chains and the
+# spare flops are 2.0's, so the scan checks read 2.0's placement log and
+# spare table.
+ECO_FINAL := $(ECO_FLOW_OUT)/final
+ECO_CHECK_OUT := $(ECO_OUT)/checks
+ECO_NETLIST_CHECKS = NETLIST=$(ECO_FINAL).v SCAN_LOG=$(FLOW_OUT)/2_place.log SPARE_TABLE=$(FLOW_OUT)/spares.csv \
+	SIMCHECK_OUT=$(ECO_CHECK_OUT)
+ECO_LAYOUT_CHECKS = LAYOUT_DEF=$(ECO_FINAL).def FINAL_CHECK_OUT=$(ECO_CHECK_OUT)
+ECO_IR = FINAL_DIR=$(ECO_FLOW_OUT) IR_FINAL_OUT=$(ECO_OUT)/ir_final IR_SOURCES=signoff/spf_eco.toml \
+	BENCH_JSON=eco/design.json IR_SIM=$(ECO_OUT)/ir_final/sim
+
+eco-checks:
+	@$(call need,$(ECO_FINAL).def,eco-checks)
+	$(MAKE) --no-print-directory scan-shift $(ECO_NETLIST_CHECKS)
+	$(MAKE) --no-print-directory scan-shift-bad $(ECO_NETLIST_CHECKS)
+	$(MAKE) --no-print-directory scan-shift-off-chain-bad $(ECO_NETLIST_CHECKS)
+	$(MAKE) --no-print-directory reset-sim $(ECO_NETLIST_CHECKS)
+	$(MAKE) --no-print-directory reset-sim-bad $(ECO_NETLIST_CHECKS)
+	$(MAKE) --no-print-directory layout-check $(ECO_LAYOUT_CHECKS)
+	$(MAKE) --no-print-directory layout-check-bad $(ECO_LAYOUT_CHECKS)
+
+.PHONY: eco-checks
+
+# Hand-off views of release 2.1 from the ECO's final database, its abstract
+# against 1.0's pin table, and every port arc against 2.0's views within 1 ps
+ECO_HANDOFF_OUT := $(ECO_OUT)/handoff
+ECO_LIBERTY_BASE := $(ECO_HANDOFF_OUT)/liberty_arcs_2_0.csv
+# The clock pins' minimum period follows the worst register-to-register path
+# inside the block, which the top does not time against, so it is listed with
+# both releases' figures and not held.
+ECO_LIBERTY_COMPARE = $(LIBERTY_ARCS) compare $(ECO_LIBERTY_BASE) --base-name 2.0 --new-name 2.1 --strict \
+	--tolerance-ps 1.0 --not-held minimum_period
+
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_FINAL).odb HANDOFF_OUT=$(ECO_HANDOFF_OUT)
+
+eco-handoff-pin-check:
+	@$(MAKE) --no-print-directory handoff-pin-check HANDOFF_OUT=$(ECO_HANDOFF_OUT)
+
+eco-handoff-pin-check-bad:
+	@$(MAKE) --no-print-directory handoff-pin-check-bad HANDOFF_OUT=$(ECO_HANDOFF_OUT)
+
+eco-liberty-arcs: scripts/liberty_arcs.py
+	@$(foreach corner,slow typical fast,$(call need,$(HANDOFF_OUT)/$(TOP)_$(corner).lib,eco-liberty-arcs);)
+	@$(foreach corner,slow typical fast,$(call need,$(ECO_HANDOFF_OUT)/$(TOP)_$(corner).lib,eco-liberty-arcs);)
+	@$(LIBERTY_ARCS) extract $(foreach corner,slow typical fast,$(HANDOFF_OUT)/$(TOP)_$(corner).lib) \
+		--out $(ECO_LIBERTY_BASE) --source "release 2.0's hand-off views"
+	@$(LIBERTY_ARCS) extract $(foreach corner,slow typical fast,$(ECO_HANDOFF_OUT)/$(TOP)_$(corner).lib) \
+		--out $(ECO_HANDOFF_OUT)/liberty_arcs.csv --source "release 2.1's hand-off views"
+	@$(ECO_LIBERTY_COMPARE) $(ECO_HANDOFF_OUT)/liberty_arcs.csv --out $(ECO_HANDOFF_OUT)/liberty_2_1.rst
+
+# The comparison must fail on a copy with one arc 2 ps later, and name it.
+eco-liberty-arcs-bad: scripts/liberty_arcs.py tests/cases/liberty_shift_arc.py
+	@$(call need,$(ECO_HANDOFF_OUT)/liberty_arcs.csv,eco-liberty-arcs-bad)
+	@python3 tests/cases/liberty_shift_arc.py $(ECO_HANDOFF_OUT)/liberty_arcs.csv $(ECO_HANDOFF_OUT)/liberty_arcs_shifted.csv
+	@! $(ECO_LIBERTY_COMPARE) $(ECO_HANDOFF_OUT)/liberty_arcs_shifted.csv --out $(ECO_HANDOFF_OUT)/liberty_shifted.rst \
+		> $(ECO_HANDOFF_OUT)/liberty_shifted.log
+	@cat $(ECO_HANDOFF_OUT)/liberty_shifted.log
+	@grep -qxF 'LIBERTY differs: slow st0_valid setup_rising from clk rise' $(ECO_HANDOFF_OUT)/liberty_shifted.log
+
+.PHONY: eco-handoff eco-handoff-pin-check eco-handoff-pin-check-bad eco-liberty-arcs eco-liberty-arcs-bad

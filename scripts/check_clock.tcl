@@ -82,6 +82,32 @@ foreach corner {slow fast} {
     }
 }
 
+# A later release on the same tree (an ECO) holds every latency to its start
+# database's, whose check log CLOCK_REFERENCE names.
+if {[info exists ::env(CLOCK_REFERENCE)]} {
+    set window $::env(CLOCK_REFERENCE_WINDOW)
+    set log [open $::env(CLOCK_REFERENCE)]
+    set compared 0
+    while {[gets $log line] >= 0} {
+        if {![regexp {^CLOCK (\S+)\s+(\S+) latency\s+([-\d.]+) to\s+([-\d.]+) ps} $line -> clock corner early late]} continue
+        if {![info exists insertion($clock,$corner)]} continue
+        incr compared
+        set verdict ok
+        if {abs($first($clock,$corner) - $early) > $window || abs($insertion($clock,$corner) - $late) > $window} {
+            set verdict FAIL
+            incr faults
+        }
+        puts [format "CLOCK %-4s %-4s latency %+.1f and %+.1f ps from the start's %.1f to %.1f ps (window %.1f) %s" \
+            $clock $corner [expr {$first($clock,$corner) - $early}] [expr {$insertion($clock,$corner) - $late}] \
+            $early $late $window $verdict]
+    }
+    close $log
+    if {$compared != 4} {
+        puts "FAULT the start's check log $::env(CLOCK_REFERENCE) gives $compared of 4 latencies"
+        incr faults
+    }
+}
+
 if {$faults || $measured != 4} {
     puts "CHECK FAIL: clock skew and insertion, $faults faults"
     exit 1

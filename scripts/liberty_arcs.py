@@ -769,13 +769,28 @@ def compare(args):
         print(f"LIBERTY FAIL {plural(len(missing), 'arc')} missing from {new_name}, {len(added)} missing from "
               f"{base_name}")
         return 1
+    # Types left out of the strict test are listed with both figures.
+    listed = [key for key in differing if key[3] in args.not_held]
+    for key in listed:
+        print(f"LIBERTY listed, not held: {key[0]} {key[1]} {arc_name(key, False)}: "
+              f"{base[key][0]:.1f} to {new[key][0]:.1f} ps")
+    if args.strict:
+        differing = [key for key in differing if key[3] not in args.not_held]
+    if (differing or capacitance_changes) and args.strict:
+        print(f"LIBERTY FAIL {plural(len(differing), 'arc')} {'differs' if len(differing) == 1 else 'differ'} "
+              f"by more than {tolerance:g} ps, the capacitance of {plural(len(capacitance_changes), 'pin')} "
+              f"by more than {capacitance_tolerance:g} fF")
+        for key in differing[:20]:
+            print(f"LIBERTY differs: {key[0]} {key[1]} {arc_name(key, False)}")
+        return 1
     if differing or capacitance_changes:
         print(f"LIBERTY DIFF {plural(len(differing), 'arc')} {'differs' if len(differing) == 1 else 'differ'} "
               f"by more than {tolerance:g} ps, the capacitance of {plural(len(capacitance_changes), 'pin')} "
               f"by more than {capacitance_tolerance:g} fF")
     else:
-        print(f"LIBERTY PASS {arcs} arcs and {pins} pin capacitances in {len(corners)} corners, no arc differs by "
-              f"more than {tolerance:g} ps and no capacitance by more than {capacitance_tolerance:g} fF")
+        held = f", {len(listed)} listed and not held" if listed and args.strict else ""
+        print(f"LIBERTY PASS {arcs} arcs and {pins} pin capacitances in {len(corners)} corners, no held arc differs "
+              f"by more than {tolerance:g} ps and no capacitance by more than {capacitance_tolerance:g} fF{held}")
     return 0
 
 
@@ -822,6 +837,10 @@ def main():
     compare_parser.add_argument("--new-name", default="2.0")
     compare_parser.add_argument("--tolerance-ps", type=float, default=1.0)
     compare_parser.add_argument("--tolerance-ff", type=float, default=0.01)
+    compare_parser.add_argument("--strict", action="store_true",
+                                help="fail when an arc or a capacitance differs by more than its tolerance")
+    compare_parser.add_argument("--not-held", action="append", default=[], metavar="TYPE",
+                                help="with --strict, an arc type that is listed but not held")
     compare_parser.add_argument("--changes-csv", help="list every changed arc and capacitance in this CSV instead of the page")
     args = parser.parse_args()
     try:

@@ -16,6 +16,11 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+# The fix routes on M2 to M4, and its vias to the pins stand on M1. The old
+# wiring of the nets it reroutes also leaves M5, M6 and their vias, so those
+# change too. Everything from V6 up, the grid and the reserved M7 bands
+# included, is held.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Goals of the ECO, set before its first run: no cell added, removed, moved or
 # resized.
@@ -34,6 +39,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Set after the first run of the ECO stage, which rerouted 49 nets: the 47
+# nets of the fix and the two that it removes, with a quarter over that for a
+# later route.
+[[goal]]
+figure = "nets_rerouted"
+max = 60
 
 # Modes
 [[mode]]
