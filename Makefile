@@ -766,15 +766,29 @@ $(ECO_EDIT_DB): $(FLOW_OUT)/final.odb $(FLOW_OUT)/spares.csv eco/edit.tcl flow/s
 	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/1_edit.log
 	@grep -E '^ECO [0-9]+ spares' $(ECO_FLOW_OUT)/1_edit.log
 
-$(ECO_SCRATCH_DEF): $(ECO_EDIT_DB) eco/route.tcl
-	@echo "ECO routing of the fix's nets, log in $(ECO_FLOW_OUT)/2_route.log"
-	@$(ECO_FLOW_ENV) $(PNR_CMD) -log $(ECO_FLOW_OUT)/2_route.log eco/route.tcl > /dev/null \
-		|| (grep -E '^ECO FAIL' $(ECO_FLOW_OUT)/2_route.log; tail -20 $(ECO_FLOW_OUT)/2_route.log; false)
-	tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/2_route.log
-	@grep -E '^ECO_ROUTE' $(ECO_FLOW_OUT)/2_route.log
-
-$(ECO_SPLICED_DEF): $(ECO_SCRATCH_DEF) eco/splice.py
-	python3 eco/splice.py --edited $(ECO_FLOW_OUT)/1_edit.def --scratch $< --nets $(ECO_FLOW_OUT)/fix_nets.txt --out $@
+# Each round routes the fix's nets, splices their wiring and runs the
+# router's rule check on the result. A marker on a grown net, or an anchor
+# without an access point, gives that net another anchor in the next round,
+# up to six rounds.
+$(ECO_SPLICED_DEF): $(ECO_EDIT_DB) eco/route.tcl eco/splice.py eco/check_drc.tcl
+	@rm -f $(ECO_FLOW_OUT)/anchor_exclude.txt
+	@for round in 1 2 3 4 5 6; do \
+		echo "ECO routing round $$round, logs in $(ECO_FLOW_OUT)/2_route.log and check_drc.log"; \
+		$(ECO_FLOW_ENV) $(PNR_CMD) -log $(ECO_FLOW_OUT)/2_route.log eco/route.tcl > /dev/null; \
+		status=$$?; grep -E '^ECO_ROUTE' $(ECO_FLOW_OUT)/2_route.log; \
+		if [ $$status -eq 3 ]; then \
+			python3 eco/splice.py --exclude-anchor $(ECO_FLOW_OUT)/2_route.log --branches $(ECO_FLOW_OUT)/branches.txt \
+				>> $(ECO_FLOW_OUT)/anchor_exclude.txt || exit 1; continue; fi; \
+		[ $$status -eq 0 ] || { grep -E '^ECO FAIL' $(ECO_FLOW_OUT)/2_route.log; tail -20 $(ECO_FLOW_OUT)/2_route.log; exit 1; }; \
+		tclsh flow/check_log.tcl $(ECO_FLOW_OUT)/2_route.log || exit 1; \
+		python3 eco/splice.py --edited $(ECO_FLOW_OUT)/1_edit.def --scratch $(ECO_SCRATCH_DEF) \
+			--nets $(ECO_FLOW_OUT)/fix_nets.txt --branches $(ECO_FLOW_OUT)/branches.txt --out $@.round || exit 1; \
+		mv $@.round $@; \
+		$(ECO_FLOW_ENV) $(PNR_CMD) -log $(ECO_FLOW_OUT)/check_drc.log eco/check_drc.tcl > /dev/null; \
+		status=$$?; grep -E '^ECO_DRC' $(ECO_FLOW_OUT)/check_drc.log; \
+		[ $$status -eq 0 ] && exit 0; \
+		[ $$status -eq 3 ] || { rm -f $@; exit 1; }; \
+	done; rm -f $@; echo "ECO FAIL markers left after six rounds"; exit 1
 
 $(ECO_FINAL_DEF): $(ECO_SPLICED_DEF) eco/finish.tcl
 	@echo "ECO final database, log in $(ECO_FLOW_OUT)/final.log"
@@ -794,7 +808,7 @@ ECO_HELD_LAYERS = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.loa
 
 eco-layers: $(ECO_FINAL_GDS) eco/compare_layers.py
 	@$(KLAYOUT_PYTHON) eco/compare_layers.py --tech $(KIT_DIR)/KLayout/asap7.lyt --top $(TOP) \
-		--held $(ECO_HELD_LAYERS) $(FLOW_OUT)/final.gds $(ECO_FINAL_GDS) > $(ECO_FLOW_OUT)/layers.txt; \
+		$(FLOW_OUT)/final.gds $(ECO_FINAL_GDS) --held $(ECO_HELD_LAYERS) > $(ECO_FLOW_OUT)/layers.txt; \
 		status=$$?; grep -E 'differs|^LAYER FAIL|^LAYERS' $(ECO_FLOW_OUT)/layers.txt; exit $$status
 
 # Equivalence of the ECO's final netlist with the patched RTL, as for 2.0

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Takes the wiring of the fix's nets from the scratch routing into the edited DEF.
 
-Every net of the edited DEF keeps its entry, except the fix's nets, whose
-entries (connections and wiring) come from the scratch DEF. The script stops
-when a fix net is missing from either file, when the scratch routed any other
-net, or when a fix net's connections differ between the two.
+Every net of the edited DEF keeps its entry, except the fix's nets. A net
+routed anew takes its entry (connections and wiring) from the scratch DEF, and
+a grown net keeps its own and gains the wiring of its branch. The script stops
+when a fix net or branch is missing from either file, when the scratch routed
+any other net, or when a net's connections differ between the two.
+With --exclude-anchor LOG --branches FILE it prints instead the anchor that a
+failed routing round could not reach.
 """
 import argparse
 import re
@@ -46,16 +49,49 @@ def has_wiring(entry):
     return re.search(r'\+\s*(ROUTED|FIXED|COVER)\b', entry) is not None
 
 
+def exclude_anchor(log, branches):
+    """Prints the grown net, instance and pin of the anchor that the routing log names as shut in."""
+    match = re.search(r'No access point for (\S+)/(\S+) ', open(log).read())
+    if not match:
+        raise SystemExit(f'splice: {log} names no pin without an access point')
+    for line in open(branches):
+        fields = line.split()
+        if len(fields) == 4 and fields[2:] == [match.group(1), match.group(2)]:
+            print(' '.join(fields[1:]))
+            return
+    raise SystemExit(f'splice: {match.group(1)}/{match.group(2)} is no anchor of {branches}')
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == '--exclude-anchor':
+        exclude_anchor(sys.argv[2], sys.argv[4])
+        return
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--edited', required=True)
     parser.add_argument('--scratch', required=True)
-    parser.add_argument('--nets', required=True, help='the fix nets, one a line')
+    parser.add_argument('--nets', required=True, help='the fix nets, one a line with "anew" or "grown"')
+    parser.add_argument('--branches', required=True,
+                        help='branch nets of the scratch routing: branch, grown net, anchor instance and pin')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
+    fix = set()
+    grown = set()
     with open(args.nets) as handle:
-        fix = {line.strip() for line in handle if line.strip()}
+        for line in handle:
+            if not line.strip():
+                continue
+            name, kind = line.split()
+            (fix if kind == 'anew' else grown).add(name)
+    branch_of = {}
+    with open(args.branches) as handle:
+        for line in handle:
+            if line.strip():
+                branch, net, inst, pin = line.split()
+                branch_of[net] = (branch, (inst, pin))
+    if set(branch_of) != grown:
+        raise SystemExit(f'splice: grown nets without a branch: {sorted(grown - set(branch_of))}, '
+                         f'branches of other nets: {sorted(set(branch_of) - grown)}')
 
     def plain(name):
         return name.replace('\\', '')
@@ -64,10 +100,11 @@ def main():
     _, scratch, _ = read_nets(args.scratch)
     routed = {plain(name): entry for name, entry in scratch}
     faults = []
+    branches = {branch for branch, _ in branch_of.values()}
     for name, entry in scratch:
-        if plain(name) not in fix and has_wiring(entry):
+        if plain(name) not in fix and plain(name) not in branches and has_wiring(entry):
             faults.append(f'the scratch routing wired {name}, which is no net of the fix')
-    missing = fix - set(routed)
+    missing = (fix | branches) - set(routed)
     if missing:
         faults.append(f'fix nets missing from the scratch DEF: {sorted(missing)}')
     names = {plain(name) for name, _ in edited}
@@ -78,7 +115,26 @@ def main():
     replaced = 0
     for name, entry in edited:
         key = plain(name)
-        if key in fix and key in routed:
+        if key in grown:
+            branch, anchor = branch_of[key]
+            wiring = routed.get(branch, '')
+            if not has_wiring(wiring):
+                faults.append(f'the branch of {name} has no wiring in the scratch DEF')
+                out_entries.append(entry)
+                continue
+            pins = set(connections(wiring))
+            if anchor not in pins or not pins <= set(connections(entry)):
+                faults.append(f'the branch of {name} connects pins that {name} does not have')
+            segments = wiring.split('+ ROUTED', 1)[1].rsplit(';', 1)[0]
+            segments = re.split(r'\+\s*USE\s+\w+', segments)[0].rstrip()
+            body = entry.rstrip()
+            if not body.endswith(';') or not has_wiring(entry):
+                faults.append(f'{name} has no wiring to grow in the edited DEF')
+                out_entries.append(entry)
+                continue
+            out_entries.append(body[:-1].rstrip() + '\n      NEW' + segments + ' ;\n')
+            replaced += 1
+        elif key in fix and key in routed:
             new = routed[key]
             if connections(new) != connections(entry):
                 faults.append(f'{name} connects otherwise in the scratch DEF')

@@ -16,11 +16,10 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# The fix routes on M2 to M4, and its vias to the pins stand on M1. The old
-# wiring of the nets it reroutes also leaves M5, M6 and their vias, so those
-# change too. Everything from V6 up, the grid and the reserved M7 bands
-# included, is held.
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+# The fix routes on M2 to M4, and its vias to the pins stand on M1. Nets of
+# 2.0 that only gain a load keep their wiring, so everything from V4 up, the
+# grid and the reserved M7 bands included, is held.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Goals of the ECO, set before its first run: no cell added, removed, moved or
 # resized.
