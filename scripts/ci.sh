@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs every CI step, counts them and prints the tally as the last line.
-# The function checks run beside the layout steps, on six cores against eight.
+# The function checks run beside the layout steps, on six cores against eight,
+# and release 2.1's bench on three more.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -39,6 +40,14 @@ signoff run signoff/spf.toml -j 6 --only lock,design,bench,mutants,coverage --ou
   >build/ci/function.log 2>&1 &
 function_pid=$!
 
+# release 2.1's bench on the patched RTL, in the background
+make eco-sources >build/ci/eco_sources.log 2>&1
+eco_sources_status=$?
+eco_bench_start=$SECONDS
+signoff run signoff/spf_eco.toml -j 3 --only bench --out build/signoff/ci-eco-bench \
+  >build/ci/eco_bench.log 2>&1 &
+eco_bench_pid=$!
+
 # flow through placement, with its own checks
 step synth make synth
 step place make place
@@ -62,6 +71,9 @@ step macro_rates_bad make macro-rates-bad
 
 wait "$function_pid"
 report function $? $((SECONDS - function_start))
+report eco_sources $eco_sources_status 0
+wait "$eco_bench_pid"
+report eco_bench $? $((SECONDS - eco_bench_start))
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
