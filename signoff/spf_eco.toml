@@ -154,48 +154,64 @@ to = ["u_apb.prdata_q"]
 reason = "snapshot and MBIST status held on clk, read on pclk behind the synchronized acknowledge"
 
 # Faults of this design, each planted in a copy of the project
+# The faults of release 2.0 change rtl/, from which make rebuilds the patched
+# copy. The three of 2.0 in the seq_only decisions change the lines that the
+# 2.1 patch replaces, so they stand in signoff/spf.toml alone, and the last
+# three below take their place: each adds a patch to eco/ that plants the bug
+# in the patched copy.
 [[fault]]
 patch = "tests/cases/fault_ready_in_reset.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_grant_no_compare.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_grant_free_entry.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_mbist_ready_early.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_queue_twin_full.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_bypass_kept.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/fault_seq_only_restart_on_enable.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_config_load_late.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_apb_reset_no_reload.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/fault_seq_only_pair_delta.patch"
+patch = "tests/cases/fault_repeated_line_stride3_kept.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/fault_seq_only_pair_split.patch"
+patch = "tests/cases/fault_repeated_line_chained_any.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_repeated_line_second_read_stride.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # Supply feed points under the bumps, written by flow/update_sources.tcl
