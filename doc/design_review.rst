@@ -25,7 +25,15 @@ Release 2.0 has merged the patches into ``rtl/`` and ``tb/``
 (``runs/merge_1_1.rst``) and builds the block from the RTL, so the ECO flow,
 its make targets and ``signoff/spf_eco.toml`` are gone. The last column of
 each E row says what covered it in release 1.1 and what covers it in the
-merged design. No sign-off run of the merged design is recorded yet.
+merged design, whose sign-off is the run ``release-2.0``
+(``runs/release_2_0.rst``).
+
+R2-1 to R2-5 are the findings on the plan of release 2.0, which added spare
+cells (section Release 2.0 plan). Release 2.1 settles the case of E-6 as a
+metal-only ECO on the 2.0 database, with an ECO flow in ``eco/`` and its own
+``signoff/spf_eco.toml`` again, and R21-1 to R21-5 are the findings on its
+plan (section Release 2.1 plan). The run ``release-2.1`` is to cover them, and
+its record (``runs/release_2_1.rst``) is still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -462,15 +470,21 @@ merged design. No sign-off run of the merged design is recorded yet.
        compare put four gates ahead of the first detector's hit, and the
        first ECO run missed setup by 491 ps at global route.
      - high
-     - Under ``seq_only`` every hit that is not exactly one line away, a
-       repeated line included, is a far access at a stride of one line, as
-       the plan words it. A store stream with several stores to a line then
-       trains only once they are merged (specification, Sequential-only
-       training).
+     - In releases 1.1 and 2.0, every hit under ``seq_only`` that is not
+       exactly one line away, a repeated line included, is a far access at a
+       stride of one line, as the plan words it, so a store stream with
+       several stores to a line trains only once they are merged. Release 2.1
+       keeps a repeated line of a one-line stream, with the stride of a
+       chained entry taken from the result of the event ahead, as a
+       metal-only ECO (specification, Sequential-only training, and R21-1 to
+       R21-5).
      - ``runs/eco_1_1_attempts.rst``, and ``+test=config,seq_only`` with a
        repeated line on a stream of stride -1. In release 1.1 that run was
        part of the bench check of ``spf-eco`` in ``release-1.1``, and in the
-       merged design it is one of the bench runs of ``signoff/spf.toml``.
+       merged design it is one of the bench runs of ``signoff/spf.toml``. In
+       release 2.1, the case of eight stores to each line in
+       ``+test=repeated_line``, which fails on 2.0's RTL ("lines none
+       requested, expected 11 12 13 ...") and passes on the patched RTL.
    * - E-7
      - Found by the patched testbench. The tracker's assertions are not
        disabled while ``scan_en`` is high, where every clock gate is open and
@@ -566,3 +580,87 @@ flow, and the last column names the checks and runs that cover them.
        headroom that the 51 to 53% window leaves.
      - The arrangement record (``runs/arrangements.rst``) and the
        utilization that the floorplan reports.
+
+Release 2.1 plan
+----------------
+
+Release 2.1 keeps, under ``seq_only``, a repeated line of a stream whose
+stride is one line (E-6), as a metal-only ECO on the 2.0 database. R21-1 to
+R21-5 are the findings on its plan. Their fixes are in the specification
+(Sequential-only training, Spare cells), in ``eco/`` and in
+``signoff/spf_eco.toml``, and the last column names the checks that cover
+them. Bench cases named here run in the ``seq_only`` run of
+``eco/design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21-1
+     - A chained store that is exempt on its own repeats the exemption
+       beyond the crossing window. With a store to line 10 of a stride +3
+       stream in every cycle across a ``CTRL.seq_only`` write, each chained
+       store is exempt and the stream keeps stride +3 for as long as the
+       stores come, while one idle cycle between two stores restarts it. A
+       merged pair in the first cycle trains under one value.
+     - high
+     - A chained entry counts with the stride that the event ahead leaves,
+       taken from its result in the update stage, so every store sees the
+       stride as the store ahead left it.
+     - The case of ``+test=repeated_line`` with a same-line store in every
+       cycle across a ``CTRL`` write on a stride-3 stream and a merged pair
+       whose older store lies in the other half, and the fault
+       ``fault_repeated_line_chained_any``.
+   * - R21-2
+     - The second store of a merged pair is tested against the stride read
+       from the table rather than against the first store's result. At
+       threshold 0, degree 2 and distance 8, a stride -3 stream at line 20
+       that sees a merged pair on line 5 must emit 4, 3, 2 and 1. Against the
+       read stride the second store restarts the stream again, and it emits
+       4, 3, 4 and 3.
+     - medium
+     - ``update_second_restart`` is ``seq_only`` and a second delta of two
+       lines or more, from registers only. The first store always leaves a
+       stride of one line, so the second store needs no stride.
+     - That directed case and a pair of stores to one line that opens a
+       stream over a stride-3 victim, both in ``+test=repeated_line``, and
+       the fault ``fault_repeated_line_second_read_stride``.
+   * - R21-3
+     - The lookup stage has room for about one gate, and the new term needs
+       several levels of x1 spares about 14 µm apart. The stride select also
+       feeds 2.0's worst path.
+     - high
+     - Setup was read on 2.0's database before the edit
+       (``runs/eco_2_1_timing.rst``). The term enters the existing OR gate
+       that takes the inverted delta bit 0, so the late delta meets no new
+       gate, and the chained select gets a BUFx4. No net of 2.0's worst path
+       gains more than one pin. Each attempt was judged on its own
+       parasitics before the splice (``runs/eco_2_1_attempts.rst``).
+     - The timing check of ``spf-eco`` in both modes at SS, TT and FF.
+   * - R21-4
+     - The router moves neighbouring nets and clock trunks when it routes the
+       ECO's nets, and the clock-tree item of the frozen check does not see
+       such moves.
+     - medium
+     - The fix's nets are routed in a scratch session in which every other
+       net is special, with its wires as fixed shapes, and their wiring is
+       spliced into the edited DEF. The layers are chosen before the route
+       (M2 to M4), V6 to M9 are held under the frozen layers, and the clock
+       latencies and port arcs are compared with 2.0's within 1 ps.
+     - The frozen check of ``spf-eco``, ``make eco-clock-check``, ``make
+       eco-liberty-arcs`` and ``make eco-layers``.
+   * - R21-5
+     - The spare gates and their tie nets are dont_touch, so the first step
+       of the ECO stops when it rewires them.
+     - medium
+     - The edit clears dont_touch on each spare it uses and on its group's
+       tie net, and sets it again on the tie nets and the free spares. The
+       final step sets it again after the DEF round trip.
+     - The edit's log, and the spare table after the edit
+       (``build/eco/flow/spares.csv``, handed off as ``spf_spares.csv`` with
+       a use column).

@@ -6,9 +6,37 @@ chip carries 96 copies of it, one per core. Every copy is the same hardened
 block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
 what the chip around the block has to do. Release 2.0 keeps the outline and
-pins of release 1.0 on a new layout. The measured figures here are those of
-2.0's sign-off run ``record-2.0`` and of the hand-off views written from the
-same database, unless a run is named.
+pins of release 1.0 on a new layout, and release 2.1 adds one fix to it in
+metal only. The measured figures here are those of 2.0's sign-off run
+``record-2.0`` and of the hand-off views written from the same database,
+unless a run or release 2.1 is named.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's database with one fix in metal only, so the top
+level takes it in place of 2.0 without other work. Under ``CTRL.seq_only`` a
+store on the last line of a stream whose stride is one line no longer
+restarts the stream, so streams of stores smaller than a line train
+(specification, Sequential-only training, and the interface document,
+``CTRL``). Software that never sets ``seq_only`` sees no change.
+
+Every cell keeps its master, place and orientation, and the fix is built
+from 22 spare gates. Six masks change, M2 to M4 and V1 to V3, and every base
+layer, M1 and everything from V4 up, the supply grid and the reserved M7
+bands included, are those of 2.0 (``runs/eco_2_1.rst``). The outline, all
+pins and the abstract are 2.0's, and the abstract equals the table of 1.0's
+pins. The clock latencies of ``clk`` and ``pclk`` at SS and FF are 2.0's to
+0.0 ps. Every port arc and pin capacitance of the three timing models equals
+2.0's within 1 ps and 0.01 fF, so the top level's timing against the block
+does not move (``make eco-liberty-arcs``). The one difference in the models
+is the minimum period of the ``clk`` pin, which follows the worst path inside
+the block: 1075.9 ps at SS (2.0: 1067.8) and 697.6 ps at FF (694.3), both
+well inside the 1111 ps period.
+
+The spare table handed off with 2.1 (``spf_spares.csv``) has a last column
+``use`` that marks each spare ``used`` or ``free``, so that a later ECO takes
+only free ones. 1,154 spares stay free, with every flop.
 
 Ports and edges
 ---------------
@@ -613,6 +641,7 @@ fails if its file is missing or empty.
      - ``spf_spares.csv``
      -
      - The placement stage's table of every spare cell (Spare cells above).
+       Release 2.1's copy marks each spare used or free in a last column.
 
 The checks that ``make handoff`` makes are these:
 

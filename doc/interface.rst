@@ -425,6 +425,13 @@ and a write to ``DETECT`` or any other register leaves it as it is. A
 ``DETECT`` write of 0x802 (threshold 2, distance 8) has bit 1 set and still
 does not touch it.
 
+Release 2.1 changes one case of ``seq_only``. Repeated stores to one line no
+longer restart a stream whose stride is one line, so streams of stores smaller
+than a line train and prefetch as streams of whole lines do. A stream with a
+wider stride, trained while the bit was 0, still falls to a stride of one line
+and confidence 0 on its next store, a repeated line included. With the bit
+clear, release 2.1 trains as release 2.0.
+
 .. list-table:: Counters
    :header-rows: 1
 

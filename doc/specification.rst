@@ -13,7 +13,8 @@ The port and register contract, with the outcome of every case in which
 requests meet on one line or resource, is in the interface document (Laatzen-SPF
 interface). This document
 describes how the block works inside, and the sizes and margins behind it. It
-is the design of release 2.0, which has release 1.1's sequential-only training.
+is the design of release 2.1, which is release 2.0's database with one change
+to sequential-only training, made as a metal-only ECO.
 
 Addresses
 ---------
@@ -165,40 +166,68 @@ Sequential-only training
 strided prefetching costs more L3 bandwidth than it saves on some workload,
 software can confine the block to sequential streams without turning it off.
 While the bit is 0 the block trains exactly by the rules above, cycle for
-cycle. While it is 1, only a step of one line trains. A hit whose
-line *x* is not exactly one line from the last line (\|\ *d*\ \| other than
-1, the same line included) is handled as a far access at a stride of one
-line. The last line becomes *x*, confidence becomes 0, the stride keeps its
-direction and becomes one line, and the frontier moves to *x* + 1 for an
-ascending stream and *x* - 1 for a descending one. The stream keeps its tag
-and way. A hit with \|\ *d*\ \| = 1 is trained as above, so a stream whose
-stride is *d* gains confidence and any other takes the stride *d* with
-confidence 0. Misses are allocated as above.
+cycle. While it is 1, misses are allocated as above and hits are handled as
+follows:
+
+* A hit with \|\ *d*\ \| = 1 is trained as above, so a stream whose stride is
+  *d* gains confidence and any other takes the stride *d* with confidence 0.
+* A hit with *x* equal to the last line, on an entry whose stride is one line
+  in either direction, changes nothing but the age, as with the bit clear.
+* Every other hit (\|\ *d*\ \| of 2 or more, or the last line again on an
+  entry with a wider stride) is handled as a far access at a stride of one
+  line. The last line becomes *x*, confidence becomes 0, the stride keeps its
+  direction and becomes one line, and the frontier moves to *x* + 1 for an
+  ascending stream and *x* - 1 for a descending one. The stream keeps its tag
+  and way.
+
+The rules apply one store at a time in acceptance order, and each store sees
+the entry as the stores ahead of it left it. A store that follows within a
+cycle on the same entry is forwarded the stride that the event ahead leaves,
+and the second store of a merged pair sees the first store's result. Under the
+bit the first store always leaves a stride of one line, because it restarted,
+stepped one line, was kept or missed. The second store is therefore kept when
+it is on the first store's line, trains when it is one line away, and restarts
+when it is two or more lines away. Nothing here depends on timing beyond the
+crossing window described below.
 
 Candidates then follow the usual rules, so every candidate and every later
 frontier steps by exactly one line, whether the stream trained before or after
 the bit was set. With threshold 0, degree 2 and distance 8, a stream at line 10
 with stride +1 that sees line 12 restarts at 12 and emits 13 and 14. The same
 stream seeing line 8 (*d* = -2) restarts at 8 and emits 9 and 10, and seeing
-line 25 (*d* = 15) restarts at 25 and emits 26 and 27. A stream at line 20
-with stride -3, trained while the bit was 0, that sees line 5 restarts at 5
-and emits 4 and 3, and seeing line 20 again it restarts at 20 and emits 19 and
-18.
+line 25 (*d* = 15) restarts at 25 and emits 26 and 27. Seeing line 10 again,
+it keeps its state and emits the next lines from its frontier, 13 and 14 when
+the frontier is at 13, where release 2.0 restarted it at 10 and emitted 11 and
+12 again. A stream at line 20 with stride -3, trained while the bit was 0,
+that sees line 5 restarts at 5 and emits 4 and 3. Seeing line 20 again, it
+restarts at 20 and emits 19 and 18, because its stride is not one line. If it
+sees a merged pair with both stores on line 5, the first store restarts it at
+5 and the second is kept, so the candidates are 4, 3, 2 and 1.
 
-Note that a second store to the same line also restarts the stream, so under
-``seq_only`` a stream gains confidence only while every store steps one line.
-Stores of less than a line then train only once the store queue has merged
-them into one store a line. We accepted this because the decision uses the
-one-line compare alone. That compare is found at the lookup, a cycle ahead of
-the update step, and the decision is registered there (``update_restart`` and
-``update_second_restart``), so the stream table's update loop gains only one
-gate.
+Under the bit, stores smaller than a line train as a stream. Take 8-byte
+stores, eight to each line, on a stream that a miss opens at line *n*. The
+first store to each new line steps one line and gains confidence, and the
+other seven are kept. Confidence reaches a threshold of 3 after four lines, at
+the first store to *n* + 3, and the candidates step by one line.
+
+Release 2.0 restarts a stream at every repeated line, whatever its stride, so
+such a stream falls back to confidence 0 at the second store of every line.
+Release 2.1 changes this as a metal-only ECO built from spare gates
+(``eco/README.rst``). The decision stays at the lookup, a cycle ahead of the
+update step, and is registered there (``update_restart`` and
+``update_second_restart``), so the stream table's update loop is that of
+release 2.0. ``update_restart`` takes one new term, the inverted bit 0 of the
+delta ANDed with "the stride is not one line". The stride is that of the
+selected way, or for a chained entry the result of the event ahead.
+``update_second_restart`` becomes ``seq_only`` and a second delta of two lines
+or more.
 
 The entry itself holds no mode. A stream trained to stride +3 while the bit
 was 0 keeps that stride until its next store, which the rules above then
-restart, and a stream restarted under the bit trains to any stride again once
-the bit is 0. Candidates emitted before the new value arrived are still queued
-and issued. Both stores of a merged pair are trained under the same value.
+restart or, one line away, give a stride of one line. A stream restarted under
+the bit trains to any stride again once the bit is 0. Candidates emitted
+before the new value arrived are still queued and issued. Both stores of a
+merged pair are trained under the same value.
 
 The bit crosses to the core with the other configuration fields, and the core
 loads the new value at one ``clk`` edge. A store is trained under the value
@@ -622,6 +651,11 @@ spare with its place (``build/flow/spares.csv``), which the next metal-only
 ECO reads. Scan stitching, the scan shift check, the floorplan check of CI and
 the placement's check for unclocked registers skip exactly the instances of
 that table.
+
+Release 2.1 uses 22 spare gates from seven of the 98 groups (43, 56, 57, 70,
+71, 84 and 85), and the tie cell of group 71 holds the two inputs that the fix
+ties low. The spare table after the edit (``build/eco/flow/spares.csv``,
+handed off as ``spf_spares.csv``) marks each spare used or free.
 
 Memory BIST timing
 ------------------

@@ -554,7 +554,62 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 60,372
      - 10,660
+   * - ``eco-2.1-a``
+     - 518cc1b, edit not kept
+     - ECO attempt A, flow timing
+     - -119.5
+     - -125.8
+     - +20.2 (FF)
+     - not judged
+     - 0 router
+     - 60,372
+     - 10,660
+   * - ``eco-2.1-b``
+     - 518cc1b, edit not kept
+     - ECO attempt B, flow timing
+     - -124.9
+     - -237.3
+     - +20.2 (FF)
+     - not judged
+     - 0 router
+     - 60,372
+     - 10,660
+   * - ``eco-2.1-c``
+     - 518cc1b, edit not kept
+     - ECO attempt C, flow timing
+     - -15.4
+     - -15.4
+     - +20.2 (FF)
+     - not judged
+     - 0 router
+     - 60,372
+     - 10,660
+   * - ``eco-2.1-d``
+     - 31deee3
+     - ECO attempt D, every fix net rerouted; sign-off without the bench groups
+     - +44.4
+     - 0
+     - +19.5 (FF)
+     - not judged
+     - 0 beyond stock
+     - 60,372
+     - 10,660
+   * - ``record-2.1``
+     - af1cb2e
+     - ECO attempt D with grown nets kept; whole spf-eco sign-off with --record
+     - +45.8
+     - 0
+     - +19.5 (FF)
+     - not judged
+     - 0 beyond stock
+     - 60,372
+     - 10,660
 
+The ``eco-2.1-*`` rows are the metal-only attempts of release 2.1 on 2.0's
+final database (``eco_2_1_attempts.rst``). The first three were judged on the
+flow's own extraction of their routed wires, which reads about 9 ps below
+sign-off; their edits were not committed. ``record-2.1`` ended ``SIGNOFF PASS
+spf-eco: 30 passed``.
 
 The ``eco-*`` rows are the runs of the release 1.1 ECO stage on the 1.0
 final database (``eco_1_1_attempts.rst``), judged at the slow corner on
@@ -602,4 +657,7 @@ Records
 * ``arrangements.rst``: the floorplan arrangements of release 2.0 at global
   route, with placed IR over all registrations, and the one kept.
 * ``release_2_0.rst``: the release runs of 2.0.
-* ``signoff.csv``: the figures of ``record-2.0`` for ``spf`` and of ``record-7f1e726-eco`` for 1.1's ``spf-eco``, written by ``--record``.
+* ``eco_2_1_timing.rst``: setup into the registers of release 2.1's fix, read on 2.0's database before the edit.
+* ``eco_2_1_attempts.rst``: the metal-only attempts of release 2.1 and the routing of the kept one.
+* ``eco_2_1.rst``: the ECO of release 2.1, its spares, nets, masks and timing.
+* ``signoff.csv``: the figures of ``record-2.0`` for ``spf`` and of ``record-2.1`` for 2.1's ``spf-eco``, written by ``--record``.

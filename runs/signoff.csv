@@ -33,17 +33,17 @@ spf-eco,bench_stream_bank_writes_per_cycle,1
 spf-eco,bench_tracker_entries,44
 spf-eco,bench_window_end_ns,4940
 spf-eco,bench_window_start_ns,495.6
-spf-eco,cell_area_um2,8495.42
+spf-eco,cell_area_um2,8600.13
 spf-eco,core_area_um2,18312.3
 spf-eco,die_area_um2,18936.7
 spf-eco,excepted_endpoints,332
 spf-eco,exceptions,16
-spf-eco,hold_slack_ns,0.015653
+spf-eco,hold_slack_ns,0.019463
 spf-eco,issue_rate_vs_depth_pct,95.2727
 spf-eco,max_delays_ns,11.1111
 spf-eco,period_ns,1.1111
-spf-eco,power_mw,43.959
-spf-eco,setup_slack_ns,0.052036
-spf-eco,synth_cells,49496
+spf-eco,power_mw,44.0403
+spf-eco,setup_slack_ns,0.045758
+spf-eco,synth_cells,48909
 spf-eco,timed_endpoints,38912
-spf-eco,wire_length_um,453662
+spf-eco,wire_length_um,434209
