@@ -919,3 +919,13 @@ eco-liberty-arcs-bad: scripts/liberty_arcs.py tests/cases/liberty_shift_arc.py
 	@grep -qxF 'LIBERTY differs: slow st0_valid setup_rising from clk rise' $(ECO_HANDOFF_OUT)/liberty_shifted.log
 
 .PHONY: eco-handoff eco-handoff-pin-check eco-handoff-pin-check-bad eco-liberty-arcs eco-liberty-arcs-bad
+
+# Picture of release 2.1's fix: its nets and the spares it uses
+eco-picture: runs/eco_2_1.png
+
+runs/eco_2_1.png: $(ECO_FINAL_DEF) eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(ECO_FINAL_DEF) SPARES=$(ECO_FLOW_OUT)/spares.csv IMAGE=$(abspath $@) \
+		openroad -no_init -no_splash -exit eco/picture.tcl > $(ECO_FLOW_OUT)/picture.log 2>&1
+	test -s $@
+
+.PHONY: eco-picture
