@@ -929,3 +929,16 @@ runs/eco_2_1.png: $(ECO_FINAL_DEF) eco/picture.tcl
 	test -s $@
 
 .PHONY: eco-picture
+
+# The same table on the ECO's database and the parasitics of its sign-off run
+ECO_AFTER_SPEF ?= $(BUILD)/signoff/spf-eco/parasitics/SS.spef
+
+eco-timing-after: eco/timing_before.tcl
+	@$(call need,$(ECO_FINAL).odb,eco-timing-after)
+	@$(call need,$(ECO_AFTER_SPEF),eco-timing-after)
+	@$(FLOW_ENV) ECO_START_DB=$(ECO_FINAL).odb ECO_START_SPEF=$(ECO_AFTER_SPEF) SPARE_TABLE=$(FLOW_OUT)/spares.csv \
+		$(PNR_CMD) -log $(ECO_FLOW_OUT)/timing_after.log eco/timing_before.tcl > /dev/null \
+		|| (tail -5 $(ECO_FLOW_OUT)/timing_after.log; false)
+	@grep '^TIMING half' $(ECO_FLOW_OUT)/timing_after.log | grep -v nearest
+
+.PHONY: eco-timing-after

@@ -110,6 +110,16 @@ dict for {name pins} $new_loads {
 }
 close $branches
 
+# Spacing of the fix
+# A new wire on the track next to another net couples into it, and one
+# beside an input's net moved that port's setup arc by 1.1 ps. Every wire of
+# the fix keeps one free track to the wires around it, which the rule below
+# asks for. The spliced DEF carries the wires but not the rule.
+create_ndr -name eco_spacing -spacing *3
+foreach name [dict keys $fix_nets] {
+    assign_ndr -ndr eco_spacing -net $name
+}
+
 # Layers of the fix's nets as 2.0 routed them, which the new wiring replaces
 set old_layers [dict create]
 set shape [odb::dbShape]

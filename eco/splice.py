@@ -140,6 +140,8 @@ def main():
                 faults.append(f'{name} connects otherwise in the scratch DEF')
             if not has_wiring(new):
                 faults.append(f'{name} has no wiring in the scratch DEF')
+            # The scratch session's spacing rule stays behind.
+            new = re.sub(r'\s*\+\s*NONDEFAULTRULE\s+eco_spacing', '', new)
             out_entries.append(new)
             replaced += 1
         else:

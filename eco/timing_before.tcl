@@ -1,6 +1,7 @@
-# Setup at the slow corner on the 2.0 database ahead of the netlist edit: the
-# worst slack into each update-stage register that the fix touches or loads,
-# and the spare groups nearest each half's decision registers
+# Setup at the slow corner on the 2.0 database ahead of the netlist edit, and
+# on the ECO's afterwards: the worst slack into each update-stage register
+# that the fix touches or loads, and the spare groups nearest each half's
+# decision registers
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 read_db $::env(ECO_START_DB)
