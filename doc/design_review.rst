@@ -32,8 +32,8 @@ R2-1 to R2-5 are the findings on the plan of release 2.0, which added spare
 cells (section Release 2.0 plan). Release 2.1 settles the case of E-6 as a
 metal-only ECO on the 2.0 database, with an ECO flow in ``eco/`` and its own
 ``signoff/spf_eco.toml`` again, and R21-1 to R21-5 are the findings on its
-plan (section Release 2.1 plan). The run ``release-2.1`` is to cover them, and
-its record (``runs/release_2_1.rst``) is still to be written.
+plan (section Release 2.1 plan). The run ``release-2.1`` covered them
+(``runs/release_2_1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -31,8 +31,8 @@ pins. The clock latencies of ``clk`` and ``pclk`` at SS and FF are 2.0's to
 2.0's within 1 ps and 0.01 fF, so the top level's timing against the block
 does not move (``make eco-liberty-arcs``). The one difference in the models
 is the minimum period of the ``clk`` pin, which follows the worst path inside
-the block: 1075.9 ps at SS (2.0: 1067.8) and 697.6 ps at FF (694.3), both
-well inside the 1111 ps period.
+the block: 1075.8 ps at SS (2.0: 1067.8) and 697.4 ps at FF (694.3), both
+inside the 1111 ps period. The figures are those of ``release-2.1``.
 
 The spare table handed off with 2.1 (``spf_spares.csv``) has a last column
 ``use`` that marks each spare ``used`` or ``free``, so that a later ECO takes

@@ -13,8 +13,8 @@ register files have a typical timing view only and their power is the
 specification's fixed figure (see Estimates below).
 
 Release 2.1 changes 22 spare gates and 47 nets in metal only and moves no
-supply shape, so its drop is 2.0's. Sign-off's ``ir`` check in ``record-2.1``
-gave VDD 9.13 mV (1.45%) at ``u_stream_bank0`` and VSS 8.74 mV (1.39%) at
+supply shape, so its drop is 2.0's. Sign-off's ``ir`` check of ``spf-eco`` in
+``release-2.1`` gave VDD 9.13 mV (1.45%) at ``u_stream_bank0`` and VSS 8.74 mV (1.39%) at
 ``clkbuf_leaf_143_clk``, at 44.04 mW, and ``make ir-final-registrations`` on
 its database gave a worst registration of 12.58 mV (2.00%) on VSS, all equal
 to the 2.0 figures below.

@@ -73,6 +73,13 @@ anchor for that net cleared them (``runs/eco_2_1.rst``). Six masks change, M2
 to M4 and V1 to V3, and the slack rose to +36.6 ps for the design and +45.1
 ps for the new logic in the flow's timing.
 
+The first release run then found one port arc 1.1 ps off 2.0's, because a
+branch ran on the track next to an input's net (``runs/release_2_1.rst``).
+The scratch routing now gives every wire of the fix a spacing rule of three
+times the layer's, which keeps one free track around it. The flow's timing
+went to +35.3 ps for the design and +43.1 ps for the new logic, and no held
+port arc moves by more than 0.17 ps.
+
 The second decision (``update_second_restart``) needs no gate in C and D: its
 OR gate takes bit 0 of the second delta inverted, and tying that input low
 at group 71's tie cell leaves ``seq_only`` and "two lines or more". Its slack

@@ -604,6 +604,27 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 60,372
      - 10,660
+   * - ``release-2.1-a``
+     - 1b09677
+     - ``make signoff SIGNOFF_ARGS=--release``, clean clone; one port arc
+       1.1 ps off 2.0's
+     - +45.8
+     - 0
+     - +19.5 (FF)
+     - not judged
+     - 0 beyond stock
+     - 60,372
+     - 10,660
+   * - ``release-2.1``
+     - 61428c9
+     - ``make signoff SIGNOFF_ARGS=--release``, clean clone; 51 of 51 steps
+     - +45.0
+     - 0
+     - +19.5 (FF)
+     - not judged
+     - 0 beyond stock
+     - 60,372
+     - 10,660
 
 The ``eco-2.1-*`` rows are the metal-only attempts of release 2.1 on 2.0's
 final database (``eco_2_1_attempts.rst``). The first three were judged on the
@@ -660,4 +681,5 @@ Records
 * ``eco_2_1_timing.rst``: setup into the registers of release 2.1's fix, read on 2.0's database before the edit.
 * ``eco_2_1_attempts.rst``: the metal-only attempts of release 2.1 and the routing of the kept one.
 * ``eco_2_1.rst``: the ECO of release 2.1, its spares, nets, masks and timing.
+* ``release_2_1.rst``: the release runs of 2.1.
 * ``signoff.csv``: the figures of ``record-2.0`` for ``spf`` and of ``record-2.1`` for 2.1's ``spf-eco``, written by ``--record``.
