@@ -273,6 +273,55 @@ model:
 
 .PHONY: model
 
+# Seed and clock regression of the testbench, outside CI
+# Every configured run of design.json at 64 further seeds, both core periods
+# and four pclk periods, with the pclk phase drawn from the seed (6,144 runs,
+# about 20 minutes at 10 jobs). The testbench is built in Verilator, the
+# simulator that sign-off runs it in, with the kit cells' functions from
+# tb/kit_cells.sv. Its C++ is compiled without optimization, since one
+# function of the testbench takes half an hour to optimize. REGRESSION_PATCH
+# plants a patch of tests/cases in a copy.
+REGRESSION_OUT ?= $(BUILD)/regression
+REGRESSION_JOBS ?= 10
+REGRESSION_SEEDS ?= 101-164
+REGRESSION_ARGS ?=
+REGRESSION_PATCH ?=
+REGRESSION_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+REGRESSION_BUILD = $(REGRESSION_OUT)/build$(if $(REGRESSION_PATCH),_$(basename $(notdir $(REGRESSION_PATCH))))
+
+$(REGRESSION_BUILD)/bench: tb/kit_cells.sv $(REGRESSION_BENCH_FILES) $(REGRESSION_PATCH)
+	rm -rf $(REGRESSION_BUILD)
+	mkdir -p $(REGRESSION_BUILD)/src
+	tar cf - tb/kit_cells.sv $(REGRESSION_BENCH_FILES) | tar xf - -C $(REGRESSION_BUILD)/src
+	$(if $(REGRESSION_PATCH),patch -s -d $(REGRESSION_BUILD)/src -p1 < $(REGRESSION_PATCH))
+	cd $(REGRESSION_BUILD)/src && verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+		-Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+		--top-module $(call DESIGN_FIELD,d["bench"]["top"]) -Itb -Irtl -Irtl/macros --Mdir ../obj --prefix Vbench \
+		-o bench --output-groups $(THREADS) tb/kit_cells.sv $(REGRESSION_BENCH_FILES) > ../build.log 2>&1 \
+		|| { tail -20 ../build.log; exit 1; }
+	$(MAKE) -s -C $(REGRESSION_BUILD)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+		OBJCACHE= > $(REGRESSION_BUILD)/compile.log 2>&1 || { tail -20 $(REGRESSION_BUILD)/compile.log; exit 1; }
+	cp $(REGRESSION_BUILD)/obj/bench $@
+
+regression-bench: $(REGRESSION_BUILD)/bench
+
+regression: $(REGRESSION_BUILD)/bench scripts/regression.py
+	python3 scripts/regression.py --design design.json --bench $(REGRESSION_BUILD)/bench \
+		--out $(REGRESSION_OUT)/$(or $(REGRESSION_NAME),run) --seeds $(REGRESSION_SEEDS) \
+		--jobs $(REGRESSION_JOBS) $(REGRESSION_ARGS)
+
+# The regression must fail with a planted fault: the seed-10 configuration's run
+# at 16 seeds and both periods, with merged pairs split across the crossing.
+regression-bad: scripts/regression.py tests/cases/fault_seq_only_pair_split.patch
+	$(MAKE) regression-bench REGRESSION_PATCH=tests/cases/fault_seq_only_pair_split.patch
+	! python3 scripts/regression.py --design design.json \
+		--bench $(REGRESSION_OUT)/build_fault_seq_only_pair_split/bench --out $(REGRESSION_OUT)/bad \
+		--runs 7 --seeds 101-116 --pclk 10.0 --jobs $(REGRESSION_JOBS) > $(REGRESSION_OUT)/bad.log
+	@tail -1 $(REGRESSION_OUT)/bad.log
+	@grep -q '^FAIL .* cycle [0-9]' $(REGRESSION_OUT)/bad.log
+
+.PHONY: regression regression-bench regression-bad
+
 # Continuous integration: every step, with a tally as the last line
 ci:
 	bash scripts/ci.sh

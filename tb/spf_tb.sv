@@ -52,6 +52,7 @@ module spf_tb;
   // clocks and resets
   real  period_ns = 1.1111;
   real  pclk_ns = 10.0;
+  real  pclk_phase = 0.37;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -318,13 +319,16 @@ module spf_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    void'($value$plusargs("pclk_phase=%f", pclk_phase));
+    if (pclk_phase < 0.0 || pclk_phase >= 1.0)
+      $fatal(1, "pclk_phase %f lies outside [0, 1)", pclk_phase);
     fork
       forever begin
         #(period_ns / 2.0);
         clk = ~clk;
       end
       begin
-        #(pclk_ns * 0.37);
+        #(pclk_ns * pclk_phase);
         pclk_fall_time = $realtime;
         forever begin
           #(pclk_ns / 2.0);
@@ -4001,7 +4005,7 @@ module spf_tb;
       traffic_process();
     join_none
     first_reset();
-    $display("test %s, seed %0d, clk %0.4f ns, pclk %0.3f ns", test_name, seed, period_ns, pclk_ns);
+    $display("test %s, seed %0d, clk %0.4f ns, pclk %0.3f ns at phase %0.4f", test_name, seed, period_ns, pclk_ns, pclk_phase);
 
     // a run may chain tests, with commas between their names
     begin
