@@ -11,6 +11,9 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 # Layout scripts take OpenROAD's commands; the log is written beside the database.
 PNR_CMD = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
+# The hand-off sessions time each gate input on its own, as sign-off does.
+PNR_MODEL_TIMING := tools/model_timing.tcl
+
 # Netlist run of the testbench with every net dumped, for power. The recipe
 # adds the dump's path, the sources and the plusargs.
 SIM_DUMP_CMD = $(SIM_TOOL) sim -nospecify --timescale $(BENCH_TIMESCALE) --threads $(THREADS) \
