@@ -564,13 +564,17 @@ HANDOFF_DB ?= $(FLOW_OUT)/final.odb
 HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
 HANDOFF_TREE ?= 1
 HANDOFF_ENV = $(FLOW_ENV) FLOW_FAST_LIBS= HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_DB=$(HANDOFF_DB) \
-	HANDOFF_TREE=$(HANDOFF_TREE)
+	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_TREE=$(HANDOFF_TREE) HANDOFF_TIMING=$(PNR_MODEL_TIMING)
 
-# $(call handoff_step,LOG,SETTINGS)
-handoff_step = $(HANDOFF_ENV) $(2) $(PNR_CMD) -log $(HANDOFF_OUT)/$(1).log flow/handoff.tcl > /dev/null \
+# The SPEF view, which the models are timed on, is extracted by OpenROAD as
+# sign-off extracts it. The layout tool's extraction differs from sign-off's.
+HANDOFF_RC_CMD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# $(call handoff_step,LOG,SETTINGS[,COMMAND])
+handoff_step = $(HANDOFF_ENV) $(2) $(or $(3),$(PNR_CMD)) -log $(HANDOFF_OUT)/$(1).log flow/handoff.tcl > /dev/null \
 	|| { grep -E '^(HANDOFF|FAULT|CHECK)' $(HANDOFF_OUT)/$(1).log; tail -5 $(HANDOFF_OUT)/$(1).log; exit 1; }
 
-handoff: $(MACRO_LIBS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) flow/handoff.tcl flow/gds_merge.py
+handoff: $(MACRO_LIBS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) flow/handoff.tcl flow/gds_merge.py $(PNR_MODEL_TIMING)
 	@$(call need,$(HANDOFF_DB),handoff)
 	@$(call need,$(HANDOFF_DEF),handoff)
 	@$(call need,$(dir $(HANDOFF_DB))spares.csv,handoff)
@@ -580,6 +584,7 @@ handoff: $(MACRO_LIBS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) flow/handoff.tc
 	@$(GDS_MERGE) --top $(TOP) --lef $(LEFS) --gds $(CELL_GDS) --def $(HANDOFF_DEF) --out $(HANDOFF_OUT)/$(TOP).gds \
 		> $(HANDOFF_OUT)/gds.log 2>&1 || { tail -5 $(HANDOFF_OUT)/gds.log; exit 1; }
 	@$(call handoff_step,layout,HANDOFF_STEP=layout)
+	@$(call handoff_step,parasitics,HANDOFF_STEP=parasitics FLOW_LIBS=,$(HANDOFF_RC_CMD))
 	@$(call handoff_step,sdc_func,HANDOFF_STEP=sdc HANDOFF_MODE=func)
 	@$(call handoff_step,sdc_shift,HANDOFF_STEP=sdc HANDOFF_MODE=shift)
 	@$(call handoff_step,model_slow,HANDOFF_STEP=model HANDOFF_CORNER=slow FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)")
@@ -589,8 +594,8 @@ handoff: $(MACRO_LIBS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) flow/handoff.tc
 		tclsh flow/check_log.tcl $(HANDOFF_OUT)/$$log.log || exit 1; done
 	@$(call handoff_step,check,HANDOFF_STEP=check FLOW_LIBS=)
 	@grep -h '^GDS' $(HANDOFF_OUT)/gds.log
-	@grep -hE '^(HANDOFF|CHECK)' $(HANDOFF_OUT)/layout.log $(HANDOFF_OUT)/sdc_*.log $(HANDOFF_OUT)/model_*.log \
-		$(HANDOFF_OUT)/check.log
+	@grep -hE '^(HANDOFF|CHECK)' $(HANDOFF_OUT)/layout.log $(HANDOFF_OUT)/parasitics.log $(HANDOFF_OUT)/sdc_*.log \
+		$(HANDOFF_OUT)/model_*.log $(HANDOFF_OUT)/check.log
 
 # The check of the views must fail on a database that they no longer match.
 handoff-check-bad: tests/cases/handoff_bad.tcl
@@ -615,7 +620,33 @@ handoff-pin-check-bad: scripts/compare_pins.py tests/cases/lef_move_pin.py $(PIN
 	@grep -E '^PINCHECK (FAIL|pin)' $(HANDOFF_OUT)/moved.log
 	@grep -q '^PINCHECK pin st0_data\[0\] differs' $(HANDOFF_OUT)/moved.log
 
-.PHONY: gds gds-check-bad handoff handoff-check-bad handoff-pin-check handoff-pin-check-bad
+# The minimum period of clk in each model must be the period less sign-off's
+# worst setup path between registers, register files and clock gates of clk at
+# that corner, within 5 ps. The models do not depend on the period, so either
+# speed grade's sign-off serves. The check must fail on a copy of the SS model
+# with release 3.0's 996.4 ps.
+MODEL_PERIOD_SIGNOFF ?= $(BUILD)/signoff/spf_1g
+MODEL_PERIOD_DIR ?= $(HANDOFF_OUT)
+MODEL_PERIOD_TOLERANCE_PS := 5
+# $(call model_period_check,SLOW_MODEL)
+model_period_check = python3 scripts/check_model_period.py --signoff $(MODEL_PERIOD_SIGNOFF) \
+	--tolerance-ps $(MODEL_PERIOD_TOLERANCE_PS) --corner slow SS $(1) \
+	--corner typical TT $(MODEL_PERIOD_DIR)/$(TOP)_typical.lib --corner fast FF $(MODEL_PERIOD_DIR)/$(TOP)_fast.lib
+
+model-period-check: scripts/check_model_period.py scripts/liberty_arcs.py
+	@$(call model_period_check,$(MODEL_PERIOD_DIR)/$(TOP)_slow.lib)
+
+model-period-check-bad: scripts/check_model_period.py scripts/liberty_arcs.py tests/cases/model_period_bad.py
+	@$(call need,$(MODEL_PERIOD_DIR)/$(TOP)_slow.lib,model-period-check-bad)
+	@mkdir -p $(HANDOFF_OUT)
+	@python3 tests/cases/model_period_bad.py $(MODEL_PERIOD_DIR)/$(TOP)_slow.lib $(HANDOFF_OUT)/$(TOP)_slow_bad.lib 996.4
+	@! $(call model_period_check,$(HANDOFF_OUT)/$(TOP)_slow_bad.lib) > $(HANDOFF_OUT)/model_period_bad.log
+	@cat $(HANDOFF_OUT)/model_period_bad.log
+	@grep -q '^PERIOD slow: clk minimum_period 996.4 ps .*, FAIL$$' $(HANDOFF_OUT)/model_period_bad.log
+	@tail -1 $(HANDOFF_OUT)/model_period_bad.log | grep -q '^PERIOD FAIL'
+
+.PHONY: gds gds-check-bad handoff handoff-check-bad handoff-pin-check handoff-pin-check-bad model-period-check \
+	model-period-check-bad
 
 # Pin table of the integration notes, from the pins as placed
 PIN_TABLE_DEF ?= $(FINAL_DEF)

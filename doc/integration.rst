@@ -90,18 +90,64 @@ up to 8.5 ps (``snp_rsp_ready``) and earlier APB outputs at FF
 release 2.1 below.
 
 The minimum period of the ``clk`` pin in the models follows the worst path
-inside the block, as the model's own session times it. It is 996.4 ps at SS,
-which leaves 3.6 ps to the 1 GHz period of 1000 ps and 114.7 ps to the
-900 MHz period of 1111.1 ps. At TT it is 778.4 ps and at FF 676.4 ps.
-Release 2.1's was 1075.8 ps at SS, inside 1111.1 ps only. Note that this
-session's setup slack at SS (3.6 ps, line ``HANDOFF slow setup WNS`` of
-``model_slow.log``) is far below sign-off's on the same database (table
-above). The session times the functional constraints with the layout tool's
-timer, which finds +27.3 ps on the same database with the layout's
-constraints (line ``FINAL slow`` of ``build/flow/6_final.log``), so the
-shortfall comes with the functional constraints in that timer. It has not
-been traced further. A top level that checks the period against the models at
-1 GHz therefore sees less margin than sign-off does.
+between registers inside the block, as the model's own session times it. In
+release 3.0's models (run ``release-3.0``) it is 996.4 ps at SS, 778.4 ps at
+TT and 676.4 ps at FF. Release 2.1's was 1075.8 ps at SS. The SS figure
+leaves 3.6 ps to the 1 GHz period, where sign-off finds +34.1 ps, so a top
+level that checks the period against 3.0's models sees 30.5 ps less margin
+than the block has. The session's worst path,
+``u_train.candidate_line[36]`` to ``u_candidate_queue.entry_line[87]``, has
++54.5 ps at that endpoint in sign-off.
+
+We traced the 30.5 ps to two differences between the model's session and
+sign-off. In run ``remodel-3.0`` we timed release 3.0's final database in the
+model's session with one of them changed at a time, and compared the path arc
+by arc with sign-off's timer on sign-off's inputs.
+
+* The layout tool's timer, unless told otherwise, times the inputs of a gate
+  that carry one signal as switching together, and adds delay for it.
+  Sign-off's timer times each input alone. With ``test_mode`` and
+  ``scan_en`` held at 0, as the functional constraints hold them, the layout
+  tool added 5 to 15 ps at five gates of the session's worst path
+  (``u_candidate_queue._5790_``, ``_5799_``, ``_5801_``, ``_5870_`` and
+  ``_7844_``), 50.4 ps in all. With the two inputs free, as the layout's own
+  constraints leave them, it added 5.2 ps at ``_7844_`` alone. That is why
+  the flow's final timing (+27.3 ps, line ``FINAL slow`` of
+  ``6_final.log``) and the same session with the layout's constraints
+  (+27.3 ps) stayed much closer to sign-off than the functional session.
+* The hand-off extracted its SPEF with the layout tool's extractor, which
+  reads 85.4 pF of wire where sign-off's extraction reads 77.8 pF. It takes
+  no cut resistance either, and setting sign-off's cut resistances before it
+  changed nothing. On the session's worst path the stages of the launching
+  clock and the data were up to 1.8 ps slower on that SPEF than on
+  sign-off's, 15.5 ps in all.
+
+.. csv-table:: Setup at SS on 3.0's final database, functional constraints without input drivers (ps, run ``remodel-3.0`` unless named)
+   :header: "Session", "Parasitics", "Gate inputs", "Worst setup", "At ``entry_line[87]``"
+
+   "Release 3.0's model session (also run ``release-3.0``)", "layout tool's", "switching together", "+3.6", "+3.6"
+   "", "layout tool's", "timed alone", "+27.4", "+42.5"
+   "", "sign-off's", "switching together", "+17.0", "+17.0"
+   "Corrected session", "sign-off's", "timed alone", "+34.1", "+54.5"
+   "Sign-off ``spf_1g``, run ``release-3.0``", "sign-off's", "timed alone", "+34.1", "+54.5"
+
+The hand-off now extracts the SPEF view from the final DEF as sign-off does,
+with sign-off's cut resistances and the kit's rules, and on 3.0's DEF the
+result equals sign-off's SS, TT and FF parasitics apart from the date line.
+The model sessions time each gate input alone. Run ``remodel-3.0`` wrote
+3.0's views again with ``make handoff`` from release 3.0's final database,
+and its models give ``clk`` a minimum period of 965.9 ps at SS, 773.7 ps at
+TT and 672.6 ps at FF. Sign-off's period less its worst setup path between
+registers of ``clk`` gives 965.9, 774.4 and 673.2 ps at 1 GHz (at TT and
+FF that path runs from ``u_pending_bank3`` to a clock gate's enable), and the
+same at 900 MHz, since the SS model written at 1111.1 ps has the same minimum
+period to 0.001 ps. The 0.7 ps left at TT lies in the delay of the clock
+buffer ``clkbuf_leaf_100_clk`` that feeds the register file
+``u_pending_bank3``, where the two timers differ. The 0.6 ps at FF was not
+traced. ``make model-period-check`` compares these figures at each corner and
+fails beyond 5 ps. The delivered 3.0 views are still those of run
+``release-3.0``, and a top level that checks the period against them has to
+allow for the 30.5 ps at SS.
 
 Release 2.1 was release 2.0's database with the repeated-line fix built from
 22 spare gates in metal only (``runs/eco_2_1.rst``). Release 3.0 has that rule
@@ -741,7 +787,9 @@ fails if its file is missing or empty.
        corner's cell libraries loaded, from the ``func`` constraints without
        the input drivers (kept beside them as ``spf_func_model.sdc``), at the
        1 GHz period that the Makefile sets by default (``CLK_PERIOD_PS`` of
-       1000). No model is written at 1111.1 ps, and a 900 MHz chip uses these
+       1000). The session times the SPEF view below, and each gate input
+       alone, as sign-off does. No model is written at 1111.1 ps, and a
+       900 MHz chip uses these
        three. Since every port is registered, no arc passes through a
        register-file macro. The writer leaves out exceptions that name a
        ``-to`` point (the bounds between ``clk`` and ``pclk``), so a port path
@@ -755,9 +803,12 @@ fails if its file is missing or empty.
    * - SPEF
      - ``spf.spef``
      - every corner
-     - The parasitics extracted from the routed layout. The kit's extraction
-       rules have one RC corner, so this one SPEF serves SS, TT and FF alike.
-       An open or a short in the routing stops the extraction.
+     - The parasitics of the routed layout, extracted from the final DEF by
+       OpenROAD as sign-off extracts them, with its cut resistances. The
+       kit's extraction rules have one RC corner, so this one SPEF serves SS,
+       TT and FF alike. An open or a short in the routing stops the layout
+       tool's own extraction, which checks the routed nets first and is not
+       kept.
    * - SDC
      - ``spf_func.sdc``, ``spf_shift.sdc``
      - ``func`` and ``shift``
@@ -786,6 +837,20 @@ The checks that ``make handoff`` makes are these:
   corner's model, read alone, with the database's ports, and checks that the
   SPEF names the design ``spf``.
 
+``make model-period-check`` reads the minimum period of ``clk`` in each
+model and the worst setup path of ``clk`` that starts at a register or a
+register file and ends at a register, a register file or a clock gate's
+enable, in the sign-off run at the same corner (``build/signoff/spf_1g``
+unless ``MODEL_PERIOD_SIGNOFF`` names another), and fails where the period
+less that path's slack is more than 5 ps off the model's, or where a model or
+a figure can't be read. Sign-off lists only the worst path into each
+endpoint, so an endpoint whose worst path starts at a port hides its register
+paths. At TT and FF this is so for 324 and 351 endpoints, and the check says
+so in a note. ``make model-period-check-bad`` sees it fail on a copy of the
+SS model with 3.0's 996.4 ps. On run ``remodel-3.0`` the check passed against
+both ``spf_1g`` and ``spf`` of run ``release-3.0``, and on 3.0's delivered
+models it fails at SS by 30.5 ps.
+
 ``make handoff-check-bad`` runs the check step on a database with an added
 port, ``rst_n`` turned into an output, a die one row taller and a reserved band
 over an M7 strap, and the step must fail. On 3.0's views (run
@@ -799,8 +864,8 @@ fail on a copy of 3.0's abstract with ``st0_data[0]`` moved by 0.1 µm.
 What is not checked: the pin shapes, layers and positions of the abstract
 against the DEF (only against release 1.0's table), that its obstructions
 cover the block's shapes, and its supply pins. The arcs of the models are not compared with the block's own
-timing, apart from the hold constraints noted above, and ``shift`` has no
-model. The netlists get no equivalence run, the SPEF no annotation count, and
+timing, apart from the hold constraints noted above and the minimum period of
+``clk``, and ``shift`` has no model. The netlists get no equivalence run, the SPEF no annotation count, and
 the GDS no DRC or LVS within ``make handoff``. The written SDC is not compared
 with the committed one.
 

@@ -5,7 +5,15 @@ set out $::env(HANDOFF_OUT)
 set step $::env(HANDOFF_STEP)
 file mkdir $out
 
-read_db $::env(HANDOFF_DB)
+# The parasitics step runs in OpenROAD, which reads the layout as DEF
+if {$step eq "parasitics"} {
+    foreach lef $::env(FLOW_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(HANDOFF_DEF)
+} else {
+    read_db $::env(HANDOFF_DB)
+}
 set block [ord::get_db_block]
 set top [$block getName]
 set spef [file join $out $top.spef]
@@ -46,6 +54,9 @@ proc routed_nets {} {
 proc read_mode {sdc} {
     global spef kit
     set ::clock_tree_built $::env(HANDOFF_TREE)
+    if {$::env(HANDOFF_TIMING) ne ""} {
+        source $::env(HANDOFF_TIMING)
+    }
     set routed [routed_nets]
     if {$routed} {
         read_spef $spef
@@ -138,17 +149,35 @@ switch $step {
         write_verilog -include_pwr_gnd [file join $out ${top}_pg.v]
         written [file join $out ${top}_pg.v]
 
-        # A design without signal wires, before routing, is extracted for
-        # its pins alone. Once it is routed, an open or a short stops the step.
+        # Once the design is routed, an open or a short stops the extraction
+        # here, and the parasitics step writes the view. A design without
+        # signal wires is extracted for its pins alone.
         set routed [routed_nets]
         set rules [file join $kit rcx_patterns.rules]
         if {$routed} {
-            puts "HANDOFF extraction of $routed routed nets"
+            puts "HANDOFF connections of $routed routed nets checked by extraction"
             extract_parasitics -ext_model_file $rules
         } else {
             puts "HANDOFF no signal net is routed, the parasitics hold the pins alone"
             extract_parasitics -ext_model_file $rules -allow_connection_faults
+            write_spef $spef
+            written $spef
         }
+    }
+    parasitics {
+        # Extraction as sign-off makes it, with its cut resistances in ohms
+        # (the kit's RC script, V9 as V8). The layout tool's own extraction
+        # takes no cut resistance and read 85.4 pF of wire on 3.0's layout
+        # where sign-off read 77.8 pF, 6.7 ps off the worst setup at SS.
+        if {![routed_nets]} {
+            puts "HANDOFF no signal net is routed, the layout step's parasitics stand"
+            exit 0
+        }
+        foreach {cut ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+            [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+        }
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [file join $kit rcx_patterns.rules]
         write_spef $spef
         written $spef
     }

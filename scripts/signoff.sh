@@ -28,7 +28,7 @@ step() {
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log" | sed 's/^/    /'
   fi
-  grep -E '^(CHECK|CLOCK|LAYOUT|LAYERS|SCAN|RESET|IR|FINAL|ECO|GDS|SIGNOFF|LIBERTY|PINCHECK|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
+  grep -E '^(CHECK|CLOCK|LAYOUT|LAYERS|SCAN|RESET|IR|FINAL|ECO|GDS|SIGNOFF|LIBERTY|PINCHECK|PERIOD|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
 }
 
 final="build/flow/final"
@@ -59,12 +59,14 @@ step ir_final_bad make ir-final-bad THREADS=4
 step ir_final_registrations make ir-final-registrations THREADS=4
 step ir_final_registrations_bad make ir-final-registrations-bad THREADS=4
 
-# Hand-off views from the final database, and their abstract against the
-# pin table
+# Hand-off views from the final database, their abstract against the pin
+# table and their minimum period against the 1 GHz sign-off
 step handoff make handoff THREADS=2
 step handoff_check_bad make handoff-check-bad THREADS=2
 step handoff_pin_check make handoff-pin-check
 step handoff_pin_check_bad make handoff-pin-check-bad
+step model_period_check make model-period-check
+step model_period_check_bad make model-period-check-bad
 step liberty_arcs make liberty-arcs LIBERTY_DOC=build/handoff/integration_liberty.rst
 step liberty_arcs_bad make liberty-arcs-bad
 
