@@ -33,6 +33,7 @@ package spf_ref_model_pkg;
     longint line;
     int     stream;
     longint source_cycle;
+    bit     before_strict;
   } candidate_t;
 
   typedef struct {
@@ -327,11 +328,33 @@ package spf_ref_model_pkg;
 
     // Candidates that no request has matched yet, in the stream table that has fewest
     function int unrequested();
-      int fewest = streams[0].candidates.size();
-      foreach (streams[h])
-        if (streams[h].candidates.size() < fewest)
-          fewest = streams[h].candidates.size();
+      int fewest = -1;
+      foreach (streams[h]) begin
+        int waiting = 0;
+        foreach (streams[h].candidates[i])
+          if (!streams[h].candidates[i].before_strict)
+            waiting++;
+        if (fewest < 0 || waiting < fewest)
+          fewest = waiting;
+      end
       return fewest;
+    endfunction
+
+    // Requests keep the candidates' order from here on. Candidates already waiting may still have
+    // been dropped by the block (a partial-tag match or no free way), so a request may pass them.
+    function void start_strict();
+      foreach (streams[h])
+        foreach (streams[h].candidates[i])
+          streams[h].candidates[i].before_strict = 1'b1;
+      strict_sequence = 1'b1;
+    endfunction
+
+    // Whether a request for candidate at passes one that strict order keeps
+    function bit passes_strict(spf_streams t, int at);
+      for (int i = 0; i < at; i++)
+        if (!t.candidates[i].before_strict)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // configuration changes
@@ -464,6 +487,7 @@ package spf_ref_model_pkg;
       c.line = line;
       c.stream = stream;
       c.source_cycle = cycle;
+      c.before_strict = 1'b0;
       t.candidates.push_back(c);
     endfunction
 
@@ -668,7 +692,7 @@ package spf_ref_model_pkg;
               at[h] = i;
               break;
             end
-          if (at[h] >= 0 && !(strict_sequence && at[h] != 0))
+          if (at[h] >= 0 && !(strict_sequence && passes_strict(streams[h], at[h])))
             kept++;
         end
         found = at[0];
@@ -684,7 +708,7 @@ package spf_ref_model_pkg;
                             first[0].line, first[0].stream));
         end else begin
           for (int h = streams.size() - 1; h >= 0; h--)
-            if (at[h] < 0 || (strict_sequence && at[h] != 0)) begin
+            if (at[h] < 0 || (strict_sequence && passes_strict(streams[h], at[h]))) begin
               streams.delete(h);
               at.delete(h);
             end

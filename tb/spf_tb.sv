@@ -654,7 +654,19 @@ module spf_tb;
   // completes and open again once the new value has crossed, so every store trains under a known
   // value while snoops, grants and requests go on.
   task automatic write_seq_only(bit value);
+    int guard = 0;
     seq_only_written = value;
+
+    // The lanes' ready may stay low for any number of cycles, so a store that the lanes already
+    // offer is taken before the write starts rather than in the four cycles before it completes.
+    lanes_closed = 1'b1;
+    while (st0_valid || st1_valid) begin
+      tick();
+      if (++guard > 5000) begin
+        fail("an offered store was not accepted before a CTRL write");
+        break;
+      end
+    end
     fork
       apb_write(A_CTRL, ctrl_word(cfg_written));
       begin
@@ -715,12 +727,33 @@ module spf_tb;
 
   // resets
 
+  // A reset edge in the instant of a clk edge races that edge's port checks, so resets change
+  // at least a tenth of a period away from the rising edges. The half periods are rounded to the
+  // time precision, so the edges are taken as simulated.
+  real clk_rise_time = 0.0;
+  real clk_rise_period = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  task automatic clear_of_clk_edge();
+    real offset = $realtime - clk_rise_time;
+    real margin = 0.1 * clk_rise_period;
+    if (offset < margin)
+      #(margin - offset);
+    else if (offset > clk_rise_period - margin)
+      #(clk_rise_period + margin - offset);
+  endtask
+
   task automatic first_reset();
     rst_n = 1'b0;
     preset_n = 1'b0;
     #(pclk_ns * 3.3);
     preset_n = 1'b1;
     #(period_ns * 7.4);
+    clear_of_clk_edge();
     rst_n = 1'b1;
     wait_cycles(8);
     started = 1'b1;
@@ -1683,7 +1716,7 @@ module spf_tb;
     l2_latency_max = 16;
 
     // two interleaved streams on pages of one half, lanes swapped halfway, then back to back
-    model.strict_sequence = 1'b1;
+    model.start_strict();
     pa = fresh_page(0);
     pb = fresh_page(0);
     base = cyc + 4;
@@ -2562,7 +2595,7 @@ module spf_tb;
     page[0] = fresh_page(0);
     page[1] = fresh_page(1);
     page[2] = fresh_page(0);
-    model.strict_sequence = 1'b1;
+    model.start_strict();
     for (int phase = 0; phase < 8; phase++) begin
       case (phase)
         1: c.threshold = 0;
@@ -2753,7 +2786,7 @@ module spf_tb;
     apply_config(CFG_DEFAULT);
     apb_expect(A_DETECT, 32'h0000_0802, "DETECT written with bit 1 set");
     apb_expect(A_CTRL, 32'h0000_0001, "CTRL after DETECT was written with bit 1 set");
-    model.strict_sequence = 1'b1;
+    model.start_strict();
     expect_default_training("after DETECT was written with bit 1 set");
     expect_default_training("after DETECT was written with bit 1 set", 50, -2);
 
@@ -3080,7 +3113,7 @@ module spf_tb;
     if (!seq_only_written)
       write_seq_only(1'b1);
     release_pending();
-    model.strict_sequence = 1'b1;
+    model.start_strict();
     for (int k = 0; k < 4; k++) begin
       page = fresh_page(k % 2);
       mark = l2_log.size();
@@ -3243,7 +3276,7 @@ module spf_tb;
     if (!seq_only_written)
       write_seq_only(1'b1);
     release_pending();
-    model.strict_sequence = 1'b1;
+    model.start_strict();
 
     // one lane, ascending and descending
     page = fresh_page(0);
@@ -3322,7 +3355,7 @@ module spf_tb;
     if (seq_only_written)
       write_seq_only(1'b0);
     release_pending();
-    model.strict_sequence = 1'b1;
+    model.start_strict();
 
     // setup without the bit
     train_lines(page_b1, '{10, 13, 16});
@@ -3831,10 +3864,12 @@ module spf_tb;
 
     // both resets, in the round's order
     if (round == 0) begin
+      clear_of_clk_edge();
       rst_n = 1'b0;
       #(pclk_ns * 1.3);
       preset_n = 1'b0;
       #(pclk_ns * 3.2);
+      clear_of_clk_edge();
       rst_n = 1'b1;
       #(pclk_ns * 2.7);
       preset_n = 1'b1;
@@ -3843,10 +3878,12 @@ module spf_tb;
       #(pclk_ns * 0.4);
       preset_n = 1'b0;
       #(pclk_ns * 1.6);
+      clear_of_clk_edge();
       rst_n = 1'b0;
       #(pclk_ns * 3.1);
       preset_n = 1'b1;
       #(pclk_ns * 2.4);
+      clear_of_clk_edge();
       rst_n = 1'b1;
     end
 
