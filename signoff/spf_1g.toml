@@ -23,3 +23,10 @@ sdc = ["constraints/spf_shift.sdc"]
 [[fault]]
 patch = "tests/cases/fault_seq_only_pair_split.patch"
 fails = "bench"
+
+# The issue unit drops a candidate that no rule lets it drop. Strict order in
+# the testbench's directed cases must still catch it, now that requests may
+# pass the candidates that were waiting when strict order began.
+[[fault]]
+patch = "tests/cases/fault_issue_drop_unmatched.patch"
+fails = "bench"
