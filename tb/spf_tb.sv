@@ -3097,6 +3097,77 @@ module spf_tb;
     expect_config(CFG_DEFAULT, what);
   endtask
 
+  // A candidate that the issue unit drops by its partial tag, left waiting when strict order
+  // starts. The alias page differs from the held page in line bit 11, so it trains another stream
+  // set but shares pending sets and partial tags with it, and in line bit 38, which no fresh page
+  // sets. Its store at line 9 emits 10, which is requested, and 11, which meets the held page's
+  // pending line 11 and is dropped. No request passes it before a stream on a third page starts
+  // strict order, and its requests must not be judged to skip it.
+  task automatic match_drop_before_strict();
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = "candidate dropped by partial tag before strict order";
+    longint held = fresh_page(0);
+    longint alias_page = held ^ (longint'(1) << 5) ^ (longint'(1) << 32);
+    longint page = fresh_page(1);
+    longint dropped = line_of(alias_page, 11);
+    longint counts_before[20];
+    longint counts_after[20];
+    longint moved[20];
+    longint started_at;
+    int mark;
+    int expected[$];
+    c.threshold = 0;
+    c.degree2 = 1'b1;
+    apply_config(c);
+    settle_requests();
+    read_counters(counts_before);
+    mark = l2_log.size();
+
+    // lines 11 and 12 of the held page pending
+    void'(store_at(0, line_of(held, 10), cyc + 2));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+    if (!model.is_pending(line_of(held, 11)) || !model.is_pending(line_of(held, 12)))
+      fail($sformatf("%s: lines 11 and 12 of page %h are not pending", what, held));
+
+    // alias stream: 10 requested, 11 dropped
+    void'(store_at(0, line_of(alias_page, 9), cyc + 2));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    foreach (model.streams[h])
+      if (model.streams[h].candidates.size() != 1 || model.streams[h].candidates[0].line != dropped)
+        fail($sformatf("%s: %0d candidates wait in the model, expected only line %h", what,
+                       model.streams[h].candidates.size(), dropped));
+
+    // strict order on a stream of the other half
+    model.start_strict();
+    started_at = cyc;
+    void'(store_at(1, line_of(page, 10), cyc + 2));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+    read_counters(counts_after);
+    model.check_emission(counts_after, what);
+    $display("%s: line %h dropped, strict order from cycle %0d", what, dropped, started_at);
+
+    expected = '{11, 12};
+    expect_page_requests(held, mark, expected, $sformatf("%s, held page", what));
+    expected = '{10};
+    expect_page_requests(alias_page, mark, expected, $sformatf("%s, alias page", what));
+    expected = '{11, 12};
+    expect_page_requests(page, mark, expected, $sformatf("%s, strict page", what));
+    foreach (moved[i])
+      moved[i] = counts_after[i] - counts_before[i];
+    if (moved[C_EMITTED] != 6 || moved[C_DROP_MATCH] != 1 || moved[C_DROP_NO_WAY] != 0 || moved[C_REQUESTS] != 5)
+      fail($sformatf("%s: %0d emitted, %0d dropped by match, %0d dropped for no way and %0d requested, expected 6, 1, 0 and 5",
+                     what, moved[C_EMITTED], moved[C_DROP_MATCH], moved[C_DROP_NO_WAY], moved[C_REQUESTS]));
+    model.strict_sequence = 1'b0;
+    release_pending();
+  endtask
+
   // Merged pairs under seq_only, one store of each a line from the last line and the other two
   // lines away or on the last line, in both orders and both directions. Each stream is set up by
   // single stores, whose requests are granted and released before the pair.
@@ -3183,6 +3254,7 @@ module spf_tb;
     store_gap_pct = 0;
     req_ready_pct = 100;
     rsp_ready_pct = 100;
+    match_drop_before_strict();
     seq_only_pairs();
 
     c.degree2 = 1'b1;
