@@ -523,6 +523,31 @@ GDS_MERGE = $(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.
 # $(call need,FILE,TARGET): stop when an input is missing
 need = test -f $(1) || { echo "$(2): $(1) is missing"; exit 1; }
 
+# Release 3.0's final DEF, whose masks are made. The rebuilt layout must equal
+# it byte for byte, and the check must fail on a copy with one cell moved.
+BASE_DEF_SHA256 := 1ca7cbf65cac1ed46a838fe4a7cf440bd35e5c8307f23dd926d143b90c70ed9d
+BASE_DEF ?= $(FINAL_DEF)
+
+base-def-check:
+	@$(call need,$(BASE_DEF),base-def-check)
+	@sha=$$(sha256sum $(BASE_DEF) | cut -d ' ' -f 1); \
+	if [ "$$sha" = "$(BASE_DEF_SHA256)" ]; then \
+		echo "CHECK PASS: $(BASE_DEF) equals release 3.0's final DEF (sha256 $$sha)"; \
+	else \
+		echo "CHECK FAIL: $(BASE_DEF) has sha256 $$sha, release 3.0's final DEF $(BASE_DEF_SHA256)"; exit 1; \
+	fi
+
+base-def-check-bad:
+	@$(call need,$(BASE_DEF),base-def-check-bad)
+	@mkdir -p $(BUILD)/checks
+	@awk '!moved && match($$0, / PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
+		$$0 = substr($$0, 1, RSTART + 9) (x + 54) substr($$0, RSTART + RLENGTH - 1); moved = 1 } { print }' \
+		$(BASE_DEF) > $(BUILD)/checks/moved_cell.def
+	@! cmp -s $(BASE_DEF) $(BUILD)/checks/moved_cell.def || { echo "base-def-check-bad: the copy was not changed"; exit 1; }
+	@! $(MAKE) -s base-def-check BASE_DEF=$(BUILD)/checks/moved_cell.def
+
+.PHONY: base-def-check base-def-check-bad
+
 # The GDS and the hand-off views are taken from the layout as it stands, and
 # never start the flow.
 gds: flow/gds_merge.py
@@ -752,19 +777,21 @@ layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad.tcl
 
 .PHONY: layout-check layout-check-bad
 
-# Port arcs of the hand-off models against release 2.1's
-# Release 2.1's hand-off views (run release-2.1) are not kept in the
-# repository, so runs/liberty_arcs_2_1.csv holds their arcs as the baseline.
-# An arc in one release only fails, and a difference is listed in the notes.
+# Port arcs of the hand-off models against release 3.0's
+# The baseline is release 3.0's final database modelled by the corrected
+# hand-off step (run remodel-3.0), so that the comparison shows what 3.1
+# moves and not what the correction of the step moved. Hand-off views are not
+# kept in the repository, so runs/liberty_arcs_3_0.csv holds their arcs. An
+# arc in one release only fails, and a difference is listed in the notes.
 LIBERTY_NEW_DIR ?= $(HANDOFF_OUT)
-LIBERTY_BASE_NAME := 2.1
-LIBERTY_NEW_NAME ?= 3.0
+LIBERTY_BASE_NAME := 3.0
+LIBERTY_NEW_NAME ?= 3.1
 LIBERTY_NEW_SOURCE ?=
 LIBERTY_OUT ?= $(HANDOFF_OUT)
 LIBERTY_DOC ?= doc/integration_liberty.rst
 LIBERTY_CHANGES ?= $(LIBERTY_OUT)/liberty_changes.csv
 LIBERTY_TOLERANCE_PS ?= 1.0
-LIBERTY_BASE := runs/liberty_arcs_2_1.csv
+LIBERTY_BASE := runs/liberty_arcs_3_0.csv
 LIBERTY_LIBS = $(foreach corner,slow typical fast,$(LIBERTY_NEW_DIR)/$(TOP)_$(corner).lib)
 LIBERTY_ARCS = python3 scripts/liberty_arcs.py
 

@@ -35,6 +35,8 @@ final="build/flow/final"
 
 # Layout to GDS, and the whole sign-off run of both speed grades on it
 step final make final THREADS="$threads"
+step base_def_check make base-def-check
+step base_def_check_bad make base-def-check-bad
 step signoff_1g signoff run signoff/spf_1g.toml ${SIGNOFF_ARGS:-}
 step signoff signoff run signoff/spf.toml ${SIGNOFF_ARGS:-}
 
