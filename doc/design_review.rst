@@ -739,3 +739,78 @@ and at 1.0 ns. R30-1 to R30-5 are the findings on its plan.
        which the block does not read.
      - ``runs/timing_1g_before.rst`` (every port at 1.0 ns) and the port
        budgets of ``spf_1g``'s timing check.
+
+Release 3.1 plan
+----------------
+
+Release 3.1 keeps 3.0's final database and closes what 3.0 left open on the
+testbench and the timing models: the seed-11 failure at 1.1111 ns, the ageing
+case and the pair-split fault that only 1.0 ns reached, and the SS model's
+minimum period. R31-1 to R31-5 are the findings on its plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R31-1
+     - The testbench starts ``pclk`` at 0.37 of its period, and the clocks'
+       ratio is 9.00009 at 1.1111 ns and exactly 10 at 1.0 ns, so further
+       seeds replay the same two phase histories. A crossing fault then never
+       shows at 1.0 ns, and a merged pair placed in the cycle of a clearing
+       ``CTRL`` write moves with the phase and the period.
+     - high
+     - The regression also runs at ``pclk`` periods off the integer ratio
+       (9.95 to 10.08 ns), with the start phase drawn from the seed
+       (``+pclk_phase``), and records the phase of each failure. The pair
+       case puts pairs two lines apart into every cycle across the whole
+       crossing window.
+     - ``make regression`` and its record (``runs/regression_3_0.rst``), and
+       ``fault_seq_only_pair_split`` caught by both configurations.
+   * - R31-2
+     - A timing-model fix in the shared functional constraints would change
+       the netlist that synthesis and the floorplan build, so the release run
+       would rebuild a 3.0 that differs from the masks, and the port-arc
+       comparison would mix the model's correction with any fix.
+     - high
+     - The model fix stays in the hand-off step. A release step fails unless
+       the rebuilt final DEF equals 3.0's (SHA-256 1ca7cbf65cac), and the
+       arc baseline is 3.0's database modelled again by the corrected step.
+     - ``make base-def-check`` (and its bad case) in the release run, and the
+       arc comparison in ``doc/integration.rst``.
+   * - R31-3
+     - Comparing each corner's minimum period with sign-off's worst path
+       cannot pass, since the minimum period follows register paths and
+       sign-off's worst ``func`` path at TT and FF is a snoop input.
+     - medium
+     - Each corner's minimum period is compared with the period less
+       sign-off's worst ``clk`` register-to-register path at that corner,
+       within 5 ps. Had the cause not been removable, the check would stay in
+       and fail, with both figures listed as open.
+     - ``make model-period-check``, which fails on a copy of the SS model
+       with 996.4 ps.
+   * - R31-4
+     - The design JSON already lists the twelve runs that sign-off allows, so
+       a configured seed 11 would be a thirteenth run and fail the design
+       check everywhere. The regression is 12 runs a seed, not 16.
+     - medium
+     - Every new case goes into an existing run, all runs stay within the
+       40 seconds, and faults, mutants and coverage run again after the
+       cases land, because the random streams after them shift.
+     - The design and bench checks of both configurations in CI, and the
+       release run's coverage, mutants and faults.
+   * - R31-5
+     - A metal-only fix at 1 GHz has little room. 3.0's leakage recovery left
+       most paths near 40 ps at SS, a spare stage with its wire costs 90 to
+       130 ps, a Vt swap changes the implant masks, and a fix with new cells
+       fails both ECO configurations' zero-cell goals.
+     - medium
+     - The spare stages and hops of a fix are counted against the slack of
+       its cone before the edit, and no Vt changes. The diagnosis found no
+       RTL fault (``runs/regression_3_0.rst``), so release 3.1 has no ECO and
+       this case did not arise.
+     - The diagnosis record; no ECO database exists in 3.1.
