@@ -19,3 +19,16 @@ sdc = ["constraints/spf_shift.sdc"]
 [[fault]]
 patch = "tests/cases/fault_issue_drop_unmatched.patch"
 fails = "bench"
+
+# The second store of a merged pair takes seq_only from a cycle earlier. The
+# testbench's merged pairs across a clearing CTRL write catch it at both
+# periods, so both configurations list it.
+[[fault]]
+patch = "tests/cases/fault_seq_only_pair_split.patch"
+fails = "bench"
+
+# A sweep visit that finds two aged ways in its set frees neither, so the
+# ageing case of two ways of one set must see lines that never age out.
+[[fault]]
+patch = "tests/cases/fault_age_two_ways_stuck.patch"
+fails = "bench"

@@ -13,13 +13,9 @@ vars = { CLK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/spf_shift.sdc"]
 
-# A fault of the 1 GHz grade alone
-# The testbench's live CTRL write catches this one at 1.0 ns in the seed-10
-# run. At 1.1111 ns it meets no merged pair whose second store lies two lines
-# or more from the first, the only case in which the stale value shows under
-# release 2.1's rule (seeds 10, 13, 14, 15 and 16 tried; seed 11 fails on the
-# clean RTL at that period), and the testbench is locked, so spf does not
-# list it. Release 2.1's configuration did not list it either.
+# The second store of a merged pair takes seq_only from a cycle earlier. The
+# testbench's merged pairs across a clearing CTRL write catch it at both
+# periods, so both configurations list it.
 [[fault]]
 patch = "tests/cases/fault_seq_only_pair_split.patch"
 fails = "bench"
@@ -29,4 +25,10 @@ fails = "bench"
 # pass the candidates that were waiting when strict order began.
 [[fault]]
 patch = "tests/cases/fault_issue_drop_unmatched.patch"
+fails = "bench"
+
+# A sweep visit that finds two aged ways in its set frees neither, so the
+# ageing case of two ways of one set must see lines that never age out.
+[[fault]]
+patch = "tests/cases/fault_age_two_ways_stuck.patch"
 fails = "bench"

@@ -2754,6 +2754,68 @@ module spf_tb;
       l2_open.delete();
       l2_open.push_back(kept);
     end
+
+    // Two ways of one set reserved in one epoch. A store on each of two fresh pages of half 1 asks
+    // for lines x + 1 and x + 2 of both, which gives each of those sets two ways within a few
+    // cycles. A second group follows 16 cycles later, and no epoch boundary can split both groups.
+    begin
+      int open = l2_open.size();
+      longint page[4];
+      longint expected[$];
+      longint first[2] = '{1 << 30, 1 << 30};
+      longint last[2] = '{0, 0};
+      request_t made[$];
+      int answers[$];
+      bit same;
+      release_pending();
+      start = cyc + 2;
+      for (int i = 0; i < 4; i++) begin
+        page[i] = fresh_page(1);
+        void'(store_at(i % 2, line_of(page[i], 8 + 16 * (i / 2)), start + 16 * (i / 2)));
+        for (int k = 1; k <= 2; k++)
+          expected.push_back(line_of(page[i], 8 + 16 * (i / 2) + k));
+      end
+      wait_stores_idle(10);
+      wait_request_quiet(30, 1000);
+      for (int i = open; i < l2_open.size(); i++)
+        made.push_back(l2_open[i]);
+      while (l2_open.size() > open)
+        void'(l2_open.pop_back());
+      same = made.size() == expected.size();
+      foreach (made[i]) begin
+        int group = (made[i].line & 63) > 16 ? 1 : 0;
+        int found = 0;
+        foreach (expected[k])
+          if (expected[k] == made[i].line)
+            found++;
+        if (found != 1)
+          same = 1'b0;
+        if (made[i].cycle < first[group])
+          first[group] = made[i].cycle;
+        if (made[i].cycle > last[group])
+          last[group] = made[i].cycle;
+      end
+      if (!same || last[0] - first[0] > 5 || last[1] - first[1] > 5 || first[1] <= last[0] || last[1] - first[0] >= 64)
+        fail($sformatf("two ways a set: %0d requests at cycles %0d to %0d and %0d to %0d, expected the 8 lines in two groups of up to 6 cycles within 64",
+                       made.size(), first[0], last[0], first[1], last[1]));
+      foreach (made[i])
+        grant_at(made[i].tag, made[i].line, 0, cyc + 2 + i);
+      wait_cycles(20);
+      read_counters(prior);
+
+      // past the model's bound of the age limit and a whole sweep
+      wait_until(last[1] + 800);
+      foreach (made[i])
+        answers.push_back(snoop_at(made[i].line, cyc + 2 + i));
+      wait_snoops_idle();
+      foreach (answers[i])
+        if (snoop_result[answers[i]] != 0)
+          fail($sformatf("two ways a set: line %h answered %0d after its age limit, expected miss", made[i].line,
+                         snoop_result[answers[i]]));
+      read_counters(value);
+      if (value[C_AGED] - prior[C_AGED] != made.size())
+        fail($sformatf("two ways a set: %0d lines aged out, expected %0d", value[C_AGED] - prior[C_AGED], made.size()));
+    end
     c.max_age = 0;
     apply_config(c);
     finish_test();
@@ -2990,13 +3052,13 @@ module spf_tb;
     return line;
   endfunction
 
-  // A pair of stores every third cycle, in different halves, or a merged pair every cycle, two
-  // lines apart on one page of stream 0 or 2 in turn
+  // A pair of stores every third cycle, in different halves, or a merged pair every other cycle,
+  // two lines apart on one page of stream 0 or 2 in turn
   function automatic void live_stores(longint from, int pairs, bit merged);
     for (int i = 0; i < pairs; i++)
       if (merged) begin
-        void'(store_at(0, live_line(2 * (i % 2)), from + i));
-        void'(store_at(1, live_line(2 * (i % 2)), from + i));
+        void'(store_at(0, live_line(2 * (i % 2)), from + 2 * i));
+        void'(store_at(1, live_line(2 * (i % 2)), from + 2 * i));
       end else begin
         void'(store_at(0, live_line(i % 2), from + 3 * i));
         void'(store_at(1, live_line(2 + i % 2), from + 3 * i));
@@ -3018,6 +3080,15 @@ module spf_tb;
     read_counters(value);
     model.check_emission(value, what);
   endtask
+
+  // Acceptance cycle of the first store of the last crossing that may have met the new values
+  function automatic longint switch_cycle();
+    int first = crossing_stores;
+    foreach (model.streams[h])
+      if (model.streams[h].switch_store < first)
+        first = model.streams[h].switch_store;
+    return first < crossing_stores ? model.crossing_cycles[first] : cyc;
+  endfunction
 
   // Which stores of the crossing met the new values, as far as the requests and counters tell
   function automatic void report_crossing(string what, string since, longint at);
@@ -3043,22 +3114,95 @@ module spf_tb;
              model.streams.size());
   endfunction
 
-  // CTRL.seq_only written while pairs of stores go on. With a merged pair in every cycle, one of
-  // them meets the cycle in which the core takes the new value, and both its stores must train
-  // under the same one. A DETECT write of the same value, with bit 1 set, comes well ahead and
+  // Order of the edges of both clocks over nine pclk edges, the first at the given offset after a
+  // clk edge: the clk edges up to each pclk edge, and whether one falls on it
+  function automatic string edge_order(longint offset, longint clk_ps, longint pclk_ps);
+    string order = "";
+    for (int j = 0; j < 9; j++)
+      order = $sformatf("%s %0d%s", order, (offset + j * pclk_ps) / clk_ps,
+                        (offset + j * pclk_ps) % clk_ps == 0 ? "=" : "");
+    return order;
+  endfunction
+
+  // The nearest that those pclk edges come to a clk edge
+  function automatic longint edge_margin(longint offset, longint clk_ps, longint pclk_ps);
+    longint margin = clk_ps;
+    for (int j = 0; j < 9; j++) begin
+      longint at = (offset + j * pclk_ps) % clk_ps;
+      if (at < margin)
+        margin = at;
+      if (clk_ps - at < margin)
+        margin = clk_ps - at;
+    end
+    return margin;
+  endfunction
+
+  // Merged pairs are accepted every other cycle at most, since each puts two stores into one half
+  // of the consume check, and the core takes a new value in one cycle. Each merged case therefore
+  // writes CTRL one pclk period after an edge with the same order of clock edges as the first
+  // case's, so the value arrives the same number of cycles after that edge, and the second case
+  // puts its pairs in the cycles that the first left empty. The first case takes an edge that
+  // keeps a tenth of a clk period from every clk edge, if one comes within 32 tries. Returns the
+  // last clk edge before the pclk edge.
+  string merged_order = "";
+  int    merged_cases = 0;
+
+  task automatic wait_merged_edge(output longint base);
+    longint clk_ps = longint'(cycle_ns * 1000.0);
+    longint pclk_ps;
+    longint offset;
+    real    previous;
+    string  order;
+    int     tries = 0;
+    @(posedge pclk);
+    previous = $realtime;
+    forever begin
+      @(posedge pclk);
+      pclk_ps = longint'(($realtime - previous) * 1000.0);
+      previous = $realtime;
+      offset = longint'(($realtime - last_edge_time) * 1000.0) % clk_ps;
+      order = edge_order(offset, clk_ps, pclk_ps);
+      tries++;
+      if (merged_order == "" && (edge_margin(offset, clk_ps, pclk_ps) >= clk_ps / 10 || tries >= 32))
+        merged_order = order;
+      if (order == merged_order)
+        break;
+      if (tries > 1000) begin
+        fail($sformatf("no pclk edge in %0d with the clock edge order%s of the first merged case", tries, merged_order));
+        break;
+      end
+    end
+    base = last_edge_time > $realtime - 0.0005 ? cyc - 1 : cyc;
+  endtask
+
+  // CTRL.seq_only written while pairs of stores go on, a pair every third cycle or a merged pair
+  // every other cycle. A DETECT write of the same value, with bit 1 set, comes well ahead and
   // must leave the bit alone. It reloads the core's configuration, so it stays clear of the CTRL
   // write's crossing, where it would hide a late load.
   task automatic live_ctrl_write(bit value, bit merged, string what);
-    int step = merged ? 1 : 3;
     longint from;
+    longint base;
     longint written;
+    longint switched;
+    int parity = merged_cases % 2;
+    int ids;
     release_pending();
     live_streams();
     from = cyc + 4;
-    live_stores(from, merged ? 240 : 84, merged);
-    wait_until(from + step * 4);
-    apb_write(A_DETECT, detect_word(cfg_written));
-    wait_until(from + 108);
+    if (merged) begin
+      wait_until(from);
+      apb_write(A_DETECT, detect_word(cfg_written));
+      wait_cycles(crossing_cycles() + 1);
+      wait_merged_edge(base);
+      ids = item_next;
+      live_stores(base + 4 + parity, 56, 1'b1);
+      merged_cases++;
+    end else begin
+      live_stores(from, 84, 1'b0);
+      wait_until(from + 12);
+      apb_write(A_DETECT, detect_word(cfg_written));
+      wait_until(from + 108);
+    end
     seq_only_written = value;
     apb_write(A_CTRL, ctrl_word(cfg_written));
     written = cyc;
@@ -3067,6 +3211,16 @@ module spf_tb;
     live_settle(what);
     report_crossing(what, "the CTRL write", written);
     apb_expect(A_CTRL, ctrl_word(cfg_written), what);
+
+    // the pairs up to the first that met the new value came as offered
+    if (merged) begin
+      switched = switch_cycle();
+      for (int i = 0; i < 56 && base + 4 + parity + 2 * i <= switched; i++)
+        if (store_accepted[ids + 2 * i] != base + 4 + parity + 2 * i ||
+            store_accepted[ids + 2 * i + 1] != base + 4 + parity + 2 * i)
+          fail($sformatf("%s: the merged pair offered at cycle %0d was accepted at %0d and %0d", what,
+                         base + 4 + parity + 2 * i, store_accepted[ids + 2 * i], store_accepted[ids + 2 * i + 1]));
+    end
   endtask
 
   // An APB reset of four pclk cycles with seq_only set and pairs of stores going on
@@ -3261,7 +3415,9 @@ module spf_tb;
     apply_config(c);
     live_ctrl_write(1'b0, 1'b0, "seq_only cleared with stores going on");
     live_ctrl_write(1'b1, 1'b0, "seq_only set with stores going on");
-    live_ctrl_write(1'b0, 1'b1, "seq_only cleared with merged pairs every cycle");
+    live_ctrl_write(1'b0, 1'b1, "seq_only cleared with merged pairs every other cycle");
+    write_seq_only(1'b1);
+    live_ctrl_write(1'b0, 1'b1, "seq_only cleared again with merged pairs in the cycles between");
     live_apb_reset(1'b1, "APB reset with seq_only set and stores going on, odd configuration writes");
     live_apb_reset(1'b0, "APB reset with seq_only set and stores going on, even configuration writes");
     finish_test();
