@@ -6,10 +6,54 @@ chip carries 96 copies of it, one per core. Every copy is the same hardened
 block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
 what the chip around the block has to do. The measured figures here are those
-of release 3.0's final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``)
-and of its release run ``release-3.0``, which signed it off at both speed
-grades, ran the project's own checks on it and wrote the hand-off views with
-``make handoff``, unless another run or release is named.
+of release 3.0's final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``),
+which release 3.1 keeps unchanged, and of the release runs ``release-3.0`` and
+``release-3.1``, which signed it off at both speed grades, ran the project's
+own checks on it and wrote the hand-off views with ``make handoff``, unless
+another run or release is named. The timing models and the SPEF view are
+those of ``release-3.1``.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's final database, rebuilt from the same inputs
+and equal to it byte for byte (final DEF SHA-256 1ca7cbf65cac, checked by
+``make base-def-check`` in the release run ``release-3.1``). The outline,
+pins, abstract, netlists, GDS, constraints and function are those of 3.0, and
+software sees no change. The testbench and its reference model were
+corrected after a seed and clock regression (``runs/regression_3_0.rst``), and
+no failure was traced to the RTL, so no mask changes. What is new for the top
+level is the timing views.
+
+The timing models and the SPEF view are timed as sign-off times the layout
+(section Release 3.0 below, on the minimum period). Run ``remodel-3.0`` wrote
+3.0's views again with the corrected hand-off step, and the port-arc baseline
+of 3.1 is that re-model, so ``doc/integration_liberty.rst`` shows what 3.1
+itself moves: no port arc by more than 1 ps and no pin capacitance by more
+than 0.01 fF, since the database is the same. The correction alone moved 2,908 of the 4,338 port arcs by more than 1 ps against
+the views that 3.0 delivered (run ``release-3.0``), and the capacitance of
+954 of the 1,257 pins by more than 0.01 fF (by -0.07 to +0.11 fF). A top
+level that took 3.0's views should take 3.1's, whose figures follow.
+
+Most arcs moved in the top level's favour. Setup constraints fell on 247,
+224 and 209 arcs at SS, TT and FF, by up to 29.2 ps (``apb_psel`` at SS),
+and late clock-to-output delays fell on 252, 245 and 235 arcs, by up to
+19.1 ps (``l2_req_data[8]`` at SS). The top level has to absorb these:
+
+.. csv-table:: Arcs that the correction moved against the top level by more than 1 ps (run ``remodel-3.0`` against ``release-3.0``)
+   :header: "Arcs", "SS", "TT", "FF", "Largest move (SS, TT, FF)"
+
+   "Hold constraints that rose", 127, 94, 76, "+8.3 ps (``l2_fill_data[16]``), +5.3 ps (``l2_fill_data[16]``), +3.9 ps (``l2_fill_data[42]``)"
+   "Setup constraints that rose", 46, 23, 6, "+3.1, +2.6 and +2.0 ps (``l2_fill_data[32]``)"
+   "Early clock-to-output delays that fell", 253, 246, 234, "-19.1, -12.2 and -8.4 ps (``l2_req_data[8]``)"
+
+The minimum period of ``clk`` is now 965.9 ps at SS, 773.7 ps at TT and
+672.6 ps at FF (30.5, 4.7 and 3.8 ps less than 3.0's views), and that of
+``pclk`` 913.6, 615.2 and 452.5 ps (22.6, 14.3 and 10.3 ps less). The
+insertion delays of both clocks moved by 2.8 ps at most. Every input still
+meets hold in the model sessions at every corner, and the smallest margins
+are at FF: ``st1_*`` 10.4 ps, ``scan_in[6:0]`` 10.5 ps, ``st0_*`` 11.0 ps and
+``snp_req_*`` 11.1 ps.
 
 Release 3.0
 -----------
@@ -145,9 +189,9 @@ period to 0.001 ps. The 0.7 ps left at TT lies in the delay of the clock
 buffer ``clkbuf_leaf_100_clk`` that feeds the register file
 ``u_pending_bank3``, where the two timers differ. The 0.6 ps at FF was not
 traced. ``make model-period-check`` compares these figures at each corner and
-fails beyond 5 ps. The delivered 3.0 views are still those of run
-``release-3.0``, and a top level that checks the period against them has to
-allow for the 30.5 ps at SS.
+fails beyond 5 ps. Release 3.1 delivers views written by the corrected step
+(run ``release-3.1``). A top level that still checks the period against 3.0's
+views has to allow for the 30.5 ps at SS.
 
 Release 2.1 was release 2.0's database with the repeated-line fix built from
 22 spare gates in metal only (``runs/eco_2_1.rst``). Release 3.0 has that rule
@@ -243,38 +287,38 @@ from the mean clock arrival like the budgets. The top level's driver and wire
 count towards it. The figures are the ``HANDOFF <corner> input hold`` lines of
 ``build/handoff/model_slow.log``, ``model_typical.log`` and ``model_fast.log``.
 
-The table comes from ``make handoff`` in run ``release-3.0``, with the
-functional constraints at 1000 ps. The log also gives each requirement counted
-from the edge at the block's clock pin, as the model counts it (``pclk`` for
-``apb_*`` and ``scan_in[7]``, ``clk`` for the rest).
+The table comes from ``make handoff`` in run ``release-3.1``, with the
+functional constraints at 1000 ps, in the corrected sessions. The log also
+gives each requirement counted from the edge at the block's clock pin, as the
+model counts it (``pclk`` for ``apb_*`` and ``scan_in[7]``, ``clk`` for the
+rest).
 
-.. csv-table:: Input hold in the models' sessions, without drivers (ps)
+.. csv-table:: Input hold in the models' sessions, without drivers (ps, run ``release-3.1``)
    :header: "Inputs", "Slack SS", "Slack TT", "Slack FF", "After the edge SS", "After the edge TT", "After the edge FF"
 
-   ``st0_*``, 33.8, 21.1, 10.0, 164.8, 125.2, 106.1
-   ``st1_*``, 41.6, 23.0, 10.0, 157.0, 123.3, 106.1
-   ``l2_fill_*``, 55.8, 34.5, 22.0, 142.7, 111.8, 94.1
-   ``l2_req_ready``, 94.2, 67.4, 48.2, 104.3, 79.0, 67.9
-   ``snp_req_*``, 41.6, 22.0, 10.9, 156.9, 124.4, 105.2
-   ``snp_rsp_ready``, 43.6, 29.7, 20.3, 154.9, 116.6, 95.8
-   ``apb_*``, 37.1, 20.3, 13.3, 24.8, 26.5, 24.9
-   ``scan_in[6:0]``, 37.3, 21.9, 11.1, 161.3, 124.4, 105.0
-   ``scan_in[7]``, 41.3, 22.9, 12.2, 20.6, 23.9, 25.9
+   ``st0_*``, 39.1, 22.7, 11.0, 154.7, 121.7, 105.1
+   ``st1_*``, 38.4, 22.0, 10.4, 155.4, 122.4, 105.7
+   ``l2_fill_*``, 51.4, 32.6, 22.0, 142.4, 111.8, 94.0
+   ``l2_req_ready``, 87.8, 64.0, 46.9, 106.0, 80.4, 69.2
+   ``snp_req_*``, 37.9, 20.7, 11.1, 155.9, 123.7, 105.0
+   ``snp_rsp_ready``, 42.4, 30.0, 21.7, 151.5, 114.4, 94.4
+   ``apb_*``, 36.1, 19.5, 12.6, 25.2, 26.9, 25.0
+   ``scan_in[6:0]``, 31.8, 19.5, 10.5, 162.0, 124.9, 105.5
+   ``scan_in[7]``, 41.4, 22.9, 12.0, 20.0, 23.6, 25.6
 
 Every input meets hold in the models' own sessions at every corner, so the
 models and the block's sign-off agree. The least arrival after the mean clock
 arrival is 0 at every interface and corner, and the top level needs no more
 than a minimum outside delay of 0. The margins are smallest at FF, where
-``st0_*`` and ``st1_*`` have 10.0 ps, ``snp_req_*`` 10.9 ps and
-``scan_in[6:0]`` 11.1 ps, less than 2.0's models had (13.3, 14.8,
-16.5 and 18.7 ps on the layout of ``record-2.0``). ``rst_n`` and ``preset_n``
-have no hold check, and ``func`` holds ``test_mode`` and ``scan_en`` at 0, so
-these four are not timed for hold.
+``st1_*`` has 10.4 ps, ``scan_in[6:0]`` 10.5 ps, ``st0_*`` 11.0 ps and
+``snp_req_*`` 11.1 ps (release 3.0's sessions gave 10.0, 11.1, 10.0 and
+10.9 ps). ``rst_n`` and ``preset_n`` have no hold check, and ``func`` holds
+``test_mode`` and ``scan_en`` at 0, so these four are not timed for hold.
 
 The models carry the requirements after the edge without the 8 ps of
-uncertainty. In each of 3.0's models the worst hold constraint of every
-interface above, at the smallest slews, lies 8.0 ps (to within 0.1 ps) below
-the log's figure.
+uncertainty. In each of 3.0's delivered models the worst hold constraint of
+every interface, at the smallest slews, lay 8.0 ps (to within 0.1 ps) below
+the log's figure. This was not measured again on 3.1's models.
 
 Differences from release 2.1 that the top level must absorb
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

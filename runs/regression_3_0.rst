@@ -122,3 +122,11 @@ sequences at least a tenth of a period away from a rising ``clk`` edge.
 
 No failure traced to the RTL, so release 3.1 has no ECO, and 3.0's final
 database is signed off again with the corrected bench.
+
+After the fixes
+---------------
+
+The fixes are in commits fe96e32 (model and bench) and 96f388f (the directed
+case of A), and release 3.1's bench adds two more cases (e7294f8). Each of the
+46 failing runs passed on a bench built from fe96e32, and ``regression-3.1``
+on the release's bench passed all 6,144 runs (``release_3_1.rst``).

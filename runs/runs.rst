@@ -720,6 +720,34 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 62,319
      - 10,847
+   * - ``remodel-3.0``
+     - ff87948
+     - hand-off views of ``release-3.0``'s final database written again by
+       the corrected hand-off step; ``clk`` minimum period 965.9 ps at SS
+     - +34.1 (model session at 1.0 ns, SS)
+     - 0
+     - not judged
+     - not judged
+     - not judged
+     - 62,319
+     - 10,847
+   * - ``release-3.1``
+     - e7294f8
+     - release run: final DEF equal to 3.0's, SIGNOFF PASS ``spf_1g`` and
+       ``spf`` (30 passed each), 32 of 32 own steps
+     - +34.1 (1.0 ns), +145.2 (1.1111 ns)
+     - 0
+     - +20.5 (FF)
+     - 36 tracks
+     - 0 beyond stock
+     - 62,319
+     - 10,847
+
+``remodel-3.0`` and ``release-3.1`` are release 3.1's. Its layout is 3.0's,
+rebuilt byte for byte, so every figure of the table repeats ``release-3.0``'s.
+The seed and clock regressions of the testbench (``regression-3.0`` and
+``regression-3.1``) built no layout and are recorded in
+``regression_3_0.rst`` and ``release_3_1.rst``.
 
 The rows from ``record-2.1-at-1g`` on are release 3.0's, at a ``clk`` of
 1.0 ns (``timing_1g_before.rst``, ``closure_1g.rst``). The ``3.0-a*`` rows
@@ -792,4 +820,7 @@ Records
 * ``closure_1g.rst``: the closure attempts of release 3.0 at 1 GHz and the IR fix at the register files' clock leaves.
 * ``liberty_arcs_2_1.csv``: the port arcs of release 2.1's hand-off models, the baseline of 3.0's.
 * ``release_3_0.rst``: the release runs of 3.0.
-* ``signoff.csv``: the figures of ``record-3.0-1g`` for ``spf_1g`` and of ``record-3.0`` for ``spf``, written by ``--record`` on ``3.0-a3``, with 2.1's ``spf-eco`` rows kept for reference. ``release-3.0`` on ``3.0-a4`` held every figure within the record's tolerance.
+* ``regression_3_0.rst`` and ``regression_3_0_failures.csv``: the seed and clock regression of release 3.0's bench, every failing run, and the diagnosis of each first failure.
+* ``liberty_arcs_3_0.csv``: the port arcs of release 3.0's database as the corrected hand-off step models it, the baseline of 3.1's.
+* ``release_3_1.rst``: the release run of 3.1 and the regression of its bench.
+* ``signoff.csv``: the figures of ``record-3.0-1g`` for ``spf_1g`` and of ``record-3.0`` for ``spf``, written by ``--record`` on ``3.0-a3``, with 2.1's ``spf-eco`` rows kept for reference. ``release-3.0`` on ``3.0-a4`` and ``release-3.1`` on the same database held every figure within the record's tolerance.
