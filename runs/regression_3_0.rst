@@ -51,7 +51,8 @@ the compiled event order, and one of its runs drew a phase of 1.0, which the
 script had rounded up from 0.99998 and which the bench refuses. The script now truncates
 the phase to four places.
 
-Poppy's Verilator-compatible build ran the seed-11 case to BENCH PASS. It
+The simulator's own build of the bench (``tools/README.rst``), which takes
+Verilator's options, ran the seed-11 case to BENCH PASS. It
 orders events of one instant differently, so the bench's traffic, which
 follows the block's readies, takes another history from the first cycles on
 (the counters at the end of the first test already differ). The regression
@@ -77,7 +78,7 @@ line 11 of a fresh page at cycle 20024, was judged to skip it. Section
 that has the partial tag of a valid way of its pending set is dropped. The
 same trace, with the drop by match of the last candidate of one stream some
 thousand cycles before strict order starts, was seen at seed 163 (9.95 ns,
-phase 0.1071) in a second simulator. Every failure of this kind is at the
+phase 0.1071) in the simulator's own build. Every failure of this kind is at the
 start of ``seq_only_live``, where strict order begins, at both core periods
 and every ``pclk`` period.
 
