@@ -134,6 +134,12 @@ All 46 runs that failed on 3.0's bench pass, and no other run fails. The
 regression ran beside the ``spf`` sign-off's last half hour and the first own
 steps, so the slowest run took longer than in ``regression-3.0`` (17.2 s).
 
+``make regression-bad`` builds the bench with ``fault_seq_only_pair_split``
+planted and runs the seed-10 configuration's run at seeds 101 to 116, both
+core periods and ``pclk`` at 10.0 ns. After the release it ended ``REGRESSION
+0 passed, 32 failed``, every run with a request that is not a later candidate
+in the merged-pair case, as it must.
+
 Not run in this release: the sweep of bump registrations between the 12.5 µm
 grid points, and the registration sweep at 900 MHz power. Power, IR and every
 path through a register file rest on the register files' typical-only views
