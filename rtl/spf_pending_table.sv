@@ -102,6 +102,7 @@ module spf_pending_table
     logic [3:0]        hit;
     logic              release_ok;
     logic              forwarded;
+    logic [3:0]        max_age;
   } port_stage_t;
 
   // half queues
@@ -290,6 +291,7 @@ module spf_pending_table
       port_next.kind = KIND_SWEEP;
       port_next.set = sweep_set_q;
       port_next.hit = 4'b1111;
+      port_next.max_age = cfg.max_age;
     end
   end
 
@@ -306,7 +308,9 @@ module spf_pending_table
 
   // port stage: tag compares against the rows read at the last edge. A way
   // counts only if it was valid at the lookup and still is: a way reserved at
-  // the read edge was free at the lookup, and its row read back old data.
+  // the read edge was free at the lookup, and its row read back old data. A
+  // sweep visit is judged by the age limit under which it was granted, so that
+  // a new AGE value never meets a read granted under the old one.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       tag_equal[w] = bank_read_data[w][PE_TAG_LSB +: PENDING_TAG_W] == port_q.line[LINE_W-1:7];
@@ -315,7 +319,7 @@ module spf_pending_table
       mark_way[w] = (port_q.kind == KIND_STORE) & match[w] & now_in_flight[w];
       release_way[w] = (port_q.kind == KIND_SNOOP) & match[w] & !now_in_flight[w] & port_q.release_ok;
       aged_way[w] = port_q.valid & (port_q.kind == KIND_SWEEP) & now_valid[w] & !now_in_flight[w] &
-                    (8'(epoch_q - bank_read_data[w][PE_EPOCH_LSB +: EPOCH_W]) > {4'd0, cfg.max_age});
+                    (8'(epoch_q - bank_read_data[w][PE_EPOCH_LSB +: EPOCH_W]) > {4'd0, port_q.max_age});
     end
   end
 
