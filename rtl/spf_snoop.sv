@@ -1,12 +1,15 @@
 // Snoop resolver. In the cycle after the port takes a snoop, we compare it with
 // the tracker and with the stores still in the consume pipeline, and a partial
 // hit on a pending way of its filter set asks for the macro read port. A snoop
-// that loses the port waits in order in a short queue, and every answer leaves
-// in acceptance order through a two-entry buffer loaded by snp_rsp_ready.
+// that loses the port waits in order in a short queue. Nothing else delays a
+// lookup: answers wait instead, in an answer queue ahead of the two-entry
+// buffer that snp_rsp_ready loads, and leave in acceptance order. The ready
+// counts every snoop between acceptance and answer against the queue's room.
 module spf_snoop
   import spf_pkg::*;
 #(
-  parameter int WAIT_DEPTH = 3
+  parameter int WAIT_DEPTH = 3,
+  parameter int ANSWER_DEPTH = 5
 ) (
   input  logic                              clk,
   input  logic                              reset_n,
@@ -68,6 +71,10 @@ module spf_snoop
   } answer_t;
 
   localparam int WAIT_COUNT_W = $clog2(WAIT_DEPTH + 1);
+  localparam int ANSWER_COUNT_W = $clog2(ANSWER_DEPTH + 1);
+
+  // snoops held between acceptance and answer: the answer queue and the buffer
+  localparam int HELD_LIMIT = ANSWER_DEPTH + 2;
 
   // input register
   logic                    in_q;
@@ -86,9 +93,9 @@ module spf_snoop
   logic                    read_miss_q;
   logic                    read_port_q;
 
-  // resolved answers and the answer buffer
-  answer_t [1:0]           resolved_q;
-  logic [1:0]              resolved_count_q;
+  // answer queue and the answer buffer
+  answer_t [ANSWER_DEPTH-1:0] resolved_q;
+  logic [ANSWER_COUNT_W-1:0]  resolved_count_q;
   answer_t                 head_q;
   logic                    head_valid_q;
   answer_t                 skid_q;
@@ -99,13 +106,12 @@ module spf_snoop
   logic [SNOOP_TAG_W-1:0]  look_tag;
   logic                    look_cam;
   logic                    look_miss;
-  logic                    admit;
-  logic [2:0]              answer_slots;
   logic                    look_moves;
   logic                    read_needed;
   answer_t                 read_answer;
   logic                    push_answer;
   logic                    head_load;
+  logic [31:0]             held;
 
   // input register
   assign accept = snp_req_valid & ready_q;
@@ -136,17 +142,13 @@ module spf_snoop
   assign look_cam = from_wait ? wait_q[0].cam_hit : cam_hit;
   assign look_miss = from_wait ? wait_q[0].miss : in_store_match;
 
-  // an answer needs a place in the read stage, resolved stage or buffer
-  assign answer_slots = {2'b0, read_q} + {1'b0, resolved_count_q} + {2'b0, head_valid_q} + {2'b0, skid_valid_q};
-  assign admit = answer_slots <= 3'd3;
-
   // The input register asks for the port before its CAM and store compares
   // are known, to keep them off the macro address path; look_release then
   // stops a release when either hits.
-  assign look_request = look_valid & admit & !(from_wait & (wait_q[0].cam_hit | wait_q[0].miss));
+  assign look_request = look_valid & !(from_wait & (wait_q[0].cam_hit | wait_q[0].miss));
   assign look_release = !look_cam & !look_miss;
   assign read_needed = look_request & look_hit;
-  assign look_moves = look_valid & admit & (!read_needed | look_granted);
+  assign look_moves = look_valid & (!read_needed | look_granted);
 
   // wait queue
   always_ff @(posedge clk) begin
@@ -218,29 +220,31 @@ module spf_snoop
     end
   end
 
-  // resolved stage, then the answer buffer while its skid entry is free
-  assign push_answer = (resolved_count_q != 2'd0) & !skid_valid_q;
+  // answer queue, then the answer buffer while its skid entry is free
+  assign push_answer = (resolved_count_q != '0) & !skid_valid_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n || tables_clear) begin
       resolved_count_q <= '0;
     end else begin
-      resolved_count_q <= resolved_count_q - {1'b0, push_answer} + {1'b0, read_q};
+      resolved_count_q <= resolved_count_q - ANSWER_COUNT_W'(push_answer) + ANSWER_COUNT_W'(read_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    answer_t [1:0] next;
-    logic [1:0]    count;
+    answer_t [ANSWER_DEPTH-1:0] next;
+    int                         count;
 
     next = resolved_q;
-    count = resolved_count_q;
+    count = int'(resolved_count_q);
     if (push_answer) begin
-      next[0] = resolved_q[1];
-      count = count - 2'd1;
+      for (int j = 0; j < ANSWER_DEPTH - 1; j++) begin
+        next[j] = resolved_q[j + 1];
+      end
+      count = count - 1;
     end
-    if (read_q) begin
-      next[count[0]] = read_answer;
+    if (read_q && count < ANSWER_DEPTH) begin
+      next[count] = read_answer;
     end
     resolved_q <= next;
   end
@@ -275,25 +279,37 @@ module spf_snoop
     snp_rsp_data[RSP_RESULT_LSB +: 4] = head_q.result;
   end
 
-  // ready: room in the wait queue for this snoop and one more, as if none left
+  // Ready: room in the wait queue and among the held snoops for this snoop
+  // and one more, as if none left. Both rooms are found from registers for
+  // either value of accept, so the snoop valid input only selects between
+  // them on its short path from the pin.
+  logic room_taken;
+  logic room_idle;
+
+  assign held = 32'(in_q) + 32'(wait_count_q) + 32'(read_q) + 32'(resolved_count_q) +
+                32'(head_valid_q) + 32'(skid_valid_q);
+  assign room_taken = (32'(wait_count_q) + 32'(in_q) <= WAIT_DEPTH - 2) & (held <= HELD_LIMIT - 2);
+  assign room_idle = (32'(wait_count_q) + 32'(in_q) <= WAIT_DEPTH - 1) & (held <= HELD_LIMIT - 1);
+
   always_ff @(posedge clk) begin
     if (!reset_n || tables_clear) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !mbist_hold_snoops &
-                 (32'(wait_count_q) + 32'(in_q) + 32'(accept) <= WAIT_DEPTH - 1);
+      ready_q <= !mbist_hold_snoops & (accept ? room_taken : room_idle);
     end
   end
 
-  assign drained = !in_q & (wait_count_q == '0) & !read_q & (resolved_count_q == 2'd0) &
+  assign drained = !in_q & (wait_count_q == '0) & !read_q & (resolved_count_q == '0) &
                    !head_valid_q & !skid_valid_q;
 
-  // the ready and the admission leave room in every stage
+  // the ready leaves room in every stage
   assert property (@(posedge clk) disable iff (!reset_n || tables_clear)
     in_q && !(look_moves && !from_wait) |->
       32'(wait_count_q) - 32'(look_moves && from_wait) < WAIT_DEPTH);
   assert property (@(posedge clk) disable iff (!reset_n || tables_clear)
-    read_q |-> 32'(resolved_count_q) - 32'(push_answer) < 2);
+    read_q |-> 32'(resolved_count_q) - 32'(push_answer) < ANSWER_DEPTH);
+  assert property (@(posedge clk) disable iff (!reset_n || tables_clear)
+    held <= HELD_LIMIT);
 
   // events
   assign snoops_received = accept;
