@@ -191,8 +191,20 @@ module spf
   logic                   pair_take;
   logic                   train_ready;
   logic                   consume_ready;
+  spf_train_cfg_t         train_cfg;
+  spf_train_cfg_t         pair_cfg;
 
-  spf_store_lane u_store_lane0 (
+  assign train_cfg = '{
+    seq_only: cfg.seq_only,
+    enable: cfg.enable,
+    threshold: cfg.threshold,
+    distance: cfg.distance,
+    degree2: cfg.degree2
+  };
+
+  spf_store_lane #(
+    .CARRY_CONFIG (1'b1)
+  ) u_store_lane0 (
     .clk             (clk),
     .reset_n         (reset_n),
     .tables_clear    (tables_clear),
@@ -201,12 +213,14 @@ module spf
     .st_data         (st0_data),
     .other_valid     (st1_valid),
     .ready_q         (lane0_ready),
+    .train_cfg       (train_cfg),
     .slot_valid      (pair_slot[0]),
     .store_train     (pair_train[0]),
     .store_consume   (pair_consume[0]),
     .store_line      (pair_line[0]),
     .store_forwarded (pair_forwarded[0]),
     .store_stale     (pair_stale[0]),
+    .store_cfg       (pair_cfg),
     .pair_take       (pair_take),
     .skid_consume    (skid_consume[0]),
     .skid_stale      (skid_stale[0]),
@@ -228,12 +242,14 @@ module spf
     .st_data         (st1_data),
     .other_valid     (st0_valid),
     .ready_q         (lane1_ready),
+    .train_cfg       (train_cfg),
     .slot_valid      (pair_slot[1]),
     .store_train     (pair_train[1]),
     .store_consume   (pair_consume[1]),
     .store_line      (pair_line[1]),
     .store_forwarded (pair_forwarded[1]),
     .store_stale     (pair_stale[1]),
+    .store_cfg       (),
     .pair_take       (pair_take),
     .skid_consume    (skid_consume[1]),
     .skid_stale      (skid_stale[1]),
@@ -266,10 +282,10 @@ module spf
   spf_train u_train (
     .clk               (clk),
     .reset_n           (reset_n),
-    .cfg               (cfg),
     .tables_clear      (tables_clear),
     .pair_train        (pair_train),
     .pair_line         (pair_line),
+    .pair_cfg          (pair_cfg),
     .pair_take         (pair_take),
     .train_ready       (train_ready),
     .candidate_valid   (train_candidate_valid),

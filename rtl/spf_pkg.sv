@@ -83,6 +83,15 @@ package spf_pkg;
     logic [3:0] epoch_shift;
   } spf_cfg_t;
 
+  // the fields that train a store, taken when the store is accepted
+  typedef struct packed {
+    logic       seq_only;
+    logic       enable;
+    logic [2:0] threshold;
+    logic [5:0] distance;
+    logic       degree2;
+  } spf_train_cfg_t;
+
   localparam spf_cfg_t CFG_DEFAULT = '{
     seq_only: 1'b0,
     enable: 1'b1,

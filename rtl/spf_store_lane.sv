@@ -1,10 +1,14 @@
 // Store lane, an input register with a skid slot so that ready comes from a
 // flop. The two lanes run in step because a store on either lane opens a pair
 // slot in both, so their slots and readies are always equal. The main slot is
-// the oldest pair and is handed on when pair_take is high.
+// the oldest pair and is handed on when pair_take is high. Lane 0 also keeps
+// with each pair the training fields of the configuration as they stood when
+// the pair was accepted.
 module spf_store_lane
   import spf_pkg::*;
-(
+#(
+  parameter bit CARRY_CONFIG = 1'b0
+) (
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 tables_clear,
@@ -15,6 +19,9 @@ module spf_store_lane
   input  logic [ST_DATA_W-1:0] st_data,
   input  logic                 other_valid,
   output logic                 ready_q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  spf_train_cfg_t       train_cfg,             // used with CARRY_CONFIG
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // oldest pair slot
   output logic                 slot_valid,
@@ -23,6 +30,7 @@ module spf_store_lane
   output logic [LINE_W-1:0]    store_line,
   output logic                 store_forwarded,
   output logic                 store_stale,
+  output spf_train_cfg_t       store_cfg,
   input  logic                 pair_take,
 
   // younger slot, for the line compares of the consume check
@@ -109,6 +117,27 @@ module spf_store_lane
       end
       ready_q <= !mbist_quiesce & !(main_free ? (skid_q.slot & accept) : (skid_q.slot | accept));
     end
+  end
+
+  // Training fields of each slot
+  // They move with the slots and need no reset, since only a valid slot's
+  // fields are used.
+  if (CARRY_CONFIG) begin : g_config
+    spf_train_cfg_t main_cfg_q;
+    spf_train_cfg_t skid_cfg_q;
+
+    always_ff @(posedge clk) begin
+      if (main_free) begin
+        main_cfg_q <= skid_q.slot ? skid_cfg_q : train_cfg;
+        skid_cfg_q <= train_cfg;
+      end else if (accept) begin
+        skid_cfg_q <= train_cfg;
+      end
+    end
+
+    assign store_cfg = main_cfg_q;
+  end else begin : g_no_config
+    assign store_cfg = '0;
   end
 
   // pair slot

@@ -3,20 +3,19 @@
 // cycle. Two stores of a pair to one page form one event, lane 0 first, and
 // two stores to one half but different pages take two cycles. Lookups see the
 // table writes still in flight by forwarding, so the table and the candidate
-// order equal those of training one store at a time.
+// order equal those of training one store at a time. Each event is trained
+// under the configuration fields that came with its pair from the lanes.
 module spf_train
   import spf_pkg::*;
 (
   input  logic                        clk,
   input  logic                        reset_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  spf_cfg_t                    cfg,                // enable, threshold, distance, degree2 are used
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        tables_clear,
 
   // store pairs from the lanes
   input  logic [1:0]                  pair_train,         // lane i's store is to be trained
   input  logic [1:0][LINE_W-1:0]      pair_line,
+  input  spf_train_cfg_t              pair_cfg,           // as at the pair's acceptance
   input  logic                        pair_take,          // pair_valid & train_ready & consume_ready
   output logic                        train_ready,        // from a flop, low in the second cycle of a split pair
 
@@ -86,9 +85,17 @@ module spf_train
     return walk;
   endfunction
 
-  // Stage registers, one set per half
+  // Stage registers, one set per half, and one configuration per stage,
+  // since a stage holds stores of one pair only
   logic                    hold_active;
   logic [LINE_W-1:0]       hold_line;
+  spf_train_cfg_t          hold_cfg;
+
+  spf_train_cfg_t          lookup_cfg;
+  logic                    update_enable;
+  logic [2:0]              update_threshold;
+  logic [5:0]              update_distance;
+  logic                    update_degree2;
 
   logic [1:0]              lookup_active;
   logic [1:0]              lookup_merge;
@@ -143,6 +150,7 @@ module spf_train
   logic [1:0]              steer_merge;
   logic                    steer_older_half;
   logic [1:0][LINE_W-1:0]  steer_line;
+  spf_train_cfg_t          steer_cfg;
 
   assign both_trained = pair_train[0] & pair_train[1];
   assign same_half = pair_line[0][6] == pair_line[1][6];
@@ -187,8 +195,11 @@ module spf_train
   always_ff @(posedge clk) begin
     if (split) begin
       hold_line <= pair_line[1];
+      hold_cfg <= pair_cfg;
     end
   end
+
+  assign steer_cfg = hold_active ? hold_cfg : pair_cfg;
 
   assign train_ready = !hold_active;
 
@@ -406,6 +417,7 @@ module spf_train
   always_ff @(posedge clk) begin
     lookup_line <= steer_line;
     lookup_second <= pair_line[1][5:0];
+    lookup_cfg <= steer_cfg;
   end
 
   always_ff @(posedge clk) begin
@@ -423,9 +435,13 @@ module spf_train
     update_delta_negative <= lookup_delta_negative;
     update_second_delta <= lookup_second_delta;
     update_second_delta_negative <= lookup_second_delta_negative;
+    update_enable <= lookup_cfg.enable;
+    update_threshold <= lookup_cfg.threshold;
+    update_distance <= lookup_cfg.distance;
+    update_degree2 <= lookup_cfg.degree2;
     for (int half = 0; half < 2; half++) begin
-      update_restart[half] <= cfg.seq_only & !lookup_kept[half];
-      update_second_restart[half] <= cfg.seq_only & (lookup_second_delta[half][5:1] != 5'd0);
+      update_restart[half] <= lookup_cfg.seq_only & !lookup_kept[half];
+      update_second_restart[half] <= lookup_cfg.seq_only & (lookup_second_delta[half][5:1] != 5'd0);
     end
     for (int half = 0; half < 2; half++) begin
       update_stride[half] <= lookup_word[half][SE_STRIDE_LSB +: 4];
@@ -499,10 +515,10 @@ module spf_train
     spf_detector #(
       .WALK (5)
     ) u_detector_first (
-      .enable            (cfg.enable),
-      .threshold         (cfg.threshold),
-      .distance          (cfg.distance),
-      .degree2           (cfg.degree2),
+      .enable            (update_enable),
+      .threshold         (update_threshold),
+      .distance          (update_distance),
+      .degree2           (update_degree2),
       .restart           (update_restart[half]),
       .hit               (update_hit[half]),
       .line              (update_line[half][5:0]),
@@ -528,10 +544,10 @@ module spf_train
     spf_detector #(
       .WALK (3)
     ) u_detector_second (
-      .enable            (cfg.enable),
-      .threshold         (cfg.threshold),
-      .distance          (cfg.distance),
-      .degree2           (cfg.degree2),
+      .enable            (update_enable),
+      .threshold         (update_threshold),
+      .distance          (update_distance),
+      .degree2           (update_degree2),
       .restart           (update_second_restart[half]),
       .hit               (1'b1),
       .line              (update_second),
