@@ -81,6 +81,7 @@ module spf
 
   // configuration, counters and memory BIST
   spf_cfg_t                      cfg;
+  logic                          full_reset;
   spf_events_t                   events;
   logic                          snapshot_request;
   logic                          snapshot_ack;
@@ -116,6 +117,7 @@ module spf
     .clk                (clk),
     .reset_n            (reset_n),
     .cfg                (cfg),
+    .full_reset         (full_reset),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
     .snapshot           (snapshot),
@@ -135,6 +137,7 @@ module spf
   spf_counters u_counters (
     .clk              (clk),
     .reset_n          (reset_n),
+    .full_reset       (full_reset),
     .events           (events),
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
@@ -148,6 +151,7 @@ module spf
   spf_mbist u_mbist (
     .clk                (clk),
     .reset_n            (reset_n),
+    .full_reset         (full_reset),
     .start_request      (mbist_request),
     .ack                (mbist_ack),
     .status_done        (mbist_done),

@@ -3,11 +3,12 @@
 // Configuration registers live on pclk and cross to the core as held data,
 // qualified by an update toggle that flips after every configuration write and
 // in the first cycle out of an APB reset. The core loads the held registers
-// when the synchronized toggle changes and when it leaves its own reset.
-// Counter snapshots and memory BIST starts are request levels that the core
-// answers with acknowledge levels, and held core data is read only while it is
-// stable: counter reads wait during a snapshot, and the BIST status reads 0
-// while a test runs.
+// only when the synchronized toggle changes, in a core reset too, so its copy
+// needs no reload when that reset ends. While both resets are asserted, as at
+// power-up, the copy takes the defaults. Counter snapshots and memory BIST
+// starts are request levels that the core answers with acknowledge levels, and
+// held core data is read only while it is stable: counter reads wait during a
+// snapshot, and the BIST status reads 0 while a test runs.
 module spf_apb
   import spf_pkg::*;
 (
@@ -27,6 +28,7 @@ module spf_apb
   input  logic                          clk,
   input  logic                          reset_n,
   output spf_cfg_t                      cfg,
+  output logic                          full_reset,            // both resets, on clk
 
   // counter snapshot
   output logic                          snapshot_request,
@@ -341,9 +343,9 @@ module spf_apb
   // core side of the configuration crossing
   logic update_sync;
   logic update_seen;
-  logic reload;
   logic core_load;
   logic cfg_clk;
+  logic apb_reset_sync_n;
 
   spf_sync u_update_sync (
     .clk      (clk),
@@ -355,25 +357,26 @@ module spf_apb
     update_seen <= update_sync;
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reload <= 1'b1;
-    end else begin
-      reload <= 1'b0;
-    end
-  end
+  assign core_load = update_sync ^ update_seen;
 
-  assign core_load = reload | (update_sync ^ update_seen);
+  // the APB side's reset as a level on clk, for the core's copies of APB state
+  spf_sync u_apb_reset_sync (
+    .clk      (clk),
+    .async_in (apb_reset_n),
+    .sync_out (apb_reset_sync_n)
+  );
+
+  assign full_reset = !reset_n & !apb_reset_sync_n;
 
   spf_clock_gate u_cfg_gate (
     .clk       (clk),
-    .enable    (~reset_n | core_load),
+    .enable    (full_reset | core_load),
     .scan_en   (scan_en),
     .gated_clk (cfg_clk)
   );
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n) begin
+    if (full_reset) begin
       cfg <= CFG_DEFAULT;
     end else begin
       cfg <= held;

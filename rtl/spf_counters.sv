@@ -4,12 +4,15 @@
 // later, and wrap. A snapshot request from the APB side copies all counters at
 // one edge into snapshot registers, which the APB side reads as held data. The
 // copy is made when the synchronized request rises, and the acknowledge level
-// follows the request.
+// follows the request. A core reset leaves the snapshot as it is, so the APB
+// side never reads it while it changes, and only both resets together clear
+// it.
 module spf_counters
   import spf_pkg::*;
 (
   input  logic                           clk,
   input  logic                           reset_n,
+  input  logic                           full_reset,
   input  spf_events_t                    events,
 
   // snapshot crossing
@@ -80,19 +83,21 @@ module spf_counters
     snapshot_ack <= request_sync;
   end
 
-  // The snapshot also loads during a core reset and reads 0 once the counters
-  // have cleared.
-  assign take = !reset_n | (request_sync & ~snapshot_ack);
+  assign take = request_sync & ~snapshot_ack;
 
   spf_clock_gate u_snapshot_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (full_reset | take),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot <= count;
+    if (full_reset) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= count;
+    end
   end
 
 endmodule

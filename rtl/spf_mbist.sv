@@ -11,6 +11,7 @@ module spf_mbist
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  full_reset,
 
   // start and result, read by the APB side
   input  logic                  start_request,
@@ -309,9 +310,12 @@ module spf_mbist
     end
   end
 
-  // result
+  // Result
+  // A core reset keeps the result, since the APB side reads it as held data.
+  // One that cancels a test clears it while the acknowledge still holds the
+  // APB side busy, and both resets together clear it.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (full_reset || (!reset_n && state != IDLE)) begin
       status_done <= 1'b0;
       status_fail <= '0;
       status_first_macro <= '0;
