@@ -77,18 +77,24 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 
 # Between clk and pclk
 # Update, snapshot and MBIST requests and their acknowledges are toggles that
-# cross through spf_sync. The words they qualify are held while the toggle
-# crosses and are loaded only behind the synchronized toggle.
+# cross through spf_sync, and so does the APB side's synchronized reset, as a
+# level. The words they qualify are held while the toggle crosses and are
+# loaded only behind the synchronized toggle.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.mbist_request", "u_apb.snapshot_request", "u_apb.update_toggle", "u_counters.snapshot_ack", "u_mbist.ack"]
 reason = "request and acknowledge toggles through a two-register synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.stage2"]
+reason = "the APB side's synchronized reset as a level on clk, through a two-register synchronizer, for the core's copies of APB state while both resets are asserted"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_*"]
 to = ["u_apb.cfg"]
-reason = "configuration held on pclk, loaded on clk behind the synchronized update toggle"
+reason = "configuration held on pclk, loaded on clk only behind the synchronized update toggle, or set to its defaults while both resets are asserted"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,7 +106,7 @@ reason = "fault-injection settings held on pclk, taken on clk behind the synchro
 scheme = "qualified"
 from = ["u_counters.snapshot", "u_mbist.status_done", "u_mbist.status_fail", "u_mbist.status_first_macro", "u_mbist.status_first_row"]
 to = ["u_apb.prdata_q"]
-reason = "snapshot and MBIST status held on clk, read on pclk behind the synchronized acknowledge"
+reason = "snapshot and MBIST status held on clk and changed only at the synchronized snapshot request, at a memory test's start and end, or while both resets are asserted; read on pclk behind the synchronized acknowledge"
 
 # Faults of this design, each planted in a copy of the project
 [[fault]]
