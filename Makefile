@@ -482,6 +482,48 @@ reset-sim-bad: $(IR_SIM)/cells.v tests/cases/reset_lost.tcl scripts/netlist_edit
 
 .PHONY: scan-shift scan-shift-bad scan-shift-off-chain-bad reset-sim reset-sim-bad
 
+# Four-state crossings of clk and pclk on the RTL
+# The bench turns each crossing source to X for a clk period after every
+# change, which sign-off's bench check forbids because it reaches inside the
+# design. Each core period runs at every pclk phase, and a run passes only
+# with exit 0 and its CROSSING PASS line. The bad target puts the
+# unqualified configuration reload back into a copy of the RTL, and every
+# run must then fail on the configuration register in a reload case.
+CROSSING_OUT := $(BUILD)/crossing
+CROSSING_RTL ?= $(call DESIGN_FIELD," ".join(d["files"]))
+CROSSING_PERIODS := 1.1111 1.0
+CROSSING_PHASES := 0.05 0.37 0.53 0.78 0.91
+CROSSING_RUN ?= crossing_sim
+
+crossing-sim: $(IR_SIM)/cells.v
+	@mkdir -p $(CROSSING_OUT)
+	@failed=0; for period in $(CROSSING_PERIODS); do for phase in $(CROSSING_PHASES); do \
+		log=$(CROSSING_OUT)/$(CROSSING_RUN)_$${period}_$${phase}.log; \
+		$(NETLIST_SIM_CMD) spf_crossing_tb $(IR_SIM)/cells.v $(CROSSING_RTL) tb/spf_crossing_tb.sv \
+			+period_ns=$$period +pclk_phase=$$phase > $$log 2>&1; status=$$?; \
+		result=$$(grep -E '^CROSSING (PASS|FAIL)' $$log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "$$result" ] && echo "$$result" | grep -q '^CROSSING PASS'; then \
+			echo "$$period ns, phase $$phase: $$result"; \
+		else \
+			failed=1; \
+			echo "$$period ns, phase $$phase: $${result:-CROSSING FAIL simulator exit $$status, no result}, log in $$log"; \
+		fi; \
+	done; done; exit $$failed
+
+crossing-sim-bad: $(IR_SIM)/cells.v tests/cases/fault_config_reload_unqualified.patch
+	@rm -rf $(CROSSING_OUT)/bad $(CROSSING_OUT)/crossing_sim_bad_*.log && mkdir -p $(CROSSING_OUT)/bad
+	@cp -r rtl $(CROSSING_OUT)/bad/rtl
+	@patch -s -p1 -d $(CROSSING_OUT)/bad < tests/cases/fault_config_reload_unqualified.patch
+	@! $(MAKE) --no-print-directory crossing-sim CROSSING_RUN=crossing_sim_bad \
+		CROSSING_RTL="$(addprefix $(CROSSING_OUT)/bad/,$(call DESIGN_FIELD," ".join(d["files"])))"
+	@for period in $(CROSSING_PERIODS); do for phase in $(CROSSING_PHASES); do \
+		log=$(CROSSING_OUT)/crossing_sim_bad_$${period}_$${phase}.log; \
+		grep -qE '^CROSSING FAIL cfg took X .* in case reload_' $$log \
+			|| { echo "crossing-sim-bad: no reload case took X in $$log"; exit 1; }; \
+	done; done
+
+.PHONY: crossing-sim crossing-sim-bad
+
 # Table rates at the register files' own enables (DR-9)
 # The workload runs on the RTL with a monitor bound into every register file,
 # which sign-off's testbench leaves out because it reaches inside the design,
