@@ -68,6 +68,10 @@ step gds_check_bad make gds-check-bad
 step macro_rates make macro-rates
 step macro_rates_bad make macro-rates-bad
 
+# four-state crossings of clk and pclk on the RTL, and the reload they must catch
+step crossing_sim make crossing-sim THREADS=2
+step crossing_sim_bad make crossing-sim-bad THREADS=2
+
 wait "$function_pid"
 report function $? $((SECONDS - function_start))
 wait "$grade_pid"

@@ -28,7 +28,7 @@ step() {
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log" | sed 's/^/    /'
   fi
-  grep -E '^(CHECK|CLOCK|LAYOUT|LAYERS|SCAN|RESET|IR|FINAL|ECO|GDS|SIGNOFF|LIBERTY|PINCHECK|PERIOD|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
+  grep -E '^(CHECK|CLOCK|LAYOUT|LAYERS|SCAN|RESET|CROSSING|[0-9.]+ ns, phase|IR|FINAL|ECO|GDS|SIGNOFF|LIBERTY|PINCHECK|PERIOD|u_)' "$out/$name.log" | sed 's/^/    /' | head -40
 }
 
 final="build/flow/final"
@@ -48,6 +48,8 @@ step reset_sim make reset-sim NETLIST="$final.v" THREADS=4
 step reset_sim_bad make reset-sim-bad NETLIST="$final.v" THREADS=4
 step macro_rates make macro-rates THREADS=4
 step macro_rates_bad make macro-rates-bad THREADS=4
+step crossing_sim make crossing-sim THREADS=2
+step crossing_sim_bad make crossing-sim-bad THREADS=2
 step floorplan_check make floorplan-check THREADS=4
 step floorplan_check_bad make floorplan-check-bad THREADS=4
 step clock_check make clock-check CHECK_DB="$final.odb" THREADS=4
