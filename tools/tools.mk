@@ -19,9 +19,9 @@ PNR_MODEL_TIMING := tools/model_timing.tcl
 SIM_DUMP_CMD = $(SIM_TOOL) sim -nospecify --timescale $(BENCH_TIMESCALE) --threads $(THREADS) \
 	--build-threads $(THREADS) --top $(BENCH_TOP) -vcd
 
-# Netlist run of a bench of its own, in four states from X and without a dump.
-# The recipe adds the bench's top, the sources and the plusargs. The simulator
-# exits 1 on $error or $fatal.
+# Run of a bench of its own on a netlist or the RTL, in four states from X and
+# without a dump. The recipe adds the bench's top, the sources and the
+# plusargs. The simulator exits 1 on $error or $fatal.
 NETLIST_SIM_CMD = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) \
 	--build-threads $(THREADS) --top
 
