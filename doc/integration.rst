@@ -553,7 +553,7 @@ and L3 sides must see the same reset and treat it as that cancellation.
 
 The readies rise at the earliest in the third ``clk`` edge after ``rst_n``
 rises, and a transfer can be accepted in the first cycle in which a ready is
-high. The APB registers keep their values through a core reset.
+high. The configuration registers keep their values through a core reset.
 
 An APB reset (``preset_n``) holds ``apb_pready`` low and restores the
 configuration defaults, and the core takes them over shortly after
@@ -590,14 +590,17 @@ The tester must follow this order:
 
 1. Raise ``test_mode`` before the first shift, and hold ``rst_n`` and
    ``preset_n`` high while shifting. With ``scan_en`` low and both resets high,
-   ``test_mode`` changes nothing at the ports, except that a reset then acts at
-   once in both directions because the synchronizers are bypassed.
+   ``test_mode`` changes nothing at the ports, except that a reset then
+   reaches the registers at their next clock edge and ends at once, because
+   the synchronizers are bypassed, so a reset must span a rising edge of its
+   clock.
 2. Shift with ``scan_en`` high. The first cycle with ``scan_en`` high loses the
    state of both domains, and every output, the readies included, is undefined
    from then on. The neighbours must offer no transfer from that cycle until
    both resets of step 3 have ended, and must treat it as a core reset.
 3. To leave, lower ``scan_en``, then ``test_mode``, and then assert ``rst_n``
-   and ``preset_n``, in either order or together. From the end of the later of
+   and ``preset_n``, in either order or together, so that both are low
+   together for two ``clk`` cycles or more. From the end of the later of
    the two resets the block is as after power-up, with the configuration at
    its defaults, the tables and tracker empty, the counters at zero and no
    memory test running.
@@ -634,8 +637,8 @@ Software runs the memory test of a core's block through its APB registers.
        [18:16] the first failing macro, [30:24] the first failing row
 
 A start written while ``MBIST_CTRL`` reads busy is ignored, and
-``MBIST_STATUS`` reads 0 until the test has ended. A core reset clears the
-result.
+``MBIST_STATUS`` reads 0 until the test has ended. A core reset keeps the
+result, unless it cancels a test under way.
 
 To test the result logic itself, software sets [1] inject with a macro in
 [4:2] (0 to 3 the stream banks, 4 to 7 the pending banks) and a row in [14:8].
@@ -646,7 +649,8 @@ into pending bank 1 (macro 5) at row 10, and ``MBIST_STATUS`` then reads
 testbench's memory test runs check these words.
 
 The block first quiesces. It stops issuing, stops taking stores, keeps
-answering snoops until its tracker is empty, and only then holds snoops. The
+answering snoops until the tracker is empty and every store already taken has
+been trained and checked, and only then holds snoops. The
 March C- test takes 774 ``clk`` cycles (0.77 µs at 1 GHz, 0.86 µs at
 900 MHz). With a drained core the
 result is posted about 790 ``clk`` cycles after the start write, plus a few

@@ -136,7 +136,8 @@ Store lanes
      - non-temporal; such a store consumes pending lines but is not trained
 
 ``st0_ready`` and ``st1_ready`` are always equal. Both stores accepted in one
-cycle form a pair in which lane 0 is the older.
+cycle form a pair in which lane 0 is the older. The lanes take stores whatever
+``snp_rsp_ready`` does.
 
 L2 request
 ~~~~~~~~~~
@@ -212,7 +213,11 @@ Answers leave in the order in which snoops were accepted. A snoop accepted at
 edge *k* is answered from edge *k* + 3 (*k* + 4 behind an older answer), and at
 the latest at *k* + 5 when ``snp_rsp_ready`` is high and no store lookup has
 waited two cycles for the pending table. ``snp_rsp_ready`` loads the two-entry
-answer buffer directly, so an answer can leave every cycle.
+answer buffer directly, so an answer can leave every cycle. The block holds at
+most seven snoops between acceptance and answer, so with ``snp_rsp_ready`` low
+it takes seven snoops, and ``snp_req_ready`` rises again only after an answer
+has left. A snoop whose answer waits has already looked up the tracker and the
+pending table, and its release has taken effect.
 
 "Released" means that the block had the line pending, no store had written it,
 and it has forgotten it. The line is still valid and owned in the L2. The L3
@@ -285,8 +290,15 @@ grant for a cancelled request may still arrive after the reset and is then
 counted as stray. The readies rise again at the earliest in the third ``clk``
 edge after ``rst_n`` rises, and the block accepts a transfer in the first cycle
 in which a ready is high. A core reset keeps the configuration, ``seq_only``
-included. The core reloads the held values when its reset ends, so stores
-after the reset train under the bit as it was written.
+included, and a configuration write made during the reset still reaches the
+core, so stores after the reset train under the configuration as it was
+written. A core reset also keeps the counters' snapshots and the memory-test
+result, so ``COUNTER`` *i* and ``MBIST_STATUS`` read as before the reset until
+the next snapshot or test. A core reset during a memory test cancels the test,
+and ``MBIST_STATUS`` then reads 0. When both resets are low together for two
+``clk`` cycles or more, as at power-up, the configuration returns to its
+defaults, and ``COUNTER`` *i* and ``MBIST_STATUS`` read 0 afterwards until the
+next snapshot or test.
 
 An APB reset (``preset_n`` low) holds ``apb_pready`` low and restores the
 configuration defaults, which clears ``seq_only``. The core loads the defaults,
@@ -296,8 +308,8 @@ them while ``preset_n`` is still low, since the reset forces the update toggle
 to 0. The toggle flips at the end of every APB reset and at every
 configuration write, so the core sees that as a change whenever an even
 number of configuration writes came after the last APB reset ended. After an
-odd number it loads the defaults only once the reset has ended. Traffic goes on meanwhile. The counters are not
-touched. A memory test or a counter snapshot that is under way runs to its end,
+odd number it loads the defaults only once the reset has ended. Traffic goes on
+meanwhile. The counters and their snapshots are not touched. A memory test or a counter snapshot that is under way runs to its end,
 and ``MBIST_CTRL`` and ``SNAPSHOT`` read busy until it has ended.
 
 Test mode
@@ -309,9 +321,10 @@ while it shifts.
 
 With ``scan_en`` low and both resets high, ``test_mode`` changes nothing that is
 seen at the ports: traffic goes on as in operation. Its only effect is that a
-reset then acts on the registers at once in both directions, since the two
-reset synchronizers are bypassed, and the readies may rise in the first
-``clk`` edge after ``rst_n`` rises.
+reset then reaches the registers at their next clock edge and ends at once,
+since the two reset synchronizers are bypassed, so a reset in test mode must
+span a rising edge of its clock, and the readies may rise in the first ``clk``
+edge after ``rst_n`` rises.
 
 A cycle with ``scan_en`` high loses the state of both domains. Every clock gate
 is open and every flop takes its scan input, so the tables, the tracker, the
@@ -323,7 +336,8 @@ request whose answer has not left is cancelled, and a grant that arrives for
 one later is stray.
 
 To leave test mode the tester lowers ``scan_en``, then ``test_mode``, and then
-asserts ``rst_n`` and ``preset_n``, in either order or together. From the end
+asserts ``rst_n`` and ``preset_n``, in either order or together, so that both
+are low together for two ``clk`` cycles or more. From the end
 of the later of the two resets the block is as after power-up: the
 configuration holds its defaults (``seq_only`` reads 0, so streams of every
 stride train), the tables and the tracker are empty, the counters read zero and

@@ -142,8 +142,9 @@ to two when it is 2. A line is emitted only while (line - *x*) / *s* is at most
 the configured distance and the line lies inside the page. The frontier then
 points past the last emitted line (done when that leaves the page). A candidate
 carries its line address and stream number. When the block is disabled
-(``CTRL.enable`` = 0) no candidates are emitted and the frontier stays where it
-is, and training goes on. Within a cycle, lane 0's candidates come before lane
+(``CTRL.enable`` = 0) no candidates are emitted, so the frontier does not step
+past emitted lines, and training goes on by the rules above, moves of the
+frontier included. Within a cycle, lane 0's candidates come before lane
 1's, and each store's in stride order.
 
 Pairs
@@ -233,14 +234,15 @@ before the new value arrived are still queued and issued. Both stores of a
 merged pair are trained under the same value.
 
 The bit crosses to the core with the other configuration fields, and the core
-loads the new value at one ``clk`` edge. A store is trained under the value
-that the core holds in the cycle of its lookup, one cycle before its update
-step. Stores accepted before the APB transfer that writes ``CTRL`` completes
+loads the new value at one ``clk`` edge. Each store takes the training fields
+(``CTRL.enable``, ``CTRL.seq_only`` and ``DETECT``'s threshold, distance and
+degree2) as the core holds them when it accepts the store, and they travel
+with it through its lane, the lookup and the update step. A store is therefore
+trained under one word, however long it waits in its lane. Stores accepted before the APB transfer that writes ``CTRL`` completes
 are trained under the old value, and stores accepted 8 ``clk`` cycles plus 4
 ``pclk`` cycles after it under the new one. Each store in between is trained
 under one of the two, and once a store has seen the new value every later store
-does. A core reset keeps the bit, which the core reloads when its reset ends,
-and an APB reset clears it.
+does. A core reset keeps the bit, and an APB reset clears it.
 
 Candidate queue
 ---------------
@@ -266,8 +268,9 @@ its own. It drops it (``issue_dropped_no_way``) if no way of
 its pending set is free. Otherwise it waits for a free tracker entry and a
 throttle token, then allocates the lowest-numbered free entry and the
 lowest-numbered free way, writes the pending table macro of that way, and
-presents the request. A candidate that enters the issue pipeline is compared
-with the one ahead of it, so two requests for one line never leave.
+presents the request. The check and the reservation share a cycle, so the next
+candidate already sees the way reserved for the one ahead, and two requests
+for one line never leave.
 
 The tracker holds ``TRACKER_DEPTH`` entries in flops (44, the depth nearest
 50,000 synthesized cells, within the 24 to 44 allowed). An entry holds its line
@@ -358,7 +361,9 @@ The epoch counter advances every 2^(``AGE.epoch_shift`` + 6) cycles and wraps
 at 256. With ``AGE.max_age`` not 0, a pending way whose age, the current epoch
 less its reservation epoch modulo 256, exceeds ``max_age`` is dropped by the
 sweep, which visits the sets in turn in idle read cycles and frees one way a
-visit. A line that the sweep has not visited for 256 epochs looks young again,
+visit. Each visit is judged by the ``max_age`` under which its read was
+granted, so a new ``AGE`` value applies from the next visit on. A line that the
+sweep has not visited for 256 epochs looks young again,
 which only delays its ageing. The sweep rests from a memory-test quiesce on. A dropped way is freed and
 counted as aged out. The line stays owned by the L2. Ways in flight never age.
 
@@ -379,6 +384,15 @@ buffer holds an older answer.
   written answers "released" and clears the way's valid bit.
 * Anything else answers "miss". This includes a pending line that a store
   accepted before the snoop is about to consume.
+
+Only the macro read port delays a lookup (section Macro read port). An answer
+that cannot leave while ``snp_rsp_ready`` is low waits in a five-entry answer
+queue ahead of the two-entry answer buffer, so the release and the filter's
+valid bit change in the cycles above whatever ``snp_rsp_ready`` does, and no
+store waits for the answer port. The block holds at most seven snoops between
+acceptance and answer: ``snp_req_ready`` is high only while at most six are
+held, counting none as leaving, so with ``snp_rsp_ready`` low the block takes
+seven snoops and then waits for an answer to leave.
 
 A snoop is answered at most 5 cycles after it was accepted, as long as
 ``snp_rsp_ready`` is high and no consume lookup has waited two cycles for the
@@ -406,8 +420,13 @@ A core reset (``rst_n``) empties every table, the tracker, the candidate queue
 and the pipelines, clears the counters and cancels every accepted store, snoop
 and request whose answer has not left. Every ready output is low while the core
 domain is in reset, including the cycle in which reset arrives. The APB side
-keeps its registers. When the core reset ends, the core reloads the held
-configuration.
+keeps its registers, and the core keeps its copy of the configuration and goes
+on loading configuration writes during the reset, so nothing is reloaded when
+the reset ends. The counters' snapshots and the memory-test result stay as
+they are too, because the APB side reads them as held data. A core reset that
+meets a memory test cancels the test and clears the result. While both resets
+are asserted together, as at power-up, the core's configuration takes its
+defaults and the snapshots and the result clear.
 
 An APB reset (``preset_n``) restores the configuration defaults. In its first
 cycle out of reset the APB side flips its update toggle, so the core loads the
@@ -416,14 +435,18 @@ defaults too. The core side goes on working meanwhile.
 Configuration crosses from APB to the core as held data qualified by a
 synchronized toggle, which the APB side flips after every configuration write.
 Counter snapshots cross back by request and acknowledge toggles. MBIST start
-and status cross the same way.
+and status cross the same way. The APB side's synchronized reset reaches
+``clk`` as a level through a two-flop synchronizer, for the case of both resets
+above. Each of these words changes only where its handshake allows, so no
+register of one domain samples one of the other while it changes.
 
 Memory BIST
 -----------
 
 A write of 1 to ``MBIST_CTRL.start`` asks for a test of all eight macros. The
 core quiesces in this order: issue stops; stores are no longer accepted; snoops
-are still accepted and answered until the tracker is empty; then
+are still accepted and answered until the tracker is empty and every store
+already taken has been trained and checked; then
 ``snp_req_ready`` falls, the snoops already accepted are answered, and the test
 starts. A March C- test runs on all eight macros in parallel (128 rows, the
 64-row banks taking rows 0 to 63), with all-zero and all-one words, and leaves
@@ -436,7 +459,8 @@ Counters
 
 The core keeps twenty 32-bit event counters, cleared by a core reset, and
 wrapping. A write to ``SNAPSHOT`` copies all of them at once into snapshot
-registers that APB reads. The list is in the interface document, section
+registers that APB reads. The snapshots keep their values through a core
+reset. The list is in the interface document, section
 Registers.
 
 Timing budgets
@@ -501,9 +525,12 @@ The tightest path inside is the pending-table read. The four banks are read at
 edge *k* + 1, and the tag compares and the way select are captured at *k* + 2.
 From the macro clock that leaves 1000 - 33 - 240 = 727 ps for the wire from the
 banks, four 33-bit compares, the way select and the capture flop's setup. After
-the 5% derate that is about 690 ps of nominal delay. The four banks face one
-another in a 2x2 cluster with the compare logic in the channel between them,
-so no read bus is longer than the cluster's 67 µm height. The macro clock pins
+the 5% derate that is about 690 ps of nominal delay. The four banks stand in
+one row along the north edge (section Floorplan) as two pairs, banks 0 and 1
+at x 68 to 101 µm and banks 2 and 3 at x 105 to 137 µm, and the banks of each
+pair face one another with their read pins across a 16 µm channel. In the
+release layout the longest read net, from bank 0's pins to its farthest load,
+is 40.5 µm, and the 256 read nets average 7.6 µm. The macro clock pins
 hang on the register tree, and any skew between a bank and its capture flops
 comes out of the 727 ps.
 
@@ -715,8 +742,9 @@ Size
 ----
 
 The tracker depth (``TRACKER_DEPTH``) is the sizing parameter, 40 planned and
-24 to 44 allowed. Sustained issue is the depth over the 64-cycle L2 round trip,
-0.375 requests a cycle at 24, 0.625 at 40 and 0.69 at 44. The first synthesis
+24 to 44 allowed. An entry turns in the L2's 64 cycles and about three of the
+block's own, so sustained issue is about the depth over 67 cycles: 0.36
+requests a cycle at 24, 0.60 at 40 and 0.655 at 44. The first synthesis
 at 40 gave 47,807 cells, so the depth is 44, the value nearest 50,000
 (run record ``first_synthesis.rst``).
 
@@ -936,8 +964,8 @@ leave, without dropping lines during the run.
        age bit)
    * - Pending table, 4 x 128x64
      - every bank every cycle
-     - one bank a cycle at most, TRACKER_DEPTH / 64 = 0.625 a cycle sustained
-       at 40 entries, about 0.16 per bank
+     - one bank a cycle at most, TRACKER_DEPTH / 67 = 0.655 a cycle sustained
+       at 44 entries, about 0.16 per bank
      - the banks are read together at one set a cycle, by snoops and stores
        that hit the filter and by the sweep, and written only when a way is
        reserved
