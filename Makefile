@@ -523,8 +523,10 @@ GDS_MERGE = $(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.
 # $(call need,FILE,TARGET): stop when an input is missing
 need = test -f $(1) || { echo "$(2): $(1) is missing"; exit 1; }
 
-# Release 3.0's final DEF, whose masks are made. The rebuilt layout must equal
-# it byte for byte, and the check must fail on a copy with one cell moved.
+# Release 3.0's final DEF, whose masks release 3.1 kept. Release 3.1's sign-off
+# checked that its rebuilt layout equalled it byte for byte, with a copy with
+# one cell moved as the failing case. Release 3.2 is a new layout, so the
+# check is no longer part of make signoff.
 BASE_DEF_SHA256 := 1ca7cbf65cac1ed46a838fe4a7cf440bd35e5c8307f23dd926d143b90c70ed9d
 BASE_DEF ?= $(FINAL_DEF)
 
@@ -777,15 +779,15 @@ layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad.tcl
 
 .PHONY: layout-check layout-check-bad
 
-# Port arcs of the hand-off models against release 3.0's
+# Port arcs of the hand-off models against release 3.1's
 # The baseline is release 3.0's final database modelled by the corrected
-# hand-off step (run remodel-3.0), so that the comparison shows what 3.1
-# moves and not what the correction of the step moved. Hand-off views are not
-# kept in the repository, so runs/liberty_arcs_3_0.csv holds their arcs. An
-# arc in one release only fails, and a difference is listed in the notes.
+# hand-off step (run remodel-3.0), which gave release 3.1's models arc for
+# arc. Hand-off views are not kept in the repository, so
+# runs/liberty_arcs_3_0.csv holds their arcs. An arc in one release only
+# fails, and a difference is listed in the notes.
 LIBERTY_NEW_DIR ?= $(HANDOFF_OUT)
-LIBERTY_BASE_NAME := 3.0
-LIBERTY_NEW_NAME ?= 3.1
+LIBERTY_BASE_NAME := 3.1
+LIBERTY_NEW_NAME ?= 3.2
 LIBERTY_NEW_SOURCE ?=
 LIBERTY_OUT ?= $(HANDOFF_OUT)
 LIBERTY_DOC ?= doc/integration_liberty.rst

@@ -35,8 +35,6 @@ final="build/flow/final"
 
 # Layout to GDS, and the whole sign-off run of both speed grades on it
 step final make final THREADS="$threads"
-step base_def_check make base-def-check
-step base_def_check_bad make base-def-check-bad
 step signoff_1g signoff run signoff/spf_1g.toml ${SIGNOFF_ARGS:-}
 step signoff signoff run signoff/spf.toml ${SIGNOFF_ARGS:-}
 
@@ -62,7 +60,8 @@ step ir_final_registrations make ir-final-registrations THREADS=4
 step ir_final_registrations_bad make ir-final-registrations-bad THREADS=4
 
 # Hand-off views from the final database, their abstract against the pin
-# table and their minimum period against the 1 GHz sign-off
+# table, their minimum period against the 1 GHz sign-off and their port arcs
+# against release 3.1's
 step handoff make handoff THREADS=2
 step handoff_check_bad make handoff-check-bad THREADS=2
 step handoff_pin_check make handoff-pin-check
