@@ -600,7 +600,7 @@ The tester must follow this order:
    both resets of step 3 have ended, and must treat it as a core reset.
 3. To leave, lower ``scan_en``, then ``test_mode``, and then assert ``rst_n``
    and ``preset_n``, in either order or together, so that both are low
-   together for two ``clk`` cycles or more. From the end of the later of
+   together for four ``clk`` cycles or more. From the end of the later of
    the two resets the block is as after power-up, with the configuration at
    its defaults, the tables and tracker empty, the counters at zero and no
    memory test running.

@@ -295,10 +295,12 @@ core, so stores after the reset train under the configuration as it was
 written. A core reset also keeps the counters' snapshots and the memory-test
 result, so ``COUNTER`` *i* and ``MBIST_STATUS`` read as before the reset until
 the next snapshot or test. A core reset during a memory test cancels the test,
-and ``MBIST_STATUS`` then reads 0. When both resets are low together for two
-``clk`` cycles or more, as at power-up, the configuration returns to its
-defaults, and ``COUNTER`` *i* and ``MBIST_STATUS`` read 0 afterwards until the
-next snapshot or test.
+and ``MBIST_STATUS`` then reads 0, as it does after a start written while the
+core is in reset, which never runs. Software then starts the test again.
+When both resets are low together for four ``clk`` cycles or more, as they
+must be at power-up, the configuration returns to its defaults, and
+``COUNTER`` *i* and ``MBIST_STATUS`` read 0 afterwards until the next
+snapshot or test.
 
 An APB reset (``preset_n`` low) holds ``apb_pready`` low and restores the
 configuration defaults, which clears ``seq_only``. The core loads the defaults,
@@ -337,7 +339,7 @@ one later is stray.
 
 To leave test mode the tester lowers ``scan_en``, then ``test_mode``, and then
 asserts ``rst_n`` and ``preset_n``, in either order or together, so that both
-are low together for two ``clk`` cycles or more. From the end
+are low together for four ``clk`` cycles or more. From the end
 of the later of the two resets the block is as after power-up: the
 configuration holds its defaults (``seq_only`` reads 0, so streams of every
 stride train), the tables and the tracker are empty, the counters read zero and

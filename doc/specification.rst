@@ -392,7 +392,10 @@ valid bit change in the cycles above whatever ``snp_rsp_ready`` does, and no
 store waits for the answer port. The block holds at most seven snoops between
 acceptance and answer: ``snp_req_ready`` is high only while at most six are
 held, counting none as leaving, so with ``snp_rsp_ready`` low the block takes
-seven snoops and then waits for an answer to leave.
+seven snoops and then waits for an answer to leave. After ``snp_rsp_ready``
+has been low, one answer can stay queued ahead of the next while a snoop
+arrives every cycle, so answers then leave at *k* + 4 until the snoop port has
+an idle cycle.
 
 A snoop is answered at most 5 cycles after it was accepted, as long as
 ``snp_rsp_ready`` is high and no consume lookup has waited two cycles for the

@@ -24,8 +24,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L -max_
 # their centroid 30 um from it, so the port's own drive carried the long
 # wire: the buffer moves beside the pin. The clk tree's insertion moved by
 # up to 30 ps from one placement to the next, so it is measured here, where
-# the estimate came within 2 ps of the routed figure, and a tree more than
-# 8 ps early gets one buffer ahead of its root, about 24 ps.
+# the estimate came within 4 ps of the routed figure, and a tree more than
+# 8 ps early gets one buffer ahead of its root. The LVT buffers from x2 to
+# x6f add 12 to 24 ps there, in no order of size, so each is tried and the
+# one that brings the tree nearest 281.7 ps is kept.
 proc root_buffer {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
@@ -65,8 +67,20 @@ if {$clk_insertion < 281.7 - 8.0} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [[$root getInst] getName]/[[$root getMTerm] getName]] \
         -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
         -buffer_name clk_delay -net_name clk_delay
+    set delay [[root_buffer clk] getInst]
+    set best ""
+    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set distance [expr {abs([insertion clk] - 281.7)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $master
+            set best_distance $distance
+        }
+    }
+    $delay swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
-    puts [format "CTS one buffer ahead of [[$root getInst] getName]: clk insertion %.1f ps" [insertion clk]]
+    puts [format "CTS $best ahead of [[$root getInst] getName]: clk insertion %.1f ps" [insertion clk]]
 }
 
 # Macro clock leaves

@@ -92,12 +92,10 @@ module spf_counters
     .gated_clk (snapshot_clk)
   );
 
+  // Both resets clear the counters too, so the snapshot reads 0 from the
+  // second edge of the clear on, while the APB side is still in reset.
   always_ff @(posedge snapshot_clk) begin
-    if (full_reset) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= count;
-    end
+    snapshot <= count;
   end
 
 endmodule
