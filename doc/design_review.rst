@@ -814,3 +814,95 @@ minimum period. R31-1 to R31-5 are the findings on its plan.
        RTL fault (``runs/regression_3_0.rst``), so release 3.1 has no ECO and
        this case did not arise.
      - The diagnosis record; no ECO database exists in 3.1.
+
+Release 3.2 plan
+----------------
+
+Release 3.2 mends five faults of 3.1's RTL: a sweep judged under a later
+``max_age``, a store trained under a mix of two ``CTRL`` words, snoops whose
+lookup waited for room among the answers, and two ``clk``/``pclk`` crossings
+that sampled registers while a core reset changed them. The plan carries the
+training fields with each store from its acceptance, carries ``max_age`` with
+each sweep visit, looks every snoop up at once and queues its answer, and
+keeps the configuration, the snapshots and the memory-test result through a
+core reset, clearing them only while both resets are asserted. It was
+reviewed against the requirements, the specification, the interface and the
+RTL and bench, with runs of the snoop resolver in a harness, synthesis of
+both RTLs, the bench on the plan's RTL with a planted mutant and a planted
+fault, and a reset harness of the whole block. R32-1 to R32-6 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R32-1
+     - The snapshots and the memory-test result clear only while both resets
+       are asserted, but the interface let the tester leave test mode with
+       the two resets one after the other. Scan leaves ``COUNTER 0`` at
+       0xdeadbeef and ``MBIST_STATUS`` at done with pass; a core reset alone
+       and then an APB reset alone keep both, so a test that never ran reads
+       as passed.
+     - medium
+     - The interface requires both resets low together for four ``clk``
+       cycles at power-up and when leaving test mode, which covers the
+       two-flop synchronizer of the APB reset and the clearing edges.
+     - The bench's test-mode rounds overlap the resets by about 31 ns; a
+       round at the minimum overlap is not yet in the bench.
+   * - R32-2
+     - The fault that replaces ``fault_mbist_status_kept`` (the result kept
+       when a core reset cancels a test) passes all 24 runs of the bench,
+       which never resets the core during a memory test. A start written
+       during a core reset clears the result and never runs, which no
+       document said.
+     - medium
+     - A bench case resets the core in the march and in the quiesce of a
+       test and expects ``MBIST_STATUS`` 0 once ``MBIST_CTRL`` reads idle.
+       The interface states that such a start never runs and that
+       ``MBIST_STATUS`` then reads 0.
+     - The interface (Resets); the bench case is not yet written, so the
+       faults check fails (``runs/layout_3_2.rst``).
+   * - R32-3
+     - The training fields matter only if a store waits in its lane past
+       the core's load of a write, at least about 11 cycles at 1.1111 ns and
+       12 at 1.0 ns after the write completes. The bench's runs wait at most
+       7 cycles from acceptance to the steer, so the mutant that drops the
+       slot copies passes every run.
+     - medium
+     - The copies stay, because the rule must hold for every legal input and
+       the wait has no bound that the documents could state: stores that hit
+       the filter on both lanes beside a snoop a cycle that hits it too keep
+       the consume queues full. A case must hold a pair in the skid slot
+       across a load.
+     - Not yet covered: ``spf_1g``'s mutant run on layout 3.2-a1 left the
+       skid slot's load condition (mutant 108) as a survivor.
+   * - R32-4
+     - The 1a case fails on 3.1 only when the one misjudged sweep visit finds
+       an aged line, about 48 of 128 sets with 48 streams.
+     - low
+     - The case fills every pending set with a line at least one epoch old
+       before the ``AGE`` write.
+     - Not yet written.
+   * - R32-5
+     - After ``snp_rsp_ready`` has been low, a held count of five still takes
+       a snoop every cycle, so one answer stays queued and later answers
+       leave at *k* + 4 for as long as snoops arrive every cycle. The plan
+       said that latency was unchanged.
+     - low
+     - Within the interface (*k* + 4 behind an older answer, at most
+       *k* + 5); the specification now says so.
+     - The specification (Snoop resolver) and the bench's 5-cycle bound,
+       which no run exceeded.
+   * - R32-6
+     - The floorplan's margin to its 53% stop is 0.19 point (about 35 µm²),
+       and the snapshot's clear added a select on each of its 640 bits,
+       about 41 µm², which the plan's 45 µm² left out.
+     - low
+     - The snapshot copies the counters, which both resets clear too, under
+       the clock gate alone.
+     - The floorplan's utilization check of each layout run.

@@ -742,6 +742,27 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 62,319
      - 10,847
+   * - ``3.2-a1``
+     - 959bdeb
+     - ``spf_1g`` and ``spf`` whole, with ``--record``: all but faults
+       passed (five fault patches no longer apply)
+     - +39.0 (1.0 ns), +150.1 (1.1111 ns)
+     - 0
+     - +18.6 (FF)
+     - 3 tracks
+     - 0 beyond stock
+     - 60,901
+     - 10,809
+   * - ``3.2-a2``
+     - 989fa9b
+     - routed (flow's own timing); not yet signed off
+     - +20.1 (flow)
+     - 0
+     - +15.6 (FF, flow)
+     - 1 track
+     - 0 (router)
+     -
+     -
 
 ``remodel-3.0`` and ``release-3.1`` are release 3.1's. Its layout is 3.0's,
 rebuilt byte for byte, so every figure of the table repeats ``release-3.0``'s.
@@ -823,4 +844,5 @@ Records
 * ``regression_3_0.rst`` and ``regression_3_0_failures.csv``: the seed and clock regression of release 3.0's bench, every failing run, and the diagnosis of each first failure.
 * ``liberty_arcs_3_0.csv``: the port arcs of release 3.0's database as the corrected hand-off step models it, the baseline of 3.1's.
 * ``release_3_1.rst``: the release run of 3.1 and the regression of its bench.
+* ``layout_3_2.rst``: the first layouts of release 3.2's mended RTL, their sign-off runs and the clock stage's delay buffer.
 * ``signoff.csv``: the figures of ``record-3.0-1g`` for ``spf_1g`` and of ``record-3.0`` for ``spf``, written by ``--record`` on ``3.0-a3``, with 2.1's ``spf-eco`` rows kept for reference. ``release-3.0`` on ``3.0-a4`` and ``release-3.1`` on the same database held every figure within the record's tolerance.
