@@ -97,6 +97,17 @@ and ``FINAL fast ... hold WNS 15.6 ps``. The clock check passes::
     CLOCK clk  slow insertion +10.0 ps from release 1.1's 281.7 ps (window 15) ok
     CLOCK pclk slow insertion -1.4 ps from release 1.1's 112.7 ps (window 15) ok
 
-No sign-off run has judged ``3.2-a2`` yet, and the bench cases of the five
-faults, the fault patches brought to the new RTL and the tests for the three
-survivors are still to come, so release 3.2 is not signed off.
+``spf_1g`` then ran whole on it without ``--record`` (``signoff-3.2-a2-1g``,
+33 minutes, with the bench of 3.1)::
+
+    SIGNOFF FAIL spf_1g (not signed off): 27 passed; failed: faults, record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup at SS is +34.7 ps, hold at FF +13.3 ps, power 48.80 mW and the static
+drop 10.19 mV (1.62%), with 62,126 placed cells. Faults fail as on
+``3.2-a1``. The record fails on two figures against 3.0-a3's record:
+``excepted_endpoints 336, recorded as 332`` and ``wire_length_um 4.3927e+05,
+recorded as 4.5482e+05``, so the release needs ``--record`` runs of its final
+database. Mutants and coverage read as on ``3.2-a1``. ``spf`` has not run on
+``3.2-a2``, and the bench cases of the five faults, the fault patches brought
+to the new RTL and the tests for the three survivors are still to come, so
+release 3.2 is not signed off.

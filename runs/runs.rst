@@ -755,14 +755,14 @@ placed standard-cell and macro area in µm².
      - 10,809
    * - ``3.2-a2``
      - 989fa9b
-     - routed (flow's own timing); not yet signed off
-     - +20.1 (flow)
+     - ``spf_1g`` whole: all but faults and record passed
+     - +34.7 (1.0 ns)
      - 0
-     - +15.6 (FF, flow)
+     - +13.3 (FF)
      - 1 track
-     - 0 (router)
-     -
-     -
+     - 0 beyond stock
+     - 62,126
+     - 10,835
 
 ``remodel-3.0`` and ``release-3.1`` are release 3.1's. Its layout is 3.0's,
 rebuilt byte for byte, so every figure of the table repeats ``release-3.0``'s.
