@@ -197,7 +197,6 @@ package spf_ref_model_pkg;
     // may not have reached.
     spf_streams  streams[$];
     longint      train_cycle;
-    longint      train_page;
 
     // lines that the model knows of
     inflight_t    inflight[int];
@@ -502,12 +501,11 @@ package spf_ref_model_pkg;
     endfunction
 
     // Inside a crossing each store may be the first under the new values, except the second store
-    // of a merged pair, which trains under the values of the first
+    // of a pair, which the lanes accepted in the same cycle and so with the same values
     function void train_all(longint line, longint cycle);
-      bit second = cycle == train_cycle && (line >> 6) == train_page;
+      bit second = cycle == train_cycle;
       int earlier = streams.size();
       train_cycle = cycle;
-      train_page = line >> 6;
       if (crossing && !second) begin
         for (int h = 0; h < earlier; h++)
           if (!streams[h].switched) begin

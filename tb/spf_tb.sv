@@ -136,7 +136,7 @@ module spf_tb;
   // run state
   string        test_name = "random";
   int           seed = 1;
-  longint       max_cycles = 40000;
+  longint       max_cycles = 60000;
   tb_random     rng;
   spf_ref_model model;
   longint       cyc = 0;
@@ -215,6 +215,7 @@ module spf_tb;
   localparam int MBIST_STORE_EDGES = 4;
   localparam int MBIST_READY_EDGES = 780;
   localparam int SNOOP_HOLD_CYCLES = 8;
+  localparam int SNOOPS_HELD = 7;
   bit     mbist_window = 1'b0;
   bit     mbist_started = 1'b0;
   bit     mbist_resumed = 1'b0;
@@ -234,6 +235,9 @@ module spf_tb;
   real    apb_done_time = 0.0;
   real    last_edge_time = 0.0;
   longint last_input_accept = 0;
+
+  // counter values of the last snapshot, zero after power-up
+  longint last_snapshot[20] = '{default: 0};
 
   // configuration as written through APB
   spf_cfg_t cfg_written = CFG_DEFAULT;
@@ -344,8 +348,8 @@ module spf_tb;
 
   // configuration crossings
 
-  // A CTRL write starts a crossing at the pclk edge that completes it, and an APB reset at its
-  // start. Stores from then on may train under the old or the new values, and stores from the
+  // A CTRL or DETECT write starts a crossing at the pclk edge that completes it, and an APB reset
+  // at its start. Stores from then on may train under the old or the new values, and stores from the
   // crossing's end under the new ones only.
   function automatic void start_crossing(spf_cfg_t c, bit value, real end_time);
     model.change_config(c, value);
@@ -370,12 +374,18 @@ module spf_tb;
       return;
     if (apb_paddr == A_CTRL || apb_paddr == A_DETECT || apb_paddr == A_THROTTLE || apb_paddr == A_AGE)
       config_writes++;
-    if (apb_paddr != A_CTRL)
-      return;
     c = model.cfg;
-    c.enable = apb_pwdata[0];
-    if (c.enable != model.cfg.enable || apb_pwdata[1] != model.seq_only)
-      start_crossing(c, apb_pwdata[1], $realtime + 4.0 * pclk_ns + 8.0 * cycle_ns);
+    if (apb_paddr == A_CTRL) begin
+      c.enable = apb_pwdata[0];
+      if (c.enable != model.cfg.enable || apb_pwdata[1] != model.seq_only)
+        start_crossing(c, apb_pwdata[1], $realtime + 4.0 * pclk_ns + 8.0 * cycle_ns);
+    end else if (apb_paddr == A_DETECT) begin
+      c.threshold = apb_pwdata[2:0];
+      c.distance = apb_pwdata[13:8];
+      c.degree2 = apb_pwdata[16];
+      if (c != model.cfg)
+        start_crossing(c, model.seq_only, $realtime + 4.0 * pclk_ns + 8.0 * cycle_ns);
+    end
   endfunction
 
   always @(negedge preset_n)
@@ -723,6 +733,18 @@ module spf_tb;
       apb_read(A_COUNTER + 12'(4 * i), rdata);
       value[i] = longint'(rdata);
     end
+    last_snapshot = value;
+  endtask
+
+  // COUNTER i read without a new snapshot must give the last snapshot's value
+  task automatic expect_snapshot(string what);
+    logic [31:0] rdata;
+    for (int i = 0; i < 20; i++) begin
+      apb_read(A_COUNTER + 12'(4 * i), rdata);
+      if (longint'(rdata) != last_snapshot[i])
+        fail($sformatf("%s: COUNTER %0d (%s) reads %0d, the last snapshot holds %0d", what, i, counter_name(i),
+                       rdata, last_snapshot[i]));
+    end
   endtask
 
   // resets
@@ -736,6 +758,14 @@ module spf_tb;
   always @(posedge clk) begin
     clk_rise_period = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
+  end
+
+  real pclk_rise_time = 0.0;
+  real pclk_rise_period = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_rise_period = $realtime - pclk_rise_time;
+    pclk_rise_time = $realtime;
   end
 
   task automatic clear_of_clk_edge();
@@ -913,6 +943,9 @@ module spf_tb;
       on_grant();
     if (take_rsp)
       on_answer();
+    if (model.answers.size() > SNOOPS_HELD)
+      fail($sformatf("%0d snoops accepted and not answered, more than the %0d that the block holds",
+                     model.answers.size(), SNOOPS_HELD));
 
     // The edges that the start of the test follows: the tracker emptying, the last edge with
     // snp_req_ready high and the last answer
@@ -2224,7 +2257,210 @@ module spf_tb;
         fail($sformatf("stores behind answered snoops marked %0d of %0d lines in flight", value[C_WRITTEN] - prior[C_WRITTEN], n));
     end
     $display("snoop phases: strictly timed answers %0d", strict_answers);
+
+    // answers held while snp_rsp_ready is low, and the lookups that must not wait for them
+    drain();
+    held_answer_ageing();
+    held_answer_release();
+    for (int pass = 0; pass < 3; pass++)
+      stores_beside_held_answers(pass);
     finish_test();
+  endtask
+
+  // A snoop whose answer waits is still looked up at once. Line X is pending with AGE 1, so the
+  // sweep drops it 65 to 128 cycles after its request. snp_rsp_ready falls before six snoops of
+  // free lines and then X's, 21 cycles after X's request, and rises about 400 cycles later. X
+  // must answer "released", and no line may age out.
+  task automatic held_answer_ageing();
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = "a snoop behind six held answers, on a line that ages meanwhile";
+    longint x = line_of(fresh_page(0), 20);
+    longint prior[20];
+    longint value[20];
+    request_t r;
+    int ids[7];
+    int mark;
+    c.threshold = 0;
+    c.distance = 8;
+    c.max_age = 1;
+    c.epoch_shift = 0;
+    apply_config(c);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    settle_requests();
+    read_counters(prior);
+    mark = l2_log.size();
+    void'(store_at(0, x - 1, cyc + 2));
+    wait_requests(1, 200);
+    if (l2_log.size() == mark || l2_log[mark].line != x) begin
+      fail($sformatf("%s: line %h was not requested", what, x));
+      return;
+    end
+    r = l2_log[mark];
+    rsp_ready_pct = 0;
+    for (int i = 0; i < 6; i++)
+      ids[i] = snoop_at(FOREIGN | longint'(64'h5_0000 + 97 * i), r.cycle + 15 + i);
+    ids[6] = snoop_at(x, r.cycle + 21);
+    wait_until(r.cycle + 40);
+    foreach (ids[i])
+      if (!snoop_accepted.exists(ids[i]))
+        fail($sformatf("%s: snoop %0d of 7 was not accepted with snp_rsp_ready low", what, i + 1));
+    if (snoop_accepted.exists(ids[6]) && snoop_accepted[ids[6]] != r.cycle + 21)
+      fail($sformatf("%s: X's snoop accepted %0d cycles after its request, planned 21", what,
+                     snoop_accepted[ids[6]] - r.cycle));
+    wait_until(r.cycle + 421);
+    rsp_ready_pct = 100;
+    wait_snoops_idle();
+    if (snoop_result[ids[6]] != 1)
+      fail($sformatf("%s: X answered %0d, expected released", what, snoop_result[ids[6]]));
+    read_counters(value);
+    if (value[C_RELEASED] - prior[C_RELEASED] != 1 || value[C_AGED] != prior[C_AGED])
+      fail($sformatf("%s: %0d released and %0d aged out, expected 1 and 0", what, value[C_RELEASED] - prior[C_RELEASED],
+                     value[C_AGED] - prior[C_AGED]));
+    c.max_age = 0;
+    apply_config(c);
+  endtask
+
+  // A snoop whose answer waits still frees its way. X is pending, and with snp_rsp_ready low its
+  // snoop comes fifth, behind four snoops of free lines. Six cycles later a store opens a stream on
+  // another page whose candidate Y has X's pending set and partial tag. Y must be requested, not
+  // dropped for X's way, and X must answer "released" once snp_rsp_ready rises 40 cycles later.
+  task automatic held_answer_release();
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = "a snoop behind four held answers, then a candidate with its set and partial tag";
+    longint page = fresh_page(1);
+    longint alias_page = page ^ (longint'(1) << 5) ^ (longint'(1) << 32);
+    longint x = line_of(page, 30);
+    longint y = line_of(alias_page, 30);
+    longint prior[20];
+    longint value[20];
+    longint t;
+    int xid;
+    int yid;
+    int mark;
+    bit requested = 1'b0;
+    c.threshold = 0;
+    c.distance = 8;
+    apply_config(c);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    settle_requests();
+    void'(store_at(0, x - 1, cyc + 2));
+    wait_stores_idle(10);
+    wait_request_quiet(20, 500);
+    if (!model.is_pending(x)) begin
+      fail($sformatf("%s: line %h is not pending", what, x));
+      return;
+    end
+    read_counters(prior);
+    mark = l2_log.size();
+    rsp_ready_pct = 0;
+    t = cyc + 4;
+    for (int i = 0; i < 4; i++)
+      void'(snoop_at(FOREIGN | longint'(64'h6_0000 + 89 * i), t + i));
+    xid = snoop_at(x, t + 4);
+    yid = store_at(0, y - 1, t + 10);
+    wait_until(t + 44);
+    rsp_ready_pct = 100;
+    wait_snoops_idle();
+    wait_stores_idle(10);
+    wait_request_quiet(30, 500);
+    if (snoop_accepted[xid] != t + 4 || store_accepted[yid] != t + 10)
+      fail($sformatf("%s: X's snoop accepted at %0d and the store at %0d, planned %0d and %0d", what,
+                     snoop_accepted[xid], store_accepted[yid], t + 4, t + 10));
+    for (int i = mark; i < l2_log.size(); i++)
+      if (l2_log[i].line == y)
+        requested = 1'b1;
+    read_counters(value);
+    if (!requested || value[C_DROP_MATCH] != prior[C_DROP_MATCH])
+      fail($sformatf("%s: line %h %s, and %0d candidates dropped by match, expected it requested and none dropped",
+                     what, y, requested ? "requested" : "not requested", value[C_DROP_MATCH] - prior[C_DROP_MATCH]));
+    if (snoop_result[xid] != 1)
+      fail($sformatf("%s: X answered %0d, expected released", what, snoop_result[xid]));
+  endtask
+
+  // The lanes take a store a cycle whatever snp_rsp_ready does. Seven pending lines are snooped
+  // with snp_rsp_ready low, and a store a cycle follows for 80 cycles, every other one a
+  // non-temporal store to one of those lines and the others continuing two streams of stride one
+  // line. A write completes in the middle of the stores: CTRL clearing enable (pass 0), CTRL
+  // setting it (pass 1) or DETECT setting degree2 (pass 2). Every store must be accepted in the
+  // cycle it is offered, and the model holds the stores accepted before the write to the old value.
+  task automatic stores_beside_held_answers(int pass);
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = pass == 0 ? "CTRL.enable cleared with answers held and a store a cycle" :
+                  pass == 1 ? "CTRL.enable set with answers held and a store a cycle" :
+                              "DETECT.degree2 set with answers held and a store a cycle";
+    longint held[7];
+    longint stream_page[2];
+    int ids[$];
+    int snoop_ids[7];
+    longint t;
+    longint written;
+    c.threshold = 0;
+    c.distance = 4;
+    apply_config(c);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    settle_requests();
+
+    // seven pending lines in pending sets of their own
+    for (int k = 0; k < 7; k++) begin
+      longint page = fresh_page(k % 2);
+      void'(store_at(0, line_of(page, 4 + 3 * k), cyc + 2 + 3 * k));
+      held[k] = line_of(page, 5 + 3 * k);
+    end
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+    foreach (held[k])
+      if (!model.is_pending(held[k]))
+        fail($sformatf("%s: line %h is not pending", what, held[k]));
+    if (pass == 1)
+      quiet_ctrl(1'b0, seq_only_written);
+
+    stream_page[0] = fresh_page(0);
+    stream_page[1] = fresh_page(1);
+    rsp_ready_pct = 0;
+    t = cyc + 4;
+    foreach (held[k])
+      snoop_ids[k] = snoop_at(held[k], t + k);
+    for (int i = 0; i < 80; i++)
+      if (i % 2 == 0)
+        ids.push_back(store_at(0, held[(i / 2) % 7], t + 10 + i, 1'b1, 1'b1));
+      else
+        ids.push_back(store_at(0, line_of(stream_page[(i / 2) % 2], i / 4), t + 10 + i));
+
+    // the write completes near the middle of the stores
+    wait_until(t + 50 - longint'(3.0 * pclk_ns / period_ns));
+    if (pass < 2) begin
+      cfg_written.enable = pass == 1;
+      apb_write(A_CTRL, ctrl_word(cfg_written));
+    end else begin
+      c = cfg_written;
+      c.degree2 = 1'b1;
+      apb_write(A_DETECT, detect_word(c));
+      cfg_written = c;
+    end
+    written = cyc;
+    while (config_crossing)
+      tick();
+    wait_until(t + 110);
+    rsp_ready_pct = 100;
+    wait_snoops_idle();
+    live_settle(what);
+    report_crossing(what, pass < 2 ? "the CTRL write" : "the DETECT write", written);
+    expect_back_to_back(ids, what);
+    if (store_accepted[ids[0]] >= written || store_accepted[ids[ids.size() - 1]] <= written)
+      fail($sformatf("%s: the stores ran from cycle %0d to %0d, and the write completed at %0d", what,
+                     store_accepted[ids[0]], store_accepted[ids[ids.size() - 1]], written));
+    foreach (snoop_ids[k])
+      if (snoop_result[snoop_ids[k]] != 1)
+        fail($sformatf("%s: pending line %h answered %0d, expected released", what, held[k],
+                       snoop_result[snoop_ids[k]]));
   endtask
 
   // DR-3: a stale grant names a free entry whose line register still holds the grant's line. New
@@ -2354,6 +2590,7 @@ module spf_tb;
     store_traffic = 1'b1;
     snoop_traffic = 1'b1;
     wait_cycles(1500);
+    read_counters(value);
 
     // mid-traffic, with a store, a snoop and a stale grant waiting through the reset
     store_traffic = 1'b0;
@@ -2379,6 +2616,7 @@ module spf_tb;
     if (snoop_accepted[first_snp] - last_reset_edge < 4 || snoop_accepted[first_snp] - last_reset_edge > 16)
       fail($sformatf("the snoop waiting through the reset was accepted %0d edges after it", snoop_accepted[first_snp] - last_reset_edge));
     expect_config(c, "configuration after a core reset");
+    expect_snapshot("after a core reset in mid-traffic");
     new_streams();
     store_traffic = 1'b1;
     snoop_traffic = 1'b1;
@@ -2472,10 +2710,152 @@ module spf_tb;
     core_reset(5, 1'b0);
     wait_cycles(10);
     expect_config(c, "configuration after a core reset");
+    config_written_in_reset();
     new_streams();
     store_traffic = 1'b1;
     snoop_traffic = 1'b1;
     wait_cycles(1000);
+
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    drain();
+    counter_read_in_reset();
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(500);
+  endtask
+
+  // A configuration write made during a core reset reaches the core. DETECT goes from threshold 0,
+  // distance 2 and degree 1 to threshold 1, distance 3 and degree 2 while rst_n is low, and a
+  // stream of stride one line on a fresh page must then ask for exactly the new values' lines.
+  task automatic config_written_in_reset();
+    spf_cfg_t c = cfg_written;
+    string what = "a stream of stride one line after DETECT was written during a core reset";
+    longint page;
+    int mark;
+    int expected[$];
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    drain();
+    release_pending();
+    c.threshold = 1;
+    c.distance = 3;
+    c.degree2 = 1'b1;
+    fork
+      core_reset(60, 1'b0);
+      begin
+        wait (rst_n == 1'b0);
+        write_config(c);
+        if (rst_n !== 1'b0)
+          fail("the DETECT write meant for the core reset completed after it");
+      end
+    join
+    while (config_crossing)
+      tick();
+    model.cfg = c;
+    foreach (l2_stale[i])
+      grant_at(l2_stale[i].tag, l2_stale[i].line, rng.below(4), cyc + 2 + i, 1'b0);
+    l2_stale.delete();
+    wait_cycles(20);
+    expect_config(c, "configuration written during a core reset");
+    page = fresh_page(0);
+    mark = l2_log.size();
+    model.start_strict();
+    for (int i = 0; i < 5; i++)
+      void'(store_at(0, line_of(page, i), cyc + 2 + 4 * i));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    expected = '{2, 3, 4, 5, 6, 7};
+    expect_page_requests(page, mark, expected, what);
+    model.strict_sequence = 1'b0;
+  endtask
+
+  // A COUNTER read whose data is captured between the first two clk edges of a core reset must
+  // return the last snapshot. The last snapshot is taken after a core reset, when every count is
+  // 0, and 57 stores follow without another. rst_n then falls half a clk period before the clk edge
+  // that precedes the pclk edge ending the read's setup phase, where the block captures the data.
+  // That pclk edge is the one of the next 40 whose distance after a clk edge is nearest 136 ps and
+  // at least 5 ps from both clk edges around it, found from the measured edges of both clocks, so
+  // the case lands at every pair of periods and phase whose edges do not meet.
+  task automatic counter_read_in_reset();
+    string what = "COUNTER 0 read across the first clk edge of a core reset";
+    logic [31:0] rdata;
+    longint value[20];
+    longint clk_ps;
+    longint pclk_ps;
+    longint start_ps;
+    longint best_ps = -1;
+    bit placed;
+    int ahead = 3;
+    real fall_at;
+    real first_edge = 0.0;
+    real second_edge = 0.0;
+    real capture;
+
+    core_reset(5, 1'b0);
+    wait_cycles(10);
+    read_counters(value);
+    if (value[C_STORES] != 0)
+      fail($sformatf("%s: %0d stores counted right after a core reset", what, value[C_STORES]));
+    for (int i = 0; i < 57; i++)
+      void'(store_at(i % 2, FOREIGN | longint'(64'h7_0000 + i), cyc + 2 + i / 2, 1'b0));
+    wait_stores_idle(10);
+    if (model.lo[C_STORES] != 57)
+      fail($sformatf("%s: %0d stores accepted after the snapshot, expected 57", what, model.lo[C_STORES]));
+
+    // the capture edge
+    @(posedge pclk);
+    clk_ps = longint'(clk_rise_period * 1000.0 + 0.5);
+    pclk_ps = longint'(pclk_rise_period * 1000.0 + 0.5);
+    start_ps = longint'(($realtime - clk_rise_time) * 1000.0 + 0.5);
+    for (int j = 3; j < 43; j++) begin
+      longint offset_ps = (start_ps + j * pclk_ps) % clk_ps;
+      longint miss = offset_ps > 136 ? offset_ps - 136 : 136 - offset_ps;
+      longint best_miss = best_ps > 136 ? best_ps - 136 : 136 - best_ps;
+      if (offset_ps >= 5 && offset_ps <= clk_ps - 5 && (best_ps < 0 || miss < best_miss)) begin
+        best_ps = offset_ps;
+        ahead = j;
+      end
+    end
+    placed = best_ps >= 0;
+    if (!placed) begin
+      $display("note: %s: every pclk edge falls within 5 ps of a clk edge, so the capture cannot fall between two", what);
+      best_ps = (start_ps + 3 * pclk_ps) % clk_ps;
+    end
+    repeat (ahead - 2)
+      @(posedge pclk);
+    fall_at = $realtime + 2.0 * pclk_rise_period - real'(best_ps) / 1000.0 - 0.5 * clk_rise_period;
+
+    fork
+      apb_read(A_COUNTER, rdata);
+      begin
+        #(fall_at - $realtime);
+        rst_n = 1'b0;
+        #0.001;
+        if (st0_ready !== 1'b0 || st1_ready !== 1'b0 || snp_req_ready !== 1'b0 || l2_fill_ready !== 1'b0)
+          fail("a ready stayed high after the core reset was asserted");
+        @(posedge clk);
+        first_edge = $realtime;
+        @(posedge clk);
+        second_edge = $realtime;
+        wait_cycles(20);
+        #(period_ns * 0.4);
+        rst_n = 1'b1;
+        tick();
+      end
+    join
+    capture = apb_done_time - pclk_rise_period;
+    $display("%s: rst_n fell at %0.3f ns, clk edges at %0.3f and %0.3f ns, capture at %0.3f ns, %0d ps after the first",
+             what, fall_at, first_edge, second_edge, capture, longint'((capture - first_edge) * 1000.0 + 0.5));
+    if (placed && (capture - first_edge < 0.004 || second_edge - capture < 0.004))
+      fail($sformatf("%s: the capture at %0.3f ns did not fall between the clk edges at %0.3f and %0.3f ns", what,
+                     capture, first_edge, second_edge));
+    if (longint'(rdata) != last_snapshot[C_STORES])
+      fail($sformatf("%s: reads %0d, where the last snapshot holds %0d and the live count was 57", what, rdata,
+                     last_snapshot[C_STORES]));
+    wait_cycles(10);
+    expect_snapshot("after the core reset of the COUNTER 0 read");
   endtask
 
   // APB registers, errors and the APB reset alone
@@ -2533,6 +2913,7 @@ module spf_tb;
     store_traffic = 1'b1;
     snoop_traffic = 1'b1;
     wait_cycles(800);
+    read_counters(prior);
 
     // the APB reset in mid-traffic, and an access in its first cycle out of reset
     stores_during_preset = 0;
@@ -2543,6 +2924,7 @@ module spf_tb;
       fail($sformatf("the core accepted %0d stores and %0d snoops during the APB reset, expected some of each",
                      stores_during_preset, snoops_during_preset));
     expect_config(CFG_DEFAULT, "configuration after the APB reset");
+    expect_snapshot("after an APB reset in mid-traffic");
     wait_cycles(100);
 
     // the throttle is back to no waiting, as the registers say
@@ -2816,9 +3198,95 @@ module spf_tb;
       if (value[C_AGED] - prior[C_AGED] != made.size())
         fail($sformatf("two ways a set: %0d lines aged out, expected %0d", value[C_AGED] - prior[C_AGED], made.size()));
     end
+    age_limit_lowered(1'b0);
+    age_limit_lowered(1'b1);
     c.max_age = 0;
     apply_config(c);
     finish_test();
+  endtask
+
+  // AGE lowered from 15 to 0 while the sweep runs. Each of 48 streams asks for two lines of
+  // pending sets of its own, the L2 grants every request two cycles after taking it, and AGE
+  // falls 340 to 400 cycles after the first request, by a write or by an APB reset. Every line is
+  // then older than one epoch and far younger than 15, so a sweep read granted under 15 and judged
+  // under 0 would drop it. No line may age out, and each must answer "released" afterwards.
+  task automatic age_limit_lowered(bit by_reset);
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = by_reset ? "AGE restored to 0 by an APB reset" : "AGE written from 15 to 0";
+    longint lines[$];
+    int answers[$];
+    longint prior[20];
+    longint value[20];
+    longint first;
+    longint lowered;
+    int mark;
+    c.threshold = 0;
+    c.distance = 2;
+    c.degree2 = 1'b1;
+    c.max_age = 15;
+    c.epoch_shift = 0;
+    drain();
+    apply_config(c);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    settle_requests();
+    read_counters(prior);
+    mark = l2_log.size();
+
+    // stream k stores at line 2 (k / 2) of a page in half k % 2 and asks for the next two
+    for (int k = 0; k < 48; k++) begin
+      longint page = fresh_page(k % 2);
+      void'(store_at(0, line_of(page, 2 * (k / 2)), cyc + 2 + 3 * k));
+      for (int step = 1; step <= 2; step++)
+        lines.push_back(line_of(page, 2 * (k / 2) + step));
+    end
+    wait_requests(lines.size(), 400);
+    if (l2_log.size() - mark < lines.size()) begin
+      fail($sformatf("%s: %0d requests, expected %0d", what, l2_log.size() - mark, lines.size()));
+      return;
+    end
+    first = l2_log[mark].cycle;
+    wait_cycles(10);
+    foreach (lines[i])
+      if (!model.is_pending(lines[i]))
+        fail($sformatf("%s: line %h is not pending before AGE falls", what, lines[i]));
+
+    // the change completes 340 to 400 cycles after the first request
+    wait_until(first + 330);
+    if (by_reset) begin
+      apb_reset(3);
+      lowered = cyc;
+      while (config_crossing)
+        tick();
+      model.cfg = CFG_DEFAULT;
+      model.seq_only = 1'b0;
+    end else begin
+      c.max_age = 0;
+      apb_write(A_AGE, age_word(c));
+      lowered = cyc;
+      cfg_written = c;
+      wait_cycles(crossing_cycles() + 1);
+      model.cfg = c;
+    end
+    if (lowered - first < 340 || lowered - first > 400)
+      fail($sformatf("%s: the change completed %0d cycles after the first request, outside 340 to 400", what,
+                     lowered - first));
+    wait_cycles(300);
+
+    foreach (lines[i])
+      answers.push_back(snoop_at(lines[i], cyc + 2 + i));
+    wait_snoops_idle();
+    foreach (answers[i])
+      if (snoop_result[answers[i]] != 1)
+        fail($sformatf("%s: line %h answered %0d, expected released", what, lines[i], snoop_result[answers[i]]));
+    read_counters(value);
+    if (value[C_AGED] != prior[C_AGED] || value[C_RELEASED] - prior[C_RELEASED] != lines.size())
+      fail($sformatf("%s: %0d lines aged out and %0d released, expected 0 and %0d", what, value[C_AGED] - prior[C_AGED],
+                     value[C_RELEASED] - prior[C_RELEASED], lines.size()));
+    else
+      $display("%s: %0d lines pending from cycle %0d, AGE lowered at %0d, none aged out", what, lines.size(), first,
+               lowered);
   endtask
 
   // CTRL.seq_only: a DETECT write with bit 1 set, one-line steps on live streams, the bit set and
@@ -3420,7 +3888,91 @@ module spf_tb;
     live_ctrl_write(1'b0, 1'b1, "seq_only cleared again with merged pairs in the cycles between");
     live_apb_reset(1'b1, "APB reset with seq_only set and stores going on, odd configuration writes");
     live_apb_reset(1'b0, "APB reset with seq_only set and stores going on, even configuration writes");
+    ctrl_fields_crossing(1'b0);
+    ctrl_fields_crossing(1'b1);
+    quiet_ctrl(1'b1, 1'b0);
     finish_test();
+  endtask
+
+  // CTRL written with no store offered, and the crossing waited out
+  task automatic quiet_ctrl(bit enable, bit value);
+    wait_stores_idle(24);
+    cfg_written.enable = enable;
+    seq_only_written = value;
+    apb_write(A_CTRL, ctrl_word(cfg_written));
+    while (config_crossing)
+      tick();
+    wait_cycles(2);
+  endtask
+
+  // CTRL written with enable and seq_only changing together, a store a cycle going on. Forty
+  // streams, each in a stream set of its own, are trained by three stores at stride -5 while the
+  // block is disabled, and each then steps on to line L five lines below its last, one store a
+  // cycle across the write. From 0 to 3, the old word steps the stream and emits nothing, and the
+  // new one restarts it and emits L - 1. From 2 to 1, the streams were restarted at every store
+  // under seq_only and have stride +1, so the old word restarts them again and emits nothing, and
+  // the new one takes the stride -5 and emits L - 5. A store trained under a mix of the two words
+  // would emit L - 5 in the first case and L + 1 in the second.
+  task automatic ctrl_fields_crossing(bit variant);
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = variant ? "CTRL from 2 to 1, a store a cycle on streams restarted under seq_only"
+                          : "CTRL from 0 to 3, a store a cycle on streams of stride -5";
+    longint page[40];
+    int ids[$];
+    int mark;
+    longint from;
+    longint written;
+    c.threshold = 0;
+    c.distance = 3;
+    c.degree2 = 1'b0;
+    apply_config(c);
+    settle_requests();
+    quiet_ctrl(1'b0, variant);
+
+    // training while disabled, the three stores of a stream 40 cycles apart
+    foreach (page[k])
+      page[k] = fresh_page(k % 2);
+    from = cyc + 2;
+    for (int round = 0; round < 3; round++)
+      foreach (page[k])
+        void'(store_at(0, line_of(page[k], 5 + k + 15 - 5 * round), from + 40 * round + k));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 500);
+    mark = l2_log.size();
+
+    // The write completes three pclk edges after this one, and the core takes the new word a pclk
+    // period and a few clk cycles later, so the stores start a few cycles before the write ends.
+    @(posedge pclk);
+    from = cyc + longint'(3.0 * pclk_ns / period_ns) - 5;
+    foreach (page[k])
+      ids.push_back(store_at(0, line_of(page[k], 5 + k), from + k));
+    cfg_written.enable = 1'b1;
+    seq_only_written = !variant;
+    apb_write(A_CTRL, ctrl_word(cfg_written));
+    written = cyc;
+    while (config_crossing)
+      tick();
+    live_settle(what);
+    report_crossing(what, "the CTRL write", written);
+    expect_back_to_back(ids, what);
+    if (store_accepted[ids[0]] >= written)
+      fail($sformatf("%s: the first store was accepted at cycle %0d, after the write completed at %0d", what,
+                     store_accepted[ids[0]], written));
+    if (switch_cycle() == cyc)
+      fail($sformatf("%s: no store met the new word", what));
+
+    // each stream asks for the new word's line or for nothing
+    foreach (page[k]) begin
+      int seen[$];
+      int mixed = variant ? 6 + k : k;
+      for (int i = mark; i < l2_log.size(); i++)
+        if ((l2_log[i].line >> 6) == page[k])
+          seen.push_back(int'(l2_log[i].line & 63));
+      if (seen.size() > 1 || (seen.size() == 1 && seen[0] != (variant ? k : 4 + k)))
+        fail($sformatf("%s: stream %0d at line %0d asked for %0d line%s, the first %0d%s, expected only %0d or nothing",
+                       what, k, 5 + k, seen.size(), seen.size() == 1 ? "" : "s", seen[0],
+                       seen[0] == mixed ? ", the candidate of a mixed word" : "", variant ? k : 4 + k));
+    end
   endtask
 
   // Repeated lines under seq_only
@@ -3925,7 +4477,58 @@ module spf_tb;
       apb_expect(A_MBIST_STATUS, 32'h3, "MBIST_STATUS while the tables train again");
     end
     traffic_half = -1;
+
+    // a core reset alone keeps the result, and one during a test cancels it
+    store_traffic = 1'b0;
+    snoop_traffic = 1'b0;
+    wait_stores_idle(4);
+    wait_snoops_idle();
+    core_reset(5, 1'b0);
+    apb_expect(A_MBIST_STATUS, 32'h3, "MBIST_STATUS after a core reset alone");
+    foreach (l2_stale[i])
+      grant_at(l2_stale[i].tag, l2_stale[i].line, rng.below(4), cyc + 2 + i, 1'b0);
+    l2_stale.delete();
+    mbist_cancelled();
+    new_streams();
+    store_traffic = 1'b1;
+    snoop_traffic = 1'b1;
+    wait_cycles(600);
     finish_test();
+  endtask
+
+  // A core reset during a memory test cancels it. The test injects a fault at pending bank 2 row
+  // 40, which the reads of the second March element find, and rst_n falls about 400 cycles after
+  // the start, in the third element. The controller must read idle soon after, MBIST_STATUS must
+  // read 0 and not the failures found so far, and a store and a snoop offered at once are taken.
+  task automatic mbist_cancelled();
+    string what = "memory BIST cancelled by a core reset";
+    logic [31:0] rdata;
+    int polls = 0;
+    int first_st;
+    int first_snp;
+    drain();
+    mbist_window = 1'b1;
+    apb_write(A_MBIST_CTRL, 32'h1 | (32'h1 << 1) | (32'd6 << 2) | (32'd40 << 8));
+    wait_cycles(400);
+    apb_read(A_MBIST_CTRL, rdata);
+    if (!rdata[0])
+      fail($sformatf("%s: MBIST_CTRL reads %h before the reset, expected busy", what, rdata));
+    core_reset(5, 1'b0);
+    mbist_window = 1'b0;
+    first_st = store_at(0, line_of(fresh_page(0), 7), 0);
+    first_snp = snoop_at(FOREIGN | 64'h2468, 0);
+    do begin
+      apb_read(A_MBIST_CTRL, rdata);
+      if (++polls > 20) begin
+        fail($sformatf("%s: MBIST_CTRL still busy %0d reads after the reset", what, polls));
+        break;
+      end
+    end while (rdata[0]);
+    apb_expect(A_MBIST_STATUS, 32'h0, what);
+    if (!store_accepted.exists(first_st) || !snoop_accepted.exists(first_snp) ||
+        store_accepted[first_st] - last_reset_edge > 16 || snoop_accepted[first_snp] - last_reset_edge > 16)
+      fail($sformatf("%s: the store and the snoop offered after the reset were not taken within 16 edges", what));
+    l2_stale.delete();
   endtask
 
   // DR-9: the table rates at the macros' enables against those from the port events. The window's
@@ -3975,6 +4578,7 @@ module spf_tb;
   // reset last, and the counters must read zero before any traffic.
   task automatic test_test_mode();
     spf_cfg_t c = CFG_DEFAULT;
+    longint value[20];
     c.threshold = 0;
     c.distance = 4;
     c.degree2 = 1'b1;
@@ -4008,6 +4612,11 @@ module spf_tb;
         apply_config(c);
       end
       wait_cycles(600);
+
+      // a snapshot of the traffic, which both resets must clear
+      read_counters(value);
+      if (value[C_STORES] == 0)
+        fail($sformatf("test mode round %0d: no store counted before scan_en", round));
       scan_and_leave(round);
       c.distance = 4;
     end
@@ -4029,12 +4638,15 @@ module spf_tb;
     end
   endfunction
 
+  // Both resets together leave the registers as at power-up, the snapshots included
   task automatic expect_reset_registers(string what);
     apb_expect(A_ID, ID_VALUE, what);
     expect_config(CFG_DEFAULT, what);
     apb_expect(A_MBIST_CTRL, 32'h0, what);
     apb_expect(A_MBIST_STATUS, 32'h0, what);
     apb_expect(A_SNAPSHOT, 32'h0, what);
+    last_snapshot = '{default: 0};
+    expect_snapshot(what);
   endtask
 
   task automatic scan_and_leave(int round);
