@@ -161,6 +161,35 @@ fails = "bench"
 patch = "tests/cases/fault_repeated_line_second_read_stride.patch"
 fails = "bench"
 
+# Release 3.2's mends, each undone
+[[fault]]
+patch = "tests/cases/fault_age_judged_live.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_train_word_split.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_snoop_lookup_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_snapshot_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_mbist_status_kept.patch"
+fails = "bench"
+
+# The reload is invisible at zero delay, so the four-state crossing bench
+# must show cfg taking X.
+[[fault]]
+name = "config_reload_unqualified"
+patch = "tests/cases/fault_config_reload_unqualified.patch"
+command = "make crossing-sim"
+says = "CROSSING FAIL cfg took X"
+
 # Supply feed points under the bumps, written by flow/update_sources.tcl
 [power]
 # Feed points of 8 bumps on a die of 193.212 x 98.010 um, written by flow/bumps.tcl
