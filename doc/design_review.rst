@@ -865,8 +865,11 @@ findings.
        test and expects ``MBIST_STATUS`` 0 once ``MBIST_CTRL`` reads idle.
        The interface states that such a start never runs and that
        ``MBIST_STATUS`` then reads 0.
-     - The interface (Resets); the bench case is not yet written, so the
-       faults check fails (``runs/layout_3_2.rst``).
+     - The interface (Resets), and the bench case in the run of seed 9 that
+       resets the core about 400 cycles into a test with an injected fault,
+       in the third March element. The fault fails it at both periods
+       (``tb/README.rst``, Release 3.2 cases). No case resets the core
+       during the quiesce.
    * - R32-3
      - The training fields matter only if a store waits in its lane past
        the core's load of a write, at least about 11 cycles at 1.1111 ns and

@@ -531,9 +531,9 @@ banks, four 33-bit compares, the way select and the capture flop's setup. After
 the 5% derate that is about 690 ps of nominal delay. The four banks stand in
 one row along the north edge (section Floorplan) as two pairs, banks 0 and 1
 at x 68 to 101 µm and banks 2 and 3 at x 105 to 137 µm, and the banks of each
-pair face one another with their read pins across a 16 µm channel. In the
-release layout the longest read net, from bank 0's pins to its farthest load,
-is 40.5 µm, and the 256 read nets average 7.6 µm. The macro clock pins
+pair face one another with their read pins across a 16 µm channel. In layout
+3.2-a2 of release 3.2 the longest read net, from bank 0's pins to its farthest
+load, is 40.4 µm, and the 256 read nets average 7.5 µm. The macro clock pins
 hang on the register tree, and any skew between a bank and its capture flops
 comes out of the 727 ps.
 
