@@ -3205,11 +3205,11 @@ module spf_tb;
     finish_test();
   endtask
 
-  // AGE lowered from 15 to 0 while the sweep runs. Each of 48 streams asks for two lines of
-  // pending sets of its own, the L2 grants every request two cycles after taking it, and AGE
-  // falls 340 to 400 cycles after the first request, by a write or by an APB reset. Every line is
-  // then older than one epoch and far younger than 15, so a sweep read granted under 15 and judged
-  // under 0 would drop it. No line may age out, and each must answer "released" afterwards.
+  // AGE lowered from 15 to 0 while the sweep runs. Every one of the 128 pending sets holds a
+  // line requested at least one epoch before AGE falls, 340 to 400 cycles after the first
+  // request, by a write or by an APB reset. Every line is far younger than 15, so whichever set
+  // the sweep visits across the change, a read granted under 15 and judged under 0 would drop a
+  // line. No line may age out, and each must answer "released" afterwards.
   task automatic age_limit_lowered(bit by_reset);
     spf_cfg_t c = CFG_DEFAULT;
     string what = by_reset ? "AGE restored to 0 by an APB reset" : "AGE written from 15 to 0";
@@ -3218,7 +3218,10 @@ module spf_tb;
     longint prior[20];
     longint value[20];
     longint first;
+    longint last;
+    longint start;
     longint lowered;
+    logic [127:0] filled = '0;
     int mark;
     c.threshold = 0;
     c.distance = 2;
@@ -3235,11 +3238,22 @@ module spf_tb;
     mark = l2_log.size();
 
     // stream k stores at line 2 (k / 2) of a page in half k % 2 and asks for the next two
-    for (int k = 0; k < 48; k++) begin
+    start = cyc + 2;
+    for (int k = 0; k < 64; k++) begin
       longint page = fresh_page(k % 2);
-      void'(store_at(0, line_of(page, 2 * (k / 2)), cyc + 2 + 3 * k));
-      for (int step = 1; step <= 2; step++)
+      void'(store_at(0, line_of(page, 2 * (k / 2)), start + 3 * k));
+      for (int step = 1; step <= 2 && 2 * (k / 2) + step < 64; step++)
         lines.push_back(line_of(page, 2 * (k / 2) + step));
+    end
+
+    // line 0 of each half from a stream that turns downwards, after lines 3 and 4
+    for (int half = 0; half < 2; half++) begin
+      longint page = fresh_page(half);
+      void'(store_at(0, line_of(page, 2), start + 192 + 6 * half));
+      void'(store_at(0, line_of(page, 1), start + 195 + 6 * half));
+      lines.push_back(line_of(page, 3));
+      lines.push_back(line_of(page, 4));
+      lines.push_back(line_of(page, 0));
     end
     wait_requests(lines.size(), 400);
     if (l2_log.size() - mark < lines.size()) begin
@@ -3247,10 +3261,15 @@ module spf_tb;
       return;
     end
     first = l2_log[mark].cycle;
+    last = l2_log[l2_log.size() - 1].cycle;
     wait_cycles(10);
     foreach (lines[i])
       if (!model.is_pending(lines[i]))
         fail($sformatf("%s: line %h is not pending before AGE falls", what, lines[i]));
+      else
+        filled[lines[i][6:0]] = 1'b1;
+    if (filled != '1)
+      fail($sformatf("%s: %0d of 128 pending sets hold a line before AGE falls", what, $countones(filled)));
 
     // the change completes 340 to 400 cycles after the first request
     wait_until(first + 330);
@@ -3272,6 +3291,9 @@ module spf_tb;
     if (lowered - first < 340 || lowered - first > 400)
       fail($sformatf("%s: the change completed %0d cycles after the first request, outside 340 to 400", what,
                      lowered - first));
+    if (lowered - last < 64)
+      fail($sformatf("%s: the last request left %0d cycles before the change, less than an epoch", what,
+                     lowered - last));
     wait_cycles(300);
 
     foreach (lines[i])
