@@ -4726,12 +4726,16 @@ module spf_tb;
 
     // both resets, in the round's order
     if (round == 0) begin
+      // The resets overlap by the interface's minimum: rst_n rises a third of a period after the
+      // fourth clk edge that follows the fall of preset_n.
       clear_of_clk_edge();
       rst_n = 1'b0;
       #(pclk_ns * 1.3);
+      @(posedge clk);
+      #(clk_rise_period * 0.3);
       preset_n = 1'b0;
-      #(pclk_ns * 3.2);
-      clear_of_clk_edge();
+      repeat (4) @(posedge clk);
+      #(clk_rise_period * 0.3);
       rst_n = 1'b1;
       #(pclk_ns * 2.7);
       preset_n = 1'b1;
