@@ -2264,6 +2264,8 @@ module spf_tb;
     held_answer_release();
     for (int pass = 0; pass < 3; pass++)
       stores_beside_held_answers(pass);
+    degree_beside_saturated_lookups();
+    snoops_behind_store_priority();
     finish_test();
   endtask
 
@@ -2379,6 +2381,215 @@ module spf_tb;
                      what, y, requested ? "requested" : "not requested", value[C_DROP_MATCH] - prior[C_DROP_MATCH]));
     if (snoop_result[xid] != 1)
       fail($sformatf("%s: X answered %0d, expected released", what, snoop_result[xid]));
+  endtask
+
+  // DETECT.degree2 set while the consume check is saturated. Both lanes store every cycle to an
+  // alias of a pending line of half 0 beside a snoop a cycle to another alias, so every lookup
+  // waits for the port and the lanes hold a pair in the skid slot most of the time. Every fourth
+  // pair opens a stream on a fresh page of each half instead. The write completes in the middle of the
+  // stores, and a stream whose store was accepted before it must ask for the old word's one line.
+  task automatic degree_beside_saturated_lookups();
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = "DETECT.degree2 set with the consume check saturated";
+    longint base;
+    longint store_alias;
+    longint snoop_alias;
+    longint page[2][$];
+    int line[2][$];
+    int ids[2][$];
+    int mark;
+    int early = 0;
+    longint t;
+    longint written;
+    c.threshold = 0;
+    c.distance = 2;
+    c.degree2 = 1'b0;
+    drain();
+    apply_config(c);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    settle_requests();
+
+    base = line_of(fresh_page(0), 41);
+    void'(store_at(0, base - 1, cyc + 2));
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+    wait_cycles(10);
+    if (!model.is_pending(base))
+      fail($sformatf("%s: line %h is not pending", what, base));
+    store_alias = base ^ (longint'(1) << 20);
+    snoop_alias = base ^ (longint'(1) << 21);
+    mark = l2_log.size();
+
+    // 80 cycles of pairs and snoops, the write completing near the middle
+    t = cyc + 4;
+    for (int i = 0; i < 80; i++) begin
+      void'(snoop_at(snoop_alias, t + i));
+      if (i % 4 == 3) begin
+        int k = i / 4;
+        for (int lane = 0; lane < 2; lane++) begin
+          page[lane].push_back(fresh_page(lane));
+          line[lane].push_back(2 + 3 * k);
+          ids[lane].push_back(store_at(lane, line_of(page[lane][k], line[lane][k]), t + i));
+        end
+      end else begin
+        void'(store_at(0, store_alias, t + i, 1'b1, 1'b1));
+        void'(store_at(1, store_alias, t + i, 1'b1, 1'b1));
+      end
+    end
+    wait_until(t + 60 - longint'(3.0 * pclk_ns / period_ns));
+    c.degree2 = 1'b1;
+    apb_write(A_DETECT, detect_word(c));
+    cfg_written = c;
+    written = cyc;
+    while (config_crossing)
+      tick();
+    wait_snoops_idle();
+    live_settle(what);
+    report_crossing(what, "the DETECT write", written);
+
+    // streams opened before the write: the old word's single line ahead
+    foreach (ids[lane, k])
+      if (store_accepted[ids[lane][k]] < written - 2) begin
+        int seen[$];
+        early++;
+        for (int i = mark; i < l2_log.size(); i++)
+          if ((l2_log[i].line >> 6) == page[lane][k])
+            seen.push_back(int'(l2_log[i].line & 63));
+        if (seen.size() != 1 || seen[0] != line[lane][k] + 1)
+          fail($sformatf("%s: the stream opened at line %0d on lane %0d, %0d cycles before the write, asked for %0d lines, expected only line %0d",
+                         what, line[lane][k], lane, written - store_accepted[ids[lane][k]], seen.size(), line[lane][k] + 1));
+      end
+    if (early == 0)
+      fail($sformatf("%s: no stream was opened before the write", what));
+    if (!model.is_pending(base))
+      fail($sformatf("%s: line %h is no longer pending", what, base));
+  endtask
+
+  // Snoops that wait for the macro port behind store lookups with priority, each followed a cycle
+  // later on lane 1 by a store to its own pending line. Lane 0 stores every third cycle to an alias of a
+  // pending line of half 0 and a snoop to another alias comes every cycle, so each of half 0's
+  // lookups takes the port with priority and the snoops queue behind them, while the lanes keep
+  // taking a pair a cycle. Each store to a snooped line reaches
+  // the head of half 1 while its snoop may still wait, and must not look up before it: the snoop
+  // answers "released" and the store finds nothing pending. Last, a store to the alias that the
+  // snoops used, then one to the pending line itself, which must be consumed.
+  task automatic snoops_behind_store_priority();
+    spf_cfg_t c = CFG_DEFAULT;
+    string what = "snoops waiting behind store lookups";
+    longint base;
+    longint target[4];
+    longint store_alias;
+    longint snoop_alias;
+    int slot[4] = '{17, 24, 31, 38};
+    int snoop_ids[4];
+    int store_ids[4];
+    bit pushed[4] = '{default: 1'b0};
+    int behind = 0;
+    int final_store;
+    int final_snoop;
+    longint prior[20];
+    longint value[20];
+    longint t;
+    c.threshold = 0;
+    c.distance = 1;
+    drain();
+    apply_config(c);
+    l2_mode = L2_AUTO;
+    l2_latency_min = 2;
+    l2_latency_max = 2;
+    settle_requests();
+
+    // one pending line in half 0 and four in half 1, in sets of their own
+    base = line_of(fresh_page(0), 5);
+    void'(store_at(0, base - 1, cyc + 2));
+    foreach (target[j]) begin
+      longint page = fresh_page(1);
+      void'(store_at(0, line_of(page, 8 + 4 * j), cyc + 5 + 3 * j));
+      target[j] = line_of(page, 9 + 4 * j);
+    end
+    wait_stores_idle(10);
+    wait_request_quiet(30, 1000);
+    while (model.inflight.size() != 0 || grant_queue.size() != 0)
+      tick();
+    wait_cycles(10);
+    if (!model.is_pending(base))
+      fail($sformatf("%s: line %h is not pending", what, base));
+    foreach (target[j])
+      if (!model.is_pending(target[j]))
+        fail($sformatf("%s: line %h is not pending", what, target[j]));
+    store_alias = base ^ (longint'(1) << 20);
+    snoop_alias = base ^ (longint'(1) << 21);
+    read_counters(prior);
+
+    // Pressure. Each target's store is offered once its snoop is on the port with snp_req_ready
+    // high, so it comes a cycle after the snoop however far the snoops have fallen behind.
+    t = cyc + 2;
+    for (int i = 0; i < 60; i++) begin
+      int j = -1;
+      foreach (slot[k])
+        if (slot[k] == i)
+          j = k;
+      if (j >= 0)
+        snoop_ids[j] = snoop_at(target[j], t + i);
+      else
+        void'(snoop_at(snoop_alias, t + i));
+      if (i % 3 == 0)
+        void'(store_at(0, store_alias, t + i, 1'b1, 1'b1));
+    end
+    while (!pushed[3]) begin
+      tick();
+      foreach (target[j])
+        if (!pushed[j] && (snoop_accepted.exists(snoop_ids[j]) ||
+                           (snp_req_valid && snp_req_ready === 1'b1 && snoop_queue.size() > 0 &&
+                            snoop_queue[0].id == snoop_ids[j]))) begin
+          store_ids[j] = store_at(1, target[j], cyc, 1'b1, 1'b1);
+          pushed[j] = 1'b1;
+        end
+      if (cyc > t + 400) begin
+        fail($sformatf("%s: the snoops to the pending lines were not accepted", what));
+        return;
+      end
+    end
+    wait_stores_idle(10);
+    wait_snoops_idle();
+    wait_cycles(10);
+
+    foreach (target[j]) begin
+      if (store_accepted[store_ids[j]] <= snoop_accepted[snoop_ids[j]])
+        fail($sformatf("%s: the store to line %h was accepted at %0d, not after its snoop at %0d", what, target[j],
+                       store_accepted[store_ids[j]], snoop_accepted[snoop_ids[j]]));
+      if (store_accepted[store_ids[j]] < snoop_answered[snoop_ids[j]])
+        behind++;
+      if (snoop_result[snoop_ids[j]] != 1)
+        fail($sformatf("%s: line %h answered %0d with a store behind its snoop, expected released", what, target[j],
+                       snoop_result[snoop_ids[j]]));
+    end
+    if (behind == 0)
+      fail($sformatf("%s: no store was accepted before its snoop was answered", what));
+    read_counters(value);
+    if (value[C_RELEASED] - prior[C_RELEASED] != 4 || value[C_CONSUMED] != prior[C_CONSUMED])
+      fail($sformatf("%s: %0d released and %0d consumed, expected 4 and 0", what, value[C_RELEASED] - prior[C_RELEASED],
+                     value[C_CONSUMED] - prior[C_CONSUMED]));
+
+    // the snoops' alias, then the pending line
+    prior = value;
+    void'(store_at(0, snoop_alias, cyc + 2, 1'b1, 1'b1));
+    final_store = store_at(0, base, cyc + 5, 1'b1, 1'b1);
+    wait_stores_idle(20);
+    final_snoop = snoop_at(base, cyc + 2);
+    wait_snoops_idle();
+    read_counters(value);
+    if (value[C_CONSUMED] - prior[C_CONSUMED] != 1 || snoop_result[final_snoop] != 0)
+      fail($sformatf("%s: a store to the snoops' alias and then to line %h: %0d consumed and the snoop answered %0d, expected 1 and miss",
+                     what, base, value[C_CONSUMED] - prior[C_CONSUMED], snoop_result[final_snoop]));
+    foreach (target[j])
+      $display("%s: line %h snooped at cycle %0d and answered %0d cycles later, its store accepted %0d cycles after the snoop",
+               what, target[j], snoop_accepted[snoop_ids[j]], snoop_answered[snoop_ids[j]] - snoop_accepted[snoop_ids[j]],
+               store_accepted[store_ids[j]] - snoop_accepted[snoop_ids[j]]);
   endtask
 
   // The lanes take a store a cycle whatever snp_rsp_ready does. Seven pending lines are snooped
