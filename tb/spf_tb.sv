@@ -4488,7 +4488,9 @@ module spf_tb;
     foreach (l2_stale[i])
       grant_at(l2_stale[i].tag, l2_stale[i].line, rng.below(4), cyc + 2 + i, 1'b0);
     l2_stale.delete();
+    mbist_started_in_reset();
     mbist_cancelled();
+    mbist_cancelled_in_quiesce();
     new_streams();
     store_traffic = 1'b1;
     snoop_traffic = 1'b1;
@@ -4529,6 +4531,74 @@ module spf_tb;
         store_accepted[first_st] - last_reset_edge > 16 || snoop_accepted[first_snp] - last_reset_edge > 16)
       fail($sformatf("%s: the store and the snoop offered after the reset were not taken within 16 edges", what));
     l2_stale.delete();
+  endtask
+
+  // A start written while rst_n is low never runs. The result of the last test reads 3 before it,
+  // and afterwards MBIST_CTRL must read idle, MBIST_STATUS 0, and the lanes and the snoop port take
+  // what they are offered at once.
+  task automatic mbist_started_in_reset();
+    string what = "memory BIST start written during a core reset";
+    logic [31:0] rdata;
+    int first_st;
+    int first_snp;
+    drain();
+    apb_expect(A_MBIST_STATUS, 32'h3, {what, ", before it"});
+    mbist_window = 1'b1;
+    fork
+      core_reset(60, 1'b0);
+      begin
+        wait (rst_n == 1'b0);
+        apb_write(A_MBIST_CTRL, 32'h1);
+        if (rst_n !== 1'b0)
+          fail($sformatf("%s: the write completed after the reset", what));
+      end
+    join
+    mbist_window = 1'b0;
+    wait_cycles(20);
+    apb_read(A_MBIST_CTRL, rdata);
+    if (rdata[0])
+      fail($sformatf("%s: MBIST_CTRL reads %h after the reset, expected idle", what, rdata));
+    apb_expect(A_MBIST_STATUS, 32'h0, what);
+    first_st = store_at(1, line_of(fresh_page(1), 9), 0);
+    first_snp = snoop_at(FOREIGN | 64'h1357, 0);
+    wait_cycles(16);
+    if (!store_accepted.exists(first_st) || !snoop_accepted.exists(first_snp))
+      fail($sformatf("%s: a store and a snoop offered after it were not taken within 16 cycles", what));
+    foreach (l2_stale[i])
+      grant_at(l2_stale[i].tag, l2_stale[i].line, rng.below(4), cyc + 2 + i, 1'b0);
+    l2_stale.delete();
+  endtask
+
+  // A core reset in the quiesce, while the L2 owes grants, cancels the test before its first
+  // March element. MBIST_CTRL must read idle soon after and MBIST_STATUS 0.
+  task automatic mbist_cancelled_in_quiesce();
+    string what = "memory BIST cancelled in its quiesce by a core reset";
+    logic [31:0] rdata;
+    int polls = 0;
+    drain();
+    l2_mode = L2_MANUAL;
+    make_requests(2, 0, 500);
+    mbist_window = 1'b1;
+    apb_write(A_MBIST_CTRL, 32'h1);
+    wait_cycles(40);
+    apb_read(A_MBIST_CTRL, rdata);
+    if (!rdata[0])
+      fail($sformatf("%s: MBIST_CTRL reads %h with %0d grants owed, expected busy", what, rdata, l2_open.size()));
+    core_reset(5, 1'b0);
+    mbist_window = 1'b0;
+    do begin
+      apb_read(A_MBIST_CTRL, rdata);
+      if (++polls > 20) begin
+        fail($sformatf("%s: MBIST_CTRL still busy %0d reads after the reset", what, polls));
+        break;
+      end
+    end while (rdata[0]);
+    apb_expect(A_MBIST_STATUS, 32'h0, what);
+    l2_mode = L2_AUTO;
+    foreach (l2_stale[i])
+      grant_at(l2_stale[i].tag, l2_stale[i].line, rng.below(4), cyc + 2 + i, 1'b0);
+    l2_stale.delete();
+    wait_cycles(20);
   endtask
 
   // DR-9: the table rates at the macros' enables against those from the port events. The window's
