@@ -867,9 +867,9 @@ findings.
        ``MBIST_STATUS`` then reads 0.
      - The interface (Resets), and the bench case in the run of seed 9 that
        resets the core about 400 cycles into a test with an injected fault,
-       in the third March element. The fault fails it at both periods
-       (``tb/README.rst``, Release 3.2 cases). No case resets the core
-       during the quiesce.
+       in the third March element, which the fault fails at both periods
+       (``tb/README.rst``, Release 3.2 cases). The same run resets the core
+       in a test's quiesce and writes a start during a core reset.
    * - R32-3
      - The training fields matter only if a store waits in its lane past
        the core's load of a write, at least about 11 cycles at 1.1111 ns and
