@@ -852,8 +852,10 @@ findings.
      - The interface requires both resets low together for four ``clk``
        cycles at power-up and when leaving test mode, which covers the
        two-flop synchronizer of the APB reset and the clearing edges.
-     - The bench's test-mode rounds overlap the resets by about 31 ns; a
-       round at the minimum overlap is not yet in the bench.
+     - Test-mode round 0 of the bench holds both resets low together for
+       exactly four ``clk`` edges, and then reads zero counters,
+       ``MBIST_STATUS`` 0 and the default configuration. No fault was planted
+       against it.
    * - R32-2
      - The fault that replaces ``fault_mbist_status_kept`` (the result kept
        when a core reset cancels a test) passes all 24 runs of the bench,
@@ -882,15 +884,20 @@ findings.
        the filter on both lanes beside a snoop a cycle that hits it too keep
        the consume queues full. A case must hold a pair in the skid slot
        across a load.
-     - Not yet covered: ``spf_1g``'s mutant run on layout 3.2-a1 left the
-       skid slot's load condition (mutant 108) as a survivor.
+     - Not covered. A case sets ``DETECT.degree2`` while both lanes store
+       to a filter alias every cycle beside a snoop a cycle, but no store
+       waited more than 5 cycles in the skid slot, and the mutant that
+       drops the slot's copy (108) passed all 24 runs (``tb/README.rst``,
+       What is not covered).
    * - R32-4
      - The 1a case fails on 3.1 only when the one misjudged sweep visit finds
        an aged line, about 48 of 128 sets with 48 streams.
      - low
      - The case fills every pending set with a line at least one epoch old
        before the ``AGE`` write.
-     - Not yet written.
+     - The ``config`` test's ``AGE`` case makes 132 lines pending, at least
+       one in each of the 128 sets. A copy of the RTL that loses set 63's
+       reservation fails it at both periods.
    * - R32-5
      - After ``snp_rsp_ready`` has been low, a held count of five still takes
        a snoop every cycle, so one answer stays queued and later answers
