@@ -845,4 +845,4 @@ Records
 * ``liberty_arcs_3_0.csv``: the port arcs of release 3.0's database as the corrected hand-off step models it, the baseline of 3.1's.
 * ``release_3_1.rst``: the release run of 3.1 and the regression of its bench.
 * ``layout_3_2.rst``: the first layouts of release 3.2's mended RTL, their sign-off runs and the clock stage's delay buffer.
-* ``signoff.csv``: the figures of ``record-3.0-1g`` for ``spf_1g`` and of ``record-3.0`` for ``spf``, written by ``--record`` on ``3.0-a3``, with 2.1's ``spf-eco`` rows kept for reference. ``release-3.0`` on ``3.0-a4`` and ``release-3.1`` on the same database held every figure within the record's tolerance.
+* ``signoff.csv``: the figures of ``record-3.2-1g`` for ``spf_1g`` and of ``record-3.2`` for ``spf``, written by ``--record --only`` of every check that gives a recorded figure (design, bench, size, placement, routing, power and the timing checks) on layout ``3.2-a2``, with 2.1's ``spf-eco`` rows kept for reference.
