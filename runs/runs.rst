@@ -763,6 +763,17 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 62,126
      - 10,835
+   * - ``record-3.2-1g``, ``record-3.2``
+     - 3f2e5da
+     - ``spf_1g`` and ``spf``, ``--record --only`` the 15 checks that give
+       recorded figures: all passed
+     - +34.7 (1.0 ns), +145.8 (1.1111 ns)
+     - 0
+     - +13.3 (FF)
+     - 1 track
+     - 0 beyond stock
+     - 62,126
+     - 10,835
 
 ``remodel-3.0`` and ``release-3.1`` are release 3.1's. Its layout is 3.0's,
 rebuilt byte for byte, so every figure of the table repeats ``release-3.0``'s.
