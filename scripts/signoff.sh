@@ -33,10 +33,13 @@ step() {
 
 final="build/flow/final"
 
-# Layout to GDS, and the whole sign-off run of both speed grades on it
+# Layout to GDS, and the whole sign-off run of both speed grades on it. The
+# runs take the thread count as their cores, because the fault check builds a
+# testbench for each fault side by side, and 15 of them at once ran out of
+# 47 GB.
 step final make final THREADS="$threads"
-step signoff_1g signoff run signoff/spf_1g.toml ${SIGNOFF_ARGS:-}
-step signoff signoff run signoff/spf.toml ${SIGNOFF_ARGS:-}
+step signoff_1g signoff run signoff/spf_1g.toml -j "$threads" ${SIGNOFF_ARGS:-}
+step signoff signoff run signoff/spf.toml -j "$threads" ${SIGNOFF_ARGS:-}
 
 # Own checks on the final database and netlist
 step scan_shift make scan-shift NETLIST="$final.v" THREADS=4
