@@ -1,10 +1,10 @@
-Hand-off timing models, release 3.0 against 3.1
+Hand-off timing models, release 3.1 against 3.2
 ===============================================
 
 The block's timing models are its Liberty views, one for each corner. Here the port arcs of release
-3.1 are set against those of release 3.0, so that the top level can see what it has to absorb.
-Release 3.0's figures were extracted from 3.0's final database, corrected hand-off session, release
-3.1's from build/handoff/spf_slow.lib, build/handoff/spf_typical.lib, build/handoff/spf_fast.lib,
+3.2 are set against those of release 3.1, so that the top level can see what it has to absorb.
+Release 3.1's figures were extracted from 3.0's final database, corrected hand-off session, release
+3.2's from build/handoff/spf_slow.lib, build/handoff/spf_typical.lib, build/handoff/spf_fast.lib,
 both by ``scripts/liberty_arcs.py extract``, and this page was written by ``scripts/liberty_arcs.py
 compare``.
 
@@ -29,324 +29,324 @@ SS corner (slow)
 
    * - Ports
      - Arcs
-     - 3.0 first
      - 3.1 first
+     - 3.2 first
      - Difference
-     - 3.0 limit
      - 3.1 limit
+     - 3.2 limit
      - Difference
    * - Store lane 0
      - setup
      - 206.1
-     - 206.1
-     - +0.0
+     - 197.0
+     - -9.1
      - 272.6
-     - 272.6
-     - +0.0
+     - 247.1
+     - -25.4
    * - Store lane 0
      - hold
      - 146.7
-     - 146.7
-     - +0.0
+     - 157.7
+     - +11.0
      - 194.2
-     - 194.2
-     - +0.0
+     - 206.2
+     - +12.1
    * - Store lane 0
      - clock-to-output, late
      - 447.2
-     - 447.2
-     - +0.0
+     - 569.3
+     - +122.1
      - 746.4
-     - 746.4
-     - +0.0
+     - 806.3
+     - +60.0
    * - Store lane 0
      - clock-to-output, early
      - 406.4
-     - 406.4
-     - +0.0
+     - 392.8
+     - -13.6
      - 635.8
-     - 635.8
-     - +0.0
+     - 576.7
+     - -59.1
    * - Store lane 1
      - setup
      - 198.5
-     - 198.5
-     - +0.0
+     - 190.8
+     - -7.7
      - 265.8
-     - 265.8
-     - +0.0
+     - 240.8
+     - -25.1
    * - Store lane 1
      - hold
      - 147.4
-     - 147.4
-     - +0.0
+     - 170.7
+     - +23.4
      - 194.8
-     - 194.8
-     - +0.0
+     - 219.3
+     - +24.5
    * - Store lane 1
      - clock-to-output, late
      - 538.1
-     - 538.1
-     - +0.0
+     - 567.9
+     - +29.8
      - 838.3
-     - 838.3
-     - +0.0
+     - 805.2
+     - -33.1
    * - Store lane 1
      - clock-to-output, early
      - 402.4
-     - 402.4
-     - +0.0
+     - 388.9
+     - -13.5
      - 631.9
-     - 631.9
-     - +0.0
+     - 573.1
+     - -58.8
    * - L2 request
      - setup
      - 147.5
-     - 147.5
-     - +0.0
+     - 138.8
+     - -8.7
      - 196.4
-     - 196.4
-     - +0.0
+     - 188.1
+     - -8.3
    * - L2 request
      - hold
      - 98.0
-     - 98.0
-     - +0.0
+     - 112.1
+     - +14.1
      - 145.5
-     - 145.5
-     - +0.0
+     - 160.7
+     - +15.2
    * - L2 request
      - clock-to-output, late
      - 549.3
-     - 549.3
-     - +0.0
+     - 557.6
+     - +8.3
      - 850.8
-     - 850.8
-     - +0.0
+     - 858.4
+     - +7.5
    * - L2 request
      - clock-to-output, early
      - 338.1
-     - 338.1
-     - +0.0
+     - 347.1
+     - +9.0
      - 567.7
-     - 567.7
-     - +0.0
+     - 577.2
+     - +9.5
    * - L2 fill
      - setup
      - 139.4
-     - 139.4
-     - +0.0
+     - 138.2
+     - -1.2
      - 207.2
-     - 207.2
-     - +0.0
+     - 205.8
+     - -1.4
    * - L2 fill
      - hold
      - 134.4
-     - 134.4
-     - +0.0
+     - 152.8
+     - +18.4
      - 181.8
-     - 181.8
-     - +0.0
+     - 201.4
+     - +19.6
    * - L2 fill
      - clock-to-output, late
      - 495.7
-     - 495.7
-     - +0.0
+     - 514.7
+     - +19.0
      - 735.1
-     - 735.1
-     - +0.0
+     - 751.4
+     - +16.3
    * - L2 fill
      - clock-to-output, early
      - 430.8
-     - 430.8
-     - +0.0
+     - 408.5
+     - -22.3
      - 615.8
-     - 615.8
-     - +0.0
+     - 592.9
+     - -22.9
    * - Snoop in
      - setup
      - 48.3
-     - 48.3
-     - +0.0
+     - 37.2
+     - -11.1
      - 92.5
-     - 92.5
-     - +0.0
+     - 82.6
+     - -9.9
    * - Snoop in
      - hold
      - 147.9
-     - 147.9
-     - +0.0
+     - 164.6
+     - +16.7
      - 195.3
-     - 195.3
-     - +0.0
+     - 213.2
+     - +17.8
    * - Snoop in
      - clock-to-output, late
      - 381.5
-     - 381.5
-     - +0.0
+     - 445.6
+     - +64.1
      - 681.5
-     - 681.5
-     - +0.0
+     - 684.9
+     - +3.5
    * - Snoop in
      - clock-to-output, early
      - 351.1
-     - 351.1
-     - +0.0
+     - 383.2
+     - +32.1
      - 584.2
-     - 584.2
-     - +0.0
+     - 570.0
+     - -14.2
    * - Snoop answer
      - setup
      - 47.5
-     - 47.5
-     - +0.0
+     - 33.2
+     - -14.2
      - 95.1
-     - 95.1
-     - +0.0
+     - 81.4
+     - -13.7
    * - Snoop answer
      - hold
      - 143.4
-     - 143.4
-     - +0.0
+     - 143.1
+     - -0.4
      - 190.9
-     - 190.9
-     - +0.0
+     - 191.7
+     - +0.7
    * - Snoop answer
      - clock-to-output, late
      - 441.3
-     - 441.3
-     - +0.0
+     - 451.2
+     - +9.9
      - 742.2
-     - 742.2
-     - +0.0
+     - 738.0
+     - -4.2
    * - Snoop answer
      - clock-to-output, early
      - 361.4
-     - 361.4
-     - +0.0
+     - 377.3
+     - +15.9
      - 593.1
-     - 593.1
-     - +0.0
+     - 571.2
+     - -21.9
    * - APB
      - setup
      - 979.0
-     - 979.0
-     - +0.0
+     - 1039.7
+     - +60.7
      - 1044.9
-     - 1044.9
-     - +0.0
+     - 1107.4
+     - +62.5
    * - APB
      - hold
      - 17.2
      - 17.2
-     - +0.0
+     - -0.0
      - 65.2
-     - 65.2
-     - +0.0
+     - 65.0
+     - -0.1
    * - APB
      - clock-to-output, late
      - 325.0
-     - 325.0
-     - +0.0
+     - 338.1
+     - +13.1
      - 625.7
-     - 625.7
-     - +0.0
+     - 638.7
+     - +13.0
    * - APB
      - clock-to-output, early
      - 196.8
-     - 196.8
-     - +0.0
+     - 197.7
+     - +0.8
      - 426.2
-     - 426.2
-     - +0.0
+     - 427.0
+     - +0.8
    * - Test
      - setup
      - 33.7
-     - 33.7
-     - +0.0
+     - 63.0
+     - +29.3
      - 117.9
-     - 117.9
-     - +0.0
+     - 127.0
+     - +9.1
    * - Test
      - hold
      - 154.0
-     - 154.0
-     - +0.0
+     - 170.9
+     - +16.8
      - 201.5
-     - 201.5
-     - +0.0
+     - 219.5
+     - +18.0
    * - Test
      - clock-to-output, late
      - 467.2
-     - 467.2
-     - +0.0
+     - 561.3
+     - +94.0
      - 768.3
-     - 768.3
-     - +0.0
+     - 848.9
+     - +80.6
    * - Test
      - clock-to-output, early
      - 205.0
-     - 205.0
-     - +0.0
+     - 212.4
+     - +7.4
      - 438.9
-     - 438.9
-     - +0.0
+     - 445.5
+     - +6.5
    * - Resets
      - setup
      - 19.2
-     - 19.2
-     - +0.0
+     - 22.6
+     - +3.4
      - 83.8
-     - 83.8
-     - +0.0
+     - 86.9
+     - +3.2
    * - ``clk``
      - minimum period
      - 965.9
+     - 965.3
+     - -0.6
      - 965.9
-     - +0.0
-     - 965.9
-     - 965.9
-     - +0.0
+     - 965.3
+     - -0.6
    * - ``clk``
      - minimum pulse width
      - 152.3
-     - 152.3
-     - +0.0
+     - 138.0
+     - -14.2
      - 170.7
-     - 170.7
-     - +0.0
+     - 156.5
+     - -14.2
    * - ``clk``
      - insertion delay, late
      - 245.9
-     - 245.9
-     - +0.0
+     - 257.1
+     - +11.2
      - 304.3
-     - 304.3
-     - +0.0
+     - 316.5
+     - +12.2
    * - ``clk``
      - insertion delay, early
      - 190.3
-     - 190.3
-     - +0.0
+     - 200.5
+     - +10.2
      - 235.5
-     - 235.5
-     - +0.0
+     - 246.7
+     - +11.2
    * - ``pclk``
      - minimum period
      - 913.6
+     - 1062.0
+     - +148.4
      - 913.6
-     - +0.0
-     - 913.6
-     - 913.6
-     - +0.0
+     - 1062.0
+     - +148.4
    * - ``pclk``
      - minimum pulse width
      - 79.1
-     - 79.1
-     - +0.0
+     - 78.8
+     - -0.3
      - 98.3
-     - 98.3
-     - +0.0
+     - 98.1
+     - -0.2
    * - ``pclk``
      - insertion delay, late
      - 80.6
@@ -354,15 +354,15 @@ SS corner (slow)
      - +0.0
      - 139.9
      - 139.9
-     - +0.0
+     - -0.0
    * - ``pclk``
      - insertion delay, early
      - 62.3
-     - 62.3
-     - +0.0
+     - 61.1
+     - -1.2
      - 108.8
-     - 108.8
-     - +0.0
+     - 107.3
+     - -1.4
 
 TT corner (typical)
 -------------------
@@ -373,340 +373,340 @@ TT corner (typical)
 
    * - Ports
      - Arcs
-     - 3.0 first
      - 3.1 first
+     - 3.2 first
      - Difference
-     - 3.0 limit
      - 3.1 limit
+     - 3.2 limit
      - Difference
    * - Store lane 0
      - setup
      - 132.4
-     - 132.4
-     - +0.0
+     - 126.8
+     - -5.6
      - 190.7
-     - 190.7
-     - +0.0
+     - 171.8
+     - -19.0
    * - Store lane 0
      - hold
      - 113.7
-     - 113.7
-     - +0.0
+     - 121.8
+     - +8.1
      - 147.7
-     - 147.7
-     - +0.0
+     - 156.9
+     - +9.3
    * - Store lane 0
      - clock-to-output, late
      - 326.1
-     - 326.1
-     - +0.0
+     - 419.3
+     - +93.2
      - 509.2
-     - 509.2
-     - +0.0
+     - 566.2
+     - +57.0
    * - Store lane 0
      - clock-to-output, early
      - 286.8
-     - 286.8
-     - +0.0
+     - 280.6
+     - -6.2
      - 442.2
-     - 442.2
-     - +0.0
+     - 411.9
+     - -30.3
    * - Store lane 1
      - setup
      - 124.0
-     - 124.0
-     - +0.0
+     - 113.5
+     - -10.6
      - 183.2
-     - 183.2
-     - +0.0
+     - 158.3
+     - -24.9
    * - Store lane 1
      - hold
      - 114.4
-     - 114.4
-     - +0.0
+     - 132.0
+     - +17.6
      - 148.4
-     - 148.4
-     - +0.0
+     - 167.1
+     - +18.7
    * - Store lane 1
      - clock-to-output, late
      - 391.7
-     - 391.7
-     - +0.0
+     - 417.8
+     - +26.1
      - 575.4
-     - 575.4
-     - +0.0
+     - 564.9
+     - -10.5
    * - Store lane 1
      - clock-to-output, early
      - 284.4
-     - 284.4
-     - +0.0
+     - 277.2
+     - -7.3
      - 439.8
-     - 439.8
-     - +0.0
+     - 408.6
+     - -31.2
    * - L2 request
      - setup
      - 95.5
-     - 95.5
-     - +0.0
+     - 83.6
+     - -11.9
      - 139.0
-     - 139.0
-     - +0.0
+     - 127.7
+     - -11.3
    * - L2 request
      - hold
      - 72.4
-     - 72.4
-     - +0.0
+     - 87.3
+     - +14.9
      - 106.3
-     - 106.3
-     - +0.0
+     - 122.3
+     - +16.0
    * - L2 request
      - clock-to-output, late
      - 375.1
-     - 375.1
-     - +0.0
+     - 380.8
+     - +5.7
      - 563.3
-     - 563.3
-     - +0.0
+     - 568.1
+     - +4.8
    * - L2 request
      - clock-to-output, early
      - 241.5
-     - 241.5
-     - +0.0
+     - 250.1
+     - +8.6
      - 396.3
-     - 396.3
-     - +0.0
+     - 406.0
+     - +9.7
    * - L2 fill
      - setup
      - 84.8
-     - 84.8
-     - +0.0
+     - 85.4
+     - +0.6
      - 145.0
-     - 145.0
-     - +0.0
+     - 145.1
+     - +0.1
    * - L2 fill
      - hold
      - 103.8
-     - 103.8
-     - +0.0
+     - 117.7
+     - +13.9
      - 137.8
-     - 137.8
-     - +0.0
+     - 152.8
+     - +15.0
    * - L2 fill
      - clock-to-output, late
      - 361.6
-     - 361.6
-     - +0.0
+     - 377.3
+     - +15.7
      - 512.6
-     - 512.6
-     - +0.0
+     - 524.9
+     - +12.2
    * - L2 fill
      - clock-to-output, early
      - 306.8
-     - 306.8
-     - +0.0
+     - 296.6
+     - -10.2
      - 438.6
-     - 438.6
-     - +0.0
+     - 428.1
+     - -10.4
    * - Snoop in
      - setup
      - 25.5
-     - 25.5
-     - +0.0
+     - 16.9
+     - -8.6
      - 65.5
-     - 65.5
-     - +0.0
+     - 57.5
+     - -8.0
    * - Snoop in
      - hold
      - 115.7
-     - 115.7
-     - +0.0
+     - 128.5
+     - +12.8
      - 149.7
-     - 149.7
-     - +0.0
+     - 163.6
+     - +13.9
    * - Snoop in
      - clock-to-output, late
      - 274.3
-     - 274.3
-     - +0.0
+     - 311.5
+     - +37.2
      - 456.7
-     - 456.7
-     - +0.0
+     - 467.9
+     - +11.2
    * - Snoop in
      - clock-to-output, early
      - 255.2
-     - 255.2
-     - +0.0
+     - 276.7
+     - +21.5
      - 409.8
-     - 409.8
-     - +0.0
+     - 411.4
+     - +1.6
    * - Snoop answer
      - setup
      - 20.3
-     - 20.3
-     - +0.0
+     - 7.9
+     - -12.4
      - 61.8
-     - 61.8
-     - +0.0
+     - 51.5
+     - -10.3
    * - Snoop answer
      - hold
      - 106.3
-     - 106.3
-     - +0.0
+     - 110.2
+     - +3.8
      - 140.3
-     - 140.3
-     - +0.0
+     - 145.2
+     - +4.9
    * - Snoop answer
      - clock-to-output, late
      - 305.1
-     - 305.1
-     - +0.0
+     - 318.4
+     - +13.4
      - 492.4
-     - 492.4
-     - +0.0
+     - 491.5
+     - -0.9
    * - Snoop answer
      - clock-to-output, early
      - 261.4
-     - 261.4
-     - +0.0
+     - 270.8
+     - +9.4
      - 418.5
-     - 418.5
-     - +0.0
+     - 412.2
+     - -6.3
    * - APB
      - setup
      - 639.7
-     - 639.7
-     - +0.0
+     - 675.6
+     - +35.9
      - 697.5
-     - 697.5
-     - +0.0
+     - 733.5
+     - +36.0
    * - APB
      - hold
      - 18.9
-     - 18.9
-     - +0.0
+     - 18.6
+     - -0.3
      - 53.4
-     - 53.4
-     - +0.0
+     - 53.0
+     - -0.4
    * - APB
      - clock-to-output, late
      - 218.5
-     - 218.5
-     - +0.0
+     - 226.7
+     - +8.3
      - 405.3
-     - 405.3
-     - +0.0
+     - 413.9
+     - +8.6
    * - APB
      - clock-to-output, early
      - 136.2
-     - 136.2
-     - +0.0
+     - 136.9
+     - +0.7
      - 290.9
-     - 290.9
-     - +0.0
+     - 291.6
+     - +0.7
    * - Test
      - setup
      - 19.2
-     - 19.2
-     - +0.0
+     - 36.5
+     - +17.2
      - 90.4
-     - 90.4
-     - +0.0
+     - 90.2
+     - -0.2
    * - Test
      - hold
      - 116.9
-     - 116.9
-     - +0.0
+     - 133.2
+     - +16.3
      - 150.8
-     - 150.8
-     - +0.0
+     - 168.3
+     - +17.4
    * - Test
      - clock-to-output, late
      - 325.4
-     - 325.4
-     - +0.0
+     - 388.9
+     - +63.5
      - 512.9
-     - 512.9
-     - +0.0
+     - 572.5
+     - +59.6
    * - Test
      - clock-to-output, early
      - 141.3
-     - 141.3
-     - +0.0
+     - 145.2
+     - +3.9
      - 298.1
-     - 298.1
-     - +0.0
+     - 301.9
+     - +3.8
    * - Resets
      - setup
      - 11.9
-     - 11.9
-     - +0.0
+     - 14.7
+     - +2.8
      - 58.7
-     - 58.7
-     - +0.0
+     - 61.3
+     - +2.6
    * - ``clk``
      - minimum period
      - 773.7
+     - 767.8
+     - -5.9
      - 773.7
-     - +0.0
-     - 773.7
-     - 773.7
-     - +0.0
+     - 767.8
+     - -5.9
    * - ``clk``
      - minimum pulse width
      - 96.2
-     - 96.2
-     - +0.0
+     - 91.9
+     - -4.3
      - 119.1
-     - 119.1
-     - +0.0
+     - 114.8
+     - -4.3
    * - ``clk``
      - insertion delay, late
      - 181.4
-     - 181.4
-     - +0.0
+     - 194.3
+     - +12.9
      - 232.5
-     - 232.5
-     - +0.0
+     - 246.4
+     - +13.8
    * - ``clk``
      - insertion delay, early
      - 141.1
-     - 141.1
-     - +0.0
+     - 149.4
+     - +8.3
      - 173.4
-     - 173.4
-     - +0.0
+     - 182.8
+     - +9.3
    * - ``pclk``
      - minimum period
      - 615.2
+     - 707.7
+     - +92.5
      - 615.2
-     - +0.0
-     - 615.2
-     - 615.2
-     - +0.0
+     - 707.7
+     - +92.5
    * - ``pclk``
      - minimum pulse width
      - 50.8
-     - 50.8
-     - +0.0
+     - 50.5
+     - -0.2
      - 74.9
-     - 74.9
-     - +0.0
+     - 74.6
+     - -0.2
    * - ``pclk``
      - insertion delay, late
      - 58.0
      - 58.0
      - +0.0
      - 110.5
-     - 110.5
-     - +0.0
+     - 110.4
+     - -0.1
    * - ``pclk``
      - insertion delay, early
      - 46.2
-     - 46.2
-     - +0.0
+     - 45.5
+     - -0.7
      - 79.7
-     - 79.7
-     - +0.0
+     - 78.8
+     - -0.8
 
 FF corner (fast)
 ----------------
@@ -717,324 +717,324 @@ FF corner (fast)
 
    * - Ports
      - Arcs
-     - 3.0 first
      - 3.1 first
+     - 3.2 first
      - Difference
-     - 3.0 limit
      - 3.1 limit
+     - 3.2 limit
      - Difference
    * - Store lane 0
      - setup
      - 93.7
-     - 93.7
-     - +0.0
+     - 89.0
+     - -4.7
      - 139.3
-     - 139.3
-     - +0.0
+     - 127.8
+     - -11.5
    * - Store lane 0
      - hold
      - 97.1
-     - 97.1
-     - +0.0
+     - 102.9
+     - +5.8
      - 121.4
-     - 121.4
-     - +0.0
+     - 128.2
+     - +6.8
    * - Store lane 0
      - clock-to-output, late
      - 257.0
-     - 257.0
-     - +0.0
+     - 332.9
+     - +75.9
      - 378.8
-     - 378.8
-     - +0.0
+     - 431.8
+     - +53.0
    * - Store lane 0
      - clock-to-output, early
      - 217.0
-     - 217.0
-     - +0.0
+     - 216.3
+     - -0.7
      - 330.9
-     - 330.9
-     - +0.0
+     - 315.1
+     - -15.8
    * - Store lane 1
      - setup
      - 84.9
-     - 84.9
-     - +0.0
+     - 72.5
+     - -12.4
      - 131.0
-     - 131.0
-     - +0.0
+     - 111.3
+     - -19.7
    * - Store lane 1
      - hold
      - 97.7
-     - 97.7
-     - +0.0
+     - 110.6
+     - +12.9
      - 122.0
-     - 122.0
-     - +0.0
+     - 135.9
+     - +13.9
    * - Store lane 1
      - clock-to-output, late
      - 309.7
-     - 309.7
-     - +0.0
+     - 331.2
+     - +21.5
      - 430.7
-     - 430.7
-     - +0.0
+     - 430.2
+     - -0.4
    * - Store lane 1
      - clock-to-output, early
      - 215.5
-     - 215.5
-     - +0.0
+     - 212.9
+     - -2.6
      - 329.5
-     - 329.5
-     - +0.0
+     - 312.0
+     - -17.6
    * - L2 request
      - setup
      - 70.9
-     - 70.9
-     - +0.0
+     - 59.5
+     - -11.4
      - 108.3
-     - 108.3
-     - +0.0
+     - 95.4
+     - -12.9
    * - L2 request
      - hold
      - 61.2
-     - 61.2
-     - +0.0
+     - 74.4
+     - +13.2
      - 85.5
-     - 85.5
-     - +0.0
+     - 99.8
+     - +14.2
    * - L2 request
      - clock-to-output, late
      - 284.8
-     - 284.8
-     - +0.0
+     - 299.7
+     - +14.9
      - 404.5
-     - 404.5
-     - +0.0
+     - 408.6
+     - +4.1
    * - L2 request
      - clock-to-output, early
      - 186.2
-     - 186.2
-     - +0.0
+     - 194.6
+     - +8.4
      - 298.1
-     - 298.1
-     - +0.0
+     - 307.1
+     - +9.0
    * - L2 fill
      - setup
      - 57.9
-     - 57.9
-     - +0.0
+     - 56.9
+     - -1.0
      - 103.3
-     - 103.3
-     - +0.0
+     - 103.8
+     - +0.5
    * - L2 fill
      - hold
      - 86.0
-     - 86.0
-     - +0.0
+     - 97.5
+     - +11.4
      - 110.4
-     - 110.4
-     - +0.0
+     - 122.8
+     - +12.4
    * - L2 fill
      - clock-to-output, late
      - 287.7
-     - 287.7
-     - +0.0
+     - 298.6
+     - +10.9
      - 389.4
-     - 389.4
-     - +0.0
+     - 397.8
+     - +8.4
    * - L2 fill
      - clock-to-output, early
      - 235.5
-     - 235.5
-     - +0.0
+     - 231.0
+     - -4.5
      - 335.4
-     - 335.4
-     - +0.0
+     - 330.6
+     - -4.8
    * - Snoop in
      - setup
      - 16.3
-     - 16.3
-     - +0.0
+     - 6.8
+     - -9.5
      - 50.7
-     - 50.7
-     - +0.0
+     - 42.6
+     - -8.1
    * - Snoop in
      - hold
      - 97.0
-     - 97.0
-     - +0.0
+     - 108.6
+     - +11.6
      - 121.3
-     - 121.3
-     - +0.0
+     - 133.9
+     - +12.6
    * - Snoop in
      - clock-to-output, late
      - 216.5
-     - 216.5
-     - +0.0
+     - 236.9
+     - +20.4
      - 336.6
-     - 336.6
-     - +0.0
+     - 347.0
+     - +10.4
    * - Snoop in
      - clock-to-output, early
      - 197.1
-     - 197.1
-     - +0.0
+     - 216.5
+     - +19.5
      - 308.6
-     - 308.6
-     - +0.0
+     - 319.2
+     - +10.6
    * - Snoop answer
      - setup
      - 9.1
-     - 9.1
-     - +0.0
+     - -1.5
+     - -10.6
      - 46.2
-     - 46.2
-     - +0.0
+     - 36.5
+     - -9.7
    * - Snoop answer
      - hold
      - 86.4
-     - 86.4
-     - +0.0
+     - 93.1
+     - +6.7
      - 110.7
-     - 110.7
-     - +0.0
+     - 118.4
+     - +7.7
    * - Snoop answer
      - clock-to-output, late
      - 229.0
-     - 229.0
-     - +0.0
+     - 243.5
+     - +14.5
      - 355.4
-     - 355.4
-     - +0.0
+     - 356.4
+     - +1.0
    * - Snoop answer
      - clock-to-output, early
      - 201.4
-     - 201.4
-     - +0.0
+     - 208.5
+     - +7.1
      - 313.4
-     - 313.4
-     - +0.0
+     - 319.9
+     - +6.4
    * - APB
      - setup
      - 454.9
-     - 454.9
-     - +0.0
+     - 477.2
+     - +22.3
      - 500.3
-     - 500.3
-     - +0.0
+     - 521.6
+     - +21.3
    * - APB
      - hold
      - 17.0
-     - 17.0
-     - +0.0
+     - 16.6
+     - -0.4
      - 42.1
-     - 42.1
-     - +0.0
+     - 41.5
+     - -0.5
    * - APB
      - clock-to-output, late
      - 156.8
-     - 156.8
-     - +0.0
+     - 164.8
+     - +7.9
      - 283.1
-     - 283.1
-     - +0.0
+     - 290.6
+     - +7.5
    * - APB
      - clock-to-output, early
      - 100.9
-     - 100.9
-     - +0.0
+     - 101.6
+     - +0.7
      - 212.9
-     - 212.9
-     - +0.0
+     - 213.5
+     - +0.6
    * - Test
      - setup
      - 9.7
-     - 9.7
-     - +0.0
+     - 20.2
+     - +10.6
      - 67.0
-     - 67.0
-     - +0.0
+     - 66.0
+     - -1.0
    * - Test
      - hold
      - 97.5
-     - 97.5
-     - +0.0
+     - 112.6
+     - +15.1
      - 121.9
-     - 121.9
-     - +0.0
+     - 138.0
+     - +16.1
    * - Test
      - clock-to-output, late
      - 248.5
-     - 248.5
-     - +0.0
+     - 292.4
+     - +43.9
      - 373.4
-     - 373.4
-     - +0.0
+     - 417.5
+     - +44.1
    * - Test
      - clock-to-output, early
      - 104.5
-     - 104.5
-     - +0.0
+     - 107.0
+     - +2.5
      - 217.0
-     - 217.0
-     - +0.0
+     - 219.6
+     - +2.6
    * - Resets
      - setup
      - 5.9
-     - 5.9
-     - +0.0
+     - 8.2
+     - +2.3
      - 37.0
-     - 37.0
-     - +0.0
+     - 39.0
+     - +2.0
    * - ``clk``
      - minimum period
      - 672.6
+     - 666.7
+     - -5.9
      - 672.6
-     - +0.0
-     - 672.6
-     - 672.6
-     - +0.0
+     - 666.7
+     - -5.9
    * - ``clk``
      - minimum pulse width
      - 64.8
-     - 64.8
-     - +0.0
+     - 74.4
+     - +9.6
      - 88.8
-     - 88.8
-     - +0.0
+     - 98.5
+     - +9.7
    * - ``clk``
      - insertion delay, late
      - 145.3
-     - 145.3
-     - +0.0
+     - 158.7
+     - +13.4
      - 189.2
-     - 189.2
-     - +0.0
+     - 203.6
+     - +14.4
    * - ``clk``
      - insertion delay, early
      - 112.0
-     - 112.0
-     - +0.0
+     - 120.1
+     - +8.1
      - 135.2
-     - 135.2
-     - +0.0
+     - 144.2
+     - +9.0
    * - ``pclk``
      - minimum period
      - 452.5
+     - 512.6
+     - +60.2
      - 452.5
-     - +0.0
-     - 452.5
-     - 452.5
-     - +0.0
+     - 512.6
+     - +60.2
    * - ``pclk``
      - minimum pulse width
      - 39.5
-     - 39.5
-     - +0.0
+     - 39.4
+     - -0.2
      - 64.2
-     - 64.2
-     - +0.0
+     - 64.0
+     - -0.2
    * - ``pclk``
      - insertion delay, late
      - 45.9
@@ -1042,15 +1042,15 @@ FF corner (fast)
      - +0.0
      - 90.8
      - 90.8
-     - +0.0
+     - -0.1
    * - ``pclk``
      - insertion delay, early
      - 36.9
-     - 36.9
-     - +0.0
+     - 36.5
+     - -0.4
      - 61.2
-     - 61.2
-     - +0.0
+     - 60.7
+     - -0.5
 
 Pin capacitance
 ---------------
@@ -1060,49 +1060,49 @@ Pin capacitance
 
    * - Corner
      - Ports
-     - 3.0
      - 3.1
+     - 3.2
      - Difference
    * - slow
      - Store lane 0
      - 0.714
-     - 0.714
-     - +0.000
+     - 0.786
+     - +0.072
    * - slow
      - Store lane 1
      - 0.794
-     - 0.794
-     - +0.000
+     - 0.814
+     - +0.021
    * - slow
      - L2 request
      - 1.310
-     - 1.310
-     - +0.000
+     - 1.311
+     - +0.001
    * - slow
      - L2 fill
      - 1.224
-     - 1.224
-     - +0.000
+     - 0.775
+     - -0.450
    * - slow
      - Snoop in
      - 0.836
-     - 0.836
-     - +0.000
+     - 1.321
+     - +0.486
    * - slow
      - Snoop answer
      - 1.274
-     - 1.274
-     - +0.000
+     - 1.304
+     - +0.030
    * - slow
      - APB
      - 0.778
-     - 0.778
-     - +0.000
+     - 0.776
+     - -0.002
    * - slow
      - Test
      - 1.258
-     - 1.258
-     - +0.000
+     - 2.287
+     - +1.029
    * - slow
      - Resets
      - 0.722
@@ -1111,115 +1111,117 @@ Pin capacitance
    * - slow
      - Clocks
      - 7.465
-     - 7.465
-     - +0.000
+     - 4.760
+     - -2.705
    * - typical
      - Store lane 0
      - 0.742
-     - 0.742
-     - +0.000
+     - 0.826
+     - +0.084
    * - typical
      - Store lane 1
      - 0.821
-     - 0.821
-     - +0.000
+     - 0.842
+     - +0.021
    * - typical
      - L2 request
      - 1.400
-     - 1.400
-     - +0.000
+     - 1.401
+     - +0.001
    * - typical
      - L2 fill
      - 1.308
-     - 1.308
-     - +0.000
+     - 0.810
+     - -0.498
    * - typical
      - Snoop in
      - 0.863
-     - 0.863
-     - +0.000
+     - 1.418
+     - +0.554
    * - typical
      - Snoop answer
      - 1.363
-     - 1.363
-     - +0.000
+     - 1.393
+     - +0.030
    * - typical
      - APB
      - 0.806
-     - 0.806
-     - +0.000
+     - 0.804
+     - -0.002
    * - typical
      - Test
      - 1.348
-     - 1.348
-     - +0.000
+     - 2.454
+     - +1.106
    * - typical
      - Resets
      - 0.750
-     - 0.750
-     - +0.000
+     - 0.768
+     - +0.018
    * - typical
      - Clocks
      - 7.494
-     - 7.494
-     - +0.000
+     - 4.789
+     - -2.705
    * - fast
      - Store lane 0
      - 0.799
-     - 0.799
-     - +0.000
+     - 0.894
+     - +0.096
    * - fast
      - Store lane 1
      - 0.864
-     - 0.864
-     - +0.000
+     - 0.885
+     - +0.021
    * - fast
      - L2 request
      - 1.540
-     - 1.540
-     - +0.000
+     - 1.541
+     - +0.001
    * - fast
      - L2 fill
      - 1.438
-     - 1.438
-     - +0.000
+     - 0.874
+     - -0.564
    * - fast
      - Snoop in
      - 0.926
-     - 0.926
-     - +0.000
+     - 1.567
+     - +0.641
    * - fast
      - Snoop answer
      - 1.503
-     - 1.503
-     - +0.000
+     - 1.533
+     - +0.030
    * - fast
      - APB
      - 0.849
-     - 0.849
-     - +0.000
+     - 0.847
+     - -0.002
    * - fast
      - Test
      - 1.488
-     - 1.488
-     - +0.000
+     - 2.713
+     - +1.225
    * - fast
      - Resets
      - 0.792
-     - 0.792
-     - +0.000
+     - 0.837
+     - +0.044
    * - fast
      - Clocks
      - 7.542
-     - 7.542
-     - +0.000
+     - 4.837
+     - -2.705
 
-No pin's capacitance changed by more than 0.01 fF.
+The capacitance of 687 pins changed by more than 0.01 fF. They are listed in
+``build/handoff/liberty_changes.csv``.
 
 Arcs that changed
 -----------------
 
-No arc differs by more than 1 ps in either figure.
+4135 arcs differ by more than 1 ps in either figure. Each is listed with both releases' figures in
+``build/handoff/liberty_changes.csv``.
 
 Missing arcs
 ------------

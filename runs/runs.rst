@@ -774,6 +774,18 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 62,126
      - 10,835
+   * - ``release-3.2``
+     - 3f2e5da
+     - ``make signoff SIGNOFF_ARGS="--release -j 8"``: ``SIGNOFF PASS`` for
+       ``spf_1g`` and ``spf``, own steps 32 of 32 (the first call ran out of
+       memory in the fault check)
+     - +34.7 (1.0 ns), +145.8 (1.1111 ns)
+     - 0
+     - +13.3 (FF)
+     - 1 track
+     - 0 beyond stock
+     - 62,126
+     - 10,835
 
 ``remodel-3.0`` and ``release-3.1`` are release 3.1's. Its layout is 3.0's,
 rebuilt byte for byte, so every figure of the table repeats ``release-3.0``'s.
@@ -856,4 +868,6 @@ Records
 * ``liberty_arcs_3_0.csv``: the port arcs of release 3.0's database as the corrected hand-off step models it, the baseline of 3.1's.
 * ``release_3_1.rst``: the release run of 3.1 and the regression of its bench.
 * ``layout_3_2.rst``: the first layouts of release 3.2's mended RTL, their sign-off runs and the clock stage's delay buffer.
+* ``release_3_2.rst``: the record and release runs of 3.2, with the runs that ran out of memory.
+* ``liberty_arcs_3_2.csv``: the port arcs of release 3.2's hand-off models, the baseline of the next release's.
 * ``signoff.csv``: the figures of ``record-3.2-1g`` for ``spf_1g`` and of ``record-3.2`` for ``spf``, written by ``--record --only`` of every check that gives a recorded figure (design, bench, size, placement, routing, power and the timing checks) on layout ``3.2-a2``, with 2.1's ``spf-eco`` rows kept for reference.
