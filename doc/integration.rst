@@ -5,13 +5,27 @@ Laatzen-SPF is the store-miss ownership prefetcher in each core's L2, and the
 chip carries 96 copies of it, one per core. Every copy is the same hardened
 block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
-what the chip around the block has to do. The measured figures here are those
-of release 3.0's final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``),
-which release 3.1 keeps unchanged, and of the release runs ``release-3.0`` and
-``release-3.1``, which signed it off at both speed grades, ran the project's
-own checks on it and wrote the hand-off views with ``make handoff``, unless
-another run or release is named. The timing models and the SPEF view are
-those of ``release-3.1``.
+what the chip around the block has to do.
+
+Release 3.2
+-----------
+
+Release 3.2 mends five faults of 3.1's RTL and is a new layout (``3.2-a2``,
+``runs/layout_3_2.rst``) on the same outline, pins, supply pads, grid and bump
+feed points. The release run ``release-3.2`` signed it off at both speed
+grades and wrote its hand-off views, whose abstract has the size and all 419
+signal pins of the pin table. Its SS model gives ``clk`` a minimum period of
+965.3 ps (767.8 ps at TT and 666.7 ps at FF), each equal to sign-off's worst
+register path, and ``doc/integration_liberty.rst`` sets its port arcs against
+3.1's. The static drop at virus power is 10.2 mV on VDD and 9.86 mV on VSS at
+1 GHz, and 13.99 mV at the worst of the 35 bump registrations. The rules of
+the mended crossings, both resets low together for four ``clk`` cycles at
+power-up and when leaving test mode included, are given in Clocks and
+resets below. The timing models and the SPEF view to take are those of
+``release-3.2``. The other measured figures below are those of release 3.0's
+final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``), which release
+3.1 kept unchanged, and of the release runs ``release-3.0`` and
+``release-3.1``, unless another run or release is named.
 
 Release 3.1
 -----------
