@@ -20,8 +20,8 @@ register path, and ``doc/integration_liberty.rst`` sets its port arcs against
 3.1's. The static drop at virus power is 10.2 mV on VDD and 9.86 mV on VSS at
 1 GHz, and 13.99 mV at the worst of the 35 bump registrations. The rules of
 the mended crossings, both resets low together for four ``clk`` cycles at
-power-up and when leaving test mode included, are given in Clocks and
-resets below. The timing models and the SPEF view to take are those of
+power-up and when leaving test mode included, are given below in Clocks and
+resets and in the tester's steps. The timing models and the SPEF view to take are those of
 ``release-3.2``. The other measured figures below are those of release 3.0's
 final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``), which release
 3.1 kept unchanged, and of the release runs ``release-3.0`` and
