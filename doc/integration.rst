@@ -546,11 +546,13 @@ shift for ``clk`` (Differences from release 2.1 above).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer inside the block. The top level can assert either one alone at any
-time and release it without regard to the clock.
+time and release it without regard to the clock. At power-up both must be low
+together for four ``clk`` cycles or more.
 
-A core reset (``rst_n``) empties every table in the block, clears the counters
-and the memory test result, and cancels every store, snoop and request that was
-accepted and whose answer has not left. The readies and valids on the core
+A core reset (``rst_n``) empties every table in the block, clears the counters,
+cancels a memory test under way, and cancels every store, snoop and request that
+was accepted and whose answer has not left. The counters' snapshots and the
+result of a finished test stay. The readies and valids on the core
 ports fall as soon as ``rst_n`` does, without waiting for a clock edge. The L2
 and L3 sides must see the same reset and treat it as that cancellation.
 
