@@ -92,6 +92,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports preset_n]
 set_false_path -hold -from [get_ports preset_n]
 
+# The core also samples both reset inputs side by side for the both-resets
+# level. preset_n gets the same bound to that synchronizer as rst_n, so the
+# two arrive within one core period of each other.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports preset_n] -to [get_clocks clk]
+
 # Crossings between clk and pclk
 # Configuration, counter snapshots and MBIST status cross through two-register
 # synchronizers or as held words that a synchronized toggle qualifies. The

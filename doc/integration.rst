@@ -547,7 +547,9 @@ shift for ``clk`` (Differences from release 2.1 above).
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer inside the block. The top level can assert either one alone at any
 time and release it without regard to the clock. At power-up both must be low
-together for four ``clk`` cycles or more.
+together for four ``clk`` cycles or more. A reset that begins within two
+``clk`` cycles of the other's end may count as both, and the counters'
+snapshots and the memory-test result then read 0 (interface, Resets).
 
 A core reset (``rst_n``) empties every table in the block, clears the counters,
 cancels a memory test under way, and cancels every store, snoop and request that

@@ -300,7 +300,12 @@ core is in reset, which never runs. Software then starts the test again.
 When both resets are low together for four ``clk`` cycles or more, as they
 must be at power-up, the configuration returns to its defaults, and
 ``COUNTER`` *i* and ``MBIST_STATUS`` read 0 afterwards until the next
-snapshot or test.
+snapshot or test. The block samples both reset inputs together on ``clk``, so
+a reset of one domain that begins two ``clk`` cycles or more after the other
+has ended keeps the snapshots and the result, as a reset alone does. A shorter
+overlap, or a reset that begins within two ``clk`` cycles of the other's end,
+either keeps all of them or clears all of them, so that ``COUNTER`` *i* reads
+the last snapshot or 0 and never another value.
 
 An APB reset (``preset_n`` low) holds ``apb_pready`` low and restores the
 configuration defaults, which clears ``seq_only``. The core loads the defaults,

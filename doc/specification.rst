@@ -428,8 +428,20 @@ on loading configuration writes during the reset, so nothing is reloaded when
 the reset ends. The counters' snapshots and the memory-test result stay as
 they are too, because the APB side reads them as held data. A core reset that
 meets a memory test cancels the test and clears the result. While both resets
-are asserted together, as at power-up, the core's configuration takes its
-defaults and the snapshots and the result clear.
+are low together, as at power-up, the core's configuration takes its defaults,
+the result clears and the snapshots read 0.
+
+The core judges "both resets" from the two reset inputs themselves, sampled side
+by side through one two-flop synchronizer on ``clk``. The synchronized resets
+would not serve, because each is released two edges of its own clock after its
+input rises, and a core reset that began just after an APB reset ended would
+count as both. The input paths to that synchronizer are bound to one ``clk``
+period, and the two first stages may sample at slightly different times, so a
+reset that begins two ``clk`` cycles or more after the other has ended never
+counts as both. Under both resets a valid flag clears, and a ``COUNTER`` read
+without it returns 0. The 640 snapshot bits load only at a snapshot, so they
+never hold a count that no snapshot took. Clearing them instead put the
+synthesized netlist at 53.38% of the core, over the floorplan's 53% stop.
 
 An APB reset (``preset_n``) restores the configuration defaults. In its first
 cycle out of reset the APB side flips its update toggle, so the core loads the
@@ -438,9 +450,7 @@ defaults too. The core side goes on working meanwhile.
 Configuration crosses from APB to the core as held data qualified by a
 synchronized toggle, which the APB side flips after every configuration write.
 Counter snapshots cross back by request and acknowledge toggles. MBIST start
-and status cross the same way. The APB side's synchronized reset reaches
-``clk`` as a level through a two-flop synchronizer, for the case of both resets
-above. Each of these words changes only where its handshake allows, so no
+and status cross the same way. Each of these words changes only where its handshake allows, so no
 register of one domain samples one of the other while it changes.
 
 Memory BIST
@@ -463,7 +473,7 @@ Counters
 The core keeps twenty 32-bit event counters, cleared by a core reset, and
 wrapping. A write to ``SNAPSHOT`` copies all of them at once into snapshot
 registers that APB reads. The snapshots keep their values through a core
-reset. The list is in the interface document, section
+reset and an APB reset, and read 0 after both resets until the next snapshot. The list is in the interface document, section
 Registers.
 
 Timing budgets

@@ -79,13 +79,31 @@ module spf
     .reset_n    (apb_reset_n)
   );
 
+  // Both resets together
+  // The two reset inputs are sampled side by side on clk, so a reset of one
+  // domain that begins two clk cycles or more after the other has ended never
+  // counts as both. The synchronized resets are not used for this, because
+  // each is released two edges of its own clock after its input rises.
+  logic       full_reset;
+  logic [1:0] reset_inputs_n;
+
+  spf_sync #(
+    .WIDTH (2)
+  ) u_reset_inputs_sync (
+    .clk      (clk),
+    .async_in ({rst_n, preset_n}),
+    .sync_out (reset_inputs_n)
+  );
+
+  assign full_reset = reset_inputs_n == 2'b00;
+
   // configuration, counters and memory BIST
   spf_cfg_t                      cfg;
-  logic                          full_reset;
   spf_events_t                   events;
   logic                          snapshot_request;
   logic                          snapshot_ack;
   logic [NUM_COUNTERS-1:0][31:0] snapshot;
+  logic                          snapshot_valid;
   logic                          mbist_request;
   logic                          mbist_ack;
   logic                          mbist_done;
@@ -115,12 +133,12 @@ module spf
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
     .clk                (clk),
-    .reset_n            (reset_n),
-    .cfg                (cfg),
     .full_reset         (full_reset),
+    .cfg                (cfg),
     .snapshot_request   (snapshot_request),
     .snapshot_ack       (snapshot_ack),
     .snapshot           (snapshot),
+    .snapshot_valid     (snapshot_valid),
     .mbist_request      (mbist_request),
     .mbist_ack          (mbist_ack),
     .mbist_done         (mbist_done),
@@ -142,6 +160,7 @@ module spf
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .snapshot         (snapshot),
+    .snapshot_valid   (snapshot_valid),
     .scan_en          (scan_en)
   );
 

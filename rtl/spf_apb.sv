@@ -4,11 +4,11 @@
 // qualified by an update toggle that flips after every configuration write and
 // in the first cycle out of an APB reset. The core loads the held registers
 // only when the synchronized toggle changes, in a core reset too, so its copy
-// needs no reload when that reset ends. While both resets are asserted, as at
-// power-up, the copy takes the defaults. Counter snapshots and memory BIST
-// starts are request levels that the core answers with acknowledge levels, and
-// held core data is read only while it is stable: counter reads wait during a
-// snapshot, and the BIST status reads 0 while a test runs.
+// needs no reload when that reset ends. While both resets are sampled low
+// together, as at power-up, the copy takes the defaults. Counter snapshots and
+// memory BIST starts are request levels that the core answers with acknowledge
+// levels, and held core data is read only while it is stable. Counter reads
+// wait during a snapshot, and the BIST status reads 0 while a test runs.
 module spf_apb
   import spf_pkg::*;
 (
@@ -26,14 +26,14 @@ module spf_apb
 
   // configuration in the core domain
   input  logic                          clk,
-  input  logic                          reset_n,
+  input  logic                          full_reset,
   output spf_cfg_t                      cfg,
-  output logic                          full_reset,            // both resets, on clk
 
   // counter snapshot
   output logic                          snapshot_request,
   input  logic                          snapshot_ack,
   input  logic [NUM_COUNTERS-1:0][31:0] snapshot,
+  input  logic                          snapshot_valid,
 
   // memory BIST
   output logic                          mbist_request,
@@ -311,7 +311,7 @@ module spf_apb
       read_word[0] = snapshot_busy;
     end
     for (int index = 0; index < NUM_COUNTERS; index++) begin
-      if (select_counter && counter_index == 5'(index)) begin
+      if (select_counter && counter_index == 5'(index) && snapshot_valid) begin
         read_word = snapshot[index];
       end
     end
@@ -345,7 +345,6 @@ module spf_apb
   logic update_seen;
   logic core_load;
   logic cfg_clk;
-  logic apb_reset_sync_n;
 
   spf_sync u_update_sync (
     .clk      (clk),
@@ -358,15 +357,6 @@ module spf_apb
   end
 
   assign core_load = update_sync ^ update_seen;
-
-  // the APB side's reset as a level on clk, for the core's copies of APB state
-  spf_sync u_apb_reset_sync (
-    .clk      (clk),
-    .async_in (apb_reset_n),
-    .sync_out (apb_reset_sync_n)
-  );
-
-  assign full_reset = !reset_n & !apb_reset_sync_n;
 
   spf_clock_gate u_cfg_gate (
     .clk       (clk),

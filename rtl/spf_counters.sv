@@ -5,8 +5,8 @@
 // one edge into snapshot registers, which the APB side reads as held data. The
 // copy is made when the synchronized request rises, and the acknowledge level
 // follows the request. A core reset leaves the snapshot as it is, so the APB
-// side never reads it while it changes, and only both resets together clear
-// it.
+// side never reads it while it changes. Both resets together clear a valid
+// flag instead of the 640 snapshot bits, and the APB side reads 0 without it.
 module spf_counters
   import spf_pkg::*;
 (
@@ -19,6 +19,7 @@ module spf_counters
   input  logic                           snapshot_request,
   output logic                           snapshot_ack,
   output logic [NUM_COUNTERS-1:0][31:0]  snapshot,
+  output logic                           snapshot_valid,
 
   input  logic                           scan_en
 );
@@ -87,15 +88,21 @@ module spf_counters
 
   spf_clock_gate u_snapshot_gate (
     .clk       (clk),
-    .enable    (full_reset | take),
+    .enable    (take),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
   );
 
-  // Both resets clear the counters too, so the snapshot reads 0 from the
-  // second edge of the clear on, while the APB side is still in reset.
   always_ff @(posedge snapshot_clk) begin
     snapshot <= count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_reset) begin
+      snapshot_valid <= 1'b0;
+    end else if (take) begin
+      snapshot_valid <= 1'b1;
+    end
   end
 
 endmodule

@@ -67,7 +67,7 @@ reason = "write data bits that no register field holds (bit 15 and bits 31 to 17
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through a two-register synchronizer in the receiving domain"
+reason = "asynchronous assertion, release through a two-register synchronizer in the receiving domain, and both sampled as levels on clk through a two-register synchronizer for the both-resets condition"
 
 [[crossing]]
 scheme = "other"
@@ -77,24 +77,18 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 
 # Between clk and pclk
 # Update, snapshot and MBIST requests and their acknowledges are toggles that
-# cross through spf_sync, and so does the APB side's synchronized reset, as a
-# level. The words they qualify are held while the toggle crosses and are
-# loaded only behind the synchronized toggle.
+# cross through spf_sync. The words they qualify are held while the toggle
+# crosses and are loaded only behind the synchronized toggle.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.mbist_request", "u_apb.snapshot_request", "u_apb.update_toggle", "u_counters.snapshot_ack", "u_mbist.ack"]
 reason = "request and acknowledge toggles through a two-register synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_reset.stage2"]
-reason = "the APB side's synchronized reset as a level on clk, through a two-register synchronizer, for the core's copies of APB state while both resets are asserted"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_*"]
 to = ["u_apb.cfg"]
-reason = "configuration held on pclk, loaded on clk only behind the synchronized update toggle, or set to its defaults while both resets are asserted"
+reason = "configuration held on pclk, loaded on clk only behind the synchronized update toggle, or set to its defaults while both reset inputs are sampled low together on clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,9 +98,9 @@ reason = "fault-injection settings held on pclk, taken on clk behind the synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_counters.snapshot", "u_mbist.status_done", "u_mbist.status_fail", "u_mbist.status_first_macro", "u_mbist.status_first_row"]
+from = ["u_counters.snapshot", "u_counters.snapshot_valid", "u_mbist.status_done", "u_mbist.status_fail", "u_mbist.status_first_macro", "u_mbist.status_first_row"]
 to = ["u_apb.prdata_q"]
-reason = "snapshot and MBIST status held on clk and changed only at the synchronized snapshot request, at a memory test's start and end, or while both resets are asserted; read on pclk behind the synchronized acknowledge"
+reason = "snapshot, its valid flag and MBIST status held on clk and changed only at the synchronized snapshot request, at a memory test's start and end, or while both reset inputs are sampled low together on clk; read on pclk behind the synchronized acknowledge"
 
 # Faults of this design, each planted in a copy of the project
 [[fault]]
@@ -180,6 +174,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_mbist_status_kept.patch"
+fails = "bench"
+
+# Release 3.3's mend, undone
+[[fault]]
+patch = "tests/cases/fault_both_resets_late.patch"
 fails = "bench"
 
 # The reload is invisible at zero delay, so the four-state crossing bench

@@ -207,6 +207,7 @@ module spf_crossing_tb;
   `UNSETTLED(held_max_age, u_apb.held_max_age, 4)
   `UNSETTLED(held_epoch_shift, u_apb.held_epoch_shift, 4)
   `UNSETTLED(snapshot, u_counters.snapshot, NUM_COUNTERS * 32)
+  `UNSETTLED(snapshot_valid, u_counters.snapshot_valid, 1)
   `UNSETTLED(status_done, u_mbist.status_done, 1)
   `UNSETTLED(status_fail, u_mbist.status_fail, 8)
   `UNSETTLED(status_first_macro, u_mbist.status_first_macro, 3)
