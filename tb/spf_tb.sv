@@ -808,12 +808,12 @@ module spf_tb;
     tick();
   endtask
 
-  task automatic apb_reset(int pclk_cycles);
+  task automatic apb_reset(int pclk_cycles, real rise_phase = 0.6);
     @(posedge pclk);
     #(pclk_ns * 0.3);
     preset_n = 1'b0;
     repeat (pclk_cycles) @(posedge pclk);
-    #(pclk_ns * 0.6);
+    #(pclk_ns * rise_phase);
     preset_n = 1'b1;
     cfg_written = CFG_DEFAULT;
     seq_only_written = 1'b0;
@@ -3069,6 +3069,187 @@ module spf_tb;
     expect_snapshot("after the core reset of the COUNTER 0 read");
   endtask
 
+  // Resets of the two domains one after the other keep the counters' snapshot and the memory-test
+  // result. The APB side's synchronized reset reaches the core up to two pclk and two clk cycles
+  // after preset_n rises, so rst_n falls at steps of 0.7 clk periods from 0 to at least 24 ns after
+  // preset_n rises, and in the other order preset_n falls from 0.07 ns after rst_n rises. Within two
+  // clk cycles of the other reset's end the pair may count as both resets, so those offsets run
+  // after all the others and must keep every word or clear every word. Stores between the pairs
+  // keep the live counts apart from the snapshot. Last, both resets low together for 1.5 cycles may
+  // clear the words, but all or none of them.
+  task automatic resets_one_after_other();
+    string what;
+    logic [31:0] status = 32'h3;
+    longint value[20];
+    int stores;
+    int pairs = 0;
+    int near_pairs = 0;
+    int cleared = 0;
+    real offsets[$];
+    real gaps[6] = '{0.07, 0.35, 0.7, 1.2, 2.0, 3.5};
+    real window = 2.0 * period_ns;
+    real risen;
+    real fell;
+    real earliest = 1.0e9;
+    real latest = 0.0;
+
+    for (int k = 0; 0.7 * period_ns * real'(k - 1) < 24.0; k++)
+      offsets.push_back(0.7 * period_ns * real'(k));
+    offsets.push_back(6.4);
+    offsets.push_back(19.2);
+
+    // Each pair of resets and its 21 reads take under 100 pclk cycles, which the watchdog allows on
+    // top of the run's own limit.
+    max_cycles += longint'(real'(offsets.size() + $size(gaps) + 1) * 100.0 * pclk_ns / period_ns);
+
+    // a passed test, a snapshot and stores after it
+    drain();
+    run_mbist("memory BIST ahead of resets one after the other");
+    drain();
+    read_counters(value);
+    stores = rng.range(30, 90);
+    uncached_stores(stores);
+    if (model.lo[C_STORES] != value[C_STORES] + stores)
+      fail($sformatf("resets one after the other: %0d stores counted since the last core reset, expected %0d",
+                     model.lo[C_STORES], value[C_STORES] + stores));
+
+    // Outside the window first, then within it
+    for (int pass = 0; pass < 2; pass++) begin
+
+      // APB reset first. It ends 0.15 pclk after an edge, which gives its synchronizer the longest
+      // way to the core.
+      foreach (offsets[i]) begin
+        if ((offsets[i] < window) != (pass == 1))
+          continue;
+        uncached_stores(6);
+        apb_reset(3, 0.15);
+        risen = $realtime;
+        #(offsets[i]);
+        short_core_reset(fell);
+        fell -= risen;
+        earliest = fell < earliest ? fell : earliest;
+        latest = fell > latest ? fell : latest;
+        what = $sformatf("rst_n low for 2 ns from %0.2f ns after preset_n rose", fell);
+        wait_readies(what);
+        expect_kept(what, pass == 1, status, cleared);
+        pairs++;
+      end
+
+      // core reset first
+      foreach (gaps[i]) begin
+        if ((gaps[i] < window) != (pass == 1))
+          continue;
+        uncached_stores(6);
+        short_core_reset(fell);
+        #(gaps[i]);
+        what = $sformatf("preset_n low for 25 ns from %0.2f ns after rst_n rose", gaps[i]);
+        apb_reset_now(25.0);
+        wait_readies(what);
+        expect_kept(what, pass == 1, status, cleared);
+        pairs++;
+      end
+      if (pass == 0)
+        near_pairs = pairs;
+    end
+    near_pairs = pairs - near_pairs;
+
+    // both low together, shorter than a full reset
+    uncached_stores(6);
+    what = $sformatf("both resets low together for %0.2f ns", 1.5 * period_ns);
+    clear_of_clk_edge();
+    rst_n = 1'b0;
+    #(0.5 * period_ns);
+    preset_n = 1'b0;
+    #(1.5 * period_ns);
+    rst_n = 1'b1;
+    #(25.0 - 1.5 * period_ns);
+    preset_n = 1'b1;
+    cfg_written = CFG_DEFAULT;
+    seq_only_written = 1'b0;
+    wait_readies(what);
+    expect_kept(what, 1'b1, status, cleared);
+
+    while (config_crossing)
+      tick();
+    model.cfg = CFG_DEFAULT;
+    model.seq_only = 1'b0;
+    l2_stale.delete();
+    $display("resets one after the other: rst_n fell %0.2f to %0.2f ns after preset_n rose, preset_n %0.2f to %0.2f ns after rst_n rose, %0d pairs, %0d of them within %0.2f ns, clk %0.3f ns; %0d pairs and overlaps cleared the words, MBIST_STATUS %h",
+             earliest, latest, gaps[0], gaps[$size(gaps) - 1], pairs, near_pairs, window, clk_rise_period, cleared,
+             status);
+  endtask
+
+  // Every COUNTER word and MBIST_STATUS as before, or where both resets may have counted, all of
+  // them cleared together
+  task automatic expect_kept(string what, bit may_clear, inout logic [31:0] status, inout int cleared);
+    logic [31:0] words[20];
+    logic [31:0] rdata;
+    bit kept = 1'b1;
+    bit zero = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      apb_read(A_COUNTER + 12'(4 * i), words[i]);
+      kept &= longint'(words[i]) == last_snapshot[i];
+      zero &= words[i] == 0;
+    end
+    apb_read(A_MBIST_STATUS, rdata);
+    kept &= rdata == status;
+    zero &= rdata == 0;
+    if (kept)
+      return;
+    if (!may_clear || !zero) begin
+      for (int i = 0; i < 20; i++)
+        if (longint'(words[i]) != last_snapshot[i])
+          fail($sformatf("%s: COUNTER %0d (%s) reads %0d, the last snapshot holds %0d%s", what, i, counter_name(i),
+                         words[i], last_snapshot[i], may_clear ? ", and not every word and MBIST_STATUS read 0" : ""));
+      if (rdata != status)
+        fail($sformatf("%s: MBIST_STATUS reads %h, expected %h%s", what, rdata, status,
+                       may_clear ? " or, with every word, 0" : ""));
+      return;
+    end
+    cleared++;
+    for (int i = 0; i < 20; i++)
+      last_snapshot[i] = 0;
+    status = 32'h0;
+  endtask
+
+  // Uncacheable stores on foreign lines count as accepted and train nothing
+  task automatic uncached_stores(int count);
+    for (int i = 0; i < count; i++)
+      void'(store_at(i % 2, FOREIGN | longint'(64'h9_0000 + i), cyc + 2 + i / 2, 1'b0));
+    wait_stores_idle(10);
+  endtask
+
+  // rst_n low for about 2 ns. Both edges keep a tenth of a period clear of clk edges, whose port
+  // checks they would race, so the fall may come up to 0.2 periods late and its time is returned.
+  task automatic short_core_reset(output real fell);
+    clear_of_clk_edge();
+    rst_n = 1'b0;
+    fell = $realtime;
+    #2.0;
+    clear_of_clk_edge();
+    rst_n = 1'b1;
+  endtask
+
+  // preset_n low from now, at any phase of pclk
+  task automatic apb_reset_now(real low_ns);
+    preset_n = 1'b0;
+    #(low_ns);
+    preset_n = 1'b1;
+    cfg_written = CFG_DEFAULT;
+    seq_only_written = 1'b0;
+  endtask
+
+  task automatic wait_readies(string what);
+    int edges = 0;
+    do begin
+      tick();
+      if (++edges > 50) begin
+        fail($sformatf("%s: the readies were still low 50 edges later", what));
+        break;
+      end
+    end while (st0_ready !== 1'b1 || snp_req_ready !== 1'b1 || l2_fill_ready !== 1'b1);
+  endtask
+
   // APB registers, errors and the APB reset alone
   task automatic test_apb_reset();
     logic [31:0] rdata;
@@ -5214,6 +5395,7 @@ module spf_tb;
         test_apb_reset();
         test_stale_free_entries();
         test_core_reset();
+        resets_one_after_other();
         finish_test();
       end
       "config": test_config();
