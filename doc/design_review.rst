@@ -915,4 +915,76 @@ findings.
      - low
      - The snapshot copies the counters, which both resets clear too, under
        the clock gate alone.
+     - The floorplan's utilization check of each layout run. Release 3.3
+       replaces this fix (R33-1).
+
+Release 3.3 plan
+----------------
+
+Release 3.3 mends one fault of 3.2's RTL. The core judged "both resets" from
+its own synchronized reset and the APB side's synchronized reset passed
+through two more ``clk`` flops, so a core reset that began up to two ``pclk``
+plus two ``clk`` cycles after ``preset_n`` rose counted as both. Its first
+clear edge loaded the live counts into the snapshots, because the counters
+cleared at the same edge, and later edges cleared them and the memory-test
+result. The plan samples ``rst_n`` and ``preset_n`` side by side through one
+two-flop synchronizer on ``clk`` and clears a snapshot valid flag in place of
+the snapshot bits. It was reviewed against the requirements, the
+specification, the interface and the RTL, with a power-up harness of 450 runs
+from random states, the reset bench on the new and the old RTL, static
+timing of the new paths on the final netlist, and the crossings check. R33-1
+to R33-4 are its findings and the faults met while building it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R33-1
+     - ``preset_n`` low for 25 ns and rising at *T*, ``rst_n`` low from
+       *T* + 6.4 ns for 2 ns. Every ``COUNTER`` and ``MBIST_STATUS`` read 0
+       afterwards, where the interface keeps the snapshot and 0x3. With
+       ``rst_n`` falling at *T* + 19.2 ns, ``COUNTER 0`` read 181, the live
+       count, which no snapshot held.
+     - medium
+     - Both reset inputs are sampled side by side on ``clk``, and a valid
+       flag, cleared under both resets, gates the ``COUNTER`` read.
+     - The bench case that applies an APB reset and then a core reset at
+       offsets across the window, and the other order (``tb/README.rst``,
+       Release 3.3 case). It fails on 3.2's RTL at both periods.
+   * - R33-2
+     - Clearing the 640 snapshot bits under both resets put the first
+       synthesis of the change at 53.38% of the core, over the floorplan's
+       53% stop.
+     - low
+     - The valid flag in place of the clear. The synthesized netlist is at
+       52.50%.
      - The floorplan's utilization check of each layout run.
+   * - R33-3
+     - The valid flag crosses to the ``pclk`` read mux. The crossings check
+       failed on it as unlisted, and the four-state crossing bench did not
+       make it unknown when it changed.
+     - medium
+     - It is listed with the snapshot as held data, which changes only at a
+       snapshot, while reads wait, or under both resets, while the APB side
+       is in reset. The crossing bench makes it unknown for a ``clk`` period
+       after each change.
+     - The crossings check, and ``make crossing-sim`` (108 windows, 2 of
+       them the flag's).
+   * - R33-4
+     - The SDC bounds each reset input's path to the synchronizer only from
+       above, at one ``clk`` period, and the two first stages sit on
+       different clock leaves. ``preset_n`` rising at *T* on a path of the
+       full bound and ``rst_n`` falling at *T* + one period on a short path
+       can be sampled low together, which the first wording ("one ``clk``
+       cycle or more") excluded.
+     - low
+     - The interface states a window of two ``clk`` cycles, in which all
+       the words are kept or all read 0. On the final layout the paths take
+       70 ps (``preset_n``) and 179 ps (``rst_n``) at SS.
+     - The interface (Resets), and sign-off's slack of the two bounds.
+
