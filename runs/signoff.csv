@@ -9,20 +9,20 @@ spf,bench_stream_bank_writes_per_cycle,1
 spf,bench_tracker_entries,44
 spf,bench_window_end_ns,4940
 spf,bench_window_start_ns,495.6
-spf,cell_area_um2,8775.06
+spf,cell_area_um2,8817.04
 spf,core_area_um2,18312.3
 spf,die_area_um2,18936.7
-spf,excepted_endpoints,336
-spf,exceptions,16
-spf,hold_slack_ns,0.013299
+spf,excepted_endpoints,341
+spf,exceptions,17
+spf,hold_slack_ns,0.018957
 spf,issue_rate_vs_depth_pct,95.2727
 spf,max_delays_ns,11.1111
 spf,period_ns,1.1111
-spf,power_mw,43.9811
-spf,setup_slack_ns,0.145829
-spf,synth_cells,49625
-spf,timed_endpoints,39172
-spf,wire_length_um,439266
+spf,power_mw,43.9708
+spf,setup_slack_ns,0.152751
+spf,synth_cells,49458
+spf,timed_endpoints,39184
+spf,wire_length_um,452473
 spf-eco,bench_cycles,5458
 spf-eco,bench_issue_per_kcycle,655
 spf-eco,bench_pending_bank_reads_per_cycle,1
@@ -57,17 +57,17 @@ spf_1g,bench_stream_bank_writes_per_cycle,1
 spf_1g,bench_tracker_entries,44
 spf_1g,bench_window_end_ns,4450
 spf_1g,bench_window_start_ns,450
-spf_1g,cell_area_um2,8775.06
+spf_1g,cell_area_um2,8817.04
 spf_1g,core_area_um2,18312.3
 spf_1g,die_area_um2,18936.7
-spf_1g,excepted_endpoints,336
-spf_1g,exceptions,16
-spf_1g,hold_slack_ns,0.013299
+spf_1g,excepted_endpoints,341
+spf_1g,exceptions,17
+spf_1g,hold_slack_ns,0.018957
 spf_1g,issue_rate_vs_depth_pct,95.2727
 spf_1g,max_delays_ns,11
 spf_1g,period_ns,1
-spf_1g,power_mw,48.7992
-spf_1g,setup_slack_ns,0.034729
-spf_1g,synth_cells,49625
-spf_1g,timed_endpoints,39172
-spf_1g,wire_length_um,439266
+spf_1g,power_mw,48.7887
+spf_1g,setup_slack_ns,0.041651
+spf_1g,synth_cells,49458
+spf_1g,timed_endpoints,39184
+spf_1g,wire_length_um,452473
