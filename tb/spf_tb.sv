@@ -5103,6 +5103,12 @@ module spf_tb;
         fail($sformatf("test mode round %0d: no store counted before scan_en", round));
       scan_and_leave(round);
       c.distance = 4;
+
+      // A memory test after both resets leaves every COUNTER word at 0 until the next snapshot
+      if (round == 0) begin
+        run_mbist("memory BIST after leaving test mode");
+        expect_snapshot("after a memory test that followed both resets, before any snapshot");
+      end
     end
     finish_test();
   endtask
