@@ -821,19 +821,19 @@ layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad.tcl
 
 .PHONY: layout-check layout-check-bad
 
-# Port arcs of the hand-off models against release 3.2's
-# Hand-off views are not kept in the repository, so runs/liberty_arcs_3_2.csv
-# holds the arcs of release 3.2's models (run release-3.2). An arc in one
+# Port arcs of the hand-off models against release 3.3's
+# Hand-off views are not kept in the repository, so runs/liberty_arcs_3_3.csv
+# holds the arcs of release 3.3's models (run release-3.3). An arc in one
 # release only fails, and a difference is listed in the notes.
 LIBERTY_NEW_DIR ?= $(HANDOFF_OUT)
-LIBERTY_BASE_NAME := 3.2
-LIBERTY_NEW_NAME ?= 3.3
+LIBERTY_BASE_NAME := 3.3
+LIBERTY_NEW_NAME ?= new
 LIBERTY_NEW_SOURCE ?=
 LIBERTY_OUT ?= $(HANDOFF_OUT)
 LIBERTY_DOC ?= doc/integration_liberty.rst
 LIBERTY_CHANGES ?= $(LIBERTY_OUT)/liberty_changes.csv
 LIBERTY_TOLERANCE_PS ?= 1.0
-LIBERTY_BASE := runs/liberty_arcs_3_2.csv
+LIBERTY_BASE := runs/liberty_arcs_3_3.csv
 LIBERTY_LIBS = $(foreach corner,slow typical fast,$(LIBERTY_NEW_DIR)/$(TOP)_$(corner).lib)
 LIBERTY_ARCS = python3 scripts/liberty_arcs.py
 

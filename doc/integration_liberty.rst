@@ -1,11 +1,11 @@
-Hand-off timing models, release 3.1 against 3.2
+Hand-off timing models, release 3.2 against 3.3
 ===============================================
 
 The block's timing models are its Liberty views, one for each corner. Here the port arcs of release
-3.2 are set against those of release 3.1, so that the top level can see what it has to absorb.
-Release 3.1's figures were extracted from 3.0's final database, corrected hand-off session, release
-3.2's from build/handoff/spf_slow.lib, build/handoff/spf_typical.lib, build/handoff/spf_fast.lib,
-both by ``scripts/liberty_arcs.py extract``, and this page was written by ``scripts/liberty_arcs.py
+3.3 are set against those of release 3.2, so that the top level can see what it has to absorb.
+Release 3.2's figures were extracted from build/handoff/spf_slow.lib, build/handoff/spf_typical.lib,
+build/handoff/spf_fast.lib, release 3.3's from release-3.3's hand-off views, both by
+``scripts/liberty_arcs.py extract``, and this page was written by ``scripts/liberty_arcs.py
 compare``.
 
 Each arc has two figures, its first and its limit. For a setup or hold constraint, the first is the
@@ -29,340 +29,340 @@ SS corner (slow)
 
    * - Ports
      - Arcs
-     - 3.1 first
      - 3.2 first
+     - 3.3 first
      - Difference
-     - 3.1 limit
      - 3.2 limit
+     - 3.3 limit
      - Difference
    * - Store lane 0
      - setup
-     - 206.1
      - 197.0
-     - -9.1
-     - 272.6
+     - 203.3
+     - +6.3
      - 247.1
-     - -25.4
+     - 286.3
+     - +39.2
    * - Store lane 0
      - hold
-     - 146.7
      - 157.7
-     - +11.0
-     - 194.2
+     - 144.4
+     - -13.3
      - 206.2
-     - +12.1
+     - 176.8
+     - -29.4
    * - Store lane 0
      - clock-to-output, late
-     - 447.2
      - 569.3
-     - +122.1
-     - 746.4
+     - 547.3
+     - -22.0
      - 806.3
-     - +60.0
+     - 835.8
+     - +29.5
    * - Store lane 0
      - clock-to-output, early
-     - 406.4
      - 392.8
-     - -13.6
-     - 635.8
+     - 395.4
+     - +2.7
      - 576.7
-     - -59.1
+     - 624.9
+     - +48.2
    * - Store lane 1
      - setup
-     - 198.5
      - 190.8
-     - -7.7
-     - 265.8
+     - 212.0
+     - +21.3
      - 240.8
-     - -25.1
+     - 262.9
+     - +22.2
    * - Store lane 1
      - hold
-     - 147.4
      - 170.7
-     - +23.4
-     - 194.8
+     - 133.7
+     - -37.0
      - 219.3
-     - +24.5
+     - 166.2
+     - -53.1
    * - Store lane 1
      - clock-to-output, late
-     - 538.1
      - 567.9
-     - +29.8
-     - 838.3
+     - 544.8
+     - -23.1
      - 805.2
-     - -33.1
+     - 833.1
+     - +27.9
    * - Store lane 1
      - clock-to-output, early
-     - 402.4
      - 388.9
-     - -13.5
-     - 631.9
+     - 393.9
+     - +5.0
      - 573.1
-     - -58.8
+     - 623.5
+     - +50.4
    * - L2 request
      - setup
-     - 147.5
      - 138.8
-     - -8.7
-     - 196.4
+     - 141.5
+     - +2.7
      - 188.1
+     - 203.1
+     - +15.0
+   * - L2 request
+     - hold
+     - 112.1
+     - 72.6
+     - -39.5
+     - 160.7
+     - 105.1
+     - -55.6
+   * - L2 request
+     - clock-to-output, late
+     - 557.6
+     - 548.2
+     - -9.4
+     - 858.4
+     - 850.0
      - -8.3
    * - L2 request
-     - hold
-     - 98.0
-     - 112.1
-     - +14.1
-     - 145.5
-     - 160.7
-     - +15.2
-   * - L2 request
-     - clock-to-output, late
-     - 549.3
-     - 557.6
-     - +8.3
-     - 850.8
-     - 858.4
-     - +7.5
-   * - L2 request
      - clock-to-output, early
-     - 338.1
      - 347.1
-     - +9.0
-     - 567.7
+     - 332.1
+     - -15.0
      - 577.2
-     - +9.5
+     - 561.0
+     - -16.1
    * - L2 fill
      - setup
-     - 139.4
      - 138.2
-     - -1.2
-     - 207.2
+     - 145.9
+     - +7.7
      - 205.8
-     - -1.4
+     - 210.6
+     - +4.8
    * - L2 fill
      - hold
-     - 134.4
      - 152.8
-     - +18.4
-     - 181.8
+     - 139.2
+     - -13.6
      - 201.4
-     - +19.6
+     - 171.7
+     - -29.8
    * - L2 fill
      - clock-to-output, late
-     - 495.7
      - 514.7
-     - +19.0
-     - 735.1
+     - 509.8
+     - -4.9
      - 751.4
-     - +16.3
+     - 748.3
+     - -3.1
    * - L2 fill
      - clock-to-output, early
-     - 430.8
      - 408.5
-     - -22.3
-     - 615.8
+     - 414.3
+     - +5.8
      - 592.9
-     - -22.9
+     - 598.7
+     - +5.8
    * - Snoop in
      - setup
-     - 48.3
      - 37.2
-     - -11.1
-     - 92.5
+     - 46.8
+     - +9.5
      - 82.6
-     - -9.9
+     - 91.5
+     - +8.9
    * - Snoop in
      - hold
-     - 147.9
      - 164.6
-     - +16.7
-     - 195.3
+     - 134.1
+     - -30.5
      - 213.2
-     - +17.8
+     - 166.6
+     - -46.6
    * - Snoop in
      - clock-to-output, late
-     - 381.5
      - 445.6
-     - +64.1
-     - 681.5
+     - 415.3
+     - -30.3
      - 684.9
-     - +3.5
+     - 654.4
+     - -30.5
    * - Snoop in
      - clock-to-output, early
-     - 351.1
      - 383.2
-     - +32.1
-     - 584.2
+     - 383.5
+     - +0.3
      - 570.0
-     - -14.2
+     - 567.3
+     - -2.7
    * - Snoop answer
      - setup
-     - 47.5
      - 33.2
-     - -14.2
-     - 95.1
+     - 45.4
+     - +12.1
      - 81.4
-     - -13.7
+     - 111.2
+     - +29.8
    * - Snoop answer
      - hold
-     - 143.4
      - 143.1
-     - -0.4
-     - 190.9
+     - 121.0
+     - -22.1
      - 191.7
-     - +0.7
+     - 153.4
+     - -38.2
    * - Snoop answer
      - clock-to-output, late
-     - 441.3
      - 451.2
-     - +9.9
-     - 742.2
+     - 449.0
+     - -2.2
      - 738.0
-     - -4.2
+     - 721.9
+     - -16.1
    * - Snoop answer
      - clock-to-output, early
-     - 361.4
      - 377.3
-     - +15.9
-     - 593.1
+     - 350.6
+     - -26.7
      - 571.2
-     - -21.9
+     - 573.7
+     - +2.5
    * - APB
      - setup
-     - 979.0
      - 1039.7
-     - +60.7
-     - 1044.9
+     - 947.5
+     - -92.2
      - 1107.4
-     - +62.5
+     - 1010.5
+     - -97.0
    * - APB
      - hold
      - 17.2
-     - 17.2
-     - -0.0
-     - 65.2
+     - 10.1
+     - -7.1
      - 65.0
-     - -0.1
+     - 57.9
+     - -7.1
    * - APB
      - clock-to-output, late
-     - 325.0
      - 338.1
-     - +13.1
-     - 625.7
+     - 318.3
+     - -19.7
      - 638.7
-     - +13.0
+     - 618.7
+     - -19.9
    * - APB
      - clock-to-output, early
-     - 196.8
      - 197.7
-     - +0.8
-     - 426.2
+     - 193.6
+     - -4.0
      - 427.0
-     - +0.8
+     - 423.3
+     - -3.7
    * - Test
      - setup
-     - 33.7
      - 63.0
-     - +29.3
-     - 117.9
+     - 52.0
+     - -11.0
      - 127.0
-     - +9.1
+     - 116.7
+     - -10.3
    * - Test
      - hold
-     - 154.0
      - 170.9
-     - +16.8
-     - 201.5
+     - 140.5
+     - -30.4
      - 219.5
-     - +18.0
+     - 172.9
+     - -46.5
    * - Test
      - clock-to-output, late
-     - 467.2
      - 561.3
-     - +94.0
-     - 768.3
+     - 525.7
+     - -35.5
      - 848.9
-     - +80.6
+     - 826.8
+     - -22.1
    * - Test
      - clock-to-output, early
-     - 205.0
      - 212.4
-     - +7.4
-     - 438.9
+     - 209.7
+     - -2.7
      - 445.5
-     - +6.5
+     - 443.1
+     - -2.4
    * - Resets
      - setup
-     - 19.2
      - 22.6
-     - +3.4
-     - 83.8
+     - 27.3
+     - +4.7
      - 86.9
-     - +3.2
+     - 92.2
+     - +5.2
    * - ``clk``
      - minimum period
-     - 965.9
      - 965.3
-     - -0.6
-     - 965.9
+     - 958.5
+     - -6.9
      - 965.3
-     - -0.6
+     - 958.5
+     - -6.9
    * - ``clk``
      - minimum pulse width
-     - 152.3
      - 138.0
-     - -14.2
-     - 170.7
+     - 137.4
+     - -0.6
      - 156.5
-     - -14.2
+     - 154.3
+     - -2.2
    * - ``clk``
      - insertion delay, late
-     - 245.9
      - 257.1
-     - +11.2
-     - 304.3
+     - 246.1
+     - -11.0
      - 316.5
-     - +12.2
+     - 290.0
+     - -26.5
    * - ``clk``
      - insertion delay, early
-     - 190.3
      - 200.5
-     - +10.2
-     - 235.5
+     - 192.1
+     - -8.4
      - 246.7
-     - +11.2
+     - 222.9
+     - -23.8
    * - ``pclk``
      - minimum period
-     - 913.6
      - 1062.0
-     - +148.4
-     - 913.6
+     - 971.4
+     - -90.6
      - 1062.0
-     - +148.4
+     - 971.4
+     - -90.6
    * - ``pclk``
      - minimum pulse width
-     - 79.1
      - 78.8
-     - -0.3
-     - 98.3
+     - 78.6
+     - -0.2
      - 98.1
+     - 97.9
      - -0.2
    * - ``pclk``
      - insertion delay, late
      - 80.6
-     - 80.6
-     - +0.0
+     - 79.6
+     - -1.0
      - 139.9
-     - 139.9
-     - -0.0
+     - 138.8
+     - -1.1
    * - ``pclk``
      - insertion delay, early
-     - 62.3
      - 61.1
-     - -1.2
-     - 108.8
+     - 60.4
+     - -0.7
      - 107.3
-     - -1.4
+     - 106.6
+     - -0.8
 
 TT corner (typical)
 -------------------
@@ -373,340 +373,340 @@ TT corner (typical)
 
    * - Ports
      - Arcs
-     - 3.1 first
      - 3.2 first
+     - 3.3 first
      - Difference
-     - 3.1 limit
      - 3.2 limit
+     - 3.3 limit
      - Difference
    * - Store lane 0
      - setup
-     - 132.4
      - 126.8
-     - -5.6
-     - 190.7
+     - 129.3
+     - +2.5
      - 171.8
-     - -19.0
+     - 201.4
+     - +29.7
    * - Store lane 0
      - hold
-     - 113.7
      - 121.8
-     - +8.1
-     - 147.7
+     - 112.5
+     - -9.4
      - 156.9
-     - +9.3
+     - 133.6
+     - -23.3
    * - Store lane 0
      - clock-to-output, late
-     - 326.1
      - 419.3
-     - +93.2
-     - 509.2
+     - 394.2
+     - -25.1
      - 566.2
-     - +57.0
+     - 572.2
+     - +6.0
    * - Store lane 0
      - clock-to-output, early
-     - 286.8
      - 280.6
-     - -6.2
-     - 442.2
+     - 280.1
+     - -0.5
      - 411.9
-     - -30.3
+     - 434.6
+     - +22.8
    * - Store lane 1
      - setup
-     - 124.0
      - 113.5
-     - -10.6
-     - 183.2
+     - 131.8
+     - +18.3
      - 158.3
-     - -24.9
+     - 177.3
+     - +19.0
    * - Store lane 1
      - hold
-     - 114.4
      - 132.0
-     - +17.6
-     - 148.4
+     - 107.7
+     - -24.2
      - 167.1
-     - +18.7
+     - 128.8
+     - -38.2
    * - Store lane 1
      - clock-to-output, late
-     - 391.7
      - 417.8
-     - +26.1
-     - 575.4
+     - 392.5
+     - -25.2
      - 564.9
-     - -10.5
+     - 570.7
+     - +5.8
    * - Store lane 1
      - clock-to-output, early
-     - 284.4
      - 277.2
-     - -7.3
-     - 439.8
+     - 278.4
+     - +1.2
      - 408.6
-     - -31.2
+     - 433.3
+     - +24.7
    * - L2 request
      - setup
-     - 95.5
      - 83.6
-     - -11.9
-     - 139.0
+     - 86.6
+     - +3.0
      - 127.7
-     - -11.3
+     - 141.8
+     - +14.1
    * - L2 request
      - hold
-     - 72.4
      - 87.3
-     - +14.9
-     - 106.3
+     - 59.3
+     - -28.0
      - 122.3
-     - +16.0
+     - 80.4
+     - -41.9
    * - L2 request
      - clock-to-output, late
-     - 375.1
      - 380.8
-     - +5.7
-     - 563.3
+     - 374.7
+     - -6.1
      - 568.1
-     - +4.8
+     - 560.8
+     - -7.3
    * - L2 request
      - clock-to-output, early
-     - 241.5
      - 250.1
-     - +8.6
-     - 396.3
+     - 236.5
+     - -13.6
      - 406.0
-     - +9.7
+     - 390.9
+     - -15.1
    * - L2 fill
      - setup
-     - 84.8
      - 85.4
-     - +0.6
-     - 145.0
+     - 92.8
+     - +7.4
      - 145.1
-     - +0.1
+     - 150.6
+     - +5.4
    * - L2 fill
      - hold
-     - 103.8
      - 117.7
-     - +13.9
-     - 137.8
+     - 108.4
+     - -9.3
      - 152.8
-     - +15.0
+     - 129.5
+     - -23.2
    * - L2 fill
      - clock-to-output, late
-     - 361.6
      - 377.3
-     - +15.7
-     - 512.6
+     - 374.6
+     - -2.7
      - 524.9
-     - +12.2
+     - 522.5
+     - -2.4
    * - L2 fill
      - clock-to-output, early
-     - 306.8
      - 296.6
-     - -10.2
-     - 438.6
-     - 428.1
-     - -10.4
-   * - Snoop in
-     - setup
-     - 25.5
-     - 16.9
-     - -8.6
-     - 65.5
-     - 57.5
-     - -8.0
-   * - Snoop in
-     - hold
-     - 115.7
-     - 128.5
-     - +12.8
-     - 149.7
-     - 163.6
-     - +13.9
-   * - Snoop in
-     - clock-to-output, late
-     - 274.3
-     - 311.5
-     - +37.2
-     - 456.7
-     - 467.9
-     - +11.2
-   * - Snoop in
-     - clock-to-output, early
-     - 255.2
-     - 276.7
-     - +21.5
-     - 409.8
-     - 411.4
-     - +1.6
-   * - Snoop answer
-     - setup
-     - 20.3
-     - 7.9
-     - -12.4
-     - 61.8
-     - 51.5
-     - -10.3
-   * - Snoop answer
-     - hold
-     - 106.3
-     - 110.2
-     - +3.8
-     - 140.3
-     - 145.2
-     - +4.9
-   * - Snoop answer
-     - clock-to-output, late
-     - 305.1
-     - 318.4
-     - +13.4
-     - 492.4
-     - 491.5
-     - -0.9
-   * - Snoop answer
-     - clock-to-output, early
-     - 261.4
-     - 270.8
-     - +9.4
-     - 418.5
-     - 412.2
-     - -6.3
-   * - APB
-     - setup
-     - 639.7
-     - 675.6
-     - +35.9
-     - 697.5
-     - 733.5
-     - +36.0
-   * - APB
-     - hold
-     - 18.9
-     - 18.6
-     - -0.3
-     - 53.4
-     - 53.0
-     - -0.4
-   * - APB
-     - clock-to-output, late
-     - 218.5
-     - 226.7
-     - +8.3
-     - 405.3
-     - 413.9
-     - +8.6
-   * - APB
-     - clock-to-output, early
-     - 136.2
-     - 136.9
-     - +0.7
-     - 290.9
-     - 291.6
-     - +0.7
-   * - Test
-     - setup
-     - 19.2
-     - 36.5
-     - +17.2
-     - 90.4
-     - 90.2
-     - -0.2
-   * - Test
-     - hold
-     - 116.9
-     - 133.2
-     - +16.3
-     - 150.8
-     - 168.3
-     - +17.4
-   * - Test
-     - clock-to-output, late
-     - 325.4
-     - 388.9
-     - +63.5
-     - 512.9
-     - 572.5
-     - +59.6
-   * - Test
-     - clock-to-output, early
-     - 141.3
-     - 145.2
-     - +3.9
      - 298.1
+     - +1.5
+     - 428.1
+     - 429.7
+     - +1.5
+   * - Snoop in
+     - setup
+     - 16.9
+     - 24.2
+     - +7.4
+     - 57.5
+     - 64.7
+     - +7.2
+   * - Snoop in
+     - hold
+     - 128.5
+     - 109.5
+     - -18.9
+     - 163.6
+     - 130.7
+     - -32.9
+   * - Snoop in
+     - clock-to-output, late
+     - 311.5
+     - 300.9
+     - -10.6
+     - 467.9
+     - 455.1
+     - -12.8
+   * - Snoop in
+     - clock-to-output, early
+     - 276.7
+     - 272.7
+     - -4.0
+     - 411.4
+     - 403.9
+     - -7.4
+   * - Snoop answer
+     - setup
+     - 7.9
+     - 19.8
+     - +11.9
+     - 51.5
+     - 77.5
+     - +25.9
+   * - Snoop answer
+     - hold
+     - 110.2
+     - 96.2
+     - -14.0
+     - 145.2
+     - 117.3
+     - -28.0
+   * - Snoop answer
+     - clock-to-output, late
+     - 318.4
+     - 314.3
+     - -4.2
+     - 491.5
+     - 480.6
+     - -10.9
+   * - Snoop answer
+     - clock-to-output, early
+     - 270.8
+     - 252.3
+     - -18.5
+     - 412.2
+     - 407.4
+     - -4.9
+   * - APB
+     - setup
+     - 675.6
+     - 626.1
+     - -49.5
+     - 733.5
+     - 681.4
+     - -52.1
+   * - APB
+     - hold
+     - 18.6
+     - 14.9
+     - -3.8
+     - 53.0
+     - 49.2
+     - -3.8
+   * - APB
+     - clock-to-output, late
+     - 226.7
+     - 214.5
+     - -12.2
+     - 413.9
+     - 401.5
+     - -12.3
+   * - APB
+     - clock-to-output, early
+     - 136.9
+     - 134.7
+     - -2.2
+     - 291.6
+     - 289.7
+     - -1.9
+   * - Test
+     - setup
+     - 36.5
+     - 30.1
+     - -6.4
+     - 90.2
+     - 85.3
+     - -4.9
+   * - Test
+     - hold
+     - 133.2
+     - 110.8
+     - -22.4
+     - 168.3
+     - 131.9
+     - -36.4
+   * - Test
+     - clock-to-output, late
+     - 388.9
+     - 362.3
+     - -26.6
+     - 572.5
+     - 549.8
+     - -22.7
+   * - Test
+     - clock-to-output, early
+     - 145.2
+     - 144.2
+     - -1.0
      - 301.9
-     - +3.8
+     - 300.9
+     - -1.0
    * - Resets
      - setup
-     - 11.9
      - 14.7
-     - +2.8
-     - 58.7
+     - 16.9
+     - +2.2
      - 61.3
-     - +2.6
+     - 64.0
+     - +2.7
    * - ``clk``
      - minimum period
-     - 773.7
      - 767.8
-     - -5.9
-     - 773.7
+     - 776.4
+     - +8.6
      - 767.8
-     - -5.9
+     - 776.4
+     - +8.6
    * - ``clk``
      - minimum pulse width
-     - 96.2
      - 91.9
-     - -4.3
-     - 119.1
+     - 99.7
+     - +7.8
      - 114.8
-     - -4.3
+     - 121.7
+     - +6.8
    * - ``clk``
      - insertion delay, late
-     - 181.4
      - 194.3
-     - +12.9
-     - 232.5
+     - 183.8
+     - -10.4
      - 246.4
-     - +13.8
+     - 223.0
+     - -23.4
    * - ``clk``
      - insertion delay, early
-     - 141.1
      - 149.4
-     - +8.3
-     - 173.4
+     - 141.1
+     - -8.3
      - 182.8
-     - +9.3
+     - 161.2
+     - -21.6
    * - ``pclk``
      - minimum period
-     - 615.2
      - 707.7
-     - +92.5
-     - 615.2
+     - 659.6
+     - -48.1
      - 707.7
-     - +92.5
+     - 659.6
+     - -48.1
    * - ``pclk``
      - minimum pulse width
-     - 50.8
      - 50.5
+     - 50.4
      - -0.2
-     - 74.9
      - 74.6
+     - 74.4
      - -0.2
    * - ``pclk``
      - insertion delay, late
      - 58.0
-     - 58.0
-     - +0.0
-     - 110.5
+     - 57.2
+     - -0.8
      - 110.4
-     - -0.1
+     - 109.6
+     - -0.9
    * - ``pclk``
      - insertion delay, early
-     - 46.2
      - 45.5
-     - -0.7
-     - 79.7
+     - 45.1
+     - -0.3
      - 78.8
-     - -0.8
+     - 78.5
+     - -0.3
 
 FF corner (fast)
 ----------------
@@ -717,340 +717,340 @@ FF corner (fast)
 
    * - Ports
      - Arcs
-     - 3.1 first
      - 3.2 first
+     - 3.3 first
      - Difference
-     - 3.1 limit
      - 3.2 limit
+     - 3.3 limit
      - Difference
    * - Store lane 0
      - setup
-     - 93.7
      - 89.0
-     - -4.7
-     - 139.3
+     - 92.7
+     - +3.7
      - 127.8
-     - -11.5
+     - 149.4
+     - +21.6
    * - Store lane 0
      - hold
-     - 97.1
      - 102.9
-     - +5.8
-     - 121.4
+     - 96.0
+     - -6.8
      - 128.2
-     - +6.8
+     - 109.5
+     - -18.7
    * - Store lane 0
      - clock-to-output, late
-     - 257.0
      - 332.9
-     - +75.9
-     - 378.8
+     - 306.8
+     - -26.1
      - 431.8
-     - +53.0
+     - 425.2
+     - -6.5
    * - Store lane 0
      - clock-to-output, early
-     - 217.0
      - 216.3
-     - -0.7
-     - 330.9
-     - 315.1
-     - -15.8
-   * - Store lane 1
-     - setup
-     - 84.9
-     - 72.5
-     - -12.4
-     - 131.0
-     - 111.3
-     - -19.7
-   * - Store lane 1
-     - hold
-     - 97.7
-     - 110.6
-     - +12.9
-     - 122.0
-     - 135.9
-     - +13.9
-   * - Store lane 1
-     - clock-to-output, late
-     - 309.7
-     - 331.2
-     - +21.5
-     - 430.7
-     - 430.2
-     - -0.4
-   * - Store lane 1
-     - clock-to-output, early
-     - 215.5
-     - 212.9
+     - 213.7
      - -2.6
-     - 329.5
-     - 312.0
-     - -17.6
-   * - L2 request
+     - 315.1
+     - 325.1
+     - +10.0
+   * - Store lane 1
      - setup
-     - 70.9
-     - 59.5
-     - -11.4
-     - 108.3
-     - 95.4
-     - -12.9
-   * - L2 request
+     - 72.5
+     - 95.2
+     - +22.6
+     - 111.3
+     - 134.6
+     - +23.4
+   * - Store lane 1
      - hold
-     - 61.2
-     - 74.4
-     - +13.2
-     - 85.5
-     - 99.8
-     - +14.2
-   * - L2 request
-     - clock-to-output, late
-     - 284.8
-     - 299.7
-     - +14.9
-     - 404.5
-     - 408.6
-     - +4.1
-   * - L2 request
-     - clock-to-output, early
-     - 186.2
-     - 194.6
-     - +8.4
-     - 298.1
-     - 307.1
-     - +9.0
-   * - L2 fill
-     - setup
-     - 57.9
-     - 56.9
-     - -1.0
-     - 103.3
-     - 103.8
-     - +0.5
-   * - L2 fill
-     - hold
-     - 86.0
-     - 97.5
-     - +11.4
-     - 110.4
-     - 122.8
-     - +12.4
-   * - L2 fill
-     - clock-to-output, late
-     - 287.7
-     - 298.6
-     - +10.9
-     - 389.4
-     - 397.8
-     - +8.4
-   * - L2 fill
-     - clock-to-output, early
-     - 235.5
-     - 231.0
-     - -4.5
-     - 335.4
-     - 330.6
-     - -4.8
-   * - Snoop in
-     - setup
-     - 16.3
-     - 6.8
-     - -9.5
-     - 50.7
-     - 42.6
-     - -8.1
-   * - Snoop in
-     - hold
-     - 97.0
-     - 108.6
-     - +11.6
-     - 121.3
-     - 133.9
-     - +12.6
-   * - Snoop in
-     - clock-to-output, late
-     - 216.5
-     - 236.9
-     - +20.4
-     - 336.6
-     - 347.0
-     - +10.4
-   * - Snoop in
-     - clock-to-output, early
-     - 197.1
-     - 216.5
-     - +19.5
-     - 308.6
-     - 319.2
-     - +10.6
-   * - Snoop answer
-     - setup
-     - 9.1
-     - -1.5
-     - -10.6
-     - 46.2
-     - 36.5
-     - -9.7
-   * - Snoop answer
-     - hold
-     - 86.4
-     - 93.1
-     - +6.7
-     - 110.7
-     - 118.4
-     - +7.7
-   * - Snoop answer
-     - clock-to-output, late
-     - 229.0
-     - 243.5
-     - +14.5
-     - 355.4
-     - 356.4
-     - +1.0
-   * - Snoop answer
-     - clock-to-output, early
-     - 201.4
-     - 208.5
-     - +7.1
-     - 313.4
-     - 319.9
-     - +6.4
-   * - APB
-     - setup
-     - 454.9
-     - 477.2
-     - +22.3
-     - 500.3
-     - 521.6
-     - +21.3
-   * - APB
-     - hold
-     - 17.0
-     - 16.6
-     - -0.4
-     - 42.1
-     - 41.5
-     - -0.5
-   * - APB
-     - clock-to-output, late
-     - 156.8
-     - 164.8
-     - +7.9
-     - 283.1
-     - 290.6
-     - +7.5
-   * - APB
-     - clock-to-output, early
-     - 100.9
-     - 101.6
-     - +0.7
-     - 212.9
-     - 213.5
-     - +0.6
-   * - Test
-     - setup
-     - 9.7
-     - 20.2
-     - +10.6
-     - 67.0
-     - 66.0
-     - -1.0
-   * - Test
-     - hold
-     - 97.5
-     - 112.6
-     - +15.1
-     - 121.9
-     - 138.0
-     - +16.1
-   * - Test
-     - clock-to-output, late
-     - 248.5
-     - 292.4
-     - +43.9
-     - 373.4
-     - 417.5
-     - +44.1
-   * - Test
-     - clock-to-output, early
-     - 104.5
+     - 110.6
+     - 93.5
+     - -17.0
+     - 135.9
      - 107.0
-     - +2.5
-     - 217.0
+     - -28.9
+   * - Store lane 1
+     - clock-to-output, late
+     - 331.2
+     - 305.6
+     - -25.6
+     - 430.2
+     - 424.4
+     - -5.8
+   * - Store lane 1
+     - clock-to-output, early
+     - 212.9
+     - 212.1
+     - -0.7
+     - 312.0
+     - 323.9
+     - +12.0
+   * - L2 request
+     - setup
+     - 59.5
+     - 63.1
+     - +3.6
+     - 95.4
+     - 106.3
+     - +10.9
+   * - L2 request
+     - hold
+     - 74.4
+     - 53.9
+     - -20.5
+     - 99.8
+     - 67.4
+     - -32.3
+   * - L2 request
+     - clock-to-output, late
+     - 299.7
+     - 296.4
+     - -3.3
+     - 408.6
+     - 400.9
+     - -7.7
+   * - L2 request
+     - clock-to-output, early
+     - 194.6
+     - 181.6
+     - -13.0
+     - 307.1
+     - 293.4
+     - -13.7
+   * - L2 fill
+     - setup
+     - 56.9
+     - 65.1
+     - +8.2
+     - 103.8
+     - 110.0
+     - +6.2
+   * - L2 fill
+     - hold
+     - 97.5
+     - 92.1
+     - -5.4
+     - 122.8
+     - 105.6
+     - -17.2
+   * - L2 fill
+     - clock-to-output, late
+     - 298.6
+     - 296.2
+     - -2.3
+     - 397.8
+     - 395.8
+     - -2.1
+   * - L2 fill
+     - clock-to-output, early
+     - 231.0
+     - 230.3
+     - -0.7
+     - 330.6
+     - 329.8
+     - -0.8
+   * - Snoop in
+     - setup
+     - 6.8
+     - 16.9
+     - +10.2
+     - 42.6
+     - 52.0
+     - +9.4
+   * - Snoop in
+     - hold
+     - 108.6
+     - 95.0
+     - -13.6
+     - 133.9
+     - 108.5
+     - -25.4
+   * - Snoop in
+     - clock-to-output, late
+     - 236.9
+     - 235.4
+     - -1.5
+     - 347.0
+     - 343.2
+     - -3.8
+   * - Snoop in
+     - clock-to-output, early
+     - 216.5
+     - 209.0
+     - -7.5
+     - 319.2
+     - 308.5
+     - -10.8
+   * - Snoop answer
+     - setup
+     - -1.5
+     - 8.9
+     - +10.4
+     - 36.5
+     - 54.2
+     - +17.7
+   * - Snoop answer
+     - hold
+     - 93.1
+     - 81.7
+     - -11.4
+     - 118.4
+     - 95.2
+     - -23.2
+   * - Snoop answer
+     - clock-to-output, late
+     - 243.5
+     - 239.0
+     - -4.5
+     - 356.4
+     - 347.8
+     - -8.7
+   * - Snoop answer
+     - clock-to-output, early
+     - 208.5
+     - 194.6
+     - -13.9
+     - 319.9
+     - 306.9
+     - -12.9
+   * - APB
+     - setup
+     - 477.2
+     - 448.4
+     - -28.8
+     - 521.6
+     - 491.6
+     - -30.0
+   * - APB
+     - hold
+     - 16.6
+     - 14.2
+     - -2.3
+     - 41.5
+     - 39.2
+     - -2.3
+   * - APB
+     - clock-to-output, late
+     - 164.8
+     - 157.5
+     - -7.2
+     - 290.6
+     - 283.2
+     - -7.3
+   * - APB
+     - clock-to-output, early
+     - 101.6
+     - 100.3
+     - -1.3
+     - 213.5
+     - 212.5
+     - -1.0
+   * - Test
+     - setup
+     - 20.2
+     - 16.8
+     - -3.5
+     - 66.0
+     - 62.3
+     - -3.7
+   * - Test
+     - hold
+     - 112.6
+     - 96.2
+     - -16.4
+     - 138.0
+     - 109.8
+     - -28.2
+   * - Test
+     - clock-to-output, late
+     - 292.4
+     - 269.7
+     - -22.8
+     - 417.5
+     - 395.7
+     - -21.8
+   * - Test
+     - clock-to-output, early
+     - 107.0
+     - 106.8
+     - -0.2
      - 219.6
-     - +2.6
+     - 219.3
+     - -0.3
    * - Resets
      - setup
-     - 5.9
      - 8.2
-     - +2.3
-     - 37.0
+     - 9.3
+     - +1.1
      - 39.0
-     - +2.0
+     - 40.8
+     - +1.8
    * - ``clk``
      - minimum period
-     - 672.6
      - 666.7
-     - -5.9
-     - 672.6
+     - 674.0
+     - +7.3
      - 666.7
-     - -5.9
+     - 674.0
+     - +7.3
    * - ``clk``
      - minimum pulse width
-     - 64.8
      - 74.4
-     - +9.6
-     - 88.8
+     - 90.0
+     - +15.6
      - 98.5
-     - +9.7
+     - 113.1
+     - +14.6
    * - ``clk``
      - insertion delay, late
-     - 145.3
      - 158.7
-     - +13.4
-     - 189.2
+     - 149.2
+     - -9.6
      - 203.6
-     - +14.4
+     - 182.9
+     - -20.7
    * - ``clk``
      - insertion delay, early
-     - 112.0
      - 120.1
-     - +8.1
-     - 135.2
+     - 111.7
+     - -8.3
      - 144.2
-     - +9.0
+     - 124.6
+     - -19.6
    * - ``pclk``
      - minimum period
-     - 452.5
      - 512.6
-     - +60.2
-     - 452.5
+     - 486.2
+     - -26.4
      - 512.6
-     - +60.2
+     - 486.2
+     - -26.4
    * - ``pclk``
      - minimum pulse width
-     - 39.5
      - 39.4
+     - 39.2
      - -0.2
-     - 64.2
      - 64.0
+     - 63.8
      - -0.2
    * - ``pclk``
      - insertion delay, late
      - 45.9
-     - 45.9
-     - +0.0
+     - 45.2
+     - -0.7
      - 90.8
-     - 90.8
-     - -0.1
+     - 90.1
+     - -0.7
    * - ``pclk``
      - insertion delay, early
-     - 36.9
      - 36.5
-     - -0.4
-     - 61.2
+     - 36.4
+     - -0.1
      - 60.7
-     - -0.5
+     - 60.7
+     - -0.1
 
 Pin capacitance
 ---------------
@@ -1060,170 +1060,215 @@ Pin capacitance
 
    * - Corner
      - Ports
-     - 3.1
      - 3.2
+     - 3.3
      - Difference
    * - slow
      - Store lane 0
-     - 0.714
      - 0.786
-     - +0.072
-   * - slow
-     - Store lane 1
-     - 0.794
-     - 0.814
-     - +0.021
-   * - slow
-     - L2 request
-     - 1.310
-     - 1.311
-     - +0.001
-   * - slow
-     - L2 fill
-     - 1.224
-     - 0.775
-     - -0.450
-   * - slow
-     - Snoop in
-     - 0.836
-     - 1.321
-     - +0.486
-   * - slow
-     - Snoop answer
-     - 1.274
-     - 1.304
-     - +0.030
-   * - slow
-     - APB
-     - 0.778
-     - 0.776
-     - -0.002
-   * - slow
-     - Test
-     - 1.258
-     - 2.287
-     - +1.029
-   * - slow
-     - Resets
-     - 0.722
-     - 0.722
-     - +0.000
-   * - slow
-     - Clocks
-     - 7.465
-     - 4.760
-     - -2.705
-   * - typical
-     - Store lane 0
-     - 0.742
-     - 0.826
-     - +0.084
-   * - typical
-     - Store lane 1
-     - 0.821
-     - 0.842
-     - +0.021
-   * - typical
-     - L2 request
-     - 1.400
-     - 1.401
-     - +0.001
-   * - typical
-     - L2 fill
-     - 1.308
-     - 0.810
-     - -0.498
-   * - typical
-     - Snoop in
-     - 0.863
-     - 1.418
-     - +0.554
-   * - typical
-     - Snoop answer
-     - 1.363
-     - 1.393
-     - +0.030
-   * - typical
-     - APB
-     - 0.806
      - 0.804
-     - -0.002
+     - +0.018
+   * - slow
+     - Store lane 1
+     - 0.814
+     - 0.822
+     - +0.008
+   * - slow
+     - L2 request
+     - 1.311
+     - 1.349
+     - +0.038
+   * - slow
+     - L2 fill
+     - 0.775
+     - 1.270
+     - +0.495
+   * - slow
+     - Snoop in
+     - 1.321
+     - 1.349
+     - +0.028
+   * - slow
+     - Snoop answer
+     - 1.304
+     - 0.663
+     - -0.640
+   * - slow
+     - APB
+     - 0.776
+     - 0.816
+     - +0.039
+   * - slow
+     - Test
+     - 2.287
+     - 1.238
+     - -1.049
+   * - slow
+     - Resets
+     - 0.722
+     - 0.719
+     - -0.004
+   * - slow
+     - Clocks
+     - 4.760
+     - 9.396
+     - +4.636
+   * - typical
+     - Store lane 0
+     - 0.826
+     - 0.832
+     - +0.006
+   * - typical
+     - Store lane 1
+     - 0.842
+     - 0.850
+     - +0.008
+   * - typical
+     - L2 request
+     - 1.401
+     - 1.359
+     - -0.042
+   * - typical
+     - L2 fill
+     - 0.810
+     - 1.312
+     - +0.502
+   * - typical
+     - Snoop in
+     - 1.418
+     - 1.445
+     - +0.028
+   * - typical
+     - Snoop answer
+     - 1.393
+     - 0.691
+     - -0.702
+   * - typical
+     - APB
+     - 0.804
+     - 0.843
+     - +0.039
    * - typical
      - Test
-     - 1.348
      - 2.454
-     - +1.106
+     - 1.321
+     - -1.133
    * - typical
      - Resets
-     - 0.750
      - 0.768
-     - +0.018
+     - 0.764
+     - -0.004
    * - typical
      - Clocks
-     - 7.494
      - 4.789
-     - -2.705
+     - 9.441
+     - +4.652
    * - fast
      - Store lane 0
-     - 0.799
      - 0.894
-     - +0.096
+     - 0.877
+     - -0.018
    * - fast
      - Store lane 1
-     - 0.864
      - 0.885
-     - +0.021
+     - 0.893
+     - +0.008
    * - fast
      - L2 request
-     - 1.540
      - 1.541
-     - +0.001
+     - 1.489
+     - -0.052
    * - fast
      - L2 fill
-     - 1.438
      - 0.874
-     - -0.564
+     - 1.442
+     - +0.568
    * - fast
      - Snoop in
-     - 0.926
      - 1.567
-     - +0.641
+     - 1.594
+     - +0.028
    * - fast
      - Snoop answer
-     - 1.503
      - 1.533
-     - +0.030
+     - 0.734
+     - -0.799
    * - fast
      - APB
-     - 0.849
      - 0.847
-     - -0.002
+     - 0.886
+     - +0.040
    * - fast
      - Test
-     - 1.488
      - 2.713
-     - +1.225
+     - 1.451
+     - -1.261
    * - fast
      - Resets
-     - 0.792
      - 0.837
-     - +0.044
+     - 0.833
+     - -0.004
    * - fast
      - Clocks
-     - 7.542
      - 4.837
-     - -2.705
+     - 9.510
+     - +4.673
 
-The capacitance of 687 pins changed by more than 0.01 fF. They are listed in
-``build/handoff/liberty_changes.csv``.
+The capacitance of 770 pins changed by more than 0.01 fF. They are listed in
+``/var/cache/lib33/changes2.csv``.
 
 Arcs that changed
 -----------------
 
-4135 arcs differ by more than 1 ps in either figure. Each is listed with both releases' figures in
-``build/handoff/liberty_changes.csv``.
+4203 arcs differ by more than 1 ps in either figure. Each is listed with both releases' figures in
+``/var/cache/lib33/changes2.csv``.
 
 Missing arcs
 ------------
 
-Every one of the 4338 arcs and 1257 pin capacitances is in both releases.
+Every arc must be in both models. Of release 3.2, 0 arcs are missing from 3.3, and of 3.3, 9 arcs
+are missing from 3.2:
+
+.. list-table:: Arcs in one release only
+   :header-rows: 1
+
+   * - Corner
+     - Pin
+     - Arc
+     - Found
+   * - slow
+     - ``preset_n``
+     - setup_rising from ``clk`` fall
+     - only in 3.3
+   * - slow
+     - ``preset_n``
+     - setup_rising from ``clk`` rise
+     - only in 3.3
+   * - slow
+     - ``rst_n``
+     - setup_rising from ``clk`` fall
+     - only in 3.3
+   * - typical
+     - ``preset_n``
+     - setup_rising from ``clk`` fall
+     - only in 3.3
+   * - typical
+     - ``preset_n``
+     - setup_rising from ``clk`` rise
+     - only in 3.3
+   * - typical
+     - ``rst_n``
+     - setup_rising from ``clk`` fall
+     - only in 3.3
+   * - fast
+     - ``preset_n``
+     - setup_rising from ``clk`` fall
+     - only in 3.3
+   * - fast
+     - ``preset_n``
+     - setup_rising from ``clk`` rise
+     - only in 3.3
+   * - fast
+     - ``rst_n``
+     - setup_rising from ``clk`` fall
+     - only in 3.3

@@ -66,7 +66,7 @@ step ir_final_registrations_bad make ir-final-registrations-bad THREADS=4
 
 # Hand-off views from the final database, their abstract against the pin
 # table, their minimum period against the 1 GHz sign-off and their port arcs
-# against release 3.2's
+# against release 3.3's
 step handoff make handoff THREADS=2
 step handoff_check_bad make handoff-check-bad THREADS=2
 step handoff_pin_check make handoff-pin-check
