@@ -7,6 +7,27 @@ block ``spf``, with the outline, pins, supply pads and views described here.
 The port and register contract is the interface document. These notes add
 what the chip around the block has to do.
 
+Release 3.3
+-----------
+
+Release 3.3 mends the both-resets window of 3.2's RTL and is a new layout
+(``3.3-a1``, ``runs/release_3_3.rst``) on the same outline, pins, supply pads,
+grid and bump feed points. A reset of one domain that begins two ``clk``
+cycles or more after the other has ended now keeps the counters' snapshots
+and the memory-test result (Clocks and resets below). The release run
+``release-3.3`` signed it off at both speed grades and wrote its hand-off
+views. Its SS model gives ``clk`` a minimum period of 958.5 ps (776.4 ps at
+TT and 674.0 ps at FF), each within 0.1 ps of sign-off's worst register path.
+The models add setup arcs of ``preset_n`` and of the falling ``rst_n`` to
+``clk``, at each corner, because both reset inputs now reach the core's
+both-resets synchronizer. The top level bounds these paths as it bounds the
+resets' other paths, and ``doc/integration_liberty.rst`` sets every port arc
+against 3.2's. The static drop at virus power is 10.2 mV on VDD and 9.86 mV on
+VSS at 1 GHz, and 14.02 mV at the worst of the 35 bump registrations. The
+timing models and the SPEF view to take are those of ``release-3.3``. The
+other figures of the sections below are those of the releases and runs that
+they name.
+
 Release 3.2
 -----------
 
@@ -16,14 +37,12 @@ feed points. The release run ``release-3.2`` signed it off at both speed
 grades and wrote its hand-off views, whose abstract has the size and all 419
 signal pins of the pin table. Its SS model gives ``clk`` a minimum period of
 965.3 ps (767.8 ps at TT and 666.7 ps at FF), each equal to sign-off's worst
-register path, and ``doc/integration_liberty.rst`` sets its port arcs against
-3.1's. The static drop at virus power is 10.2 mV on VDD and 9.86 mV on VSS at
-1 GHz, and 13.99 mV at the worst of the 35 bump registrations. The rules of
-the mended crossings, both resets low together for four ``clk`` cycles at
-power-up and when leaving test mode included, are given below in Clocks and
-resets and in the tester's steps. The timing models and the SPEF view to take are those of
-``release-3.2``. The other measured figures below are those of release 3.0's
-final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``), which release
+register path. The static drop at virus power is 10.2 mV on VDD and 9.86 mV
+on VSS at 1 GHz, and 13.99 mV at the worst of the 35 bump registrations. The
+rules of the mended crossings, both resets low together for four ``clk``
+cycles at power-up and when leaving test mode included, are given below in
+Clocks and resets and in the tester's steps. The other measured figures below
+are those of release 3.0's final database (layout ``3.0-a4`` in ``runs/closure_1g.rst``), which release
 3.1 kept unchanged, and of the release runs ``release-3.0`` and
 ``release-3.1``, unless another run or release is named.
 

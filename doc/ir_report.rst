@@ -1,14 +1,14 @@
 Laatzen-SPF power-virus IR report
 =================================
 
-Release 3.2 is a new layout, ``3.2-a2``, on release 3.0's outline, pins,
-grid and bump feed points, signed off in run ``release-3.2``. There the
+Release 3.3 is a new layout, ``3.3-a1``, on release 3.0's outline, pins,
+grid and bump feed points, signed off in run ``release-3.3``. There the
 static drop at virus power was VDD 1.62% (10.2 mV at ``u_stream_bank0``) and
-VSS 1.57% (9.86 mV under ``clkbuf_leaf_112_clk``) at 48.80 mW and 1 GHz, and
-1.46% and 1.41% at 43.98 mW and 900 MHz. The project's own step on the final
-database read VDD 9.79 mV and VSS 9.33 mV, and 13.99 mV (2.22%, VSS) at the
+VSS 1.57% (9.86 mV under ``clkbuf_leaf_55_clk``) at 48.79 mW and 1 GHz, and
+1.46% and 1.41% at 43.97 mW and 900 MHz. The project's own step on the final
+database read VDD 9.81 mV and VSS 9.46 mV, and 14.02 mV (2.23%, VSS) at the
 worst of the 35 bump registrations, against 15.1 mV. The sections below
-describe release 3.0's layout, from which 3.2 keeps the grid and the fixes of
+describe release 3.0's layout, from which 3.3 keeps the grid and the fixes of
 the hot spots, and give 3.0's figures.
 
 This report gives the static IR drop of the hardened block ``spf`` of release

@@ -786,6 +786,51 @@ placed standard-cell and macro area in µm².
      - 0 beyond stock
      - 62,126
      - 10,835
+   * - ``3.3-a1``
+     - 42f8193
+     - final database; the flow's own figures (``FINAL slow setup WNS
+       33.3 ps``)
+     - +33.3 (flow, 1.0 ns)
+     - 0
+     - +19.7 (flow, FF)
+     - 46 tracks
+     - 0 router violations
+     - 61,959
+     - 10,877
+   * - ``record-3.3-1g``, ``record-3.3``
+     - 42f8193's layout, written in be49108
+     - ``spf_1g`` and ``spf``, ``--record --only`` the 15 checks that give
+       recorded figures and crossings: all passed
+     - +41.7 (1.0 ns), +152.8 (1.1111 ns)
+     - 0
+     - +19.0 (FF)
+     - 46 tracks
+     - 0 router violations
+     - 61,959
+     - 10,877
+   * - ``release-3.3``
+     - be49108
+     - ``make signoff SIGNOFF_ARGS=--release``: ``SIGNOFF PASS`` for
+       ``spf_1g`` and ``spf``, own steps 31 of 32 (the Liberty comparison
+       with 3.1's failed on the 9 arcs that 3.3 adds)
+     - +41.7 (1.0 ns), +152.8 (1.1111 ns)
+     - 0
+     - +19.0 (FF)
+     - 46 tracks
+     - 0 beyond stock
+     - 61,959
+     - 10,877
+   * - ``mutants-3.3``
+     - 037a11e
+     - ``spf_1g`` ``--only mutants`` with b455764's bench: 30 of 30 and 18
+       of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``remodel-3.0`` and ``release-3.1`` are release 3.1's. Its layout is 3.0's,
 rebuilt byte for byte, so every figure of the table repeats ``release-3.0``'s.
@@ -869,5 +914,6 @@ Records
 * ``release_3_1.rst``: the release run of 3.1 and the regression of its bench.
 * ``layout_3_2.rst``: the first layouts of release 3.2's mended RTL, their sign-off runs and the clock stage's delay buffer.
 * ``release_3_2.rst``: the record and release runs of 3.2, with the runs that ran out of memory.
+* ``release_3_3.rst``: release 3.3's layout of the mended resets, its record and release runs.
 * ``liberty_arcs_3_2.csv``: the port arcs of release 3.2's hand-off models, the baseline of the next release's.
-* ``signoff.csv``: the figures of ``record-3.2-1g`` for ``spf_1g`` and of ``record-3.2`` for ``spf``, written by ``--record --only`` of every check that gives a recorded figure (design, bench, size, placement, routing, power and the timing checks) on layout ``3.2-a2``, with 2.1's ``spf-eco`` rows kept for reference.
+* ``signoff.csv``: the figures of ``record-3.3-1g`` for ``spf_1g`` and of ``record-3.3`` for ``spf``, written by ``--record --only`` of every check that gives a recorded figure (design, bench, size, placement, routing, power and the timing checks) on layout ``3.3-a1``, with 2.1's ``spf-eco`` rows kept for reference.
